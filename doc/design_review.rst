@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written,
+and again later for the cases below. Each row gives the failing case, its
+severity, the fix now in the plan, and the test or run that covers it. Bench
+runs are named by their plusargs (``test=workload`` and so on), and own
+scripts by their make target.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The corner block's south half less the PCS banks has about 6,100 um2
+       of free area, while the 64 lanes need about 8,100 um2, so lanes placed
+       there start above 100% density although the L averages 53%.
+     - high
+     - Regions are sized from each unit's own area: channel 0 lanes in the
+       north strip and the corner's west part, channel 1 lanes in the
+       corner's south and east part, banks in the far corners of the arms.
+     - ``make check-floorplan``: density per region at global placement, at
+       most 70%
+   * - 2
+     - With a registered res_ready, the pattern 1, 1, 0 drops the record
+       offered while ready is 0, and 0, 1, 1 sends one twice. axi_bready and
+       axi_rready fail alike.
+     - high
+     - res_ready, axi_bready and axi_rready go straight to the load enables
+       of their output registers.
+     - ``test=backpressure`` and ``test=registers`` (random ready patterns);
+       port timing in func and capture
+   * - 3
+     - A select synchronized into scan_clk needs scan_clk edges to switch, so
+       with scan_clk stopped the burst never starts, and the timer sees two
+       clocks at every core sink in capture.
+     - high
+     - The scan leg is gated combinationally by test_mode and scan_en, which
+       change only while scan_clk is low. The burst is an ICG on the
+       free-running functional clock, opened by a counter that the
+       synchronized fall of scan_en starts. Controller state resets to the
+       functional leg.
+     - ``make pulse-count`` in all three modes; STA of each mode lists one
+       clock per root
+   * - 4
+     - Window start 803 needs word 100 again at the end, so the pass reads
+       2,049 words in 8,196 cycles.
+     - medium
+     - The aligner keeps the first word's leading samples and appends them
+       at the end, so every pass reads exactly 2,048 words.
+     - ``test=offsets`` (every offset, latency at offsets 0 and 7)
+   * - 5
+     - cap_rst_n alone mid-capture leaves the read pointer ahead of the write
+       pointer, so the core side sees 11 words in an 8-word FIFO.
+     - medium
+     - The FIFO resets as one unit: both sides are held in reset while
+       either pin is low.
+     - ``test=cap_reset``, ``test=resets_together``
+   * - 6
+     - A one-cycle cfg strobe is seen on two core edges, and a one-cycle core
+       pulse can fall between cfg edges.
+     - medium
+     - Events cross as toggles or held requests and are edge-detected on the
+       receiving clock.
+     - ``test=crossing`` at both phases
+   * - 7
+     - A change of references between passes takes 512 AXI writes, and a
+       reference write during a pass lands at a rotated position.
+     - medium
+     - The 8,192-cycle interval applies to passes that share references.
+       Reference writes to a busy channel are refused and flagged.
+     - ``test=workload`` (interval), ``test=refused`` (refused write)
+   * - 8
+     - core_rst_n alone mid-pass leaves every reference ring rotated, and
+       flops behind a closed clock gate see no edge during a synchronous
+       reset.
+     - medium
+     - A core reset clears references valid, and passes are refused until the
+       references are loaded again. Every clock gate is forced open while its
+       domain's reset is asserted.
+     - ``test=core_reset``; ``make reset-x`` (four-state reset simulation)
+   * - 9
+     - A peak scan stalled by res_ready shares the PCS bank with the next
+       pass's drain, so energies are lost.
+     - medium
+     - A scan is the tail of its pass, and the next pass starts only after
+       its last record is accepted.
+     - ``test=backpressure`` (res_ready low during a scan with a pass queued)
+   * - 10
+     - An RVT tree with the controller, three buffer levels and two gates in
+       series reaches 420 to 500 ps at SS, above the 420 ps target.
+     - high
+     - The tree, gates, controllers and flops are LVT, clocks route on M5 and
+       above, at most one gate lies in series, and the tree is padded to the
+       target last.
+     - insertion and skew script on the clock-tree and routed databases
+   * - 11
+     - A bank hanging from the north edge in R0 puts its clk pin at the
+       closed end of a channel without cell sites, so the clock slew limit
+       fails.
+     - medium
+     - Banks 0 to 3 are placed MX or R180 and banks 4 to 7 R0 or MY, so every
+       clk pin faces the open end of its channel.
+     - ``make check-floorplan`` (orientation and pin side); clock slew in
+       sign-off
+   * - 12
+     - A fixed 70 ps cfg_clk source latency does not scale with corner, so
+       cfg-to-core hold reads optimistic at FF.
+     - medium
+     - The offset is a condition on the modem, given per corner with early
+       and late values.
+     - hold at FF on cfg-to-core paths; skew script
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - Back-to-back passes with window starts 7 and then 0 need the aligner
+       output in the same four cycles.
+     - medium
+     - A delay line of 0 to 4 cycles after the aligned-window register, with
+       the previous pass's tail windows inserted from their own registers,
+       brings every pass to the mixer 9 cycles after its first grant.
+     - ``test=offsets`` (offset 7 then 0, back to back); assertions in the
+       replay channel
+   * - 14
+     - A reset of cfg or core alone returns one end of a toggle crossing to
+       0, so a false command or event follows.
+     - medium
+     - Both ends of every toggle are reset by the link reset, which either
+       pin asserts, so they return to 0 together.
+     - ``test=cfg_reset``, ``test=core_reset``, ``test=crossing``
+   * - 15
+     - Core-to-cfg hold is timed only at the smallest cfg_clk offset, which
+       is the optimistic end for that direction.
+     - medium
+     - Hold is timed in both directions over the whole offset range, from
+       zero to the largest late value.
+     - hold at FF in func mode, both directions
+   * - 16
+     - The burst races the scan_en tree, and no mode times that race.
+     - medium
+     - The burst starts 8 functional cycles after the synchronized fall of
+       scan_en.
+     - ``make pulse-count``; scan_en delay against the wait, from the routed
+       database (not run yet)
+   * - 17
+     - A reset of cap or core alone in mid-capture leaves the two sides in
+       different capture states.
+     - medium
+     - Either reset aborts the capture and marks the snapshot invalid, and
+       passes are refused until a complete capture is stored. The capture
+       front is free-running, and the core side stores only words taken
+       after a capture command.
+     - ``test=cap_reset``, ``test=core_reset``

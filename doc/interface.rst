@@ -1,0 +1,337 @@
+Barite-SRCH interface
+=====================
+
+This document specifies what is seen at the ports and registers of
+``barite_srch``, fully enough to verify the block from its ports. The
+function behind them is specified in the Barite-SRCH plan.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``LANES``
+     - 32 (16 to 48 accepted)
+     - correlator lanes per channel, hypotheses per channel per pass
+
+Ports
+-----
+
+Every output comes from a register. Every input is registered at the boundary
+except res_ready, axi_bready and axi_rready, which go straight to the load
+enables of their output registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - core_clk
+     - in
+     - 1
+     -
+     - core clock, 1 GHz
+   * - cap_clk
+     - in
+     - 1
+     -
+     - capture clock, 491.52 MHz, asynchronous to core_clk
+   * - cfg_clk
+     - in
+     - 1
+     -
+     - register clock, 500 MHz, rising edges aligned with every second
+       core_clk rising edge
+   * - core_rst_n, cap_rst_n, cfg_rst_n
+     - in
+     - 1
+     - async
+     - active-low resets of the three domains
+   * - dfe_i, dfe_q
+     - in
+     - 12
+     - cap_clk
+     - DFE sample, two's complement
+   * - dfe_valid
+     - in
+     - 1
+     - cap_clk
+     - sample valid, at most once in four cycles
+   * - res_data
+     - out
+     - 64
+     - core_clk
+     - result record (plan, Result record)
+   * - res_valid
+     - out
+     - 1
+     - core_clk
+     - record valid
+   * - res_ready
+     - in
+     - 1
+     - core_clk
+     - record accepted when res_valid and res_ready are high at a rising edge
+   * - axi_aw*, axi_w*, axi_b*, axi_ar*, axi_r*
+     - 
+     - 
+     - cfg_clk
+     - AXI4-Lite slave: awaddr and araddr 12 bits, wdata and rdata 32 bits,
+       wstrb 4 bits, bresp and rresp 2 bits; no prot signals
+   * - irq
+     - out
+     - 1
+     - cfg_clk
+     - interrupt, active high, level
+   * - scan_clk
+     - in
+     - 1
+     -
+     - scan clock, 100 MHz, test only
+   * - scan_en
+     - in
+     - 1
+     - scan_clk
+     - scan shift enable
+   * - test_mode
+     - in
+     - 1
+     - static
+     - test mode
+   * - test_burst_len
+     - in
+     - 1
+     - static
+     - capture burst of one (0) or two (1) functional pulses
+   * - scan_in, scan_out
+     - in, out
+     - 16
+     - scan_clk
+     - scan chains
+
+AXI4-Lite
+---------
+
+The slave handles one transaction of each kind at a time. It asserts
+axi_awready and axi_wready together, for one cycle, when both axi_awvalid and
+axi_wvalid are high and no write response is pending. It asserts axi_arready
+for one cycle when axi_arvalid is high and no read response is pending. A
+write response or read data is held until axi_bready or axi_rready is high.
+
+Writes follow axi_wstrb byte by byte. Reads return 0 in unused bits.
+Responses are OKAY (0), SLVERR (2) for a refused command, and DECERR (3) for
+an address with no register. A refused write changes no register. A read and
+a write accepted in the same cycle are independent, and the read returns the
+value before the write.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x53524348
+     - identification
+   * - 0x004
+     - CONFIG
+     - RO
+     - 
+     - 7:0 LANES, 11:8 queue depth (2)
+   * - 0x008
+     - STATUS
+     - RO
+     - 
+     - 0 capturing, 1 snapshot valid, 2 references valid channel 0, 3
+       references valid channel 1, 4 pass active, 6:5 descriptors queued, 7
+       core side in reset, 15:8 tag of the last completed pass
+   * - 0x00C
+     - IRQ_STATUS
+     - W1C
+     - 0
+     - 0 capture done, 1 pass done, 2 capture aborted, 3 command refused
+   * - 0x010
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - 3:0 enables for IRQ_STATUS
+   * - 0x014
+     - ERROR
+     - W1C
+     - 0
+     - 0 pass push refused, 1 capture refused, 2 reference write refused, 3
+       capture aborted by a cap-side reset, 4 capture aborted by lost words, 5
+       command while the core side was in reset, 6 snapshot read refused
+   * - 0x018
+     - COMMAND
+     - WO
+     - 
+     - 0 start capture
+   * - 0x020
+     - PASS_START0
+     - RW
+     - 0
+     - 13:0 channel 0 window start
+   * - 0x024
+     - PASS_FREQ0
+     - RW
+     - 0
+     - 31:0 channel 0 NCO frequency word
+   * - 0x028
+     - PASS_START1
+     - RW
+     - 0
+     - 13:0 channel 1 window start
+   * - 0x02C
+     - PASS_FREQ1
+     - RW
+     - 0
+     - 31:0 channel 1 NCO frequency word
+   * - 0x030
+     - PASS_CTRL
+     - RW, push
+     - 0
+     - 1:0 channel enables, 2 overwrite, 3 scan, 8:4 shift, 15:10 hypothesis
+       base, 23:16 tag
+   * - 0x034
+     - THRESHOLD
+     - RW
+     - 0
+     - 15:0 peak threshold
+   * - 0x038
+     - REF_INDEX
+     - RW
+     - 0
+     - 2:0 word, 8:3 lane, 9 channel
+   * - 0x03C
+     - REF_DATA
+     - WO
+     - 
+     - 31:0 reference word
+   * - 0x040
+     - SNAP_INDEX
+     - RW
+     - 0
+     - 1:0 part, 12:2 snapshot word
+   * - 0x044
+     - SNAP_DATA
+     - RO
+     - 
+     - bits 32 part + 31 .. 32 part of the snapshot word
+   * - 0x048
+     - CYCLE
+     - RO
+     - 0
+     - core cycle count, free running from the core reset
+   * - 0x04C
+     - PASS_STAMP
+     - RO
+     - 0
+     - CYCLE in the cycle that ends with the first grant of the last
+       started pass
+   * - 0x050
+     - LATENCY0
+     - RO
+     - 0
+     - channel 0, last pass: 15:0 CYCLE[15:0] in the cycle that ends with the
+       grant of the last word that window 0 needs, 31:16 CYCLE[15:0] in the
+       cycle that ends with window 0 registered
+   * - 0x054
+     - LATENCY1
+     - RO
+     - 0
+     - the same for channel 1
+
+Commands
+~~~~~~~~
+
+Writes to COMMAND, PASS_CTRL and REF_DATA, and reads of SNAP_DATA, are
+commands to the core side. The response comes when the core side has decided,
+a few cycles later. A command is refused with SLVERR, with its ERROR bit and
+IRQ_STATUS bit 3 set, in the cases below. Every command is also refused while
+the core side is in reset (STATUS bit 7, ERROR bit 5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Effect
+     - Refused when
+   * - COMMAND bit 0
+     - starts a capture of the next 2,048 words
+     - a capture is in progress, or a pass is queued or running
+   * - PASS_CTRL write
+     - stores the fields and pushes a descriptor made of PASS_START0/1,
+       PASS_FREQ0/1 and the written PASS_CTRL
+     - the queue is full, a capture is in progress, the snapshot is not
+       valid, no channel is enabled, an enabled channel has no valid
+       references, or base + LANES > 64
+   * - REF_DATA write
+     - writes 32 chips of the reference word at REF_INDEX (words 0 to 3 hold
+       r_I of chips 32k to 32k + 31 in bit order, words 4 to 7 r_Q), then
+       advances REF_INDEX: word + 1, after word 7 the next lane, after lane
+       LANES - 1 lane 0 of the other channel. Writing word 7 of lane
+       LANES - 1 sets the channel's references valid.
+     - the channel has a pass queued or running, or the lane is LANES or more
+       (REF_INDEX does not advance)
+   * - SNAP_DATA read
+     - returns the selected part of the snapshot word through the phase-3
+       slot, then advances SNAP_INDEX by one part
+     - (only the core reset)
+
+A write of COMMAND with bit 0 clear has no effect and responds OKAY.
+
+Interrupt
+~~~~~~~~~
+
+IRQ_STATUS bit 0 sets when a capture ends with the snapshot valid, bit 1 when
+a pass is done (plan, Pass scheduling), bit 2 when a capture is aborted, and
+bit 3 when a command is refused. Each completion sets its bit exactly once.
+irq is high while any IRQ_STATUS bit is set together with its enable. A
+status bit that sets in the same cycle as a write of 1 clears it stays set.
+
+Resets
+------
+
+Each reset pin must be held low for at least 64 ns. A reset of one domain
+alone does the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - core_rst_n
+     - clears the snapshot valid and references valid status, the descriptor
+       queue and any pass or capture in progress; res_valid falls; the slot
+       phase and CYCLE restart; the capture FIFO is cleared on both sides and
+       the capture front drops words until the core side is out of reset;
+       commands in flight are lost and commands are refused with ERROR bit 5
+       while the core side is in reset
+   * - cap_rst_n
+     - resets the capture front (its delay line and word packing start from
+       zero) and clears the capture FIFO on both sides; a capture in progress
+       is aborted (ERROR bit 3, IRQ_STATUS bit 2) and the snapshot is invalid
+   * - cfg_rst_n
+     - resets the AXI slave and every register of the cfg domain; events in
+       flight from the core side are lost; passes and captures in progress
+       continue
+
+The SRAM contents are not reset. No port accepts a transfer while the logic
+behind it is in reset: axi_awready, axi_wready and axi_arready are low during
+the cfg reset, res_valid is low during the core reset, and DFE samples are
+dropped during the cap reset.

@@ -1,0 +1,397 @@
+Barite-SRCH plan
+================
+
+Barite-SRCH is the dual-SIM replay searcher of a dual-standby 5G handset
+modem. When the paging occasions of the two SIMs overlap, the digital front
+end (DFE) delivers one capture that spans both carriers. The block stores that
+capture and replays it through two independent channels, one per SIM, at
+1 GHz. Each channel correlates the replayed samples against firmware-loaded,
+sign-quantized PSS or PDCCH DMRS references and accumulates the energy of
+every hypothesis and timing bin across captures. Peaks leave on a 64-bit
+valid/ready result stream.
+
+The block is one flat hard macro, ``barite_srch``, in ASAP7, with three clock
+domains, three test modes and ten SRAM macros. Ports and registers are
+specified in the interface specification (Barite-SRCH interface). This
+document specifies the function, the pipeline, the clocking, the floorplan
+and the physical targets.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   dfe_i/q -> capture front -> capture FIFO -> snapshot store (8 banks)
+                 (cap_clk)      (cap->core)        |            |
+                                          channel 0 read    channel 1 read
+                                                   |            |
+                                      aligner, NCO mixer, decimate-by-8
+                                                   |            |
+                                      LANES correlator lanes (each)
+                                                   |            |
+                                      energy unit, PCS bank, peak scan
+                                                    \          /
+                                                   result stream
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Snapshot
+     - 2,048 words of 8 samples (16,384 samples, 266.7 us at 61.44 Msps)
+   * - Sample in the store
+     - 16 bits: I in bits 7:0, Q in bits 15:8, two's complement
+   * - Pass
+     - 16,384 samples, 8,192 core cycles, 2,048 decimated samples
+   * - Segment (timing bin)
+     - 128 decimated samples, 512 core cycles; 16 per pass
+   * - Lanes per channel
+     - ``LANES`` (32 planned, 16 to 48 accepted); one hypothesis per lane
+   * - PCS bank
+     - 256 words of 64 bits: 64 hypotheses of 16 bins, 16-bit energies
+
+Function
+--------
+
+The arithmetic below is exact. The reference model in ``model/`` implements
+it and is the reference for the testbench. All values are two's complement
+unless stated. ``>>>`` is an arithmetic shift (rounding toward minus
+infinity), ``sat(x, n)`` clamps to the signed n-bit range.
+
+Capture front
+~~~~~~~~~~~~~
+
+The DFE delivers one complex sample (``dfe_i``, ``dfe_q``, 12 bits each)
+with ``dfe_valid`` at 122.88 Msps, which is one sample in every four cap_clk
+cycles. A sample whose ``dfe_valid`` comes less than four cycles after the
+previously accepted one is dropped, and the words lost to it are marked as a
+gap (see below).
+
+Accepted samples x[n] (n counts from the end of the cap reset; the delay line
+starts at zero) are filtered by an 11-tap halfband filter and decimated by 2.
+Output y[m] is formed after every second accepted sample (n = 2m + 1):
+
+.. code-block:: text
+
+   h = [3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3]
+   acc[m] = sum_{k=0..10} h[k] * x[2m + 1 - k]        (x[n] = 0 for n < 0)
+   y[m]   = sat((acc[m] + 4096) >>> 13, 8)
+
+I and Q are filtered alike. One multiplier-accumulator serves both rails: the
+four distinct coefficients (3, -25, 150 on pre-added symmetric pairs, and 256
+on the centre tap) take four cycles a rail, eight cycles an output, which is
+exactly the eight cap_clk cycles between outputs.
+
+Eight consecutive outputs y[8w] .. y[8w+7] form capture word w. Sample k of
+a word occupies bits 16k+15 .. 16k, with I in the low byte. A word goes to the
+capture FIFO when its eighth sample is ready. When the FIFO is full, or its
+core side is in reset, the word is dropped and the next word that enters the
+FIFO carries a gap mark. A word also carries the gap mark when a sample was
+dropped for arriving too early since the previous word.
+
+Snapshot store
+~~~~~~~~~~~~~~
+
+Word w (0 to 2,047) lives in bank w[2:0] at row w[10:3]. A free-running 2-bit
+slot phase, counted from the core reset, grants the banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Access
+   * - 0
+     - channel 0 read (one word)
+   * - 1
+     - capture write (one word from the FIFO)
+   * - 2
+     - channel 1 read
+   * - 3
+     - debug read from the register file (``SNAP_DATA``)
+
+The grant edge is the clock edge that ends the cycle in which the slot phase
+has that value. At the grant edge the bank-side address and enable registers
+of the addressed bank load. Each channel therefore gets one word every 4
+cycles, which is what it consumes at 2 samples a cycle, and no access ever
+stalls.
+
+Read path, counted in edges from the grant edge (edge 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 0
+     - bank-side address and enable registers
+   * - 1
+     - the SRAM samples its address
+   * - 2
+     - arm register: 4:1 select of its own four banks (north arm banks 0-3,
+       east arm banks 4-7)
+   * - 3
+     - channel input register: 2:1 select of the two arms
+   * - 4
+     - aligner stage 1
+   * - 5
+     - aligned-window register
+
+The replay latency is therefore 5 cycles, the limit, and no stage may be
+added on this path.
+
+A capture stores the next 2,048 words that the core side takes from the FIFO
+after the capture starts, as words 0 to 2,047. The core side takes a word from
+the FIFO in every phase-1 slot in which the FIFO is not empty, and discards it
+when no capture is in progress. A capture ends with the snapshot valid. A
+capture is aborted, and the snapshot marked invalid, when a word with the gap
+mark arrives during it or when the cap-side reset cuts it. The snapshot is
+also invalid after a core reset. A pass is refused while the snapshot is
+invalid or a capture is in progress, and a capture is refused while a pass is
+queued or running.
+
+Replay channel
+~~~~~~~~~~~~~~
+
+A pass has, for each enabled channel, a window start s (0 to 16,383) and a
+32-bit NCO frequency word F. The channel replays the whole snapshot as a ring
+starting at sample s: window sample j (0 to 16,383) is snapshot sample
+(s + j) mod 16,384.
+
+The channel reads words s[13:3], s[13:3] + 1, ... (mod 2,048), exactly 2,048
+words in 8,192 cycles. The aligner keeps the first word's samples that lie
+before s and appends them after the last word. It registers one window of two
+samples a cycle.
+
+Each window word arrives at the channel input register at edge 3 after its
+grant. The aligner emits window j at the earliest edge at which both of its
+samples have arrived and the previous window has been emitted, so the window
+that holds the first sample of a word (or straddles into it) is registered
+exactly 5 edges after that word's grant. Windows of the first word that hold
+kept samples are not emitted, so the first window of a pass with offset
+o = s mod 8 comes D = ceil(o / 2) cycles after the point at which window 0
+would stand for offset 0. The kept samples form the last D windows, which are
+built from the channel's own tail registers.
+
+Between the aligned-window register and the mixer sits a delay line of
+4 - D cycles, with the tail windows inserted at its output. Every pass
+therefore reaches the mixer 9 cycles after its first grant, whatever its
+offset, and back-to-back passes with different window starts follow each
+other without a gap or an overlap.
+
+NCO mixer. The phase of window sample j is p_j = (j * F) mod 2^32, starting
+at 0 for every pass. The phase index is p_j[31:26]. With
+
+.. code-block:: text
+
+   C[k] = round(127 * cos(2 * pi * k / 64))
+   S[k] = round(127 * sin(2 * pi * k / 64))      (round half away from zero)
+
+the mixed sample is
+
+.. code-block:: text
+
+   u_I = (x_I * C + x_Q * S) >>> 7
+   u_Q = (x_Q * C - x_I * S) >>> 7
+
+which fits 10 bits. Two samples are mixed each cycle from one 32-bit phase
+accumulator that advances by 2F.
+
+Decimate-by-8 filter. The filter sums eight consecutive mixed samples and
+scales the sum:
+
+.. code-block:: text
+
+   d_I[m] = (sum_{j=8m..8m+7} u_I[j]) >>> 3        (10 bits)
+
+and alike for Q, giving 2,048 decimated samples a pass, one every 4 cycles.
+
+Correlator
+~~~~~~~~~~
+
+Each lane holds one hypothesis: a 128-chip complex sign reference, chip c
+having r_I[c] and r_Q[c] in {+1, -1} (a stored 1 is -1). The reference is a
+circular register that advances one chip per decimated sample. Decimated
+sample m of a pass belongs to segment b = m >> 7 and meets chip c = m mod 128.
+Each lane accumulates
+
+.. code-block:: text
+
+   A_I[b] = sum_{c=0..127} ( d_I[128b + c] * r_I[c] + d_Q[128b + c] * r_Q[c] )
+   A_Q[b] = sum_{c=0..127} ( d_Q[128b + c] * r_I[c] - d_I[128b + c] * r_Q[c] )
+
+in 18 bits (the product of the sample with the conjugate reference). At the
+end of a segment every lane copies its accumulator pair into its dump
+register and restarts.
+
+The lanes and each reference register sit behind clock gates. References are
+written only while the channel is idle, at rotation 0, which is where a ring
+stands after every complete pass.
+
+Energy unit and partial-correlation store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After each segment the energy unit drains the dump registers in lane order,
+one lane every 2 cycles, and forms
+
+.. code-block:: text
+
+   E = min((A_I^2 + A_Q^2) >> shift, 65535)
+
+with the pass's shift (0 to 31). Lane l writes hypothesis h = base + l, bin b.
+PCS word {h, b[3:2]} holds bins 4k to 4k + 3 of one hypothesis, bin b in bits
+16(b mod 4) + 15 .. 16(b mod 4). In an overwrite pass the energy replaces the
+stored value; otherwise it is added with saturation at 65,535. The read and
+the write of one lane take the bank's two cycles, and no two lanes of one
+drain touch the same word, so the read-modify-write needs no bypass. A drain
+of 48 lanes takes 96 cycles of a segment's 512.
+
+Peak scan. A pass with the scan flag scans its region after its last drain:
+words {h, k} for h = base .. base + LANES - 1 and k = 0 .. 3 in address order,
+and each bin in ascending order. Every energy strictly greater than the
+threshold leaves as one record. The threshold is taken when the scan starts.
+A record is held until the result stream accepts it. The scan is the tail of
+its pass: the next pass starts only after the last record of every enabled
+channel has been accepted.
+
+Result record
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - energy
+   * - 19:16
+     - bin
+   * - 25:20
+     - hypothesis (base + lane)
+   * - 26
+     - channel
+   * - 34:27
+     - pass tag
+   * - 63:35
+     - bits 28:0 of the pass start stamp (``PASS_STAMP``)
+
+Records of one channel leave in scan order. When both channels offer a record
+in the same cycle, the channel that did not send the previous record goes
+first, so the interleaving of the two channels is not fixed.
+
+Pass scheduling
+~~~~~~~~~~~~~~~
+
+A pass descriptor (both channels' window starts and NCO words, channel
+enables, hypothesis base, shift, overwrite and scan flags, tag) is pushed into
+a queue of 2 entries. A pass starts both channels together: channel 0's first
+grant is in a phase-0 slot and channel 1's two cycles later. The pass start
+stamp is the core cycle count in the cycle that ends with channel 0's first
+grant. When the next descriptor is waiting, the next pass starts exactly
+8,192 cycles after the previous one, unless the previous pass scans, in which
+case it starts in the first phase-0 slot after the scan ends. The pass is done
+when the last drain of every enabled channel has been written and its scan,
+if any, has sent its last record.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - core_clk
+     - 1.000 ns
+     - snapshot store, replay channels, correlators, PCS, scheduler
+   * - cap_clk
+     - 2.0345 ns (491.52 MHz)
+     - capture front, write side of the capture FIFO
+   * - cfg_clk
+     - 2.000 ns, synchronous 1:2 to core_clk
+     - AXI4-Lite register file
+   * - scan_clk
+     - 10.0 ns
+     - every chain in shift, the cfg domain in capture
+
+core_clk and cap_clk each pass through an on-chip clock controller
+(``u_core_occ``, ``u_cap_occ``). cfg_clk passes through a test clock mux
+(``u_cfg_cmux``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - core and cap roots
+     - cfg root
+   * - func
+     - 0
+     - x
+     - functional clock
+     - cfg_clk
+   * - shift
+     - 1
+     - 1
+     - scan_clk
+     - scan_clk
+   * - capture
+     - 1
+     - 0
+     - burst of 1 or 2 functional pulses
+     - scan_clk
+
+Each controller has a functional leg through an ICG and a scan leg through an
+AND gate, joined by an OR gate. The ICG enable comes from a register, so no
+case analysis holds it constant. The scan leg is gated by test_mode and
+scan_en, which the test protocol changes only while scan_clk is low and the
+burst gate is closed. In capture, each controller synchronizes the fall of
+scan_en into its free-running functional clock (two stages), waits
+``OCC_WAIT`` = 8 functional cycles so that scan_en has settled at every scan
+flop and clock gate, then opens its ICG for exactly one pulse
+(test_burst_len 0) or two (test_burst_len 1). It closes until scan_en rises
+again. The cfg domain takes one scan_clk pulse afterwards. Controller state
+resets to the functional leg.
+
+cfg_clk and core_clk are timed as a synchronous pair. Single-cycle events
+between them cross as toggles or as requests held until acknowledged, and
+are edge-detected on the receiving clock, so each event is seen exactly once.
+The toggles and their receiving copies on both sides are reset together by
+either reset (the link reset), so a reset of one domain alone creates no
+event and loses only the events in flight.
+
+The capture FIFO resets as one unit: its cap side and core side are each held
+in reset while either cap_rst_n or core_rst_n is low, and released by their
+own synchronizers.
+
+Clock gates are ICG cells behind the ``srch_clock_gate`` wrapper, with the
+test enable on scan_en. Each is forced open while its domain's reset is
+asserted, so synchronous resets reach the gated flops. At most one gate lies
+in series below a root.
+
+Resets
+------
+
+Each functional domain has an active-low reset pin, asserted asynchronously
+and released through a two-stage synchronizer. Only the reset synchronizers
+have asynchronous resets. Every other flop is reset synchronously or not at
+all. In test mode the synchronizers pass their pin through.
+
+Each reset pin must be held low for at least 64 ns. That covers the
+synchronizer, the clock gate latency and the pipeline flush of every domain,
+including the slowest, cap_clk (32 cycles).
+
+Floorplan
+---------
+
+To be completed from the first synthesis.
+
+Verification
+------------
+
+To be completed.
