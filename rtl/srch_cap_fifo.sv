@@ -1,0 +1,87 @@
+module srch_cap_fifo (
+  input  logic         wr_clk,
+  input  logic         wr_rst_n,
+  input  logic [128:0] wr_data,
+  input  logic         wr_valid,
+  output logic         wr_full,
+  input  logic         rd_clk,
+  input  logic         rd_rst_n,
+  output logic [128:0] rd_data,
+  output logic         rd_valid,
+  input  logic         rd_pop
+);
+
+  logic [128:0] entry [8];
+  logic [3:0]   wr_gray;
+  logic [3:0]   rd_gray;
+
+  // write pointer
+  logic [3:0] wr_bin;
+  logic [3:0] wr_bin_next;
+  logic [3:0] rd_gray_wr;
+  logic       push;
+
+  srch_sync #(.WIDTH(4)) u_rd_gray_sync (
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n),
+    .d     (rd_gray),
+    .q     (rd_gray_wr)
+  );
+
+  // held full through the write-side reset, so the front drops and marks words
+  assign wr_full = !wr_rst_n || wr_gray == {~rd_gray_wr[3:2], rd_gray_wr[1:0]};
+  assign push = wr_valid && !wr_full;
+  assign wr_bin_next = wr_bin + 1'b1;
+
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      wr_bin <= 4'd0;
+      wr_gray <= 4'd0;
+    end else if (push) begin
+      wr_bin <= wr_bin_next;
+      wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (push) begin
+      entry[wr_bin[2:0]] <= wr_data;
+    end
+  end
+
+  // read pointer
+  // An entry is muxed out only after the synchronized write pointer shows it
+  // written, so its flops are static while the core domain reads them.
+  logic [3:0] rd_bin;
+  logic [3:0] rd_bin_next;
+  logic [3:0] wr_gray_rd;
+
+  srch_sync #(.WIDTH(4)) u_wr_gray_sync (
+    .clk   (rd_clk),
+    .rst_n (rd_rst_n),
+    .d     (wr_gray),
+    .q     (wr_gray_rd)
+  );
+
+  assign rd_valid = rd_rst_n && rd_gray != wr_gray_rd;
+  assign rd_bin_next = rd_bin + 1'b1;
+
+  always_ff @(posedge rd_clk) begin
+    if (!rd_rst_n) begin
+      rd_bin <= 4'd0;
+      rd_gray <= 4'd0;
+    end else if (rd_pop) begin
+      rd_bin <= rd_bin_next;
+      rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+    end
+  end
+
+  assign rd_data = entry[rd_bin[2:0]];
+
+  always @(posedge rd_clk) begin
+    if (rd_rst_n && rd_pop) begin
+      assert (rd_valid);
+    end
+  end
+
+endmodule

@@ -1,0 +1,7 @@
+module OR2x2_ASAP7_75t_L (Y, A, B);
+  output Y;
+  input A, B;
+
+  assign Y = A | B;
+
+endmodule
