@@ -67,9 +67,10 @@ Capture front
 
 The DFE delivers one complex sample (``dfe_i``, ``dfe_q``, 12 bits each)
 with ``dfe_valid`` at 122.88 Msps, which is one sample in every four cap_clk
-cycles. A sample whose ``dfe_valid`` comes less than four cycles after the
-previously accepted one is dropped, and the words lost to it are marked as a
-gap (see below).
+cycles. A sample is accepted when at least four cycles have passed since the
+previously accepted one, counted on the registered ``dfe_valid``. The first
+sample after the cap reset is always accepted. A sample that comes earlier is
+dropped, and the word it belonged to is marked as a gap (see below).
 
 Accepted samples x[n] (n counts from the end of the cap reset; the delay line
 starts at zero) are filtered by an 11-tap halfband filter and decimated by 2.
@@ -84,14 +85,18 @@ Output y[m] is formed after every second accepted sample (n = 2m + 1):
 I and Q are filtered alike. One multiplier-accumulator serves both rails: the
 four distinct coefficients (3, -25, 150 on pre-added symmetric pairs, and 256
 on the centre tap) take four cycles a rail, eight cycles an output, which is
-exactly the eight cap_clk cycles between outputs.
+exactly the eight cap_clk cycles between outputs. The pre-added pairs are
+held when the odd sample arrives, so the next sample can enter the delay line
+while the multiplier-accumulator works.
 
 Eight consecutive outputs y[8w] .. y[8w+7] form capture word w. Sample k of
 a word occupies bits 16k+15 .. 16k, with I in the low byte. A word goes to the
-capture FIFO when its eighth sample is ready. When the FIFO is full, or its
-core side is in reset, the word is dropped and the next word that enters the
-FIFO carries a gap mark. A word also carries the gap mark when a sample was
-dropped for arriving too early since the previous word.
+capture FIFO 12 cap_clk edges after the edge that registers the valid of its
+last input sample. Word w carries the gap mark when a sample was dropped after
+accepted sample 16w - 1 and before accepted sample 16w + 15, or when the word
+before it was dropped because the FIFO was full or its write side was in reset
+(as it is during a core reset). The core side therefore always learns of lost
+words from the next word that arrives.
 
 Snapshot store
 ~~~~~~~~~~~~~~
@@ -144,7 +149,9 @@ The replay latency is therefore 5 cycles, the limit, and no stage may be
 added on this path.
 
 A capture stores the next 2,048 words that the core side takes from the FIFO
-after the capture starts, as words 0 to 2,047. The core side takes a word from
+after the capture starts, as words 0 to 2,047. A word taken in the same cycle
+as the start is discarded. The snapshot becomes valid at the grant edge of
+word 2,047's write. The core side takes a word from
 the FIFO in every phase-1 slot in which the FIFO is not empty, and discards it
 when no capture is in progress. A capture ends with the snapshot valid. A
 capture is aborted, and the snapshot marked invalid, when a word with the gap
@@ -166,21 +173,21 @@ words in 8,192 cycles. The aligner keeps the first word's samples that lie
 before s and appends them after the last word. It registers one window of two
 samples a cycle.
 
-Each window word arrives at the channel input register at edge 3 after its
-grant. The aligner emits window j at the earliest edge at which both of its
-samples have arrived and the previous window has been emitted, so the window
-that holds the first sample of a word (or straddles into it) is registered
-exactly 5 edges after that word's grant. Windows of the first word that hold
-kept samples are not emitted, so the first window of a pass with offset
-o = s mod 8 comes D = ceil(o / 2) cycles after the point at which window 0
-would stand for offset 0. The kept samples form the last D windows, which are
-built from the channel's own tail registers.
+Each word arrives at the channel input register at edge 3 after its grant.
+With offset o = s mod 8 and D = ceil(o / 2), the first word holds 4 - D whole
+windows. They are registered from edge 5 on, one a cycle, so window 0 is
+registered exactly 5 edges after the grant of the last word it needs. Every
+later word's windows are registered in the four cycles from edge 5 after its
+grant, the first of them straddling into the word for odd offsets. The kept
+samples form the last D windows of the pass, which are built from the
+channel's own tail registers.
 
-Between the aligned-window register and the mixer sits a delay line of
-4 - D cycles, with the tail windows inserted at its output. Every pass
-therefore reaches the mixer 9 cycles after its first grant, whatever its
-offset, and back-to-back passes with different window starts follow each
-other without a gap or an overlap.
+Between the aligned-window register and the mixer sits a delay line: 4 cycles
+for the first word's windows and 4 - D cycles for all others, with the tail
+windows inserted at its output. Window j of every pass therefore reaches the
+mixer 9 + j cycles after the pass's first grant, whatever its offset, and
+back-to-back passes with different window starts follow each other without a
+gap or an overlap.
 
 NCO mixer. The phase of window sample j is p_j = (j * F) mod 2^32, starting
 at 0 for every pass. The phase index is p_j[31:26]. With
@@ -197,7 +204,8 @@ the mixed sample is
    u_I = (x_I * C + x_Q * S) >>> 7
    u_Q = (x_Q * C - x_I * S) >>> 7
 
-which fits 10 bits. Two samples are mixed each cycle from one 32-bit phase
+which never exceeds 180 in magnitude, so 9 bits hold it. Two samples are
+mixed each cycle from one 32-bit phase
 accumulator that advances by 2F.
 
 Decimate-by-8 filter. The filter sums eight consecutive mixed samples and
@@ -208,6 +216,7 @@ scales the sum:
    d_I[m] = (sum_{j=8m..8m+7} u_I[j]) >>> 3        (10 bits)
 
 and alike for Q, giving 2,048 decimated samples a pass, one every 4 cycles.
+The result fits 9 bits and is carried sign-extended to 10.
 
 Correlator
 ~~~~~~~~~~

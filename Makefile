@@ -1,0 +1,43 @@
+# barite_srch: RTL to GDS
+#
+# make ci        what CI runs on every landing
+# make signoff   full rebuild to GDS, then the sign-off command and the own checks
+
+SHELL := /bin/bash
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := build
+SIGNOFF_CONFIG := signoff/barite_srch.toml
+CORES ?= 8
+
+.PHONY: help vectors model-test lock design-check ci ci-function ci-flow ci-early signoff
+
+help:
+	@sed -n '3,5p' Makefile
+
+# reference model and test vectors, for the LANES of the top
+LANES := $(shell sed -n 's/.*parameter int LANES = \([0-9]*\).*/\1/p' rtl/barite_srch.sv)
+
+vectors:
+	python3 model/gen_cases.py --lanes $(LANES) --out tests/cases/srch
+
+model-test:
+	python3 model/test_model.py
+
+# sign-off command, function group
+lock:
+	signoff lock
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CORES) --out $(BUILD)/signoff/ci_function
+
+-include tb/tb.mk
+-include flow/flow.mk
+
+ci:
+	bash scripts/ci.sh
+
+check-vectors:
+	python3 model/gen_cases.py --lanes $(LANES) --check --out tests/cases/srch
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(CORES) --out $(BUILD)/signoff/ci_early
