@@ -56,7 +56,7 @@ First review
      - medium
      - The aligner keeps the first word's leading samples and appends them
        at the end, so every pass reads exactly 2,048 words.
-     - ``test=offsets`` (every offset, latency at offsets 0 and 7)
+     - ``test=offsets`` (every offset, with the latency measured at each)
    * - 5
      - cap_rst_n alone mid-capture leaves the read pointer ahead of the write
        pointer, so the core side sees 11 words in an 8-word FIFO.
