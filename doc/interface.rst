@@ -293,7 +293,32 @@ the core side is in reset (STATUS bit 7, ERROR bit 5).
        slot, then advances SNAP_INDEX by one part
      - (only the core reset)
 
-A write of COMMAND with bit 0 clear has no effect and responds OKAY.
+A write of COMMAND with bit 0 clear, or without wstrb[0], has no effect and
+responds OKAY.
+
+Further rules where requests meet:
+
+- Address bits 1:0 are ignored. Writes to read-only registers are ignored and
+  respond OKAY. Reads of COMMAND and REF_DATA return 0 with OKAY. Offset
+  0x01C and every offset above 0x054 respond DECERR.
+- Unstrobed bytes of REF_DATA are written as 0. A PASS_CTRL write merges the
+  strobed bytes with the stored value and pushes in every case.
+- A read command and a write command accepted in the same cycle reach the
+  core side in the order write, then read.
+- SNAP_DATA takes SNAP_INDEX when the read is accepted and advances it only
+  when the read succeeds. A SNAP_INDEX write accepted after the read wins.
+- REF_INDEX wraps from channel 1, lane LANES - 1, word 7 to channel 0, lane
+  0, word 0. References valid is set only by an accepted write of word 7 of
+  lane LANES - 1.
+- A channel is busy for reference writes from the push of a pass that
+  enables it until that pass is done on the channel.
+- A full queue is judged before a pass start that frees an entry in the same
+  cycle, so such a push is refused.
+- A command refused because the core side is in reset sets ERROR bit 5 only,
+  except a SNAP_DATA read, which sets bits 5 and 6. A command waiting when the
+  core side enters reset is answered with SLVERR at once.
+- After a pass with a scan, the next pass starts 2 to 6 cycles after the last
+  record of the scan is accepted.
 
 Interrupt
 ~~~~~~~~~
@@ -301,7 +326,8 @@ Interrupt
 IRQ_STATUS bit 0 sets when a capture ends with the snapshot valid, bit 1 when
 a pass is done (plan, Pass scheduling), bit 2 when a capture is aborted, and
 bit 3 when a command is refused. Each completion sets its bit exactly once.
-irq is high while any IRQ_STATUS bit is set together with its enable. A
+irq is high while any IRQ_STATUS bit is set together with its enable, one
+cfg_clk cycle after the bit sets. A
 status bit that sets in the same cycle as a write of 1 clears it stays set.
 
 Resets
