@@ -236,7 +236,10 @@ in 18 bits (the product of the sample with the conjugate reference). At the
 end of a segment every lane copies its accumulator pair into its dump
 register and restarts.
 
-The lanes and each reference register sit behind clock gates. References are
+The accumulators and the dump registers of a channel each sit behind one
+clock gate, and every 32-chip word of a lane's reference behind its own, so a
+reference write needs no hold path through the ring. The dump registers form
+a shift chain that the energy unit drains. References are
 written only while the channel is idle, at rotation 0, which is where a ring
 stands after every complete pass.
 
@@ -264,7 +267,9 @@ and each bin in ascending order. Every energy strictly greater than the
 threshold leaves as one record. The threshold is taken when the scan starts.
 A record is held until the result stream accepts it. The scan is the tail of
 its pass: the next pass starts only after the last record of every enabled
-channel has been accepted.
+channel has been taken into the result stream's output register, so no scan
+read ever meets a drain of the next pass on the bank. The scan reads one word
+in at most 5 cycles and offers at most one record every 2 cycles.
 
 Result record
 ~~~~~~~~~~~~~
