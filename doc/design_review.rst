@@ -36,7 +36,8 @@ First review
      - high
      - res_ready, axi_bready and axi_rready go straight to the load enables
        of their output registers.
-     - ``test=backpressure`` and ``test=registers`` (random ready patterns);
+     - ``test=crossing`` (its backpressure part) and ``test=registers``
+       (random ready patterns);
        port timing in func and capture
    * - 3
      - A select synchronized into scan_clk needs scan_clk edges to switch, so
@@ -56,14 +57,15 @@ First review
      - medium
      - The aligner keeps the first word's leading samples and appends them
        at the end, so every pass reads exactly 2,048 words.
-     - ``test=offsets`` (every offset, with the latency measured at each)
+     - ``test=workload`` (its offsets passes: every offset, with the latency
+       measured at each)
    * - 5
      - cap_rst_n alone mid-capture leaves the read pointer ahead of the write
        pointer, so the core side sees 11 words in an 8-word FIFO.
      - medium
      - The FIFO resets as one unit: both sides are held in reset while
        either pin is low.
-     - ``test=cap_reset``, ``test=resets_together``
+     - ``test=reset_cap``, ``test=reset_sweep``
    * - 6
      - A one-cycle cfg strobe is seen on two core edges, and a one-cycle core
        pulse can fall between cfg edges.
@@ -86,14 +88,14 @@ First review
      - A core reset clears references valid, and passes are refused until the
        references are loaded again. Every clock gate is forced open while its
        domain's reset is asserted.
-     - ``test=core_reset``; ``make reset-x`` (four-state reset simulation)
+     - ``test=reset_core``; ``make reset-x`` (four-state reset simulation)
    * - 9
      - A peak scan stalled by res_ready shares the PCS bank with the next
        pass's drain, so energies are lost.
      - medium
      - A scan is the tail of its pass, and the next pass starts only after
        its last record is accepted.
-     - ``test=backpressure`` (res_ready low during a scan with a pass queued)
+     - ``test=crossing`` (res_ready low during a scan with a pass queued)
    * - 10
      - An RVT tree with the controller, three buffer levels and two gates in
        series reaches 420 to 500 ps at SS, above the 420 ps target.
@@ -138,7 +140,7 @@ Second review
      - A delay line of 0 to 4 cycles after the aligned-window register, with
        the previous pass's tail windows inserted from their own registers,
        brings every pass to the mixer 9 cycles after its first grant.
-     - ``test=offsets`` (offset 7 then 0, back to back); assertions in the
+     - ``test=workload`` (offset 7 then 0, back to back); assertions in the
        replay channel
    * - 14
      - A reset of cfg or core alone returns one end of a toggle crossing to
@@ -146,7 +148,7 @@ Second review
      - medium
      - Both ends of every toggle are reset by the link reset, which either
        pin asserts, so they return to 0 together.
-     - ``test=cfg_reset``, ``test=core_reset``, ``test=crossing``
+     - ``test=reset_cfg``, ``test=reset_core``, ``test=crossing``
    * - 15
      - Core-to-cfg hold is timed only at the smallest cfg_clk offset, which
        is the optimistic end for that direction.
@@ -169,4 +171,4 @@ Second review
        passes are refused until a complete capture is stored. The capture
        front is free-running, and the core side stores only words taken
        after a capture command.
-     - ``test=cap_reset``, ``test=core_reset``
+     - ``test=reset_cap``, ``test=reset_core``

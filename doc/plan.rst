@@ -398,7 +398,7 @@ all. In test mode the synchronizers pass their pin through.
 
 Each reset pin must be held low for at least 64 ns. That covers the
 synchronizer, the clock gate latency and the pipeline flush of every domain,
-including the slowest, cap_clk (32 cycles).
+including the slowest, cap_clk (31 cycles).
 
 Floorplan
 ---------
@@ -408,4 +408,48 @@ To be completed from the first synthesis.
 Verification
 ------------
 
-To be completed.
+The reference model (``model/barite_model.py``) implements the arithmetic of
+this plan bit for bit. ``model/gen_cases.py`` turns it into the vectors in
+``tests/cases/srch``: a 32,768-sample DFE stimulus, the expected snapshot,
+both channels' references, and two pass sets (six back-to-back workload
+passes, and ten passes that cover every window offset) with their expected
+records. ``make check-vectors`` regenerates them and fails on any difference.
+
+The top-level testbench (``tb/barite_srch_tb.sv``) is written from the
+interface specification and checks the block at its ports only. Its runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - ``test=workload``
+     - capture, snapshot read back, references, the workload passes back to
+       back and the offset passes; prints the pass interval and the replay
+       latency; the window for power
+   * - ``test=registers``
+     - every register and address, byte lanes, W1C, DECERR, random ready
+       patterns on axi_bready and axi_rready
+   * - ``test=reset_core``, ``test=reset_cap``, ``test=reset_cfg``
+     - each reset alone in mid-traffic at 64 ns, with an access in the first
+       cycle after it ends
+   * - ``test=reset_all``, ``test=reset_sweep``
+     - all resets together from random traffic, and each reset swept over the
+       cycles of a FIFO word transfer and of a command round trip
+   * - ``test=refused``
+     - every refusal and ERROR bit, capture aborted by lost words
+   * - ``test=crossing``
+     - one push gives one pass and one completion one interrupt at both
+       cfg/core phases, resets after odd and even event counts, result
+       backpressure with a scan stalled and a pass queued
+
+To keep all runs within 40 s of simulation, the DFE samples of a full capture
+are driven on a cap_clk four times faster than nominal. The arithmetic and
+the handshakes are cycle-based, so this changes nothing but the run time. The
+plusarg ``+nominal_captures`` runs every capture at the nominal period.
+
+Own scripts cover what the sign-off command does not: ``make pulse-count``
+counts root pulses of both clock controllers and the cfg mux in every mode
+(none shorter than half a period, exactly one or two in capture), and
+``make reset-x`` runs the whole block in Icarus with four-state values and
+fails when a control output is unknown after reset.

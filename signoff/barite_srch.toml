@@ -35,3 +35,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement"
+
+# activity for power: the back-to-back passes of the workload run
+[power]
+workload = "test=workload"
+from_ns = "passes_start_ns"
+to_ns = "workload_end_ns"
