@@ -155,7 +155,8 @@ word 2,047's write. The core side takes a word from
 the FIFO in every phase-1 slot in which the FIFO is not empty, and discards it
 when no capture is in progress. A capture ends with the snapshot valid. A
 capture is aborted, and the snapshot marked invalid, when a word with the gap
-mark arrives during it or when the cap-side reset cuts it. The snapshot is
+mark arrives as its word 1 to 2,047 (a gap before word 0 lies before the
+capture, as it does after a core reset) or when the cap-side reset cuts it. The snapshot is
 also invalid after a core reset. A pass is refused while the snapshot is
 invalid or a capture is in progress, and a capture is refused while a pass is
 queued or running.

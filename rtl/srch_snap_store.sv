@@ -54,7 +54,8 @@ module srch_snap_store (
       end else if (capturing && !fifo_rst_n) begin
         capturing <= 1'b0;
         cap_reset_abort <= 1'b1;
-      end else if (capture_write && fifo_data[128]) begin
+      // a gap on word 0 lies before the capture, as after a core reset
+      end else if (capture_write && fifo_data[128] && capture_word != 11'd0) begin
         capturing <= 1'b0;
         cap_lost <= 1'b1;
       end else if (capture_write && capture_word == 11'd2047) begin
