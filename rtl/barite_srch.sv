@@ -1,5 +1,5 @@
 module barite_srch #(
-  parameter int LANES = 32
+  parameter int LANES = 16
 ) (
   input  logic        core_clk,
   input  logic        cap_clk,
