@@ -39,7 +39,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -79,7 +79,9 @@
       "+test=reset_all +seed=5",
       "+test=reset_sweep +seed=7",
       "+test=refused",
-      "+test=crossing +seed=13"
+      "+test=crossing +seed=13",
+      "+test=limits",
+      "+test=scan_modes"
     ]
   },
   "spec": "doc/plan.rst",

@@ -441,13 +441,30 @@ interface specification and checks the block at its ports only. Its runs:
      - every refusal and ERROR bit, capture aborted by lost words
    * - ``test=crossing``
      - one push gives one pass and one completion one interrupt at both
-       cfg/core phases, resets after odd and even event counts, result
-       backpressure with a scan stalled and a pass queued
+       cfg/core phases, one capture-done interrupt at each alignment, a
+       capture started in the first cycle after a core reset, resets after
+       odd and even event counts, result backpressure with a scan stalled and
+       a pass queued
+   * - ``test=limits``
+     - energy sums just above and below 2^24, overwrite and accumulate with
+       saturation; resets of either side with FIFO words in flight
+   * - ``test=scan_modes``
+     - shift pulses and recovery, then capture visits with no burst, one
+       pulse and two pulses, seen at the ports as CYCLE advancing by 0, 1 and
+       2 and as a held DFE sample taken once or marked as a gap
 
 To keep all runs within 40 s of simulation, the DFE samples of a full capture
-are driven on a cap_clk four times faster than nominal. The arithmetic and
-the handshakes are cycle-based, so this changes nothing but the run time. The
-plusarg ``+nominal_captures`` runs every capture at the nominal period.
+are driven on a cap_clk four times faster than nominal, and the captures of
+``test=limits`` and one capture of ``test=crossing`` run cap_clk at 64 ps,
+the FIFO's full rate. The arithmetic and the handshakes are cycle-based, so
+this changes nothing but the run time. The plusarg ``+nominal_captures`` runs
+the other captures at the nominal period.
+
+The mutant run (sign-off command, ``--only mutants``) caught 29 of 30 drawn
+mutants and 20 of 20 in control logic. The survivor forces open a reference
+word's clock gate during the core reset. The ring words have no reset, and a
+core reset clears references valid so every word must be written again, so
+no port shows the difference.
 
 Own scripts cover what the sign-off command does not: ``make pulse-count``
 counts root pulses of both clock controllers and the cfg mux in every mode

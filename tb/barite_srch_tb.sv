@@ -54,6 +54,10 @@ module barite_srch_tb;
   localparam int MAX_LATENCY = 5;
   localparam real RESET_NS   = 64.0;
 
+  // A cap_clk of 64 ps brings a word every 4.1 core cycles, just slower than the core side takes
+  // them, so one or two words are in flight at every pointer value of the capture FIFO.
+  localparam real FULL_RATE_CAP_PERIOD = 0.064;
+
   // run settings
   string test_name;
   int    seed;
@@ -575,10 +579,12 @@ module barite_srch_tb;
     axi_abort = 1'b0;
   endtask
 
-  // DFE samples
-  bit dfe_abort = 0;
-  int dfe_sent = 0;
-  int dfe_streams = 0;
+  // DFE samples, the vectors repeating after the last one
+  bit          dfe_abort = 0;
+  bit          dfe_constant = 0;
+  logic [23:0] stim_constant = '0;
+  int          dfe_sent = 0;
+  int          dfe_streams = 0;
 
   task automatic dfe_stream(input int first, input int count, input int spacing, input bit random_data = 0);
     dfe_streams++;
@@ -586,7 +592,7 @@ module barite_srch_tb;
     for (int n = 0; n < count && !dfe_abort; n++) begin
       @(negedge cap_clk);
       dfe_valid = 1'b1;
-      {dfe_i, dfe_q} = random_data ? 24'($urandom) : dfe_samples[first + n];
+      {dfe_i, dfe_q} = random_data ? 24'($urandom) : dfe_constant ? stim_constant : dfe_samples[(first + n) % SAMPLES];
       dfe_sent = n + 1;
       if (spacing > 1) begin
         @(negedge cap_clk);
@@ -653,6 +659,58 @@ module barite_srch_tb;
     end
   endtask
 
+  // capture front model: accepted sample n counts from the end of the cap reset
+  localparam int HALFBAND [11] = '{3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3};
+  localparam int STIM_VECTORS  = 0;
+  localparam int STIM_CONSTANT = 1;
+  localparam int STIM_SKIP     = 2;
+
+  int stim_kind = STIM_VECTORS;
+  int stim_skip = 0;
+
+  function automatic logic [23:0] stim_sample(input int n);
+    if (stim_kind == STIM_CONSTANT)
+      return stim_constant;
+    if (stim_kind == STIM_SKIP && n >= stim_skip)
+      return dfe_samples[(n + 1) % SAMPLES];
+    return dfe_samples[n % SAMPLES];
+  endfunction
+
+  function automatic logic [7:0] front_output(input int m, input bit rail_q);
+    longint      acc = 0;
+    logic [23:0] x;
+    for (int k = 0; k < 11; k++)
+      if (2 * m + 1 - k >= 0) begin
+        x = stim_sample(2 * m + 1 - k);
+        acc += HALFBAND[k] * (rail_q ? longint'($signed(x[11:0])) : longint'($signed(x[23:12])));
+      end
+    acc = (acc + 4096) >>> 13;
+    if (acc > 127)
+      acc = 127;
+    if (acc < -128)
+      acc = -128;
+    return 8'(acc);
+  endfunction
+
+  function automatic logic [127:0] front_word(input int w);
+    logic [127:0] word;
+    for (int k = 0; k < 8; k++) begin
+      word[16 * k +: 8] = front_output(8 * w + k, 0);
+      word[16 * k + 8 +: 8] = front_output(8 * w + k, 1);
+    end
+    return word;
+  endfunction
+
+  task automatic check_front_model();
+    logic [127:0] word;
+    stim_kind = STIM_VECTORS;
+    for (int w = 0; w < WORDS; w++) begin
+      word = front_word(w);
+      if (word !== snap_words[w])
+        fail($sformatf("front model gives %032h for word %0d, snap.hex %032h", word, w, snap_words[w]));
+    end
+  endtask
+
   // block start: every reset held from time zero for the minimum length
   task automatic start_block();
     logic [31:0] data;
@@ -695,6 +753,11 @@ module barite_srch_tb;
   task automatic set_cap_speed(input bit fast);
     @(posedge cap_clk);
     cap_period_now = fast ? cap_period / 4.0 : cap_period;
+  endtask
+
+  task automatic set_cap_period(input real period);
+    @(posedge cap_clk);
+    cap_period_now = period;
   endtask
 
   task automatic capture_full();
@@ -1893,11 +1956,107 @@ module barite_srch_tb;
       fail($sformatf("records %s", what));
   endtask
 
+  // core reset released in a core cycle that starts with a cfg rising edge, or in the one after
+  task automatic core_reset_at(input bit cfg_edge_first);
+    core_rst_n = 1'b0;
+    #(RESET_NS);
+    if (cfg_edge_first)
+      @(posedge cfg_clk);
+    else
+      @(negedge cfg_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  // CYCLE is read at cfg edges, so its parity shows the cfg/core alignment since the core reset
+  task automatic cycle_parity(output logic parity);
+    logic [31:0] first;
+    logic [31:0] again;
+    rd(ADDR_CYCLE, first);
+    rd(ADDR_CYCLE, again);
+    if (first[0] != again[0])
+      fail("CYCLE parity at cfg edges changes without a core reset");
+    parity = first[0];
+  endtask
+
+  // The core reset spans the push of stream word 12, so word 13 reaches the FIFO with the gap
+  // mark and becomes word 0 of a capture that starts as soon as the core side takes it.
+  localparam int RESTART_WORD = 13;
+
+  task automatic capture_after_core_reset(input bit cfg_edge_first, output logic parity);
+    logic [31:0]  data;
+    logic [1:0]   resp;
+    logic [127:0] value;
+    int           attempts = 0;
+    int           first = -1;
+    int           word;
+
+    reset_pulse(0, 1, 0);
+    cfg_wait(4);
+    stim_kind = STIM_VECTORS;
+    dfe_sent = 0;
+    fork
+      dfe_stream(0, 2 * SAMPLES, 4);
+    join_none
+    wait (dfe_sent >= 16 * RESTART_WORD - 2);
+    core_reset_at(cfg_edge_first);
+    do begin
+      axi_write(ADDR_COMMAND, 1, 4'hF, resp, 1);
+      attempts++;
+    end while (resp === SLVERR && attempts < 4);
+    expect_value("capture command after the core reset", resp, OKAY);
+    rd(ADDR_ERROR, data);
+    if (data != (attempts > 1 ? 32'h1 << ERR_CORE_RESET : 0))
+      fail($sformatf("ERROR %02h after %0d capture commands following the core reset", data, attempts));
+    clear_errors();
+
+    if (fast_captures)
+      set_cap_period(FULL_RATE_CAP_PERIOD * core_period);
+    wait (dfe_sent >= 16 * (RESTART_WORD + WORDS + 2));
+    wait_status(32'h3, 32'h2, 200, "the end of the capture after the core reset");
+    dfe_stop();
+    set_cap_speed(0);
+
+    // exactly one capture done event
+    expect_errors(0, 1 << IRQ_CAPTURE_DONE, "after the capture following the core reset");
+    check_irq_pin();
+    wr(ADDR_IRQ_STATUS, 1 << IRQ_CAPTURE_DONE);
+    cfg_wait(100);
+    expect_errors(0, 0, "after clearing capture done");
+
+    // words against the model, from the first word after the reset
+    read_snap_word(0, 1, value);
+    for (int w = RESTART_WORD - 4; w <= RESTART_WORD + 4; w++)
+      if (front_word(w) == value)
+        first = w;
+    if (first != RESTART_WORD)
+      fail($sformatf("snapshot word 0 is stream word %0d, expected word %0d after the core reset", first, RESTART_WORD));
+    foreach (snap_check_words[i]) begin
+      word = snap_check_words[i];
+      read_snap_word(word, 1, value);
+      if (value !== front_word(first + word))
+        fail($sformatf("snapshot word %0d is %032h, expected %032h", word, value, front_word(first + word)));
+    end
+    for (int w = 1; w < 5; w++) begin
+      read_snap_word(w, 1, value);
+      if (value !== front_word(first + w))
+        fail($sformatf("snapshot word %0d is %032h, expected %032h", w, value, front_word(first + w)));
+    end
+    read_snap_word(WORDS - 1, 1, value);
+    if (value !== front_word(first + WORDS - 1))
+      fail($sformatf("last snapshot word is %032h, expected %032h", value, front_word(first + WORDS - 1)));
+
+    cycle_parity(parity);
+    $display("note: capture after a core reset, %0d command(s), CYCLE parity %0d", attempts, parity);
+  endtask
+
   task automatic test_crossing();
     logic [31:0] data;
+    logic        parity [2];
     wr(ADDR_IRQ_ENABLE, 32'hF);
     prepare_passes(1);
     expect_errors(0, 0, "after the capture");
+    cycle_parity(parity[0]);
     run_clear();
     run_sync_stamp();
     pass_once(0, 1);
@@ -1941,6 +2100,282 @@ module barite_srch_tb;
     cfg_step();
     reset_pulse(1, 0, 0);
     quiet_after_reset("after the second core reset");
+
+    // capture done at the other alignment, the capture starting right after a core reset
+    core_reset_at(0);
+    cfg_wait(8);
+    cycle_parity(parity[1]);
+    capture_after_core_reset(parity[1] == parity[0], parity[1]);
+    if (parity[1] == parity[0])
+      fail("the capture after the core reset has the alignment of the first one");
+  endtask
+
+  // energy sums near 2^24
+  // A constant sample of (384, 352) gives y = (24, 22) and decimated samples of (23, 21) with
+  // F = 0. Each lane then sees (23 P + 21 Q, 21 P - 23 Q), P and Q being the sums of its I and Q
+  // chips. The counts of -1 chips below put most lanes just above 2^24, where the carry into
+  // bit 24 of the energy sum matters, and a few just below it.
+  localparam logic [23:0] LIMIT_SAMPLE = {12'd384, 12'd352};
+  localparam int          LIMIT_SETS   = 32;
+
+  int limit_negative_i [LIMIT_SETS] = '{122, 124, 1, 14, 115, 5, 96, 30, 46, 123, 112, 128, 122, 128, 116, 90,
+                                         6, 121, 123, 38, 33, 89, 123, 37, 38, 0, 104, 6, 0, 39, 12, 0};
+  int limit_negative_q [LIMIT_SETS] = '{95, 37, 83, 107, 22, 94, 6, 121, 0, 33, 109, 37, 21, 79, 25, 4,
+                                         97, 29, 96, 126, 4, 1, 30, 127, 0, 94, 0, 9, 0, 4, 104, 49};
+
+  function automatic logic [31:0] limit_ref(input int channel, input int lane, input int word);
+    int          set = (channel * lanes + lane) % LIMIT_SETS;
+    int          negative = word < 4 ? limit_negative_i[set] : limit_negative_q[set];
+    logic [31:0] chips;
+    for (int c = 0; c < 32; c++)
+      chips[c] = 32 * (word % 4) + c < negative;
+    return chips;
+  endfunction
+
+  // phase index 0 throughout, so C = 127 and S = 0
+  function automatic longint limit_sum(input int channel, input int lane);
+    int     set = (channel * lanes + lane) % LIMIT_SETS;
+    longint chips_i = 128 - 2 * limit_negative_i[set];
+    longint chips_q = 128 - 2 * limit_negative_q[set];
+    longint x_i;
+    longint x_q;
+    longint d_i;
+    longint d_q;
+    longint a_i;
+    longint a_q;
+    stim_kind = STIM_CONSTANT;
+    x_i = longint'($signed(front_output(100, 0)));
+    x_q = longint'($signed(front_output(100, 1)));
+    d_i = (8 * ((x_i * 127) >>> 7)) >>> 3;
+    d_q = (8 * ((x_q * 127) >>> 7)) >>> 3;
+    a_i = d_i * chips_i + d_q * chips_q;
+    a_q = d_q * chips_i - d_i * chips_q;
+    return a_i * a_i + a_q * a_q;
+  endfunction
+
+  function automatic int limit_energy(input int channel, input int lane, input int shift);
+    longint energy = limit_sum(channel, lane) >> shift;
+    return energy > 65535 ? 65535 : int'(energy);
+  endfunction
+
+  function automatic logic [127:0] limit_desc(input int tag, input int shift, input bit overwrite);
+    logic [31:0] ctrl = (32'(tag) << 16) | (32'(shift) << 4) | (32'h1 << 3) | (32'(overwrite) << 2) | 32'h3;
+    return {ctrl, 32'h0, 16'd1029, 32'h0, 16'd0};
+  endfunction
+
+  task automatic limit_pass(input int tag, input int shift, input bit overwrite, input int threshold,
+                            input int stored_shift);
+    logic [127:0] desc = limit_desc(tag, shift, overwrite);
+    logic [63:0]  record;
+    int           energy;
+    wr(ADDR_THRESHOLD, threshold);
+    run_clear();
+    run_sync_stamp();
+    run_add(0, 0, desc);
+    run_until_idle(6 * PASS_CYCLES);
+    for (int channel = 0; channel < 2; channel++)
+      for (int lane = 0; lane < lanes; lane++)
+        for (int bin = 0; bin < 16; bin++) begin
+          energy = limit_energy(channel, lane, shift);
+          if (!overwrite)
+            energy += limit_energy(channel, lane, stored_shift);
+          if (energy > 65535)
+            energy = 65535;
+          if (energy > threshold) begin
+            record = {run_stamp[0][28:0], 8'(tag), 1'(channel), 6'(lane), 4'(bin), 16'(energy)};
+            expected_records[channel].push_back(record);
+          end
+        end
+    check_records($sformatf("pass %02h on the constant snapshot", tag));
+  endtask
+
+  task automatic test_limits();
+    logic [127:0] value;
+    logic [127:0] expected;
+    int           mark;
+
+    // a core reset and a cap reset among words in flight, then the capture, all at the full rate
+    wr(ADDR_IRQ_ENABLE, 32'hF);
+    reset_pulse(0, 1, 0);
+    cfg_wait(4);
+    set_cap_period(FULL_RATE_CAP_PERIOD * core_period);
+    stim_constant = LIMIT_SAMPLE;
+    dfe_constant = 1;
+    dfe_sent = 0;
+    fork
+      dfe_stream(0, 16 * (WORDS + 160), 4);
+    join_none
+    wait (dfe_sent >= 16 * 40 + 5);
+    reset_pulse(1, 0, 0);
+    mark = dfe_sent + 16 * 30 + 9;
+    wait (dfe_sent >= mark);
+    reset_pulse(0, 1, 0);
+
+    // the filter settles within the first word after the cap reset
+    mark = dfe_sent + 40;
+    wait (dfe_sent >= mark);
+    write_resp(ADDR_COMMAND, 1, OKAY);
+    wait (dfe_streams == 0);
+    dfe_constant = 0;
+    set_cap_period(cap_period);
+    wait_status(32'h3, 32'h2, 200, "the end of the capture at the full rate");
+    expect_errors(0, 1 << IRQ_CAPTURE_DONE, "after the capture at the full rate");
+    clear_errors();
+    stim_kind = STIM_CONSTANT;
+    expected = front_word(100);
+    for (int i = -1; i <= $size(snap_check_words); i++) begin
+      int word = i < 0 ? 0 : i == $size(snap_check_words) ? WORDS - 1 : snap_check_words[i];
+      read_snap_word(word, 1, value);
+      if (value !== expected)
+        fail($sformatf("constant snapshot word %0d is %032h, expected %032h", word, value, expected));
+    end
+
+    // overwrite at shift 9, then add at shift 10 with saturation
+    wr(ADDR_REF_INDEX, 0);
+    for (int channel = 0; channel < 2; channel++)
+      for (int lane = 0; lane < lanes; lane++)
+        for (int word = 0; word < 8; word++)
+          write_resp(ADDR_REF_DATA, limit_ref(channel, lane, word), OKAY);
+    rd_expect(ADDR_STATUS, 32'hE, 32'hF);
+    run_measure = 0;
+    limit_pass(8'h61, 9, 1, 0, 0);
+    limit_pass(8'h62, 10, 0, 49200, 9);
+    rd_expect(ADDR_ERROR, 0);
+  endtask
+
+  // scan and capture modes at the ports
+  task automatic scan_clk_pulse();
+    scan_clk = 1'b1;
+    #5;
+    scan_clk = 1'b0;
+    #5;
+  endtask
+
+  // One visit to capture mode, with a burst of one (0) or two (1) pulses, or none (-1) when scan_en
+  // stays low. An offered sample is held through the burst, so each pulse registers it once.
+  // test_mode and scan_en change on core falling edges, clear of the edges that sample them.
+  task automatic capture_visit(input int burst, input bit offer, input logic [23:0] sample);
+    cfg_step();
+    @(negedge core_clk);
+    test_burst_len = burst == 1;
+    test_mode = 1'b1;
+    #10;
+    scan_en = burst >= 0;
+    #20;
+    scan_en = 1'b0;
+    if (offer) begin
+      @(negedge cap_clk);
+      {dfe_i, dfe_q} = sample;
+      dfe_valid = 1'b1;
+      repeat (16)
+        @(negedge cap_clk);
+      dfe_valid = 1'b0;
+      #10;
+    end else
+      #40;
+    scan_clk_pulse();
+    test_mode = 1'b0;
+    #10;
+  endtask
+
+  task automatic cycle_across_visit(input int burst, output int advance, output int cycles);
+    logic [31:0] first;
+    logic [31:0] last;
+    longint      accepted;
+    rd(ADDR_CYCLE, first);
+    accepted = read_accept_cycle;
+    capture_visit(burst, 0, '0);
+    rd(ADDR_CYCLE, last);
+    advance = int'(last - first);
+    cycles = int'(read_accept_cycle - accepted);
+  endtask
+
+  // the capture in progress sees the held sample as often as the cap burst registers it
+  localparam int VISIT_WORD = 3;
+
+  task automatic sample_across_visit(input int burst);
+    logic [127:0] value;
+    int           check_words = burst == 1 ? VISIT_WORD : VISIT_WORD + 3;
+    reset_pulse(0, 1, 0);
+    cfg_step();
+    write_resp(ADDR_COMMAND, 1, OKAY);
+    dfe_stream(0, 16 * VISIT_WORD, 4);
+    repeat (40)
+      @(negedge cap_clk);
+    capture_visit(burst, 1, dfe_samples[16 * VISIT_WORD]);
+    repeat (8)
+      @(negedge cap_clk);
+    dfe_stream(16 * VISIT_WORD + 1, 48, 4);
+    cfg_wait(60);
+
+    // one pulse takes the sample, two take it and drop its copy, none leaves it out
+    stim_kind = burst == -1 ? STIM_SKIP : STIM_VECTORS;
+    stim_skip = 16 * VISIT_WORD;
+    if (burst == 1) begin
+      rd_expect(ADDR_STATUS, 0, 32'h3);
+      expect_errors(1 << ERR_LOST_WORDS, 1 << IRQ_CAPTURE_ABORT, "after a sample registered twice in capture mode");
+    end else begin
+      rd_expect(ADDR_STATUS, 1, 32'h3);
+      expect_errors(0, 0, $sformatf("after a capture visit with burst %0d", burst));
+    end
+    for (int w = 0; w < check_words; w++) begin
+      read_snap_word(w, 1, value);
+      if (value !== front_word(w))
+        fail($sformatf("burst %0d: snapshot word %0d is %032h, expected %032h", burst, w, value, front_word(w)));
+    end
+    reset_pulse(0, 1, 0);
+    cfg_wait(40);
+    clear_errors();
+  endtask
+
+  task automatic test_scan_modes();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    int          advance [3];
+    int          cycles [3];
+
+    // shift pulses, then every reset; the chains exist only in the netlist, so only recovery is judged
+    monitor_on = 0;
+    cfg_step();
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    #10;
+    scan_en = 1'b1;
+    #10;
+    repeat (8) begin
+      scan_in = 16'($urandom);
+      scan_clk_pulse();
+    end
+    scan_en = 1'b0;
+    #40;
+    scan_clk_pulse();
+    test_mode = 1'b0;
+    #10;
+    cfg_step();
+    reset_pulse(1, 1, 1);
+    monitor_on = 1;
+    axi_read(ADDR_ID, data, resp, 1);
+    expect_value("ID read after the shift", {resp, data}, {OKAY, ID_VALUE});
+    records_seen.delete();
+    cfg_wait(8);
+    check_after_full_reset();
+
+    // CYCLE gains exactly the burst over a visit without one
+    for (int burst = -1; burst <= 1; burst++)
+      cycle_across_visit(burst, advance[burst + 1], cycles[burst + 1]);
+    $display("note: CYCLE advanced %0d, %0d and %0d over %0d cfg cycles", advance[0], advance[1], advance[2], cycles[0]);
+    if (cycles[1] != cycles[0] || cycles[2] != cycles[0])
+      fail("capture visits of different lengths");
+    if (advance[0] < 2 * cycles[0] - 84 || advance[0] > 2 * cycles[0] - 76)
+      fail($sformatf("CYCLE advanced %0d over %0d cfg cycles with 80 ns in test mode", advance[0], cycles[0]));
+    if (advance[1] != advance[0] + 1 || advance[2] != advance[0] + 2)
+      fail($sformatf("core bursts of %0d and %0d pulses, expected 1 and 2", advance[1] - advance[0],
+                     advance[2] - advance[0]));
+
+    // the cap burst seen through a capture
+    for (int burst = -1; burst <= 1; burst++)
+      sample_across_visit(burst);
+    rd_expect(ADDR_ERROR, 0);
   endtask
 
   // main
@@ -1961,11 +2396,12 @@ module barite_srch_tb;
     void'($urandom(seed));
     fast_captures = !$test$plusargs("nominal_captures");
     load_vectors();
+    check_front_model();
     case (test_name)
       "workload":     watchdog_ns = 1.5e6;
       "reset_core":   watchdog_ns = 2.0e6;
       "reset_sweep":  watchdog_ns = 2.0e6;
-      "registers", "reset_cap", "reset_cfg", "reset_all", "refused", "crossing":
+      "registers", "reset_cap", "reset_cfg", "reset_all", "refused", "crossing", "limits", "scan_modes":
         watchdog_ns = 1.5e6;
       default:
         fail("unknown test");
@@ -2043,6 +2479,22 @@ module barite_srch_tb;
     wait (block_started);
     if (test_name == "crossing") begin
       test_crossing();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    wait (block_started);
+    if (test_name == "limits") begin
+      test_limits();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    wait (block_started);
+    if (test_name == "scan_modes") begin
+      test_scan_modes();
       finish_pass();
     end
   end

@@ -16,7 +16,9 @@ BENCH_RUNS := \
   test=reset_all,seed=5 \
   test=reset_sweep,seed=7 \
   test=refused \
-  test=crossing,seed=13
+  test=crossing,seed=13 \
+  test=limits \
+  test=scan_modes
 
 .PHONY: bench bench-build pulse-count reset-x
 
