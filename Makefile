@@ -9,7 +9,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/barite_srch.toml
 CORES ?= 8
 
-.PHONY: help vectors model-test lock design-check ci ci-function ci-flow ci-early signoff
+.PHONY: help vectors model-test lock ci ci-function ci-flow ci-early check-floorplan check-vectors
 
 help:
 	@sed -n '3,5p' Makefile
@@ -32,6 +32,7 @@ ci-function:
 
 -include tb/tb.mk
 -include flow/flow.mk
+-include flow/closure.mk
 
 ci:
 	bash scripts/ci.sh
@@ -41,3 +42,8 @@ check-vectors:
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(CORES) --out $(BUILD)/signoff/ci_early
+
+# flow through placement, with the checks of the flow's own scripts
+ci-flow: flow-check flow-check-fail place
+
+check-floorplan: floorplan-check floorplan-check-fail

@@ -33,7 +33,7 @@ function_group() {
 
 # flow through global placement, then the checks on the placed database
 flow_group() {
-  step flow_place make ci-flow CORES=8
+  step flow_place make ci-flow
   step floorplan_check make check-floorplan
   step signoff_early make ci-early CORES=4
 }

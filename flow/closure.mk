@@ -1,0 +1,124 @@
+CLOSURE_BUILD = $(FLOW_ROOT)/build/closure
+CLOSURE_RESULTS = $(CLOSURE_BUILD)/results
+CLOSURE_LOGS = $(CLOSURE_BUILD)/logs
+CLOSURE_REPORTS = $(CLOSURE_BUILD)/reports
+CLOSURE_STAMPS = $(CLOSURE_BUILD)/stamps
+CLOSURE_THREADS = 6
+
+# Long H-tree branches take one large buffer every 100 um rather than a
+# chain of small ones. Stock settings gave 480 ps of insertion at the slow
+# corner, these 440 ps.
+CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+	-distance_between_buffers 100 -branching_point_buffers_distance 80
+
+# Clock tree, routing and final report hooks of this stage of the flow.
+# Timing is repaired once, after the tree, because a second hold repair at
+# global route takes as long again. A hold margin of 20 ps found 18,500
+# endpoints to mend and stopped at the buffer limit (RSZ-0060), 10 ps found
+# 9,800 and stayed within it.
+CLOSURE_HOOKS = \
+	PRE_CTS_TCL=$(FLOW_ROOT)/flow/cts_plan.tcl \
+	POST_CTS_TCL=$(FLOW_ROOT)/flow/post_cts_repair.tcl \
+	POST_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/route.tcl \
+	PRE_FINAL_REPORT_TCL=$(FLOW_ROOT)/flow/finish.tcl \
+	CTS_ARGS="$(CTS_ARGS)" \
+	SKIP_REPORT_METRICS=1 \
+	SKIP_INCREMENTAL_REPAIR=1 \
+	HOLD_SLACK_MARGIN=10
+
+CLOSURE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
+	WORK_HOME=$(CLOSURE_BUILD) \
+	RESULTS_DIR=$(CLOSURE_RESULTS) \
+	LOG_DIR=$(CLOSURE_LOGS) \
+	REPORTS_DIR=$(CLOSURE_REPORTS) \
+	OBJECTS_DIR=$(CLOSURE_BUILD)/objects \
+	NUM_CORES=$(CLOSURE_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	$(CLOSURE_HOOKS)
+
+# Same stamps as the placement stages: the hash of the inputs decides.
+define closure_stage
+	@mkdir -p $(CLOSURE_STAMPS) $(CLOSURE_LOGS)
+	@hash=$$( { cat $(2); echo '$(FLOW_DONT_USE) $(CLOSURE_HOOKS)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$hash" = "$$(cat $(CLOSURE_STAMPS)/$(1) 2>/dev/null)" ]; then \
+		echo "$(1): inputs unchanged"; \
+	else \
+		rm -f $(CLOSURE_STAMPS)/$(1); \
+		start=$$(date +%s); \
+		$(CLOSURE_ORFS) $(3) || exit 1; \
+		echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(CLOSURE_LOGS)/$(1).time; \
+		echo $$hash > $(CLOSURE_STAMPS)/$(1); \
+	fi
+endef
+
+CLOSURE_SDC_FILES = $(FLOW_SDC_FILES) $(addprefix $(FLOW_ROOT)/constraints/,func.sdc shift.sdc capture.sdc)
+CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_CONFIG) $(CLOSURE_SDC_FILES) \
+	$(addprefix $(FLOW_ROOT)/flow/,cts_plan.tcl post_cts_repair.tcl wire_rc.tcl)
+ROUTE_INPUTS = $(CLOSURE_STAMPS)/cts $(FLOW_ROOT)/flow/route.tcl
+FINISH_INPUTS = $(CLOSURE_STAMPS)/route $(FLOW_ROOT)/flow/finish.tcl
+
+.PHONY: cts route finish gds views clock-report clock-report-fail vt-share signoff-run
+
+# The placed design is copied in, so the placement build is only read.
+cts:
+	@mkdir -p $(CLOSURE_RESULTS)
+	@for file in 3_place.odb 3_place.sdc 1_2_yosys.v; do \
+		cmp -s $(FLOW_RESULTS)/$$file $(CLOSURE_RESULTS)/$$file || cp $(FLOW_RESULTS)/$$file $(CLOSURE_RESULTS)/; \
+	done
+	$(call closure_stage,cts,$(CTS_INPUTS),do-cts)
+
+route: cts
+	$(call closure_stage,route,$(ROUTE_INPUTS),do-route)
+
+finish: route
+	$(call closure_stage,finish,$(FINISH_INPUTS),do-finish)
+
+gds: finish
+	$(call closure_stage,gds,$(CLOSURE_STAMPS)/finish,do-gds)
+
+# Liberty and LEF views, one session a corner, so that no view mixes corners
+CLOSURE_VIEWS = $(CLOSURE_BUILD)/views
+
+views: gds
+	@mkdir -p $(CLOSURE_VIEWS)
+	@for corner in slow fast; do \
+		$(CLOSURE_ORFS) do-generate_abstract CORNERS=$$corner RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+		cp $(CLOSURE_RESULTS)/$(DESIGN_NAME).lib $(CLOSURE_VIEWS)/barite_srch_$$corner.lib; \
+	done
+	cp $(CLOSURE_RESULTS)/barite_srch.lef $(CLOSURE_RESULTS)/6_final.v $(CLOSURE_RESULTS)/6_final.spef \
+		$(CLOSURE_RESULTS)/6_final.gds $(CLOSURE_VIEWS)/
+	cp $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc \
+		$(FLOW_ROOT)/constraints/capture.sdc $(CLOSURE_VIEWS)/
+
+# insertion and skew per clock, mode and corner, on the tree's database and,
+# once routed, on the final one with its parasitics
+CLOCK_REPORT = $(CLOSURE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_report.tcl NUM_CORES=1
+CLOCK_MODES = func capture
+
+clock-report: cts
+	@status=0; for mode in $(CLOCK_MODES); do \
+		$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_cts_$$mode CLOCK_MODE=$$mode \
+			CLOCK_DB=$(CLOSURE_RESULTS)/4_cts.odb > /dev/null || status=1; \
+		grep -E '^(func|capture|FAIL)' $(CLOSURE_LOGS)/clock_report_cts_$$mode.log; \
+		if [ -f $(CLOSURE_RESULTS)/6_final.odb ]; then \
+			$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_final_$$mode CLOCK_MODE=$$mode \
+				CLOCK_DB=$(CLOSURE_RESULTS)/6_final.odb CLOCK_SPEF=$(CLOSURE_RESULTS)/6_final.spef > /dev/null || status=1; \
+			grep -E '^(func|capture|FAIL)' $(CLOSURE_LOGS)/clock_report_final_$$mode.log; \
+		fi; \
+	done; exit $$status
+
+# The report must fail against a tenth of the specification's skew limit.
+clock-report-fail: cts
+	! $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_case CLOCK_MODE=func \
+		CLOCK_DB=$(CLOSURE_RESULTS)/4_cts.odb CLOCK_LIMITS=$(FLOW_ROOT)/tests/cases/tight_clock_limits.tcl
+
+vt-share: cts
+	$(CLOSURE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/vt_share.tcl RUN_LOG_NAME_STEM=vt_share \
+		VT_DB=$(lastword $(wildcard $(CLOSURE_RESULTS)/4_cts.odb $(CLOSURE_RESULTS)/6_final.odb))
+
+SIGNOFF_OUT = $(BUILD)/signoff/full1
+
+signoff-run: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(CLOSURE_THREADS) --out $(SIGNOFF_OUT)

@@ -1,0 +1,143 @@
+# SRAM clock pins onto the register tree
+# Each bank takes the leaf of its own clock net's tree whose buffer lies
+# nearest its clk pin, and no two banks share a leaf, because a leaf that
+# drove four to six banks arrived 90 ps late at its registers. A net that
+# drives only banks got no tree, so the banks go back onto it as they were.
+proc leaf_nets {net} {
+  set leaves {}
+  set buffers {}
+  foreach load [$net getITerms] {
+    if {[$load getIoType] ne "INPUT"} continue
+    set inst [$load getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  if {![llength $buffers]} {
+    return [list $net]
+  }
+  foreach buffer $buffers {
+    set output [[$buffer getFirstOutput] getNet]
+    if {$output ne "NULL"} {
+      lappend leaves {*}[leaf_nets $output]
+    }
+  }
+  return $leaves
+}
+
+set block [ord::get_db_block]
+set taken {}
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name net_name
+  set inst [$block findInst $inst_name]
+  set pin [$inst findITerm clk]
+  set net [$block findNet $net_name]
+  set box [$pin getBBox]
+  set pin_x [$box xMin]
+  set pin_y [$box yMin]
+  set best $net
+  set best_distance inf
+  foreach leaf [leaf_nets $net] {
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || [$leaf getName] in $taken} continue
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  if {$best ne $net} {
+    lappend taken [$best getName]
+  }
+  puts "post_cts_repair: $inst_name/clk on [$best getName]"
+}
+
+# propagated clocks from here on
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# insertion padded to target
+# Buffers go in series at each root, right after the controller or the mux,
+# so every sink of the domain moves by the same amount. One full measure
+# gives each domain's mean at the slow corner, and one register of the
+# domain then follows the padding, because a full measure takes minutes.
+set pad_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
+
+# The targets are the tree's own insertion, so the modem's cfg_clk offset
+# stays out of the measure until the constraints are read again.
+set_clock_latency -source 0 [get_clocks cfg_clk]
+
+proc slow_latency {pin clock} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $times $clock slow] * 1e12}]
+}
+
+set measured [::clock_arrival::latencies [::clock_arrival::macros]]
+set dbu [$block getDbUnitsPerMicron]
+foreach {clock root target} {
+  core_clk u_core_occ/u_root_or/Y 420
+  cap_clk u_cap_occ/u_root_or/Y 420
+  cfg_clk u_cfg_cmux/u_root_or/Y 350
+} {
+  if {![dict exists $measured $clock]} {
+    puts "post_cts_repair: $clock reaches no register, left unpadded"
+    continue
+  }
+  set total 0.0
+  set count 0
+  set reference ""
+  dict for {pin times} [dict get $measured $clock] {
+    if {[string match u_c*_occ/* [sta::get_full_name $pin]] || [string match u_cfg_cmux/* [sta::get_full_name $pin]]} continue
+    set total [expr {$total + [dict get $times slow] * 1e12}]
+    incr count
+    if {$reference eq "" && [dict exists [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock slow]} {
+      set reference $pin
+    }
+  }
+  set mean [expr {$total / $count}]
+  if {$reference eq ""} {
+    puts "post_cts_repair: $clock has no register to follow, left unpadded"
+    continue
+  }
+  set start [slow_latency $reference $clock]
+
+  set driver [$block findITerm $root]
+  lassign [[$driver getInst] getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set latency $mean
+  set step 0
+  set increment 20.0
+  while {$step < 40 && $target - $latency > $increment / 2} {
+    set net_name [[$driver getNet] getName]
+    insert_buffer -buffer_cell $pad_cell -net [get_nets $net_name] -location $location \
+      -buffer_name ${clock}_pad_$step
+    estimate_parasitics -placement
+    set padded [expr {$mean + [slow_latency $reference $clock] - $start}]
+    set increment [expr {$padded - $latency}]
+    set latency $padded
+    incr step
+  }
+  puts [format "post_cts_repair: %s mean insertion %.1f ps over %d registers, %.1f ps after %d pad buffers (target %d)" \
+    $clock $mean $count $latency $step $target]
+}
+
+# constraints against the built tree
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# Hold repair can stop at its buffer limit (RSZ-0060) on misses that no
+# buffer mends, such as the gating check of the controllers' scan legs. The
+# buffers that it placed are kept and the flow goes on.
+if {[catch {repair_timing_helper} message]} {
+  puts "post_cts_repair: repair stopped: $message"
+}
+detailed_placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min

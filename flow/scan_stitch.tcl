@@ -1,0 +1,170 @@
+# Chains are stitched by location after global placement. Each clock domain
+# gets chains in proportion to its scan flops, at least one, so no chain
+# crosses a domain and none needs a lockup latch. A domain's flops are cut into
+# horizontal bands of equal count, one band a chain, and each chain runs east
+# along the lower half of its band and back west along the upper half, so
+# both ends lie near the scan pins on the west edge. SDFH has only QN, so
+# every chain inverts.
+
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+
+proc is_buffer {inst} {
+  regexp {^(BUF|INV|HB)\w*_ASAP7} [[$inst getMaster] getName]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+# The domain of a flop is the first clock net above its clock pin that is not
+# driven by a buffer, an inverter or a clock gate: a clock controller's output.
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return [$net getName] }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[is_buffer $driver]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return [$net getName]
+    }
+  }
+}
+
+# flops that a net reaches through buffers and inverters alone
+proc flops_behind {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found $inst
+    } elseif {[is_buffer $inst]} {
+      lappend found {*}[flops_behind [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+# scan flops by domain, with their places
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  dict lappend domains [clock_domain $inst] $inst
+}
+
+# A synchronizer's first stage is a flop fed by a flop of another domain.
+# It is followed in its chain by its own second stage, so it feeds that flop
+# and nothing else.
+set domain_of {}
+dict for {domain insts} $domains {
+  foreach inst $insts { dict set domain_of $inst $domain }
+}
+set second_stage {}
+dict for {domain insts} $domains {
+  foreach inst $insts {
+    foreach next [flops_behind [[$inst findITerm QN] getNet]] {
+      if {[dict get $domain_of $next] ne $domain} {
+        set stage [lindex [flops_behind [[$next findITerm QN] getNet]] 0]
+        if {$stage ne ""} { dict set second_stage $next $stage }
+      }
+    }
+  }
+}
+
+# chains per domain, by largest remainder
+set total 0
+dict for {domain insts} $domains { incr total [llength $insts] }
+set share {}
+set remainders {}
+set given 0
+dict for {domain insts} $domains {
+  set exact [expr {double($chain_count - [dict size $domains]) * [llength $insts] / $total}]
+  dict set share $domain [expr {1 + int($exact)}]
+  lappend remainders [list $domain [expr {$exact - int($exact)}]]
+  incr given [dict get $share $domain]
+}
+foreach entry [lsort -real -decreasing -index 1 $remainders] {
+  if {$given >= $chain_count} break
+  dict incr share [lindex $entry 0]
+  incr given
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# cut each domain into bands and order each band as a U
+set chains {}
+dict for {domain insts} $domains {
+  set placed {}
+  foreach inst $insts {
+    if {[dict exists $second_stage $inst]} continue
+    lappend placed [list $inst {*}[center $inst]]
+  }
+  set placed [lsort -integer -index 2 $placed]
+  set bands [dict get $share $domain]
+  set size [llength $placed]
+  for {set band 0} {$band < $bands} {incr band} {
+    set first [expr {$band * $size / $bands}]
+    set last [expr {($band + 1) * $size / $bands - 1}]
+    set members [lrange $placed $first $last]
+    set half [expr {[llength $members] / 2}]
+    set order [concat [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]] \
+      [lsort -integer -decreasing -index 1 [lrange $members $half end]]]
+    set chain {}
+    foreach entry $order {
+      set inst [lindex $entry 0]
+      lappend chain $inst
+      if {[dict exists $second_stage $inst]} { lappend chain [dict get $second_stage $inst] }
+    }
+    # no chain ends on a first stage
+    if {[dict exists $second_stage [lindex $chain end]]} {
+      set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+    }
+    set middle_y [lindex [lindex $members $half] 2]
+    lappend chains [list $middle_y $domain $chain]
+  }
+}
+
+# chains are numbered from south to north, as their pins
+set index 0
+foreach entry [lsort -integer -index 0 $chains] {
+  lassign $entry middle_y domain chain
+  set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set previous $scan_in
+  foreach inst $chain {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # scan_out leaves its tie cell for the last flop's output
+  set tie_net [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+    set loads 0
+    set ties {}
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads } else { lappend ties [$iterm getInst] }
+    }
+    if {$loads == 0} {
+      foreach tie $ties { odb::dbInst_destroy $tie }
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  utl::info FLW 20 "scan chain $index: $domain, [llength $chain] flops"
+  incr index
+}
+
+# supplies of the buffers that timing-driven placement added
+global_connect
