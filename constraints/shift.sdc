@@ -46,4 +46,4 @@ set_false_path -hold -from [get_ports scan_en] -to [get_clocks {core_clk cap_clk
 # The test protocol changes scan_en only while scan_clk is low, which the
 # pulse-count simulation drives and checks, so the AND gates of the scan legs
 # take no gating hold check against the falling edge.
-set_false_path -hold -from [get_ports scan_en] -to [get_pins {u_core_occ/u_scan_and/B u_cap_occ/u_scan_and/B}]
+set_false_path -hold -from [get_ports scan_en] -through [get_pins {u_core_occ/u_scan_and/B u_cap_occ/u_scan_and/B}]

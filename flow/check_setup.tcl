@@ -1,6 +1,3 @@
-# Holds the globally placed design to its constraints, macros and supplies.
-# Runs under the flow's environment, one constraint file a session.
-
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

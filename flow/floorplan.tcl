@@ -1,7 +1,3 @@
-# The outline is an L: a 1.5:1 box, long side east-west, less a northeast
-# notch of 40% of its width and height. Its size follows from the synthesized
-# area at the starting utilization, with the scan flops and taps counted in.
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

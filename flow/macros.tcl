@@ -1,8 +1,3 @@
-# The snapshot banks sit in the far corners of the two arms and the
-# partial-correlation banks on the south edge of the corner block, each flush
-# with the die edge. Facing banks share one pin channel, and every clk pin
-# faces the open end of its channel.
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

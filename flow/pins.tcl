@@ -1,8 +1,3 @@
-# Pins are grouped by interface on the edge that faces their partner: DFE
-# samples on the two inner edges of the notch, result stream, register bus,
-# clocks and resets on the south edge, test on the west edge. Each group takes
-# the free part of its edge, between the macros and their halos.
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo $::env(MACRO_HALO)

@@ -1,10 +1,6 @@
-# Chains are stitched by location after global placement. Each clock domain
-# gets chains in proportion to its scan flops, at least one, so no chain
-# crosses a domain and none needs a lockup latch. A domain's flops are cut into
-# horizontal bands of equal count, one band a chain, and each chain runs east
-# along the lower half of its band and back west along the upper half, so
-# both ends lie near the scan pins on the west edge. SDFH has only QN, so
-# every chain inverts.
+# Each chain runs east along the lower half of its band of flops and back
+# west along the upper half, so both its ends lie near the scan pins on the
+# west edge. SDFH has only QN, so every chain inverts.
 
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
@@ -62,7 +58,7 @@ foreach inst [$block getInsts] {
 
 # A synchronizer's first stage is a flop fed by a flop of another domain.
 # It is followed in its chain by its own second stage, so it feeds that flop
-# and nothing else.
+# and nothing else, and no chain ends on it.
 set domain_of {}
 dict for {domain insts} $domains {
   foreach inst $insts { dict set domain_of $inst $domain }
@@ -125,10 +121,6 @@ dict for {domain insts} $domains {
       set inst [lindex $entry 0]
       lappend chain $inst
       if {[dict exists $second_stage $inst]} { lappend chain [dict get $second_stage $inst] }
-    }
-    # no chain ends on a first stage
-    if {[dict exists $second_stage [lindex $chain end]]} {
-      set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
     }
     set middle_y [lindex [lindex $members $half] 2]
     lappend chains [list $middle_y $domain $chain]

@@ -13,8 +13,8 @@ placement could not legalize them.
    [INFO DPL-0034] Detailed placement failed on the following 97 instances:
    [INFO DPL-0035]  u_snap/_7665_
 
-Of the 97 cells, 84 lay in the two channels between banks 4 to 7 and 10 in a
-channel between banks 0 to 3. The rows now stop 6.5 um from the banks' sides
+Most of the 97 cells lay in the two channels between banks 4 to 7, the rest
+in a channel between banks 0 to 3. The rows now stop 6.5 um from the banks' sides
 (``MACRO_ROWS_HALO_X``), half a channel, so no row is left in a channel, and
 the blockages are gone. The halo above and below the banks stays at 5 um.
 
@@ -22,11 +22,11 @@ the blockages are gone. The halo above and below the banks stays at 5 um.
    :header-rows: 1
 
    * - Row halo (x)
-     - Cells in channels after global placement
-     - Detailed placement
+     - Cells that detailed placement could not place
+     - Cells within 5 um of a bank
    * - 5 um, with blockages
-     - 97
-     - failed (DPL-0034)
+     - 97 (DPL-0034)
+     - not checked
    * - 6.5 um
      - 0
-     - legal
+     - 0

@@ -1,7 +1,4 @@
-# Holds a placed database and the flow's settings to the floorplan and scan
-# targets, one line an item. Runs in openroad under the flow's environment
-# (make floorplan-check), with CHECK_DB naming the database. Any miss, or a
-# database that cannot be read, gives a nonzero exit.
+# A database that cannot be read counts as a miss.
 
 if {![info exists ::env(CHECK_DB)] || ![file readable $::env(CHECK_DB)]} {
   puts "FAIL database: CHECK_DB is not set or not readable"
