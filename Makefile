@@ -1,7 +1,7 @@
 # barite_srch: RTL to GDS
 #
 # make ci        what CI runs on every landing
-# make signoff   full rebuild to GDS, then the sign-off command and the own checks
+# make signoff   full rebuild to GDS and the hand-off views, then the sign-off command and the own checks
 
 SHELL := /bin/bash
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -9,7 +9,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/barite_srch.toml
 CORES ?= 8
 
-.PHONY: help vectors model-test lock ci ci-function ci-flow ci-early check-floorplan check-vectors
+.PHONY: help vectors model-test lock ci ci-function ci-flow ci-early check-floorplan check-vectors signoff
 
 help:
 	@sed -n '3,5p' Makefile
@@ -47,3 +47,8 @@ ci-early:
 ci-flow: flow-check flow-check-fail place
 
 check-floorplan: floorplan-check floorplan-check-fail
+
+# full rebuild: GDS and views, the whole sign-off run, then the own checks
+signoff: views
+	-$(MAKE) signoff-run
+	$(MAKE) pulse-count reset-x floorplan-check clock-report vt-share

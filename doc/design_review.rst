@@ -24,11 +24,12 @@ First review
        of free area, while the 64 lanes need about 8,100 um2, so lanes placed
        there start above 100% density although the L averages 53%.
      - high
-     - Regions are sized from each unit's own area: channel 0 lanes in the
-       north strip and the corner's west part, channel 1 lanes in the
-       corner's south and east part, banks in the far corners of the arms.
-     - ``make check-floorplan``: density per region at global placement, at
-       most 70%
+     - The outline is derived from the synthesized area, the banks sit in
+       the far corners of the arms, and the placer spreads the logic over the
+       whole L at a target density of 0.50. Fences per unit were tried and
+       made the placer diverge.
+     - ``make check-floorplan``: density in each of 12 regions of the placed
+       design, at most 70% (49% worst)
    * - 2
      - With a registered res_ready, the pattern 1, 1, 0 drops the record
        offered while ready is 0, and 0, 1, 1 sends one twice. axi_bready and

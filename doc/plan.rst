@@ -404,7 +404,65 @@ including the slowest, cap_clk (31 cycles).
 Floorplan
 ---------
 
-To be completed from the first synthesis.
+The outline is an L: a 1.5:1 bounding box, long side east-west, less a
+northeast notch of 40% of its width and height, which holds the DFE. It is
+drawn as a polygon die area by ``flow/floorplan.tcl``, which derives it from
+the synthesized netlist: cell area, the growth of every flop into a scan flop
+(0.0729 um2 each), taps (0.3%) and macros, over 53% utilization. The height is
+a multiple of 2.7 um so the notch edges fall on rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells at synthesis (LANES = 16)
+     - 84,799 cells, 11,560 um2
+   * - Macros
+     - 8 x 16.72 x 84.00 um and 2 x 16.72 x 42.00 um, 12,640 um2
+   * - Bounding box
+     - 299.70 x 199.80 um
+   * - Notch
+     - 119.88 x 79.92 um
+   * - Area of the L
+     - 50,299 um2
+   * - Utilization of the L, placed
+     - 51.6%
+
+The first floorplan of the plan (288 x 192 um) assumed 420 cells a lane. The
+first synthesis gave about 1,970, so LANES was set to 16, the accepted value
+nearest the planned size, and the box grew to the figures above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents (macros placed, logic intended)
+   * - North edge, west end of the west arm
+     - banks 0 to 3 in two facing pairs (R180 and MX), clk and control at the
+       south end of each 12.96 um channel, north arm register at their foot
+   * - South edge, east end of the south arm
+     - banks 4 to 7 in two facing pairs (MY and R0), clk and control at the
+       north end of each channel, east arm register at their west end
+   * - South edge, corner block
+     - the two PCS banks (R0 and MY), with the energy units and the result
+       stream by the south pins
+   * - Notch inner corner
+     - capture front and FIFO, beside the DFE pins
+   * - North strip and the corner's west part
+     - channel 0 lanes
+   * - Corner block centre
+     - channel input registers, aligners, mixers and decimators of both
+       channels, snapshot-store control
+   * - Corner block, south and east part
+     - channel 1 lanes, registers and scheduler by their pins
+
+The macros and pins are placed by script. The logic is not fenced: fences
+beside the macros made the global placer diverge (GPL-0305), so the logic
+finds the regions above through its connections to the banks and pins. With
+a placement density target of 0.50, no region of the floorplan check exceeds
+70% (49% worst). Every macro has a 5 um halo and sits flush with the
+north or south edge. Pins stand on the edges that the integration notes give.
 
 Verification
 ------------

@@ -59,7 +59,7 @@ CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_CONF
 ROUTE_INPUTS = $(CLOSURE_STAMPS)/cts $(FLOW_ROOT)/flow/route.tcl
 FINISH_INPUTS = $(CLOSURE_STAMPS)/route $(FLOW_ROOT)/flow/finish.tcl
 
-.PHONY: cts route finish gds views clock-report clock-report-fail vt-share signoff-run
+.PHONY: cts route finish gds views clock-report clock-report-fail vt-share vt-share-fail signoff-run
 
 # The placed design is copied in, so the placement build is only read.
 cts:
@@ -114,9 +114,18 @@ clock-report-fail: cts
 	! $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_case CLOCK_MODE=func \
 		CLOCK_DB=$(CLOSURE_RESULTS)/4_cts.odb CLOCK_LIMITS=$(FLOW_ROOT)/tests/cases/tight_clock_limits.tcl
 
+VT_SHARE = $(CLOSURE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/vt_share.tcl NUM_CORES=1
+
 vt-share: cts
-	$(CLOSURE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/vt_share.tcl RUN_LOG_NAME_STEM=vt_share \
+	$(VT_SHARE) RUN_LOG_NAME_STEM=vt_share \
 		VT_DB=$(lastword $(wildcard $(CLOSURE_RESULTS)/4_cts.odb $(CLOSURE_RESULTS)/6_final.odb))
+
+# The count must fail on a copy of the tree's database with half its cells in SLVT.
+vt-share-fail: cts
+	@mkdir -p $(CLOSURE_BUILD)/cases
+	$(CLOSURE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/tests/cases/slvt_swap.tcl NUM_CORES=1 RUN_LOG_NAME_STEM=case_slvt_swap \
+		CASE_DB=$(CLOSURE_RESULTS)/4_cts.odb CASE_OUT=$(CLOSURE_BUILD)/cases/slvt_swap.odb
+	! $(VT_SHARE) RUN_LOG_NAME_STEM=vt_share_case VT_DB=$(CLOSURE_BUILD)/cases/slvt_swap.odb
 
 SIGNOFF_OUT = $(BUILD)/signoff/full1
 

@@ -1,20 +1,24 @@
 # SRAM clock pins onto the register tree
-# Each bank takes the leaf of its own clock net's tree whose buffer lies
-# nearest its clk pin, and no two banks share a leaf, because a leaf that
-# drove four to six banks arrived 90 ps late at its registers. A net that
-# drives only banks got no tree, so the banks go back onto it as they were.
+# Each bank takes the flop leaf of its own clock net's tree whose buffer
+# lies nearest its clk pin, and no two banks share a leaf. The search passes
+# the tree builder's delay buffers, which lead to the register tree, and
+# skips leaves that drive only clock gates. A net that drives only banks got
+# no tree, so the banks go back onto it as they were.
 proc leaf_nets {net} {
-  set leaves {}
   set buffers {}
+  set flops 0
   foreach load [$net getITerms] {
     if {[$load getIoType] ne "INPUT"} continue
-    set inst [$load getInst]
-    if {[string match clkbuf_* [$inst getName]]} {
-      lappend buffers $inst
+    set master [[$load getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      lappend buffers [$load getInst]
+    } elseif {[regexp {^(S?DFF|SDF)} [$master getName]]} {
+      incr flops
     }
   }
-  if {![llength $buffers]} {
-    return [list $net]
+  set leaves {}
+  if {$flops} {
+    lappend leaves $net
   }
   foreach buffer $buffers {
     set output [[$buffer getFirstOutput] getNet]

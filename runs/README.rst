@@ -1,9 +1,11 @@
 Runs
 ====
 
-Placement runs of ``barite_srch`` with LANES = 16, in ASAP7 at 299.70 x 199.80 um.
-Timing is func mode at the slow corner with ideal clocks and placement
-parasitics. The SRAM views are typical only, so every figure that crosses an
+Runs of ``barite_srch`` in ASAP7, from the first synthesis on. From
+placement on, LANES = 16 and the outline is 299.70 x 199.80 um. Placement
+timing is func mode at the slow corner with ideal clocks and placement
+parasitics. Later rows come from the flow's own session with both corners
+loaded. The SRAM views are typical only, so every figure that crosses an
 SRAM is an estimate.
 
 .. list-table::
@@ -17,6 +19,22 @@ SRAM is an estimate.
      - Overflow
      - DRC
      - Cell area (um2)
+   * - :doc:`first_synthesis` (LANES 32)
+     - synthesis, 173,232 cells
+     -
+     -
+     -
+     -
+     -
+     - 22,348
+   * - :doc:`first_synthesis` (LANES 16)
+     - synthesis, 84,799 cells
+     -
+     -
+     -
+     -
+     -
+     - 11,560
    * - :doc:`fence_regions`
      - global placement, GPL-0305
      -
@@ -57,3 +75,51 @@ SRAM is an estimate.
      - 0.099
      - not routed
      - 13,187
+   * - :doc:`clock_tree`, seven settings
+     - clock tree, no repair
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`hold_repair`, margin 20 ps
+     - clock tree, repair stopped (RSZ-0060)
+     -
+     -
+     - -4,627 ps
+     -
+     -
+     - +5.0% in repair
+   * - :doc:`route1`, after the tree
+     - clock tree
+     - +48.6 ps
+     - 0
+     - -4,555 ps
+     -
+     -
+     - +5.0% in repair
+   * - :doc:`route1`, global route
+     - global route
+     - -272.1 ps
+     - -10,765 ps
+     - -4,537 ps
+     - 0
+     -
+     -
+   * - :doc:`route1`, detailed route
+     - first pass, stopped
+     -
+     -
+     -
+     -
+     - 30,307
+     -
+   * - :doc:`clock_tree`, banks on leaves of their own
+     - clock tree
+     - +37.5 ps
+     - 0
+     - -4,657 ps
+     -
+     -
+     - +4.1% in repair

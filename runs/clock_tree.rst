@@ -96,16 +96,85 @@ SRAM clock pins
 ---------------
 
 The ten SRAM clock pins are taken off before the tree is built and joined to
-a leaf of the register tree afterwards. In the first routed run every bank
-took the leaf whose buffer lay nearest its pin, so banks 0 and 1, 2 and 3,
-and 4 to 7 with both PCS banks shared three leaves. The clock script then
-found a core_clk spread of 153 ps at the slow corner. The same settings
-gave 66 ps on the earlier placement before any bank was joined.
+a leaf of the register tree afterwards. In the first routed run the search
+for leaves passed only buffers named by the tree builder (``clkbuf_*``), not
+its delay buffers (``delaybuf_*``) at the head of the register tree, so it
+found only the leaves of the clock gates' tree. Banks 0 and 1, 2 and 3, and
+4 to 7 with both PCS banks then shared three of those leaves, far from most
+of them. The banks' clock pins arrived 550 to 650 ps after the edge, the
+spread of core_clk rose to 153 ps, and hold at the banks' inputs missed by
+up to 283 ps at the fast corner.
 
 .. code-block:: text
 
+   post_cts_repair: u_snap/bank\[4\].u_sram/u_macro/clk on clknet_leaf_28_core_root
    func     slow  core_clk  registers  15337  insertion  449.0 ps  min  414.6  max  567.7  skew 153.2 ps
    func     fast  core_clk  registers  15337  insertion  272.7 ps  min  245.8  max  377.0  skew 131.2 ps
 
-The script now gives every bank a leaf of its own. That change has not been
-run yet.
+The search now passes every buffer, keeps only leaves that clock flops, and
+gives each bank a leaf of its own.
+
+On the placed design of the next placement run, the tree with every bank on
+a leaf of its own gave the figures below, from the clock script on the
+tree's database (placement parasitics, the controllers' own registers left
+out).
+
+.. code-block:: text
+
+   post_cts_repair: cap_clk mean insertion 315.0 ps over 1640 registers, 419.5 ps after 5 pad buffers (target 420)
+   post_cts_repair: cfg_clk mean insertion 222.5 ps over 334 registers, 339.3 ps after 5 pad buffers (target 350)
+   func     slow  core_clk  registers  15337  insertion  489.6 ps  min  466.5  max  544.9  skew  78.4 ps  (latest u_snap/bank[7].row[7]$_DFFE_PP_)
+   func     slow  core_clk and cfg_clk  pairs   429  offset   0 ps  skew 166.4 ps  (u_regs/cmd_code[1]$_SDFFCE_PN1P_ to u_sched/ref_lane[4]$_DFFE_PP_)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Shared leaves, SS / FF
+     - Own leaves, SS / FF
+     - Limit
+   * - core_clk insertion
+     - 449.0 / 272.7
+     - 489.6 / 290.5
+     - 420 at SS
+   * - cap_clk insertion
+     - 437.6 / 262.8
+     - 419.7 / 244.9
+     - 420 at SS
+   * - cfg_clk insertion
+     - 366.7 / 213.6
+     - 340.0 / 204.5
+     - 350 at SS
+   * - core_clk skew
+     - 153.2 / 131.2
+     - 78.4 / 70.7
+     - 80
+   * - cap_clk skew
+     - 18.8 / 17.1
+     - 32.7 / 23.2
+     - 80
+   * - cfg_clk skew
+     - 10.6 / 11.7
+     - 18.5 / 19.4
+     - 80
+   * - core_clk to cfg_clk, no offset
+     - 85.4 / 66.0
+     - 166.4 / 100.5
+     - 80
+   * - core_clk to cfg_clk, late offset (90 / 45)
+     - 30.1 / 21.0
+     - 76.4 / 55.5
+     - 80
+   * - Hold buffers
+     - 18,265
+     - 14,955
+     -
+
+The two columns come from different placements, so insertion is not
+compared between them. The core_clk tree is 70 ps over its target, which
+leaves the core to cfg skew without the modem's offset at 166 ps, since
+cfg_clk is padded to 350 ps. Both need a shallower tree ahead of the
+registers (see above), and padding cannot lower either.
+
+With limits a tenth of the specification's (tests/cases/tight_clock_limits.tcl)
+the same script reports 12 misses and fails.

@@ -45,5 +45,79 @@ on six threads at 31 GB.
      - 37 min
      - 30,307 violations, stopped
 
+Each mode's own constraints, read on the database after the tree with
+placement parasitics, give the figures below (ps, both corners in one
+session). Setup in func and capture misses only at the inputs of bank 5,
+and hold at the fast corner misses mostly at the banks' address, enable and
+data inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS: WNS / TNS
+     - Setup FF: WNS
+     - Hold SS: WNS / TNS
+     - Hold FF: WNS / TNS
+   * - func
+     - -9.4 / -14.7
+     - not measured
+     - -172.2 / -12,418
+     - not measured
+   * - shift
+     - -146.1 / -272.5
+     - +5,016.5
+     - -172.2 / -12,015
+     - -283.3 / -19,857
+   * - capture
+     - -9.4 / -14.7
+     - +442.1
+     - -172.2 / -11,622
+     - -283.3 / -19,530
+
+.. code-block:: text
+
+   u_snap/bank[6].u_sram/u_macro/ce_in (fakeram_256x128)  647.93  364.62 -283.31 (VIOLATED)
+   u_snap/bank[5].u_sram/u_macro/wd_in[13] (fakeram_256x128) 1558.23 1567.62   -9.39 (VIOLATED)
+   u_core_occ/u_shift_sync/sync_stage1$_SDFF_PN0_/D (DFFHQNx1_ASAP7_75t_L) 4994.32 5140.38 -146.07 (VIOLATED)
+
+The banks' clock pins arrive 550 to 650 ps after the edge, because six banks
+and both PCS banks hung on three shared leaves of the clock gates' tree (see
+clock_tree.rst). The shift-mode setup miss is scan_en reaching the
+controllers' first synchronizer stages through the scan enable's buffer
+tree, 1.14 ns after the pin, against its bound of one core period.
+
+The tree was then built again on the next placement with the banks on
+leaves of their own (clock_tree.rst). The same constraints then give, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS: WNS / TNS
+     - Setup FF
+     - Hold SS: WNS / TNS
+     - Hold FF: WNS / TNS
+   * - func
+     - met
+     - met
+     - -26.9 / -418
+     - -62.6 / -4,124
+   * - shift
+     - -110.3 / -110.3
+     - met
+     - -68.8 / -625
+     - -50.2 / -1,764
+   * - capture
+     - -39.8 / -50.7
+     - met
+     - -26.9 / -148
+     - -50.2 / -1,395
+
+The worst hold in func lies at the AXI4-Lite input registers (``aw_addr``,
+``w_data``), where the session times the cfg_clk offset at its slow-corner
+value at both corners. The worst setup in capture lies at ``axi_rvalid``
+and ``axi_rdata`` in the cfg domain on scan_clk.
+
 What was not checked: routed timing, DRC and LVS, the final clock figures
 with extracted parasitics, IR drop and the sign-off run.

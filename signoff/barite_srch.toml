@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "build/closure/results/1_2_yosys.v"
+odb = "build/closure/results/6_final.odb"
+gds = "build/closure/results/6_final.gds"
 
 # modes
 [[mode]]

@@ -29,10 +29,13 @@ so far and the run that made it.
 | Density per floorplan region | at most 70% | 49.0% worst | `make floorplan-check` |
 | Setup, core_clk, func mode | slack at least 0 | +137 ps placed (ideal clocks) | `make place-timing` |
 | Early sign-off: constraints, exceptions, taps | pass | PARTIAL, 5 of 5 checks pass | `make ci-early` |
-| Insertion delay core_clk, cap_clk / cfg_clk | 420 / 350 ps | 440 / 271 / 234 ps, tree trial | runs/clock_tree.rst |
-| Skew in each domain | 80 ps | 85 ps core_clk, tree trial | runs/clock_tree.rst |
-| Hold at FF, every mode | slack at least 0 | not met yet | runs/hold_repair.rst |
-| SLVT share | at most 32% of cells | 0% (LVT only) | `make vt-share` |
+| Insertion delay, core_clk / cap_clk / cfg_clk | 420 / 420 / 350 ps | 489.6 / 419.7 / 340 ps after the tree | runs/clock_tree.rst, `make clock-report` |
+| Skew, core_clk / cap_clk / cfg_clk | 80 ps | 78.4 / 32.7 / 18.5 ps after the tree | `make clock-report` |
+| Skew, core to cfg sinks, with the cfg_clk offset | 80 ps | 76 ps (166 ps without the offset) | `make clock-report` |
+| Hold at FF, every mode | slack at least 0 | -62.6 ps func, -50.2 ps shift and capture, after the tree | runs/hold_repair.rst |
+| Setup after global route, func | slack at least 0 | -272 ps (no repair at global route) | runs/route1.rst |
+| Detailed route | no violation | stopped after its first pass, 30,307 violations | runs/route1.rst |
+| SLVT share | at most 32% of cells | 0% of 106,170 (LVT only) | `make vt-share` |
 | Static IR drop | 3% per rail | not run | |
 | Sign-off, all modes and corners | SIGNOFF PASS | not run whole yet | |
 
@@ -66,11 +69,14 @@ ASAP7 platform (`FLOW_HOME`). Build results go to `build/`.
 
 ## Open items
 
+Each stands in `signoff/pending` with its figure.
+
 - The design has 84,799 cells at 16 lanes, against about 50,000 planned: a
-  lane synthesizes to about 1,970 cells, not the 420 of the first estimate.
-- Clock tree: core_clk insertion is 20 ps over its 420 ps target and its
-  spread 5 ps over the 80 ps skew limit in the best tree trial.
-- Hold at FF after the tree is not repaired yet, and routing, GDS, IR drop
-  and the whole sign-off run have not completed.
-- The scan_en delay against the controllers' 8-cycle burst wait is not yet
-  checked on the routed design.
+  lane synthesizes to about 1,970 cells, not the 420 of the first estimate
+  (runs/first_synthesis.rst).
+- core_clk insertion is 70 ps over its target, so core and cfg sinks meet the
+  skew limit only with the cfg_clk offset that the integration notes require.
+- Hold after the tree and shift-mode setup on scan_en are not met, detailed
+  routing has not completed, and no GDS, IR drop or whole sign-off run exists.
+- The scan shift simulation through the chains and the scan_en delay against
+  the controllers' burst wait are not written yet.
