@@ -417,7 +417,7 @@ a multiple of 2.7 um so the notch edges fall on rows.
    * - Item
      - Value
    * - Standard cells at synthesis (LANES = 16)
-     - 84,799 cells, 11,560 um2
+     - 87,811 cells, 11,825 um2
    * - Macros
      - 8 x 16.72 x 84.00 um and 2 x 16.72 x 42.00 um, 12,640 um2
    * - Bounding box
@@ -430,7 +430,7 @@ a multiple of 2.7 um so the notch edges fall on rows.
      - 51.6%
 
 The first floorplan of the plan (288 x 192 um) assumed 420 cells a lane. The
-first synthesis gave about 1,970, so LANES was set to 16, the accepted value
+first synthesis gave about 1,335, so LANES was set to 16, the accepted value
 nearest the planned size, and the box grew to the figures above.
 
 .. list-table::

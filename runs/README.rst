@@ -20,21 +20,21 @@ SRAM is an estimate.
      - DRC
      - Cell area (um2)
    * - :doc:`first_synthesis` (LANES 32)
-     - synthesis, 173,232 cells
+     - synthesis, 131,600 cells
      -
      -
      -
      -
      -
-     - 22,348
+     - 18,343
    * - :doc:`first_synthesis` (LANES 16)
-     - synthesis, 84,799 cells
+     - synthesis, 87,811 cells
      -
      -
      -
      -
      -
-     - 11,560
+     - 11,825
    * - :doc:`fence_regions`
      - global placement, GPL-0305
      -

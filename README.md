@@ -24,7 +24,7 @@ so far and the run that made it.
 | Replay latency, grant to aligned window | at most 5 cycles | 5 at every offset | bench `test=workload` |
 | Bench on the RTL | every run passes | 11 of 11 | `make ci`, sign-off `bench` |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off `mutants` |
-| Cells | about 50,000 | 84,799 at synthesis (LANES 16, the smallest accepted) | `make synth` |
+| Cells | about 50,000 | 87,811 at synthesis, 84,910 placed (LANES 16, the smallest accepted) | `make synth` |
 | Utilization of the L | 53% at the start | 51.6% placed | `make floorplan-check` |
 | Density per floorplan region | at most 70% | 49.0% worst | `make floorplan-check` |
 | Setup, core_clk, func mode | slack at least 0 | +137 ps placed (ideal clocks) | `make place-timing` |
@@ -71,8 +71,8 @@ ASAP7 platform (`FLOW_HOME`). Build results go to `build/`.
 
 Each stands in `signoff/pending` with its figure.
 
-- The design has 84,799 cells at 16 lanes, against about 50,000 planned: a
-  lane synthesizes to about 1,970 cells, not the 420 of the first estimate
+- The design has 87,811 cells at synthesis at 16 lanes, against about 50,000 planned: a
+  lane synthesizes to about 1,335 cells, not the 420 of the first estimate
   (runs/first_synthesis.rst).
 - core_clk insertion is 70 ps over its target, so core and cfg sinks meet the
   skew limit only with the cfg_clk offset that the integration notes require.
