@@ -28,7 +28,7 @@ lock:
 	signoff lock
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CORES) --out $(BUILD)/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CORES) --out $(BUILD)/signoff/ci_function
 
 -include tb/tb.mk
 -include flow/flow.mk

@@ -40,4 +40,10 @@ port_budget cfg_clk 900 $axi_inputs $axi_outputs
 # scan and test ports
 port_budget scan_clk 4000 {test_mode scan_en scan_in[*]} {scan_out[*]}
 
+# The test protocol changes scan_en and test_mode only while scan_clk is low,
+# which the pulse-count simulation drives and checks, so the AND gates of the
+# scan legs take no gating hold check against the falling edge.
+set_false_path -hold -from [get_ports {scan_en test_mode}] \
+  -through [get_pins {u_core_occ/u_scan_and/B u_cap_occ/u_scan_and/B u_cfg_cmux/u_scan_and/B}]
+
 source constraints/crossings.sdc

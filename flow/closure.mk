@@ -3,7 +3,7 @@ CLOSURE_RESULTS = $(CLOSURE_BUILD)/results
 CLOSURE_LOGS = $(CLOSURE_BUILD)/logs
 CLOSURE_REPORTS = $(CLOSURE_BUILD)/reports
 CLOSURE_STAMPS = $(CLOSURE_BUILD)/stamps
-CLOSURE_THREADS = 6
+CLOSURE_THREADS = 10
 
 # Long H-tree branches take one large buffer every 100 um rather than a
 # chain of small ones. Stock settings gave 480 ps of insertion at the slow
@@ -21,6 +21,7 @@ CLOSURE_HOOKS = \
 	PRE_CTS_TCL=$(FLOW_ROOT)/flow/cts_plan.tcl \
 	POST_CTS_TCL=$(FLOW_ROOT)/flow/post_cts_repair.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/route.tcl \
+	FASTROUTE_TCL=$(FLOW_ROOT)/flow/fastroute.tcl \
 	PRE_FINAL_REPORT_TCL=$(FLOW_ROOT)/flow/finish.tcl \
 	CTS_ARGS="$(CTS_ARGS)" \
 	SKIP_REPORT_METRICS=1 \
@@ -55,8 +56,8 @@ endef
 
 CLOSURE_SDC_FILES = $(FLOW_SDC_FILES) $(addprefix $(FLOW_ROOT)/constraints/,func.sdc shift.sdc capture.sdc)
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_CONFIG) $(CLOSURE_SDC_FILES) \
-	$(addprefix $(FLOW_ROOT)/flow/,cts_plan.tcl post_cts_repair.tcl wire_rc.tcl)
-ROUTE_INPUTS = $(CLOSURE_STAMPS)/cts $(FLOW_ROOT)/flow/route.tcl
+	$(addprefix $(FLOW_ROOT)/flow/,cts_plan.tcl scan_en_tap.tcl post_cts_repair.tcl wire_rc.tcl)
+ROUTE_INPUTS = $(CLOSURE_STAMPS)/cts $(addprefix $(FLOW_ROOT)/flow/,route.tcl fastroute.tcl)
 FINISH_INPUTS = $(CLOSURE_STAMPS)/route $(FLOW_ROOT)/flow/finish.tcl
 
 .PHONY: cts route finish gds views clock-report clock-report-fail vt-share vt-share-fail signoff-run

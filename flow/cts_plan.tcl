@@ -14,3 +14,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "cts_plan: [llength $::sram_clock_pins] SRAM clock pins held back from the tree"
+
+source [file join [file dirname [info script]] scan_en_tap.tcl]

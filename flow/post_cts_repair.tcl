@@ -58,6 +58,39 @@ foreach entry $::sram_clock_pins {
   puts "post_cts_repair: $inst_name/clk on [$best getName]"
 }
 
+# controller nets unbuffered
+# The tree builder buffers each clock pin's net, which holds only the clock
+# controller's own registers and its functional gate, and so puts two buffer
+# levels ahead of every sink of the domain. The pin drives them directly.
+foreach port {core_clk cap_clk cfg_clk} {
+  set port_net [[$block findBTerm $port] getNet]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach load [$port_net getITerms] {
+      set inst [$load getInst]
+      if {![regexp {^(clkbuf|clkload|delaybuf)} [$inst getName]]} continue
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL"} {
+        foreach sink [$output getITerms] {
+          if {[$sink getInst] eq $inst} continue
+          $sink disconnect
+          $sink connect $port_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set found 1
+      break
+    }
+  }
+  puts "post_cts_repair: $port drives [llength [$port_net getITerms]] pins after $removed tree cells removed"
+}
+
 # propagated clocks from here on
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1

@@ -11,7 +11,7 @@ module srch_clock_gate (
 
   assign enable = en | ~rst_n;
 
-  ICGx2_ASAP7_75t_L u_icg (
+  ICGx5_ASAP7_75t_L u_icg (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_en),

@@ -32,7 +32,7 @@ module srch_clock_mux (
     .Y (scan_leg)
   );
 
-  OR2x2_ASAP7_75t_L u_root_or (
+  OR2x6_ASAP7_75t_L u_root_or (
     .A (func_leg),
     .B (scan_leg),
     .Y (clk_out)

@@ -1,4 +1,4 @@
-module OR2x2_ASAP7_75t_L (Y, A, B);
+module OR2x6_ASAP7_75t_L (Y, A, B);
   output Y;
   input A, B;
 
