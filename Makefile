@@ -51,4 +51,4 @@ check-floorplan: floorplan-check floorplan-check-fail
 # full rebuild: GDS and views, the whole sign-off run, then the own checks
 signoff: views
 	-$(MAKE) signoff-run
-	$(MAKE) pulse-count reset-x floorplan-check clock-report vt-share
+	$(MAKE) -k pulse-count reset-x floorplan-check clock-report vt-share scan-enable scan-shift pulse-count-netlist

@@ -417,7 +417,7 @@ a multiple of 2.7 um so the notch edges fall on rows.
    * - Item
      - Value
    * - Standard cells at synthesis (LANES = 16)
-     - 87,811 cells, 11,825 um2
+     - 87,811 cells, 11,836 um2
    * - Macros
      - 8 x 16.72 x 84.00 um and 2 x 16.72 x 42.00 um, 12,640 um2
    * - Bounding box
@@ -426,8 +426,8 @@ a multiple of 2.7 um so the notch edges fall on rows.
      - 119.88 x 79.92 um
    * - Area of the L
      - 50,299 um2
-   * - Utilization of the L, placed
-     - 51.6%
+   * - Utilization of the L at the floorplan
+     - 51.7%
 
 The first floorplan of the plan (288 x 192 um) assumed 420 cells a lane. The
 first synthesis gave about 1,335, so LANES was set to 16, the accepted value
@@ -463,6 +463,32 @@ finds the regions above through its connections to the banks and pins. With
 a placement density target of 0.50, no region of the floorplan check exceeds
 70% (49% worst). Every macro has a 5 um halo and sits flush with the
 north or south edge. Pins stand on the edges that the integration notes give.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit eb22503. Later RTL changes need a reason from a
+report, a review finding or a failing test, and are listed here.
+
+The final outline follows from the floorplan of that RTL. The netlist needs
+12,081 um2 of standard cells, 1,262 um2 more once every flop is a scan flop,
+40 um2 of taps and 12,640 um2 of macros, 26,023 um2 in all. At 53% this asks
+for an L of 49,100 um2. With a 1.5:1 box less a 40% notch the L is 0.84 of
+the box, so the height is 197.4 um, rounded up to 199.80 um (74 rows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die (bounding box)
+     - 299.70 x 199.80 um, 59,880 um2
+   * - Notch (northeast)
+     - 119.88 x 79.92 um
+   * - Die area (the L)
+     - 50,299 um2
+   * - Utilization of the L at the floorplan
+     - 51.7%
 
 Verification
 ------------

@@ -6,11 +6,13 @@ CLOSURE_STAMPS = $(CLOSURE_BUILD)/stamps
 CLOSURE_THREADS = 10
 
 # Long H-tree branches take one large buffer every 100 um rather than a
-# chain of small ones. Stock settings gave 480 ps of insertion at the slow
-# corner, these 440 ps.
+# chain of small ones, and leaf clusters of up to 40 sinks within 80 um take
+# a level out of the register tree (core_clk 461 ps at SS with the default
+# clusters, 431 ps with these; runs/clock_tree2.rst).
 CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-	-distance_between_buffers 100 -branching_point_buffers_distance 80
+	-distance_between_buffers 100 -branching_point_buffers_distance 80 \
+	-sink_clustering_size 40 -sink_clustering_max_diameter 80
 
 # Clock tree, routing and final report hooks of this stage of the flow.
 # Timing is repaired once, after the tree, because a second hold repair at
@@ -21,7 +23,7 @@ CLOSURE_HOOKS = \
 	PRE_CTS_TCL=$(FLOW_ROOT)/flow/cts_plan.tcl \
 	POST_CTS_TCL=$(FLOW_ROOT)/flow/post_cts_repair.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/route.tcl \
-	FASTROUTE_TCL=$(FLOW_ROOT)/flow/fastroute.tcl \
+	PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/fastroute.tcl \
 	PRE_FINAL_REPORT_TCL=$(FLOW_ROOT)/flow/finish.tcl \
 	CTS_ARGS="$(CTS_ARGS)" \
 	SKIP_REPORT_METRICS=1 \
@@ -60,7 +62,7 @@ CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_CONF
 ROUTE_INPUTS = $(CLOSURE_STAMPS)/cts $(addprefix $(FLOW_ROOT)/flow/,route.tcl fastroute.tcl)
 FINISH_INPUTS = $(CLOSURE_STAMPS)/route $(FLOW_ROOT)/flow/finish.tcl
 
-.PHONY: cts route finish gds views clock-report clock-report-fail vt-share vt-share-fail signoff-run
+.PHONY: cts route finish gds views clock-report clock-report-fail vt-share vt-share-fail scan-enable scan-enable-fail signoff-run
 
 # The placed design is copied in, so the placement build is only read.
 cts:
@@ -127,6 +129,20 @@ vt-share-fail: cts
 	$(CLOSURE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/tests/cases/slvt_swap.tcl NUM_CORES=1 RUN_LOG_NAME_STEM=case_slvt_swap \
 		CASE_DB=$(CLOSURE_RESULTS)/4_cts.odb CASE_OUT=$(CLOSURE_BUILD)/cases/slvt_swap.odb
 	! $(VT_SHARE) RUN_LOG_NAME_STEM=vt_share_case VT_DB=$(CLOSURE_BUILD)/cases/slvt_swap.odb
+
+# scan_en against the controllers' burst wait, on the final database once routed
+SCAN_ENABLE = $(CLOSURE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/scan_enable_delay.tcl NUM_CORES=1
+SCAN_ENABLE_DB = $(lastword $(wildcard $(CLOSURE_RESULTS)/4_cts.odb $(CLOSURE_RESULTS)/6_final.odb))
+SCAN_ENABLE_SPEF = $(if $(findstring 6_final,$(SCAN_ENABLE_DB)),$(CLOSURE_RESULTS)/6_final.spef)
+
+scan-enable: cts
+	$(SCAN_ENABLE) RUN_LOG_NAME_STEM=scan_enable SCAN_DB=$(SCAN_ENABLE_DB) SCAN_SPEF=$(SCAN_ENABLE_SPEF) > /dev/null; \
+		status=$$?; grep -E '^(scan_en|FAIL)' $(CLOSURE_LOGS)/scan_enable.log; exit $$status
+
+# The check must fail with a burst wait of a tenth of a cycle.
+scan-enable-fail: cts
+	! $(SCAN_ENABLE) RUN_LOG_NAME_STEM=scan_enable_case SCAN_DB=$(SCAN_ENABLE_DB) \
+		SCAN_LIMITS=$(FLOW_ROOT)/tests/cases/tight_scan_limits.tcl > /dev/null
 
 SIGNOFF_OUT = $(BUILD)/signoff/full1
 

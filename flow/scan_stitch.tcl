@@ -34,16 +34,19 @@ proc clock_domain {inst} {
   }
 }
 
-# flops that a net reaches through buffers and inverters alone
-proc flops_behind {net} {
+# flops whose D a net reaches through at most two cells of logic
+proc flops_fed {net depth} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
-      lappend found $inst
-    } elseif {[is_buffer $inst]} {
-      lappend found {*}[flops_behind [[$inst findITerm Y] getNet]]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
+    } elseif {$depth > 0 && ![[$inst getMaster] isSequential]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend found {*}[flops_fed [$output getNet] [expr {$depth - 1}]]
+      }
     }
   }
   return $found
@@ -56,9 +59,9 @@ foreach inst [$block getInsts] {
   dict lappend domains [clock_domain $inst] $inst
 }
 
-# A synchronizer's first stage is a flop fed by a flop of another domain.
-# It is followed in its chain by its own second stage, so it feeds that flop
-# and nothing else, and no chain ends on it.
+# Each synchronizer's first stage is followed in its chain by its own second
+# stage, the flop of its domain that it feeds through the synchronous reset
+# gate, so it feeds that flop and nothing else, and no chain ends on it.
 set domain_of {}
 dict for {domain insts} $domains {
   foreach inst $insts { dict set domain_of $inst $domain }
@@ -66,13 +69,29 @@ dict for {domain insts} $domains {
 set second_stage {}
 dict for {domain insts} $domains {
   foreach inst $insts {
-    foreach next [flops_behind [[$inst findITerm QN] getNet]] {
-      if {[dict get $domain_of $next] ne $domain} {
-        set stage [lindex [flops_behind [[$next findITerm QN] getNet]] 0]
-        if {$stage ne ""} { dict set second_stage $next $stage }
-      }
+    if {![string match */sync_stage1* [$inst getName]]} continue
+    set stages {}
+    foreach next [flops_fed [[$inst findITerm QN] getNet] 2] {
+      if {[dict get $domain_of $next] eq $domain && $next ni $stages} { lappend stages $next }
     }
+    if {[llength $stages] != 1} {
+      error "[$inst getName] feeds [llength $stages] flops of its domain, not one second stage"
+    }
+    dict set second_stage $inst [lindex $stages 0]
   }
+}
+set is_second {}
+dict for {first second} $second_stage { dict set is_second $second $first }
+
+# flops under one clock gate stay together in a chain, so that a shift hop
+# rarely spans two branches of the tree and needs no hold repair
+proc gated_net {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [driver_of $net]
+  if {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
+    return [$net getName]
+  }
+  return ""
 }
 
 # chains per domain, by largest remainder
@@ -103,7 +122,7 @@ set chains {}
 dict for {domain insts} $domains {
   set placed {}
   foreach inst $insts {
-    if {[dict exists $second_stage $inst]} continue
+    if {[dict exists $is_second $inst]} continue
     lappend placed [list $inst {*}[center $inst]]
   }
   set placed [lsort -integer -index 2 $placed]
@@ -116,6 +135,36 @@ dict for {domain insts} $domains {
     set half [expr {[llength $members] / 2}]
     set order [concat [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]] \
       [lsort -integer -decreasing -index 1 [lrange $members $half end]]]
+
+    # a gated group takes the mean place of its members along the U
+    set sums {}
+    set counts {}
+    set position 0
+    foreach entry $order {
+      set net [gated_net [lindex $entry 0]]
+      if {$net ne ""} {
+        dict incr sums $net $position
+        dict incr counts $net
+      }
+      incr position
+    }
+    set keyed {}
+    set position 0
+    foreach entry $order {
+      set net [gated_net [lindex $entry 0]]
+      if {$net ne ""} {
+        set key [expr {double([dict get $sums $net]) / [dict get $counts $net]}]
+      } else {
+        set key [expr {double($position)}]
+      }
+      lappend keyed [list $key $position $entry]
+      incr position
+    }
+    set order {}
+    foreach item [lsort -real -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend order [lindex $item 2]
+    }
+
     set chain {}
     foreach entry $order {
       set inst [lindex $entry 0]

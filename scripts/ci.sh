@@ -36,6 +36,7 @@ flow_group() {
   step flow_place make ci-flow
   step floorplan_check make check-floorplan
   step signoff_early make ci-early CORES=4
+  step scan_shift make scan-shift NETLIST=build/flow/placed.odb
 }
 
 rm -f build/ci/*.verdict

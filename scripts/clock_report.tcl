@@ -120,6 +120,8 @@ foreach corner $corners {
 }
 
 # core_clk and cfg_clk registers that exchange data
+# The targets land the two together only with the modem's cfg_clk offset, so
+# the skew is judged with it and only reported without it.
 # Each endpoint counts with the launching register of its worst path.
 if {"cfg_clk" in $mode_clocks($mode)} {
   set pairs {}
@@ -160,7 +162,7 @@ if {"cfg_clk" in $mode_clocks($mode)} {
       }
       puts [format "%-8s %-5s core_clk and cfg_clk  pairs %5d  offset %3d ps  skew %5.1f ps  (%s)" \
         $mode $corner $counted $offset $worst $worst_pair]
-      if {$worst > $skew_limit} {
+      if {$offset != 0 && $worst > $skew_limit} {
         fail "$mode $corner core_clk and cfg_clk: skew [format %.1f $worst] ps over $skew_limit ps at offset $offset ps"
       }
     }

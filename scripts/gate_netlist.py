@@ -6,6 +6,7 @@ import argparse
 import glob
 import os
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -101,7 +102,7 @@ class Netlist:
         kind, value = items[index]
         if kind == "num":
             return value, index + 1
-        if index + 3 < len(items) + 1 and index + 1 < len(items) and items[index + 1] == ("sym", "["):
+        if index + 1 < len(items) and items[index + 1] == ("sym", "["):
             return f"{value}[{items[index + 2][1]}]", index + 4
         return value, index + 1
 
@@ -168,6 +169,7 @@ class Netlist:
         """Loads and drivers of every net, with directions from the models."""
         self.loads = defaultdict(list)
         self.driver = {}
+        self.outputs = defaultdict(list)
         self.port_of = defaultdict(list)
         for port in self.ports:
             self.port_of[self.resolve(port)].append(port)
@@ -183,6 +185,7 @@ class Netlist:
                 pins[pin] = net
                 if direction.get(pin) == "output":
                     self.driver[net] = (name, pin)
+                    self.outputs[name].append(net)
                 else:
                     self.loads[net].append((name, pin))
         return unknown
@@ -192,7 +195,8 @@ class Netlist:
 
 def write_models(netlist, library, out, flop_delay):
     masters = sorted({master for master, _pins in netlist.insts.values()})
-    lines = ["`timescale 1ns/1ps", ""]
+    lines = [f'`include "{path}"' for path in stdcell_files()]
+    lines += ["", "`timescale 1ns/1ps", ""]
     missing = []
     for master in masters:
         if not SUFFIX.search(master):
@@ -203,7 +207,7 @@ def write_models(netlist, library, out, flop_delay):
             continue
         if master == model:
             if master.startswith(("DFF", "SDF")):
-                missing.append(master)
+                missing.append(f"{master} with a delayed output")
             continue
         order, direction = library[model]
         # Flops give their outputs a short delay, so that a zero-delay clock
@@ -254,16 +258,11 @@ class Chains:
         self.insts = netlist.insts
         self.domain_cache = {}
 
-    def output(self, inst):
-        master, pins = self.insts[inst]
-        name = "QN" if "QN" in pins else "Y"
-        return pins.get(name)
-
     def scan_targets(self, net, inverted=0, depth=0):
         """Scan inputs and scan_out pins behind a net through buffers and inverters."""
         found = []
         for port in self.netlist.port_of.get(net, []):
-            if self.netlist.ports[port] == "output":
+            if port.startswith("scan_out["):
                 found.append(("port", port, inverted))
         if depth > 64:
             return found
@@ -277,18 +276,17 @@ class Chains:
                     found += self.scan_targets(out, inverted ^ is_inverter(master), depth + 1)
         return found
 
-    def flops_behind(self, net, depth=0):
+    def flops_fed(self, net, depth):
+        """Flops whose D a net reaches through buffers and at most depth cells of logic."""
         found = []
-        if depth > 64:
-            return found
         for inst, pin in self.netlist.loads.get(net, []):
             master = self.insts[inst][0]
-            if is_flop(master) and pin == "D":
-                found.append(inst)
-            elif is_buffer(master):
-                out = self.insts[inst][1].get("Y")
-                if out is not None:
-                    found += self.flops_behind(out, depth + 1)
+            if is_flop(master):
+                if pin == "D":
+                    found.append(inst)
+            elif is_buffer(master) or (depth > 0 and not master.startswith(("ICG", "fakeram"))):
+                for out in self.netlist.outputs.get(inst, []):
+                    found += self.flops_fed(out, depth - (not is_buffer(master)))
         return found
 
     def domain(self, inst):
@@ -364,14 +362,15 @@ def write_chains(netlist, out):
         print(f"FAIL netlist has {chain_count} scan inputs, expected {CHAINS}")
         failures += 1
 
-    # first stages of synchronizers: fed straight from a flop of another domain
-    first_stage = {}
-    for name, (master, pins) in netlist.insts.items():
-        if not is_flop(master) or "QN" not in pins:
-            continue
-        for load in chains.flops_behind(pins["QN"]):
-            if is_scan_flop(netlist.insts[load][0]) and chains.domain(load) != chains.domain(name):
-                first_stage[load] = name
+    # Synchronizer first stages go by the name of their register in srch_sync.
+    # Each is followed in its chain by its second stage, the flop of its own
+    # domain that it feeds, and no chain ends on one.
+    first_stages = [name for name, (master, _pins) in netlist.insts.items()
+                    if is_scan_flop(master) and "/sync_stage1" in name]
+    second_stages = {}
+    for name in first_stages:
+        fed = chains.flops_fed(netlist.insts[name][1]["QN"], 2)
+        second_stages[name] = {flop for flop in fed if chains.domain(flop) == chains.domain(name)}
 
     for index in range(CHAINS):
         flops, inverters, problem = chains.trace(index)
@@ -384,21 +383,20 @@ def write_chains(netlist, out):
         if problem:
             notes.append(problem)
         if len(chain_domains) > 1:
-            counts = ", ".join(f"{d} {sum(1 for f in flops if chains.domain(f) == d)}" for d in chain_domains)
+            counts = ", ".join(f"{name} {sum(1 for flop in flops if chains.domain(flop) == name)}" for name in chain_domains)
             notes.append(f"crosses clock domains ({counts})")
-        if flops and flops[-1] in first_stage:
+        if flops and flops[-1] in second_stages:
             notes.append(f"ends on synchronizer first stage {flops[-1]}")
         for position, flop in enumerate(flops[:-1]):
-            if flop in first_stage and flops[position + 1] not in chains.flops_behind(netlist.insts[flop][1]["QN"]):
-                notes.append(f"synchronizer first stage {flop} is not followed by its second stage")
+            if flop in second_stages and flops[position + 1] not in second_stages[flop]:
+                notes.append(f"synchronizer first stage {flop} is followed by {flops[position + 1]}")
                 break
         if notes:
             failures += 1
             print(f"FAIL chain {index:2d} {domain:5s} length {len(flops):5d}: " + "; ".join(notes))
-            lengths.append(0)
         else:
             print(f"chain {index:2d} {domain:5s} length {len(flops):5d} inverters {inverters}")
-            lengths.append(len(flops))
+        lengths.append(0 if problem else len(flops))
         inverts.append((len(flops) + inverters) % 2)
         domains.append(domain)
 
@@ -416,6 +414,8 @@ def write_chains(netlist, out):
         failures += 1
         print("FAIL no scan flop in the netlist")
 
+    print(f"synchronizer first stages: {len(first_stages)}")
+
     # balance by domain
     by_domain = defaultdict(list)
     for domain, length in zip(domains, lengths):
@@ -430,19 +430,49 @@ def write_chains(netlist, out):
               f"mean {sum(traced) / len(traced):.1f}")
 
     with open(out, "w") as handle:
-        handle.write(f"localparam int CHAINS = {CHAINS};\n")
-        handle.write("localparam int CHAIN_LENGTH [CHAINS] = '{" + ", ".join(map(str, lengths)) + "};\n")
-        handle.write("localparam bit CHAIN_INVERT [CHAINS] = '{" + ", ".join(map(str, inverts)) + "};\n")
+        handle.write(f"localparam int CHAINS = {CHAINS};\n\n")
+        handle.write("function automatic int chain_length(int k);\n  case (k)\n")
+        for index, length in enumerate(lengths):
+            handle.write(f"    {index}: return {length};\n")
+        handle.write("    default: return 0;\n  endcase\nendfunction\n\n")
+        handle.write("function automatic bit chain_invert(int k);\n  case (k)\n")
+        for index, invert in enumerate(inverts):
+            handle.write(f"    {index}: return {invert};\n")
+        handle.write("    default: return 0;\n  endcase\nendfunction\n")
     return failures
+
+
+def write_verilog(database, out):
+    """A placed or routed database written out as Verilog, without fill and tap cells."""
+    if not os.path.isfile(database) or os.path.getsize(database) == 0:
+        sys.exit(f"database {database} is missing or empty")
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "netlist_from_db.tcl")
+    environment = dict(os.environ, NETLIST_DB=database, NETLIST_OUT=out)
+    with open(out + ".log", "w") as log:
+        result = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1", script],
+                                env=environment, stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not os.path.isfile(out):
+        sys.exit(f"openroad could not write {out}, see {out}.log")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("command", choices=["models", "chains"])
+    parser.add_argument("command", choices=["verilog", "models", "chains"])
     parser.add_argument("netlist")
     parser.add_argument("out")
     parser.add_argument("--flop-delay", default="0.05")
     args = parser.parse_args()
+
+    # the Verilog to simulate: the netlist itself, or one written from a database
+    if args.command == "verilog":
+        if args.netlist.endswith(".odb"):
+            write_verilog(args.netlist, args.out)
+            print(args.out)
+        elif os.path.isfile(args.netlist) and os.path.getsize(args.netlist) > 0:
+            print(args.netlist)
+        else:
+            sys.exit(f"netlist {args.netlist} is missing or empty")
+        return 0
 
     library = read_library()
     netlist = Netlist(args.netlist)

@@ -2,6 +2,9 @@ include = "signoff/barite_srch.limits.toml"
 design = "design.json"
 patience = 4
 
+# cfg_clk and core_clk are timed together as a synchronous pair
+related_clocks = [["cfg_clk", "core_clk"]]
+
 [files]
 synth = "build/closure/results/1_2_yosys.v"
 odb = "build/closure/results/6_final.odb"
@@ -41,3 +44,61 @@ reason = "the chains are stitched by location after global placement"
 workload = "test=workload"
 from_ns = "passes_start_ns"
 to_ns = "workload_end_ns"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cap_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each pin is released through a two-stage synchronizer in every domain it resets, the capture FIFO and cfg/core link pairs included"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cap_rst_n"]
+to = ["u_core_occ.u_rst.sync_stage1", "u_core_occ.u_rst.sync_stage2", "u_cap_occ.u_rst.sync_stage1", "u_cap_occ.u_rst.sync_stage2"]
+modes = ["shift", "capture"]
+reason = "the clock controllers are not scanned and keep their reset synchronizers in test mode"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cap_rst_n", "cfg_rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the reset synchronizers pass their pin through, so the tester drives each domain's synchronous resets directly and holds the pins through shift and capture"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_gray", "u_fifo.rd_gray"]
+reason = "the capture FIFO's write and read pointers cross in Gray code, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entry"]
+to = ["u_snap.*"]
+reason = "a FIFO word is read only once the synchronized write pointer shows it written, and it stays unchanged until the read pointer has passed it"
+
+[[crossing]]
+scheme = "static"
+from = ["test_burst_len"]
+modes = ["shift", "capture"]
+reason = "the tester sets the burst length before scan_en falls and holds it until the burst has ended; in func mode test_mode holds the controllers' legs open"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["capture"]
+reason = "the last flop of each chain drives scan_out, which the tester samples only in shift, on scan_clk, and never right after a capture burst"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.*"]
+to = ["u_sched.*", "u_pcs0.*", "u_pcs1.*"]
+modes = ["capture"]
+reason = "in capture the cfg domain runs on scan_clk and takes its one pulse after the core burst, so the cfg registers that the core burst samples last changed in shift"
+
+[[crossing]]
+scheme = "other"
+from = ["u_sched.*", "u_snap.*"]
+to = ["u_regs.*"]
+modes = ["capture"]
+reason = "in capture the cfg domain takes its one scan_clk pulse after the core burst has ended, so the core state it samples is still"

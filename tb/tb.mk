@@ -20,7 +20,7 @@ BENCH_RUNS := \
   test=limits \
   test=scan_modes
 
-.PHONY: bench bench-build pulse-count reset-x
+.PHONY: bench bench-build pulse-count reset-x scan-shift scan-shift-fail pulse-count-netlist pulse-count-netlist-fail
 
 $(BENCH_DIR)/vsim: $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)
@@ -46,6 +46,40 @@ bench: $(BENCH_DIR)/vsim
 
 pulse-count:
 	bash scripts/pulse_count.sh
+
+# gate-level simulations, on a Verilog netlist or a database (.odb)
+NETLIST ?= build/closure/results/6_final.v
+NETLIST_BUILD ?= build/tb/netlist
+
+pulse-count-netlist:
+	bash scripts/pulse_count.sh --netlist $(NETLIST) --build $(NETLIST_BUILD)/pulse_count
+
+# scan_en moved while scan_clk is high must give wrong root pulses
+pulse-count-netlist-fail:
+	@mkdir -p $(NETLIST_BUILD)/pulse_count_case
+	@status=0; bash scripts/pulse_count.sh --netlist $(NETLIST) --build $(NETLIST_BUILD)/pulse_count_case \
+		tests/cases/pulse_count/scan_en_while_high.txt > $(NETLIST_BUILD)/pulse_count_case/check.log || status=$$?; \
+	cat $(NETLIST_BUILD)/pulse_count_case/check.log; \
+	if [ $$status -eq 0 ]; then echo "pulse count passed scan_en moved in the high phase"; exit 1; fi
+	grep -q 'PULSE FAIL mode capture' $(NETLIST_BUILD)/pulse_count_case/check.log
+
+scan-shift:
+	bash scripts/scan_shift.sh $(NETLIST) $(NETLIST_BUILD)/scan_shift
+
+# The check must fail on a copy of the netlist with chain 3 forked by a moved
+# scan input and a scan enable of chain 9 tied low: chain 3 in the trace and
+# chains 3 and 9 in the simulation, every other chain passing.
+scan-shift-fail:
+	@mkdir -p $(NETLIST_BUILD)/scan_shift_case
+	@status=0; bash scripts/scan_shift.sh --edit tests/cases/broken_scan.py $(NETLIST) \
+		$(NETLIST_BUILD)/scan_shift_case > $(NETLIST_BUILD)/scan_shift_case/check.log || status=$$?; \
+	cat $(NETLIST_BUILD)/scan_shift_case/check.log; \
+	if [ $$status -eq 0 ]; then echo "scan shift passed a broken netlist"; exit 1; fi
+	grep -q '^FAIL chain  3 .*forks at net' $(NETLIST_BUILD)/scan_shift_case/check.log
+	grep -q '^chain  9 .* inverters' $(NETLIST_BUILD)/scan_shift_case/check.log
+	grep -q '^chain  3 FAIL, not traced' $(NETLIST_BUILD)/scan_shift_case/check.log
+	grep -q '^chain  9 length .* FAIL' $(NETLIST_BUILD)/scan_shift_case/check.log
+	grep -q '^scan shift: 14 passed, 2 failed$$' $(NETLIST_BUILD)/scan_shift_case/check.log
 
 reset-x:
 	bash scripts/reset_x.sh

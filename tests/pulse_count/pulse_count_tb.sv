@@ -28,6 +28,51 @@ module pulse_count_tb;
   logic cap_root;
   logic cfg_root;
 
+`ifdef NETLIST
+  // the whole block at gate level, roots taken at the OR gates' outputs
+  barite_srch u_dut (
+    .core_clk       (core_clk),
+    .cap_clk        (cap_clk),
+    .cfg_clk        (cfg_clk),
+    .core_rst_n     (rst_n),
+    .cap_rst_n      (rst_n),
+    .cfg_rst_n      (rst_n),
+    .dfe_i          (12'd0),
+    .dfe_q          (12'd0),
+    .dfe_valid      (1'b0),
+    .res_data       (),
+    .res_valid      (),
+    .res_ready      (1'b1),
+    .axi_awaddr     (12'd0),
+    .axi_awvalid    (1'b0),
+    .axi_awready    (),
+    .axi_wdata      (32'd0),
+    .axi_wstrb      (4'd0),
+    .axi_wvalid     (1'b0),
+    .axi_wready     (),
+    .axi_bresp      (),
+    .axi_bvalid     (),
+    .axi_bready     (1'b1),
+    .axi_araddr     (12'd0),
+    .axi_arvalid    (1'b0),
+    .axi_arready    (),
+    .axi_rdata      (),
+    .axi_rresp      (),
+    .axi_rvalid     (),
+    .axi_rready     (1'b1),
+    .irq            (),
+    .scan_clk       (scan_clk),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .test_burst_len (burst_len),
+    .scan_in        (16'd0),
+    .scan_out       ()
+  );
+
+  assign core_root = u_dut.\u_core_occ/u_root_or .Y;
+  assign cap_root = u_dut.\u_cap_occ/u_root_or .Y;
+  assign cfg_root = u_dut.\u_cfg_cmux/u_root_or .Y;
+`else
   srch_occ u_core_occ (
     .func_clk  (core_clk),
     .scan_clk  (scan_clk),
@@ -54,6 +99,7 @@ module pulse_count_tb;
     .test_mode (test_mode),
     .clk_out   (cfg_root)
   );
+`endif
 
   task automatic miss(input string what);
     $display("MISS %s at %0.3f ns", what, $realtime);
