@@ -62,7 +62,7 @@ CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_CONF
 ROUTE_INPUTS = $(CLOSURE_STAMPS)/cts $(addprefix $(FLOW_ROOT)/flow/,route.tcl fastroute.tcl)
 FINISH_INPUTS = $(CLOSURE_STAMPS)/route $(FLOW_ROOT)/flow/finish.tcl
 
-.PHONY: cts route finish gds views clock-report clock-report-fail vt-share vt-share-fail scan-enable scan-enable-fail signoff-run
+.PHONY: cts route finish gds views clock-report clock-report-fail vt-share vt-share-fail scan-enable scan-enable-fail layout-image signoff-run
 
 # The placed design is copied in, so the placement build is only read.
 cts:
@@ -143,6 +143,12 @@ scan-enable: cts
 scan-enable-fail: cts
 	! $(SCAN_ENABLE) RUN_LOG_NAME_STEM=scan_enable_case SCAN_DB=$(SCAN_ENABLE_DB) \
 		SCAN_LIMITS=$(FLOW_ROOT)/tests/cases/tight_scan_limits.tcl > /dev/null
+
+# picture of the routed block for runs/ (generated, committed)
+layout-image: finish
+	printf 'source $(FLOW_ROOT)/flow/layout_image.tcl\nexit\n' > $(CLOSURE_BUILD)/layout_image_run.tcl
+	IMAGE_DB=$(CLOSURE_RESULTS)/6_final.odb IMAGE_FILE=$(FLOW_ROOT)/runs/routed.png IMAGE_ROUTED=1 \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $(CLOSURE_BUILD)/layout_image_run.tcl
 
 SIGNOFF_OUT = $(BUILD)/signoff/full1
 
