@@ -30,16 +30,19 @@ CLOSURE_HOOKS = \
 	SKIP_INCREMENTAL_REPAIR=1 \
 	HOLD_SLACK_MARGIN=10
 
-CLOSURE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
+# the flow with this block's hooks, in the build folder given
+orfs_in = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) \
-	WORK_HOME=$(CLOSURE_BUILD) \
-	RESULTS_DIR=$(CLOSURE_RESULTS) \
-	LOG_DIR=$(CLOSURE_LOGS) \
-	REPORTS_DIR=$(CLOSURE_REPORTS) \
-	OBJECTS_DIR=$(CLOSURE_BUILD)/objects \
+	WORK_HOME=$(1) \
+	RESULTS_DIR=$(1)/results \
+	LOG_DIR=$(1)/logs \
+	REPORTS_DIR=$(1)/reports \
+	OBJECTS_DIR=$(1)/objects \
 	NUM_CORES=$(CLOSURE_THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(CLOSURE_HOOKS)
+
+CLOSURE_ORFS = $(call orfs_in,$(CLOSURE_BUILD))
 
 # Same stamps as the placement stages: the hash of the inputs decides.
 define closure_stage
@@ -50,7 +53,7 @@ define closure_stage
 	else \
 		rm -f $(CLOSURE_STAMPS)/$(1); \
 		start=$$(date +%s); \
-		$(CLOSURE_ORFS) $(3) || exit 1; \
+		$(or $(4),$(CLOSURE_ORFS)) $(3) || exit 1; \
 		echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(CLOSURE_LOGS)/$(1).time; \
 		echo $$hash > $(CLOSURE_STAMPS)/$(1); \
 	fi
@@ -62,7 +65,7 @@ CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_CONF
 ROUTE_INPUTS = $(CLOSURE_STAMPS)/cts $(addprefix $(FLOW_ROOT)/flow/,route.tcl fastroute.tcl)
 FINISH_INPUTS = $(CLOSURE_STAMPS)/route $(FLOW_ROOT)/flow/finish.tcl
 
-.PHONY: cts route finish gds views clock-report clock-report-fail vt-share vt-share-fail scan-enable scan-enable-fail layout-image signoff-run
+.PHONY: cts route finish gds eco views clock-report clock-report-fail vt-share vt-share-fail scan-enable scan-enable-fail layout-image signoff-run
 
 # The placed design is copied in, so the placement build is only read.
 cts:
@@ -81,35 +84,43 @@ finish: route
 gds: finish
 	$(call closure_stage,gds,$(CLOSURE_STAMPS)/finish,do-gds)
 
+# insertion padded on the routed database, then the final report and GDS again
+ECO_BUILD = $(FLOW_ROOT)/build/eco
+ECO_RESULTS = $(ECO_BUILD)/results
+ECO_ORFS = $(call orfs_in,$(ECO_BUILD))
+
+eco: gds
+	@mkdir -p $(ECO_RESULTS)
+	$(call closure_stage,eco,$(CLOSURE_STAMPS)/gds $(FLOW_ROOT)/flow/eco.tcl,run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl \
+		RUN_LOG_NAME_STEM=eco ECO_DB=$(CLOSURE_RESULTS)/6_final.odb ECO_SDC=$(CLOSURE_RESULTS)/6_final.sdc \
+		ECO_SPEF=$(CLOSURE_RESULTS)/6_final.spef do-6_report do-gds,$(ECO_ORFS))
+
 # Liberty and LEF views, one session a corner, so that no view mixes corners
 CLOSURE_VIEWS = $(CLOSURE_BUILD)/views
 
-views: gds
+views: eco
 	@mkdir -p $(CLOSURE_VIEWS)
 	@for corner in slow fast; do \
-		$(CLOSURE_ORFS) do-generate_abstract CORNERS=$$corner RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
-		cp $(CLOSURE_RESULTS)/$(DESIGN_NAME).lib $(CLOSURE_VIEWS)/barite_srch_$$corner.lib; \
+		$(ECO_ORFS) do-generate_abstract CORNERS=$$corner RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+		cp $(ECO_RESULTS)/$(DESIGN_NAME).lib $(CLOSURE_VIEWS)/barite_srch_$$corner.lib; \
 	done
-	cp $(CLOSURE_RESULTS)/barite_srch.lef $(CLOSURE_RESULTS)/6_final.v $(CLOSURE_RESULTS)/6_final.spef \
-		$(CLOSURE_RESULTS)/6_final.gds $(CLOSURE_VIEWS)/
+	cp $(ECO_RESULTS)/barite_srch.lef $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef \
+		$(ECO_RESULTS)/6_final.gds $(CLOSURE_VIEWS)/
 	cp $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc \
 		$(FLOW_ROOT)/constraints/capture.sdc $(CLOSURE_VIEWS)/
 
-# insertion and skew per clock, mode and corner, on the tree's database and,
-# once routed, on the final one with its parasitics
+# insertion and skew per clock, mode and corner: on the final database (after
+# the padding ECO) with its parasitics once routed, else on the tree's
 CLOCK_REPORT = $(CLOSURE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_report.tcl NUM_CORES=1
 CLOCK_MODES = func capture
+CLOCK_FINAL = $(wildcard $(ECO_RESULTS)/6_final.odb)
+CLOCK_STAGE = $(if $(CLOCK_FINAL),final,cts)
+CLOCK_INPUTS = $(if $(CLOCK_FINAL),CLOCK_DB=$(CLOCK_FINAL) CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef,CLOCK_DB=$(CLOSURE_RESULTS)/4_cts.odb)
 
 clock-report: cts
 	@status=0; for mode in $(CLOCK_MODES); do \
-		$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_cts_$$mode CLOCK_MODE=$$mode \
-			CLOCK_DB=$(CLOSURE_RESULTS)/4_cts.odb > /dev/null || status=1; \
-		grep -E '^(func|capture|FAIL)' $(CLOSURE_LOGS)/clock_report_cts_$$mode.log; \
-		if [ -f $(CLOSURE_RESULTS)/6_final.odb ]; then \
-			$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_final_$$mode CLOCK_MODE=$$mode \
-				CLOCK_DB=$(CLOSURE_RESULTS)/6_final.odb CLOCK_SPEF=$(CLOSURE_RESULTS)/6_final.spef > /dev/null || status=1; \
-			grep -E '^(func|capture|FAIL)' $(CLOSURE_LOGS)/clock_report_final_$$mode.log; \
-		fi; \
+		$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_$(CLOCK_STAGE)_$$mode CLOCK_MODE=$$mode $(CLOCK_INPUTS) > /dev/null || status=1; \
+		grep -E '^(func|capture|FAIL)' $(CLOSURE_LOGS)/clock_report_$(CLOCK_STAGE)_$$mode.log; \
 	done; exit $$status
 
 # The report must fail against a tenth of the specification's skew limit.
@@ -121,7 +132,7 @@ VT_SHARE = $(CLOSURE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/vt_share.tcl NUM_
 
 vt-share: cts
 	$(VT_SHARE) RUN_LOG_NAME_STEM=vt_share \
-		VT_DB=$(lastword $(wildcard $(CLOSURE_RESULTS)/4_cts.odb $(CLOSURE_RESULTS)/6_final.odb))
+		VT_DB=$(lastword $(wildcard $(CLOSURE_RESULTS)/4_cts.odb $(ECO_RESULTS)/6_final.odb))
 
 # The count must fail on a copy of the tree's database with half its cells in SLVT.
 vt-share-fail: cts
@@ -132,8 +143,8 @@ vt-share-fail: cts
 
 # scan_en against the controllers' burst wait, on the final database once routed
 SCAN_ENABLE = $(CLOSURE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/scan_enable_delay.tcl NUM_CORES=1
-SCAN_ENABLE_DB = $(lastword $(wildcard $(CLOSURE_RESULTS)/4_cts.odb $(CLOSURE_RESULTS)/6_final.odb))
-SCAN_ENABLE_SPEF = $(if $(findstring 6_final,$(SCAN_ENABLE_DB)),$(CLOSURE_RESULTS)/6_final.spef)
+SCAN_ENABLE_DB = $(lastword $(wildcard $(CLOSURE_RESULTS)/4_cts.odb $(ECO_RESULTS)/6_final.odb))
+SCAN_ENABLE_SPEF = $(if $(findstring 6_final,$(SCAN_ENABLE_DB)),$(ECO_RESULTS)/6_final.spef)
 
 scan-enable: cts
 	$(SCAN_ENABLE) RUN_LOG_NAME_STEM=scan_enable SCAN_DB=$(SCAN_ENABLE_DB) SCAN_SPEF=$(SCAN_ENABLE_SPEF) > /dev/null; \
@@ -145,12 +156,13 @@ scan-enable-fail: cts
 		SCAN_LIMITS=$(FLOW_ROOT)/tests/cases/tight_scan_limits.tcl > /dev/null
 
 # picture of the routed block for runs/ (generated, committed)
-layout-image: finish
+layout-image: eco
 	printf 'source $(FLOW_ROOT)/flow/layout_image.tcl\nexit\n' > $(CLOSURE_BUILD)/layout_image_run.tcl
-	IMAGE_DB=$(CLOSURE_RESULTS)/6_final.odb IMAGE_FILE=$(FLOW_ROOT)/runs/routed.png IMAGE_ROUTED=1 \
+	IMAGE_DB=$(ECO_RESULTS)/6_final.odb IMAGE_FILE=$(FLOW_ROOT)/runs/routed.png IMAGE_ROUTED=1 \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $(CLOSURE_BUILD)/layout_image_run.tcl
 
-SIGNOFF_OUT = $(BUILD)/signoff/full1
+SIGNOFF_OUT = $(BUILD)/signoff/full
 
-signoff-run: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(CLOSURE_THREADS) --out $(SIGNOFF_OUT)
+# RECORD=1 renews runs/signoff.csv, the figures that later runs are held to
+signoff-run: eco
+	signoff run $(SIGNOFF_CONFIG) -j $(CLOSURE_THREADS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)

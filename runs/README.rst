@@ -5,8 +5,10 @@ Runs of ``barite_srch`` in ASAP7, from the first synthesis on. From
 placement on, LANES = 16 and the outline is 299.70 x 199.80 um. Placement
 timing is func mode at the slow corner with ideal clocks and placement
 parasitics. Later rows come from the flow's own session with both corners
-loaded. The SRAM views are typical only, so every figure that crosses an
-SRAM is an estimate.
+loaded, and sign-off rows come from the sign-off command's own extraction
+and corners. The SRAM views are typical only, so every figure that crosses
+an SRAM is an estimate. The picture of the routed block (routed.png) is
+made by ``make layout-image`` from the final database.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +125,43 @@ SRAM is an estimate.
      -
      -
      - +4.1% in repair
+   * - :doc:`clock_tree2`, ICGx5 and OR2x6, first-round tree
+     - clock tree and repair
+     - +52.5 ps
+     - 0
+     - -67.1 ps
+     -
+     -
+     - 15,460 hold buffers
+   * - :doc:`route2`, after the tree
+     - clock tree and repair
+     - +94.6 ps
+     - 0
+     - +10.0 ps
+     -
+     -
+     - 6,327 hold buffers
+   * - :doc:`route2`, global route
+     - global route
+     - +51.8 ps
+     - 0
+     - -7.2 ps
+     - 0
+     -
+     -
+   * - :doc:`route2`, detailed route
+     - detailed route
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+   * - :doc:`signoff_full1`, sign-off at SS, TT and FF
+     - whole sign-off run, FAIL
+     - +52.6 ps
+     - 0
+     - -14.8 ps
+     - 0
+     - 0 judged (DRC check passed)
+     - 14,322

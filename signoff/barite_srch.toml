@@ -7,8 +7,8 @@ related_clocks = [["cfg_clk", "core_clk"]]
 
 [files]
 synth = "build/closure/results/1_2_yosys.v"
-odb = "build/closure/results/6_final.odb"
-gds = "build/closure/results/6_final.gds"
+odb = "build/eco/results/6_final.odb"
+gds = "build/eco/results/6_final.gds"
 
 # modes
 [[mode]]
@@ -40,8 +40,13 @@ stage = "layout"
 reason = "the chains are stitched by location after global placement"
 
 # activity for power: the back-to-back passes of the workload run
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers sit at 32-bit offsets, so the two low bits of each AXI4-Lite address are not decoded"
+
 [power]
-workload = "test=workload"
+workload = "test=workload +nominal_captures"
 from_ns = "passes_start_ns"
 to_ns = "workload_end_ns"
 

@@ -1,0 +1,240 @@
+# Last repairs on the routed database
+# The tree is padded against placement estimates, which put core_clk and
+# cap_clk 30 to 40 ps later than the extracted routing does. Here each clock
+# pin takes a buffer and each root the pads that its extracted mean still
+# lacks. Ports without a buffer get one, nets with slow edges are buffered at
+# their driver, slow clock leaves get a larger buffer and hold is repaired
+# against the extracted wires. Only the new and resized cells and the nets
+# that they touch are placed and routed again.
+set flow_dir [file dirname [file normalize [info script]]]
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_DB)
+read_sdc $::env(ECO_SDC)
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# extracted latencies, without the modem's cfg_clk offset
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [get_clocks cfg_clk]
+set measured [::clock_arrival::latencies [::clock_arrival::macros]]
+
+proc mean_latency {measured clock} {
+  set total 0.0
+  set count 0
+  dict for {pin times} [dict get $measured $clock] {
+    if {[regexp {^u_c(ore|ap)_occ/|^u_cfg_cmux/} [sta::get_full_name $pin]]} continue
+    set total [expr {$total + [dict get $times slow] * 1e12}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+# slow edges, at the slow corner with the extracted wires
+# Data pins are held to 300 ps (the limit is 320 ps) and register clock
+# pins to 80 ps, which stands for the 60 ps limit at the typical corner.
+set data_slew_limit 300
+set clock_slew_limit 80
+set slow_nets {}
+set slow_leaves {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $clock_slew_limit} continue
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver ne "NULL"} { dict set slow_leaves [[$driver getInst] getName] 1 }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {![llength $pin]} continue
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $data_slew_limit} {
+      dict set slow_nets [$net getName] 1
+      break
+    }
+  }
+}
+puts "eco: [dict size $slow_nets] nets and [dict size $slow_leaves] clock leaves with slow edges"
+
+# every placed cell is held while the new ones are legalized
+remove_fillers
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+source $flow_dir/fastroute.tcl
+global_route -start_incremental
+estimate_parasitics -placement
+set touched {}
+
+proc touch_cell {inst} {
+  global touched
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched $net }
+  }
+}
+
+proc place_at {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# a buffer at every port that meets logic directly
+set buffer_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set clock_buffer_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set roots {
+  core_clk u_core_occ/u_root_or/Y 420
+  cap_clk u_cap_occ/u_root_or/Y 420
+  cfg_clk u_cfg_cmux/u_root_or/Y 350
+}
+set before {}
+foreach {clock root target} $roots {
+  set driver [$block findITerm $root]
+  set reference ""
+  foreach load [[$driver getNet] getITerms] {
+    if {[$load getInst] ne [$driver getInst]} { set reference [$load getInst] }
+  }
+  set reference_pin [get_pins [$reference getName]/[[[$reference getFirstOutput] getMTerm] getName]]
+  dict set before $clock [list $reference_pin [get_property $reference_pin arrival_max_rise]]
+}
+
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set direct 1 }
+  }
+  if {!$direct} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set master [expr {[dict exists $before $name] ? $clock_buffer_cell : $buffer_cell}]
+  regsub -all {[\[\]]} $name _ base
+  set buffer [odb::dbInst_create $block $master ${base}_port_buffer]
+  set inner [odb::dbNet_create $block ${base}_port]
+  if {[$bterm getIoType] eq "INPUT"} {
+    $inner setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  place_at $buffer [$box xMin] [$box yMin]
+  lappend touched $net $inner
+  puts "eco: $name takes ${base}_port_buffer"
+}
+global_connect
+estimate_parasitics -placement
+
+# pads at each root, the port buffer counted
+set pad_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
+foreach {clock root target} $roots {
+  set mean [mean_latency $measured $clock]
+  lassign [dict get $before $clock] reference_pin start
+  set driver [$block findITerm $root]
+  lassign [[$driver getInst] getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set added [expr {[get_property $reference_pin arrival_max_rise] - $start}]
+  set step $added
+  set count 0
+  while {$target - $mean - $added > $step / 2 && $count < 8} {
+    set net_name [[$driver getNet] getName]
+    insert_buffer -buffer_cell $pad_cell -net [get_nets $net_name] -location $location \
+      -buffer_name ${clock}_eco_pad_$count -net_name ${clock}_eco_pad_net_$count
+    estimate_parasitics -placement
+    set now [expr {[get_property $reference_pin arrival_max_rise] - $start}]
+    set step [expr {$now - $added}]
+    set added $now
+    incr count
+    if {$step <= 0} {
+      error "eco: a pad buffer on $clock added no delay"
+    }
+  }
+  lappend touched [$driver getNet]
+  puts [format "eco: %s mean insertion %.1f ps extracted, %.1f ps added by its port buffer and %d pads (target %d)" \
+    $clock $mean $added $count $target]
+}
+
+# slow nets buffered at their driver
+set count 0
+dict for {name unused} $slow_nets {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] x y
+  insert_buffer -buffer_cell $pad_cell -net [get_nets $name] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+  incr count
+}
+
+# slow clock leaves take the next larger buffer
+set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+dict for {name unused} $slow_leaves {
+  set inst [$block findInst $name]
+  set index [lsearch $sizes [[$inst getMaster] getName]]
+  if {$index < 0 || $index == [llength $sizes] - 1} {
+    puts "eco: $name ([[$inst getMaster] getName]) drives slow clock edges and is left as it is"
+    continue
+  }
+  set larger [lindex $sizes [expr {$index + 1}]]
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$larger] 0]
+  $inst setPlacementStatus PLACED
+  touch_cell $inst
+  puts "eco: $name up to $larger"
+}
+
+# last hold misses, against the extracted wires
+# On the first routed run this extraction gave the same worst hold at the
+# banks' inputs as sign-off (-11.25 ps at FF). A margin of 20 ps took in
+# 15,400 endpoints, 5 ps about 430.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+repair_timing -hold -hold_margin 5 -verbose
+
+detailed_placement
+foreach inst $held {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# nets of the new and resized cells are routed again
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]] || [regexp {_eco_pad_|^eco_slew_|_port_buffer$} [$inst getName]]} {
+    touch_cell $inst
+  }
+}
+foreach net [lsort -unique $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

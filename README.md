@@ -13,31 +13,33 @@ The block is one flat macro, `barite_srch`, in ASAP7: three clock domains
 controllers, three test modes, ten SRAM macros and an L-shaped outline of
 299.7 x 199.8 um less a northeast notch of 40%.
 
-![Placement density of the L outline, banks in both arms](runs/placement_density.png)
+![Routed block, signal and clock wires on M2 to M7](runs/routed.png)
 
 It is not signed off. The table gives each target with the figure measured
-so far and the run that made it.
+so far and the run that made it (run records in `runs/`).
 
 | Target (SS 0.63 V 100 C unless noted) | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Pass interval, back-to-back passes | at most 8,192 cycles | 8,192 | bench `test=workload` |
 | Replay latency, grant to aligned window | at most 5 cycles | 5 at every offset | bench `test=workload` |
-| Bench on the RTL | every run passes | 11 of 11 | `make ci`, sign-off `bench` |
+| Bench on the RTL, synthesized and final netlists | every run passes | 11 of 11 on each | sign-off `bench`, `gatesim` (signoff_full1) |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off `mutants` |
-| Cells | about 50,000 | 87,811 at synthesis, 84,910 placed (LANES 16, the smallest accepted) | `make synth` |
-| Utilization of the L | 53% at the start | 51.6% placed | `make floorplan-check` |
-| Density per floorplan region | at most 70% | 49.0% worst | `make floorplan-check` |
-| Setup, core_clk, func mode | slack at least 0 | +137 ps placed (ideal clocks) | `make place-timing` |
-| Early sign-off: constraints, exceptions, taps | pass | PARTIAL, 5 of 5 checks pass | `make ci-early` |
-| Insertion delay, core_clk / cap_clk / cfg_clk | 420 / 420 / 350 ps | 489.6 / 419.7 / 340 ps after the tree | runs/clock_tree.rst, `make clock-report` |
-| Skew, core_clk / cap_clk / cfg_clk | 80 ps | 78.4 / 32.7 / 18.5 ps after the tree | `make clock-report` |
-| Skew, core to cfg sinks, with the cfg_clk offset | 80 ps | 76 ps (166 ps without the offset) | `make clock-report` |
-| Hold at FF, every mode | slack at least 0 | -62.6 ps func, -50.2 ps shift and capture, after the tree | runs/hold_repair.rst |
-| Setup after global route, func | slack at least 0 | -272 ps (no repair at global route) | runs/route1.rst |
-| Detailed route | no violation | stopped after its first pass, 30,307 violations | runs/route1.rst |
-| SLVT share | at most 32% of cells | 0% of 106,170 (LVT only) | `make vt-share` |
-| Static IR drop | 3% per rail | not run | |
-| Sign-off, all modes and corners | SIGNOFF PASS | not run whole yet | |
+| Line and branch coverage | 90% | passed | sign-off `coverage`, in CI |
+| Cells | about 50,000 | 87,811 at synthesis (LANES 16, the smallest accepted), 93,785 after the tree | `make synth`, `make vt-share` |
+| Utilization of the L | 53% at the floorplan | 51.7% (outline rounded up to whole rows) | doc/plan.rst, RTL freeze |
+| Setup, every mode, SS and FF | slack at least 0 | +52.6 ps | signoff_full1 |
+| Hold, every mode, SS, TT and FF | slack at least 0 | -14.8 ps (4 endpoints at SS), -11.3 ps at FF | signoff_full1 |
+| Insertion delay, core_clk / cap_clk / cfg_clk | 420 / 420 / 350 ps | 388.7 / 387.4 / 354.2 ps routed, before the ECO | `make clock-report` (route2) |
+| Skew, core_clk / cap_clk / cfg_clk | 80 ps | 70.0 / 33.4 / 17.1 ps routed | `make clock-report` (route2) |
+| Skew, core to cfg sinks, with the cfg_clk offset | 80 ps | 92.8 ps routed, before the ECO | `make clock-report` (route2) |
+| Clock and data slew, port buffers | Liberty and the specification's limits | 187 clock pins over 60 ps at TT, 70 data pins over 320 ps, 14 ports unbuffered | signoff_full1 |
+| Detailed route | no violation | 0 | route2, sign-off `routing` |
+| DRC and LVS | kit deck clean, pins on their nets | passed | signoff_full1 |
+| Scan shift through all 16 chains | every chain | 16 of 16 on the tree's netlist | `make scan-shift` |
+| scan_en to every scan enable | within the 8-cycle burst wait | 1,107 ps against 8,011 ps | `make scan-enable` (route2) |
+| SLVT share | at most 32% of cells | 0% (LVT only) | `make vt-share` |
+| Static IR drop | 3% per rail | not computed (see open items) | signoff_full1 |
+| Sign-off, all modes and corners | SIGNOFF PASS | SIGNOFF FAIL, 21 of 29 checks pass | signoff_full1 |
 
 ## Use
 
@@ -45,7 +47,9 @@ so far and the run that made it.
     make bench       # the testbench runs on the RTL (Verilator)
     make place       # synthesis, floorplan, placement (ORFS with this block's scripts)
     make route gds   # clock tree, routing, fill and GDS
-    make signoff-run # the whole sign-off run on the routed design
+    make eco         # pads, port buffers and hold on the routed database, final report and GDS again
+    make signoff-run # the whole sign-off run on the final design (RECORD=1 renews runs/signoff.csv)
+    make signoff     # all of the above from a clean checkout, then the own checks
 
 The test command is `make ci`, which `.ci/run` calls. It needs the installed
 tools: the `signoff` command (the project's sign-off), Yosys, OpenROAD,
