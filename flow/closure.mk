@@ -84,7 +84,10 @@ finish: route
 gds: finish
 	$(call closure_stage,gds,$(CLOSURE_STAMPS)/finish,do-gds)
 
-# insertion padded on the routed database, then the final report and GDS again
+# Pads, port buffers, slow-edge buffers and hold on the routed database, then
+# the final report and GDS again in build/eco. Its first run stopped in
+# detailed routing (DRT-1231, runs/eco.rst), so the sign-off run and the
+# views read the database of the gds stage.
 ECO_BUILD = $(FLOW_ROOT)/build/eco
 ECO_RESULTS = $(ECO_BUILD)/results
 ECO_ORFS = $(call orfs_in,$(ECO_BUILD))
@@ -98,14 +101,14 @@ eco: gds
 # Liberty and LEF views, one session a corner, so that no view mixes corners
 CLOSURE_VIEWS = $(CLOSURE_BUILD)/views
 
-views: eco
+views: gds
 	@mkdir -p $(CLOSURE_VIEWS)
 	@for corner in slow fast; do \
-		$(ECO_ORFS) do-generate_abstract CORNERS=$$corner RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
-		cp $(ECO_RESULTS)/$(DESIGN_NAME).lib $(CLOSURE_VIEWS)/barite_srch_$$corner.lib; \
+		$(CLOSURE_ORFS) do-generate_abstract CORNERS=$$corner RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+		cp $(CLOSURE_RESULTS)/$(DESIGN_NAME).lib $(CLOSURE_VIEWS)/barite_srch_$$corner.lib; \
 	done
-	cp $(ECO_RESULTS)/barite_srch.lef $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef \
-		$(ECO_RESULTS)/6_final.gds $(CLOSURE_VIEWS)/
+	cp $(CLOSURE_RESULTS)/barite_srch.lef $(CLOSURE_RESULTS)/6_final.v $(CLOSURE_RESULTS)/6_final.spef \
+		$(CLOSURE_RESULTS)/6_final.gds $(CLOSURE_VIEWS)/
 	cp $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc \
 		$(FLOW_ROOT)/constraints/capture.sdc $(CLOSURE_VIEWS)/
 
@@ -113,9 +116,9 @@ views: eco
 # the padding ECO) with its parasitics once routed, else on the tree's
 CLOCK_REPORT = $(CLOSURE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_report.tcl NUM_CORES=1
 CLOCK_MODES = func capture
-CLOCK_FINAL = $(wildcard $(ECO_RESULTS)/6_final.odb)
+CLOCK_FINAL = $(wildcard $(CLOSURE_RESULTS)/6_final.odb)
 CLOCK_STAGE = $(if $(CLOCK_FINAL),final,cts)
-CLOCK_INPUTS = $(if $(CLOCK_FINAL),CLOCK_DB=$(CLOCK_FINAL) CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef,CLOCK_DB=$(CLOSURE_RESULTS)/4_cts.odb)
+CLOCK_INPUTS = $(if $(CLOCK_FINAL),CLOCK_DB=$(CLOCK_FINAL) CLOCK_SPEF=$(CLOSURE_RESULTS)/6_final.spef,CLOCK_DB=$(CLOSURE_RESULTS)/4_cts.odb)
 
 clock-report: cts
 	@status=0; for mode in $(CLOCK_MODES); do \
@@ -132,7 +135,7 @@ VT_SHARE = $(CLOSURE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/vt_share.tcl NUM_
 
 vt-share: cts
 	$(VT_SHARE) RUN_LOG_NAME_STEM=vt_share \
-		VT_DB=$(lastword $(wildcard $(CLOSURE_RESULTS)/4_cts.odb $(ECO_RESULTS)/6_final.odb))
+		VT_DB=$(lastword $(wildcard $(CLOSURE_RESULTS)/4_cts.odb $(CLOSURE_RESULTS)/6_final.odb))
 
 # The count must fail on a copy of the tree's database with half its cells in SLVT.
 vt-share-fail: cts
@@ -143,8 +146,8 @@ vt-share-fail: cts
 
 # scan_en against the controllers' burst wait, on the final database once routed
 SCAN_ENABLE = $(CLOSURE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/scan_enable_delay.tcl NUM_CORES=1
-SCAN_ENABLE_DB = $(lastword $(wildcard $(CLOSURE_RESULTS)/4_cts.odb $(ECO_RESULTS)/6_final.odb))
-SCAN_ENABLE_SPEF = $(if $(findstring 6_final,$(SCAN_ENABLE_DB)),$(ECO_RESULTS)/6_final.spef)
+SCAN_ENABLE_DB = $(lastword $(wildcard $(CLOSURE_RESULTS)/4_cts.odb $(CLOSURE_RESULTS)/6_final.odb))
+SCAN_ENABLE_SPEF = $(if $(findstring 6_final,$(SCAN_ENABLE_DB)),$(CLOSURE_RESULTS)/6_final.spef)
 
 scan-enable: cts
 	$(SCAN_ENABLE) RUN_LOG_NAME_STEM=scan_enable SCAN_DB=$(SCAN_ENABLE_DB) SCAN_SPEF=$(SCAN_ENABLE_SPEF) > /dev/null; \
@@ -156,13 +159,13 @@ scan-enable-fail: cts
 		SCAN_LIMITS=$(FLOW_ROOT)/tests/cases/tight_scan_limits.tcl > /dev/null
 
 # picture of the routed block for runs/ (generated, committed)
-layout-image: eco
+layout-image: gds
 	printf 'source $(FLOW_ROOT)/flow/layout_image.tcl\nexit\n' > $(CLOSURE_BUILD)/layout_image_run.tcl
-	IMAGE_DB=$(ECO_RESULTS)/6_final.odb IMAGE_FILE=$(FLOW_ROOT)/runs/routed.png IMAGE_ROUTED=1 \
+	IMAGE_DB=$(CLOSURE_RESULTS)/6_final.odb IMAGE_FILE=$(FLOW_ROOT)/runs/routed.png IMAGE_ROUTED=1 \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $(CLOSURE_BUILD)/layout_image_run.tcl
 
 SIGNOFF_OUT = $(BUILD)/signoff/full
 
 # RECORD=1 renews runs/signoff.csv, the figures that later runs are held to
-signoff-run: eco
+signoff-run: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(CLOSURE_THREADS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)

@@ -165,3 +165,11 @@ made by ``make layout-image`` from the final database.
      - 0
      - 0 judged (DRC check passed)
      - 14,322
+   * - :doc:`eco`, routed ECO
+     - detailed route, stopped (DRT-1231)
+     -
+     -
+     -
+     - 0
+     - 1,700 (router, third pass)
+     - +304 cells

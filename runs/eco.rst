@@ -50,3 +50,25 @@ A first try at a hold margin of 20 ps found 15,426 endpoints and had placed
 10,300 buffers when it was stopped. With the flow's extraction, 160
 endpoints lay below 0 ps, 414 below 5 ps and 1,351 below 10 ps, and the
 worst at the banks' write data (-11.25 ps at FF) equalled sign-off's.
+
+Result
+------
+
+Incremental global routing took the new nets without overflow, but detailed
+routing did not converge and then stopped. The first pass over the whole
+block left 2,922 violations, the second 1,740, and the third was at 1,700
+when the router stopped on a pin that it could not reach.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2922.
+   [INFO DRT-0199]   Number of violations = 1740.
+   [ERROR DRT-1231] Pin u_corr0/g_lane\[14\].u_lane/g_word\[3\].chips\[1\]$_DFF_P_/SE does not have access point
+   Error: eco.tcl, 235 DRT-1231
+
+No database came out of the ECO, so the sign-off run and the views still
+read the database of the gds stage, and every miss of signoff_full1.rst
+stands. The failing pin's net is a scan enable that the ECO did not touch.
+The next attempt destroys the wires of the nets around each new cell as
+well, and takes fewer new cells at a time: the 62 slow-net buffers were
+placed at their drivers, inside the densest rows.

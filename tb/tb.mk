@@ -48,7 +48,7 @@ pulse-count:
 	bash scripts/pulse_count.sh
 
 # gate-level simulations, on a Verilog netlist or a database (.odb)
-NETLIST ?= build/eco/results/6_final.v
+NETLIST ?= build/closure/results/6_final.v
 NETLIST_BUILD ?= build/tb/netlist
 
 pulse-count-netlist:

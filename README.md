@@ -29,13 +29,14 @@ so far and the run that made it (run records in `runs/`).
 | Utilization of the L | 53% at the floorplan | 51.7% (outline rounded up to whole rows) | doc/plan.rst, RTL freeze |
 | Setup, every mode, SS and FF | slack at least 0 | +52.6 ps | signoff_full1 |
 | Hold, every mode, SS, TT and FF | slack at least 0 | -14.8 ps (4 endpoints at SS), -11.3 ps at FF | signoff_full1 |
-| Insertion delay, core_clk / cap_clk / cfg_clk | 420 / 420 / 350 ps | 388.7 / 387.4 / 354.2 ps routed, before the ECO | `make clock-report` (route2) |
+| Insertion delay, core_clk / cap_clk / cfg_clk | 420 / 420 / 350 ps | 388.7 / 387.4 / 354.2 ps routed | `make clock-report` (route2) |
 | Skew, core_clk / cap_clk / cfg_clk | 80 ps | 70.0 / 33.4 / 17.1 ps routed | `make clock-report` (route2) |
-| Skew, core to cfg sinks, with the cfg_clk offset | 80 ps | 92.8 ps routed, before the ECO | `make clock-report` (route2) |
+| Skew, core to cfg sinks, with the cfg_clk offset | 80 ps | 92.8 ps routed (43.4 ps without the offset) | `make clock-report` (route2) |
 | Clock and data slew, port buffers | Liberty and the specification's limits | 187 clock pins over 60 ps at TT, 70 data pins over 320 ps, 14 ports unbuffered | signoff_full1 |
 | Detailed route | no violation | 0 | route2, sign-off `routing` |
 | DRC and LVS | kit deck clean, pins on their nets | passed | signoff_full1 |
 | Scan shift through all 16 chains | every chain | 16 of 16 on the tree's netlist | `make scan-shift` |
+| Root pulses in func, shift and capture | as the test protocol states | 8 of 8 on the RTL, the tree's and the final netlist | `make pulse-count`, `make pulse-count-netlist` |
 | scan_en to every scan enable | within the 8-cycle burst wait | 1,107 ps against 8,011 ps | `make scan-enable` (route2) |
 | SLVT share | at most 32% of cells | 0% (LVT only) | `make vt-share` |
 | Static IR drop | 3% per rail | not computed (see open items) | signoff_full1 |
@@ -66,21 +67,28 @@ ASAP7 platform (`FLOW_HOME`). Build results go to `build/`.
 | `tests/` | vectors, pulse-count and reset simulations, bad inputs for the own checks |
 | `constraints/` | SDC by mode (`func`, `shift`, `capture`) |
 | `flow/` | flow settings and scripts by stage |
-| `scripts/` | own checks: floorplan, clock report, SLVT share, pulse count, reset |
+| `scripts/` | own checks: floorplan, clock report, SLVT share, scan shift, scan_en delay, pulse count, reset |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | plan, interface specification, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure.
+Each stands in `signoff/pending` with its figure and cause.
 
-- The design has 87,811 cells at synthesis at 16 lanes, against about 50,000 planned: a
-  lane synthesizes to about 1,335 cells, not the 420 of the first estimate
-  (runs/first_synthesis.rst).
-- core_clk insertion is 70 ps over its target, so core and cfg sinks meet the
-  skew limit only with the cfg_clk offset that the integration notes require.
-- Hold after the tree and shift-mode setup on scan_en are not met, detailed
-  routing has not completed, and no GDS, IR drop or whole sign-off run exists.
-- The scan shift simulation through the chains and the scan_en delay against
-  the controllers' burst wait are not written yet.
+- The design has 87,811 cells at synthesis at 16 lanes, against about 50,000
+  planned: a lane synthesizes to about 1,335 cells, not the 420 of the first
+  estimate (runs/first_synthesis.rst).
+- The first whole sign-off run (runs/signoff_full1.rst) failed on hold (by
+  up to 14.8 ps), clock and data slew, port buffers, register matching
+  against the RTL, the power workload's capture period and the missing
+  record row. The structure miss (two unread address bits) and the power
+  period are fixed in the configuration; `structure` then passed alone.
+- The routed ECO that repairs hold, slew, port buffers and insertion
+  (`make eco`, runs/eco.rst) stopped in detailed routing with DRT-1231, so
+  the sign-off run reads the database of the gds stage, whose routed
+  insertion is 7.5% under the 420 ps target for core_clk and cap_clk.
+- The databases of this run were built stage by stage in one working tree,
+  each stage from the committed scripts of its time; one `make signoff` of
+  the final commit from a clean checkout has not been run end to end.
+- Static IR drop: see the power and ir rows of `signoff/pending`.
