@@ -64,3 +64,16 @@ routing, equivalence, crossings and the bench on both netlists passed.
 
 The 67,901 DRC markers that the check counts all lie in the 21 rules that
 stock blocks of the kit break too, and the check passed.
+
+With the unread address bits listed and the workload run at the nominal
+capture period, ``signoff run --only structure,power,ir`` on the same
+database passed all three: 89.3 mW on the workload's back-to-back passes
+(56.4 mW of it the banks at the specification's 3 and 2 mW), and a static
+drop of 5.4 mV (0.78%) fed over the 14 M9 supply pin shapes of each net.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 34 s
+   PASS  power        5 of 5 items passed, 1504 s
+   PASS  ir           2 of 2 items passed, 1694 s
+   figures: power_mw=89.289

@@ -35,11 +35,11 @@ so far and the run that made it (run records in `runs/`).
 | Clock and data slew, port buffers | Liberty and the specification's limits | 187 clock pins over 60 ps at TT, 70 data pins over 320 ps, 14 ports unbuffered | signoff_full1 |
 | Detailed route | no violation | 0 | route2, sign-off `routing` |
 | DRC and LVS | kit deck clean, pins on their nets | passed | signoff_full1 |
-| Scan shift through all 16 chains | every chain | 16 of 16 on the tree's netlist | `make scan-shift` |
+| Scan shift through all 16 chains | every chain | 16 of 16 on the tree's and the final netlist | `make scan-shift` |
 | Root pulses in func, shift and capture | as the test protocol states | 8 of 8 on the RTL, the tree's and the final netlist | `make pulse-count`, `make pulse-count-netlist` |
 | scan_en to every scan enable | within the 8-cycle burst wait | 1,107 ps against 8,011 ps | `make scan-enable` (route2) |
 | SLVT share | at most 32% of cells | 0% (LVT only) | `make vt-share` |
-| Static IR drop | 3% per rail | not computed (see open items) | signoff_full1 |
+| Static IR drop, 3 mW per 256x128 bank and 2 mW per 256x64 bank | 3% per rail | 0.78% (5.4 mV), at 89.3 mW | sign-off `power`, `ir`, alone after signoff_full1 |
 | Sign-off, all modes and corners | SIGNOFF PASS | SIGNOFF FAIL, 21 of 29 checks pass | signoff_full1 |
 
 ## Use
@@ -83,7 +83,8 @@ Each stands in `signoff/pending` with its figure and cause.
   up to 14.8 ps), clock and data slew, port buffers, register matching
   against the RTL, the power workload's capture period and the missing
   record row. The structure miss (two unread address bits) and the power
-  period are fixed in the configuration; `structure` then passed alone.
+  period are fixed in the configuration; `structure`, `power` and `ir` then
+  passed in a run of their own on the same database.
 - The routed ECO that repairs hold, slew, port buffers and insertion
   (`make eco`, runs/eco.rst) stopped in detailed routing with DRT-1231, so
   the sign-off run reads the database of the gds stage, whose routed
@@ -91,4 +92,3 @@ Each stands in `signoff/pending` with its figure and cause.
 - The databases of this run were built stage by stage in one working tree,
   each stage from the committed scripts of its time; one `make signoff` of
   the final commit from a clean checkout has not been run end to end.
-- Static IR drop: see the power and ir rows of `signoff/pending`.
