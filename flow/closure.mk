@@ -15,10 +15,15 @@ CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-sink_clustering_size 40 -sink_clustering_max_diameter 80
 
 # Clock tree, routing and final report hooks of this stage of the flow.
-# Timing is repaired once, after the tree, because a second hold repair at
-# global route takes as long again. A hold margin of 20 ps found 18,500
-# endpoints to mend and stopped at the buffer limit (RSZ-0060), 10 ps found
-# 9,800 and stayed within it.
+# Timing is repaired after the tree and again at global route, with the
+# global route's parasitics. Repair after the tree alone left the routed
+# design with hold misses of 14.8 ps at SS and 11.3 ps at FF (the banks'
+# write data), and data slew up to 518 ps against 320 ps (first whole
+# sign-off run, runs/signoff_full1.rst). Slew is repaired at global route
+# to 15% under the limit, for the step from global to detailed routing.
+# A hold margin of 20 ps after the tree found 18,500 endpoints to mend and
+# stopped at the buffer limit (RSZ-0060), 10 ps found 9,800 and stayed
+# within it.
 CLOSURE_HOOKS = \
 	PRE_CTS_TCL=$(FLOW_ROOT)/flow/cts_plan.tcl \
 	POST_CTS_TCL=$(FLOW_ROOT)/flow/post_cts_repair.tcl \
@@ -27,7 +32,8 @@ CLOSURE_HOOKS = \
 	PRE_FINAL_REPORT_TCL=$(FLOW_ROOT)/flow/finish.tcl \
 	CTS_ARGS="$(CTS_ARGS)" \
 	SKIP_REPORT_METRICS=1 \
-	SKIP_INCREMENTAL_REPAIR=1 \
+	SKIP_INCREMENTAL_REPAIR=0 \
+	SLEW_MARGIN=15 \
 	HOLD_SLACK_MARGIN=10
 
 # the flow with this block's hooks, in the build folder given
@@ -61,7 +67,7 @@ endef
 
 CLOSURE_SDC_FILES = $(FLOW_SDC_FILES) $(addprefix $(FLOW_ROOT)/constraints/,func.sdc shift.sdc capture.sdc)
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_CONFIG) $(CLOSURE_SDC_FILES) \
-	$(addprefix $(FLOW_ROOT)/flow/,cts_plan.tcl scan_en_tap.tcl post_cts_repair.tcl wire_rc.tcl)
+	$(addprefix $(FLOW_ROOT)/flow/,cts_plan.tcl scan_en_tap.tcl post_cts_repair.tcl clock_leaves.tcl wire_rc.tcl)
 ROUTE_INPUTS = $(CLOSURE_STAMPS)/cts $(addprefix $(FLOW_ROOT)/flow/,route.tcl fastroute.tcl)
 FINISH_INPUTS = $(CLOSURE_STAMPS)/route $(FLOW_ROOT)/flow/finish.tcl
 

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] clock_leaves.tcl]
+
 # SRAM clock pins onto the register tree
 # Each bank takes the flop leaf of its own clock net's tree whose buffer
 # lies nearest its clk pin, and no two banks share a leaf. The search passes
@@ -91,6 +93,38 @@ foreach port {core_clk cap_clk cfg_clk} {
   puts "post_cts_repair: $port drives [llength [$port_net getITerms]] pins after $removed tree cells removed"
 }
 
+# one buffer at each clock pin
+# With the tree cells gone the pin drove the controller's registers itself,
+# which left the domain with no tree cell ahead of them and the port with no
+# buffer (first whole sign-off run, clocks and electrical). One buffer, at
+# the middle of the pin's loads, drives the controller from here on.
+set port_buffer_cell [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+foreach port {core_clk cap_clk cfg_clk} {
+  set port_net [[$block findBTerm $port] getNet]
+  set loads [$port_net getITerms]
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $loads]
+  set buffer [odb::dbInst_create $block $port_buffer_cell ${port}_port_buf]
+  set buffered [odb::dbNet_create $block ${port}_port_buffered]
+  $buffered setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $buffered
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered
+  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $buffer setPlacementStatus PLACED
+  puts "post_cts_repair: $port drives ${port}_port_buf, which drives $count pins"
+}
+global_connect
+
 # propagated clocks from here on
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
@@ -116,10 +150,15 @@ proc slow_latency {pin clock} {
 
 set measured [::clock_arrival::latencies [::clock_arrival::macros]]
 set dbu [$block getDbUnitsPerMicron]
+# The padding is measured under placement estimates. On the second route
+# the routed means (SS, SPEF) fell below these estimates by 38.9 ps for
+# core_clk, 37.4 ps for cap_clk and 7.5 ps for cfg_clk (runs/route2.rst,
+# runs/signoff_full1.rst), so each target here is the specification's
+# insertion plus that shortfall.
 foreach {clock root target} {
-  core_clk u_core_occ/u_root_or/Y 420
-  cap_clk u_cap_occ/u_root_or/Y 420
-  cfg_clk u_cfg_cmux/u_root_or/Y 350
+  core_clk u_core_occ/u_root_or/Y 459
+  cap_clk u_cap_occ/u_root_or/Y 457
+  cfg_clk u_cfg_cmux/u_root_or/Y 357
 } {
   if {![dict exists $measured $clock]} {
     puts "post_cts_repair: $clock reaches no register, left unpadded"
@@ -148,7 +187,10 @@ foreach {clock root target} {
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set latency $mean
   set step 0
-  set increment 20.0
+  # A pad buffer adds about 31 ps at SS (third route: core_clk from 447.1 to
+  # 478.5 ps with one). A pad goes in only while it brings the mean nearer
+  # the target than it is without.
+  set increment 31.0
   while {$step < 40 && $target - $latency > $increment / 2} {
     set net_name [[$driver getNet] getName]
     insert_buffer -buffer_cell $pad_cell -net [get_nets $net_name] -location $location \

@@ -207,5 +207,48 @@ foreach entry [lsort -integer -index 0 $chains] {
   incr index
 }
 
+# a buffer at each scan pin
+# The port buffers are placed before the chains exist, when the scan pins
+# have no load and no driver, so the first whole sign-off run found 11 scan
+# pins wired straight to a register (electrical, port_buffers). Each scan pin
+# now gets the same buffer as the other ports, placed at the pin and
+# legalized with the rest in detailed placement.
+set scan_port_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+proc pin_centre {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc into_core {core x y} {
+  set x [expr {max([$core xMin], min([$core xMax] - 2000, $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 2000, $y))}]
+  return [list $x $y]
+}
+set port_buffers 0
+for {set index 0} {$index < $chain_count} {incr index} {
+  foreach {direction port_name} [list in "scan_in\[$index\]" out "scan_out\[$index\]"] {
+    set bterm [$block findBTerm $port_name]
+    set net [$bterm getNet]
+    set buffer [odb::dbInst_create $block $scan_port_cell "scan_${direction}_buf_$index"]
+    set buffered [odb::dbNet_create $block "scan_${direction}_buffered_$index"]
+    if {$direction eq "in"} {
+      foreach load [$net getITerms] {
+        $load disconnect
+        $load connect $buffered
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffered
+    } else {
+      $bterm disconnect
+      $bterm connect $buffered
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffered
+    }
+    $buffer setLocation {*}[into_core [$block getCoreArea] {*}[pin_centre $bterm]]
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+  }
+}
+utl::info FLW 21 "scan pins: $port_buffers buffers"
+
 # supplies of the buffers that timing-driven placement added
 global_connect
