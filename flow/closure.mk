@@ -74,7 +74,7 @@ FINISH_INPUTS = $(CLOSURE_STAMPS)/route $(FLOW_ROOT)/flow/finish.tcl
 .PHONY: cts route finish gds eco views clock-report clock-report-fail vt-share vt-share-fail scan-enable scan-enable-fail layout-image signoff-run
 
 # The placed design is copied in, so the placement build is only read.
-cts:
+cts: place
 	@mkdir -p $(CLOSURE_RESULTS)
 	@for file in 3_place.odb 3_place.sdc 1_2_yosys.v; do \
 		cmp -s $(FLOW_RESULTS)/$$file $(CLOSURE_RESULTS)/$$file || cp $(FLOW_RESULTS)/$$file $(CLOSURE_RESULTS)/; \
