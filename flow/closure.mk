@@ -104,14 +104,15 @@ eco: gds
 		RUN_LOG_NAME_STEM=eco ECO_DB=$(CLOSURE_RESULTS)/6_final.odb ECO_SDC=$(CLOSURE_RESULTS)/6_final.sdc \
 		ECO_SPEF=$(CLOSURE_RESULTS)/6_final.spef do-6_report do-gds,$(ECO_ORFS))
 
-# Liberty and LEF views, one session a corner, so that no view mixes corners
+# Liberty and LEF views, one session a corner, so that no view mixes corners.
+# The flow names each Liberty view after its corner (barite_srch_slow.lib).
 CLOSURE_VIEWS = $(CLOSURE_BUILD)/views
 
 views: gds
 	@mkdir -p $(CLOSURE_VIEWS)
 	@for corner in slow fast; do \
 		$(CLOSURE_ORFS) do-generate_abstract CORNERS=$$corner RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
-		cp $(CLOSURE_RESULTS)/$(DESIGN_NAME).lib $(CLOSURE_VIEWS)/barite_srch_$$corner.lib; \
+		cp $(CLOSURE_RESULTS)/barite_srch_$$corner.lib $(CLOSURE_VIEWS)/ || exit 1; \
 	done
 	cp $(CLOSURE_RESULTS)/barite_srch.lef $(CLOSURE_RESULTS)/6_final.v $(CLOSURE_RESULTS)/6_final.spef \
 		$(CLOSURE_RESULTS)/6_final.gds $(CLOSURE_VIEWS)/
