@@ -22,25 +22,25 @@ so far and the run that made it (run records in `runs/`).
 | --- | --- | --- | --- |
 | Pass interval, back-to-back passes | at most 8,192 cycles | 8,192 | bench `test=workload` |
 | Replay latency, grant to aligned window | at most 5 cycles | 5 at every offset | bench `test=workload` |
-| Bench on the RTL, synthesized and final netlists | every run passes | 11 of 11 on each | sign-off `bench`, `gatesim` (signoff_full1) |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off `mutants` |
-| Line and branch coverage | 90% | passed | sign-off `coverage`, in CI |
-| Cells | about 50,000 | 87,811 at synthesis (LANES 16, the smallest accepted), 93,785 after the tree | `make synth`, `make vt-share` |
-| Utilization of the L | 53% at the floorplan | 51.7% (outline rounded up to whole rows) | doc/plan.rst, RTL freeze |
-| Setup, every mode, SS and FF | slack at least 0 | +52.6 ps | signoff_full1 |
-| Hold, every mode, SS, TT and FF | slack at least 0 | -14.8 ps (4 endpoints at SS), -11.3 ps at FF | signoff_full1 |
-| Insertion delay, core_clk / cap_clk / cfg_clk | 420 / 420 / 350 ps | 388.7 / 387.4 / 354.2 ps routed | `make clock-report` (route2) |
-| Skew, core_clk / cap_clk / cfg_clk | 80 ps | 70.0 / 33.4 / 17.1 ps routed | `make clock-report` (route2) |
-| Skew, core to cfg sinks, with the cfg_clk offset | 80 ps | 92.8 ps routed (43.4 ps without the offset) | `make clock-report` (route2) |
-| Clock and data slew, port buffers | Liberty and the specification's limits | 187 clock pins over 60 ps at TT, 70 data pins over 320 ps, 14 ports unbuffered | signoff_full1 |
-| Detailed route | no violation | 0 | route2, sign-off `routing` |
-| DRC and LVS | kit deck clean, pins on their nets | passed | signoff_full1 |
-| Scan shift through all 16 chains | every chain | 16 of 16 on the tree's and the final netlist | `make scan-shift` |
-| Root pulses in func, shift and capture | as the test protocol states | 8 of 8 on the RTL, the tree's and the final netlist | `make pulse-count`, `make pulse-count-netlist` |
-| scan_en to every scan enable | within the 8-cycle burst wait | 1,107 ps against 8,011 ps | `make scan-enable` (route2) |
-| SLVT share | at most 32% of cells | 0% (LVT only) | `make vt-share` |
-| Static IR drop, 3 mW per 256x128 bank and 2 mW per 256x64 bank | 3% per rail | 0.78% (5.4 mV), at 89.3 mW | sign-off `power`, `ir`, alone after signoff_full1 |
-| Sign-off, all modes and corners | SIGNOFF PASS | SIGNOFF FAIL, 21 of 29 checks pass | signoff_full1 |
+| Bench on the RTL, synthesized and final netlists | every run passes | passed | sign-off `bench`, `gatesim` (release1) |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor is unobservable at the ports (doc/plan.rst) | sign-off `mutants` (release1) |
+| Line and branch coverage | 90% | passed | sign-off `coverage` (release1), in CI |
+| Cells | about 50,000 | 87,801 at synthesis (LANES 16, the smallest accepted), 95,008 routed | sign-off figures, `make vt-share` (release1) |
+| Utilization of the L | 53% at the floorplan | 51.7% (outline rounded up to whole rows) | doc/plan.rst, RTL freeze; `make floorplan-check` (release1) |
+| Setup, every mode, SS and FF | slack at least 0 | +51.9 ps | release1 |
+| Hold, every mode, SS, TT and FF | slack at least 0 | met at SS and TT; -3.8 ps at FF (2 endpoints) | release1 |
+| Insertion delay, core_clk / cap_clk / cfg_clk | 420 / 420 / 350 ps, within 5% | 407.8 / 423.1 / 348.1 ps routed | `make clock-report` (release1) |
+| Skew, core_clk / cap_clk / cfg_clk | 80 ps | 86.5 / 31.4 / 19.8 ps routed (core_clk misses) | `make clock-report` (release1) |
+| Skew, core to cfg sinks, with the cfg_clk offset | 80 ps | 52.6 ps routed (73.3 ps without the offset) | `make clock-report` (release1) |
+| Clock and data slew, port buffers | Liberty and the specification's limits | 121 clock pins over 60 ps at TT (104 ps), data slew up to 341 ps at FF (29 pins); every port buffered | release1 |
+| Detailed route | no violation | 0 | release1, sign-off `routing` |
+| DRC and LVS | kit deck clean, pins on their nets | passed | release1 |
+| Scan shift through all 16 chains | every chain | 16 of 16 on the final netlist | `make scan-shift` (release1) |
+| Root pulses in func, shift and capture | as the test protocol states | 8 of 8 on the RTL and on the final netlist | `make pulse-count`, `make pulse-count-netlist` (release1) |
+| scan_en to every scan enable | within the 8-cycle burst wait | 1,117.5 ps against 8,013.3 ps | `make scan-enable` (release1) |
+| SLVT share | at most 32% of cells | 0% of 95,008 (LVT only) | `make vt-share` (release1) |
+| Static IR drop, 3 mW per 256x128 bank and 2 mW per 256x64 bank | 3% per rail | 0.83% VDD (5.8 mV), 0.75% VSS, at 89.4 mW | sign-off `power`, `ir` (release1) |
+| Sign-off, all modes and corners | SIGNOFF PASS | SIGNOFF FAIL: 23 passed, 4 open (rtl, slack, clocks, electrical), record failed only on its stale pending row | release1 |
 
 ## Use
 
@@ -74,21 +74,28 @@ ASAP7 platform (`FLOW_HOME`). Build results go to `build/`.
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure and cause.
+Each stands in `signoff/pending` with its figure and cause. The figures are
+those of release1 (runs/release1.rst): `make signoff RECORD=1` on a clean
+clone, with an empty HOME, from synthesis to GDS, the views, the whole
+sign-off run and the own checks. That run stopped once at the views step
+(a recipe bug, fixed in the next commit) and was resumed in the same clone,
+where every stage up to GDS was taken from its stamp.
 
-- The design has 87,811 cells at synthesis at 16 lanes, against about 50,000
+- The design has 87,801 cells at synthesis at 16 lanes, against about 50,000
   planned: a lane synthesizes to about 1,335 cells, not the 420 of the first
   estimate (runs/first_synthesis.rst).
-- The first whole sign-off run (runs/signoff_full1.rst) failed on hold (by
-  up to 14.8 ps), clock and data slew, port buffers, register matching
-  against the RTL, the power workload's capture period and the missing
-  record row. The structure miss (two unread address bits) and the power
-  period are fixed in the configuration; `structure`, `power` and `ir` then
-  passed in a run of their own on the same database.
-- The routed ECO that repairs hold, slew, port buffers and insertion
-  (`make eco`, runs/eco.rst) stopped in detailed routing with DRT-1231, so
-  the sign-off run reads the database of the gds stage, whose routed
-  insertion is 7.5% under the 420 ps target for core_clk and cap_clk.
-- The databases of this run were built stage by stage in one working tree,
-  each stage from the committed scripts of its time; one `make signoff` of
-  the final commit from a clean checkout has not been run end to end.
+- Sign-off gives SIGNOFF FAIL. The four open checks:
+  - `slack`: hold misses by 3.8 ps at FF at two bank write-data inputs;
+  - `clocks`: clock slew at TT up to 104 ps (limit 60 ps) at 121 register
+    pins, on the leaves that also drive a bank's clock pin;
+  - `electrical`: data slew up to 341 ps at FF (limit 320 ps) at 29 pins;
+  - `rtl`: 366 registers not proved against the RTL, most of them in
+    unpacked arrays that synthesis names as one flat vector.
+  `record` failed only because its pending row was still listed; the run's
+  figures are now in `runs/signoff.csv`.
+- Own check missed: core_clk skew is 86.5 ps at SS against 80 ps, from the
+  same slow leaves (`clock_skew_core`).
+- The routed ECO (`make eco`, runs/eco.rst) stopped in detailed routing with
+  DRT-1231 on an earlier database and is not part of `make signoff`.
+- In a clone outside the project's workspace, sign-off's `lock` check has
+  nothing to compare and reads N/A; in the workspace it passes.
