@@ -73,3 +73,9 @@ max = 8192
 [[goal]]
 figure = "bench_replay_latency_cycles"
 max = 5
+
+# outline fixed at RTL freeze: 299.70 x 199.80 um less the northeast notch
+[[goal]]
+figure = "die_area_um2"
+min = 59879
+max = 59881
