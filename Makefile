@@ -33,6 +33,7 @@ ci-function:
 -include tb/tb.mk
 -include flow/flow.mk
 -include flow/closure.mk
+-include flow/views.mk
 
 ci:
 	bash scripts/ci.sh

@@ -71,7 +71,7 @@ CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_CONF
 ROUTE_INPUTS = $(CLOSURE_STAMPS)/cts $(addprefix $(FLOW_ROOT)/flow/,route.tcl fastroute.tcl)
 FINISH_INPUTS = $(CLOSURE_STAMPS)/route $(FLOW_ROOT)/flow/finish.tcl
 
-.PHONY: cts route finish gds eco views clock-report clock-report-fail vt-share vt-share-fail scan-enable scan-enable-fail layout-image signoff-run
+.PHONY: cts route finish gds eco clock-report clock-report-fail vt-share vt-share-fail scan-enable scan-enable-fail layout-image signoff-run
 
 # The placed design is copied in, so the placement build is only read.
 cts: place
@@ -103,21 +103,6 @@ eco: gds
 	$(call closure_stage,eco,$(CLOSURE_STAMPS)/gds $(FLOW_ROOT)/flow/eco.tcl,run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl \
 		RUN_LOG_NAME_STEM=eco ECO_DB=$(CLOSURE_RESULTS)/6_final.odb ECO_SDC=$(CLOSURE_RESULTS)/6_final.sdc \
 		ECO_SPEF=$(CLOSURE_RESULTS)/6_final.spef do-6_report do-gds,$(ECO_ORFS))
-
-# Liberty and LEF views, one session a corner, so that no view mixes corners.
-# The flow names each Liberty view after its corner (barite_srch_slow.lib).
-CLOSURE_VIEWS = $(CLOSURE_BUILD)/views
-
-views: gds
-	@mkdir -p $(CLOSURE_VIEWS)
-	@for corner in slow fast; do \
-		$(CLOSURE_ORFS) do-generate_abstract CORNERS=$$corner RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
-		cp $(CLOSURE_RESULTS)/barite_srch_$$corner.lib $(CLOSURE_VIEWS)/ || exit 1; \
-	done
-	cp $(CLOSURE_RESULTS)/barite_srch.lef $(CLOSURE_RESULTS)/6_final.v $(CLOSURE_RESULTS)/6_final.spef \
-		$(CLOSURE_RESULTS)/6_final.gds $(CLOSURE_VIEWS)/
-	cp $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc \
-		$(FLOW_ROOT)/constraints/capture.sdc $(CLOSURE_VIEWS)/
 
 # insertion and skew per clock, mode and corner: on the final database (after
 # the padding ECO) with its parasitics once routed, else on the tree's
