@@ -7,6 +7,15 @@ passed=0
 failed=0
 failures=()
 
+# thread budget
+threads=${CI_THREADS:-$(nproc)}
+flow_threads=8
+if [ "$threads" -lt 10 ]; then
+  flow_threads=$((threads > 3 ? threads - 2 : 1))
+fi
+function_threads=$((threads > flow_threads ? threads - flow_threads : 1))
+early_threads=$((threads > 1 ? threads - 1 : 1))
+
 step() {
   local name=$1
   shift
@@ -22,29 +31,69 @@ step() {
   fi
 }
 
+blocked() {
+  local reason=$1
+  shift
+  for name in "$@"; do
+    echo "FAIL $name (not run, $reason)"
+    echo fail >"build/ci/$name.verdict"
+  done
+}
+
+passes() {
+  [ "$(cat "build/ci/$1.verdict" 2>/dev/null)" = pass ]
+}
+
 # function checks and own simulations
 function_group() {
   step model make model-test
   step vectors make check-vectors
   step pulse_count make pulse-count
   step reset_x make reset-x
-  step signoff_function make ci-function CORES=6
+  step signoff_function make ci-function CORES="$function_threads"
 }
 
-# flow through global placement, then the checks on the placed database
+# The flow's OpenROAD sessions on the whole design run one at a time, so the
+# checks on a database follow its stage instead of running beside the next
+# one. Each later make is told with -o that the stage it needs is already
+# made, because the stage's recipe copies its database again and would
+# rewrite it under a check that is reading it.
 flow_group() {
-  step flow_place make ci-flow
-  step floorplan_check make check-floorplan
-  step signoff_early make ci-early CORES=4
-  step scan_shift make scan-shift NETLIST=build/flow/placed.odb
+  step flow_global make global FLOW_THREADS="$flow_threads"
+  if passes flow_global; then
+    step flow_check make -o global flow-check flow-check-fail FLOW_THREADS="$flow_threads"
+    step flow_place make -o global place FLOW_THREADS="$flow_threads"
+  else
+    blocked "no globally placed design" flow_check flow_place
+  fi
+
+  if ! passes flow_place; then
+    blocked "no placed design" scan_shift floorplan_check signoff_early
+    return
+  fi
+
+  # the scan shift simulation runs beside the placed checks once its netlist is written
+  local scan_build=build/tb/netlist
+  rm -f "$scan_build/scan_shift/chains.log"
+  step scan_shift make scan-shift NETLIST=build/flow/placed.odb NETLIST_BUILD="$scan_build" &
+  local scan=$!
+  while kill -0 "$scan" 2>/dev/null && [ ! -e "$scan_build/scan_shift/chains.log" ]; do
+    sleep 1
+  done
+  step floorplan_check make -o place check-floorplan FLOW_THREADS="$flow_threads"
+  step signoff_early make ci-early CORES="$early_threads"
+  wait "$scan"
 }
 
 rm -f build/ci/*.verdict
+echo "threads: $threads (flow $flow_threads, function sign-off $function_threads, early sign-off $early_threads)"
+start=$SECONDS
 function_group &
 flow_group &
 wait
 
 for verdict in build/ci/*.verdict; do
+  [ -e "$verdict" ] || continue
   if [ "$(cat "$verdict")" = pass ]; then
     passed=$((passed + 1))
   else
@@ -57,5 +106,5 @@ if [ "$passed" -eq 0 ] && [ "$failed" -eq 0 ]; then
   exit 1
 fi
 [ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed, $((SECONDS - start)) s"
 [ "$failed" -eq 0 ]
