@@ -49,7 +49,34 @@ ci-flow: flow-check flow-check-fail place
 
 check-floorplan: floorplan-check floorplan-check-fail
 
-# full rebuild: GDS and views, the whole sign-off run, then the own checks
-signoff: views
-	-$(MAKE) signoff-run
-	$(MAKE) -k pulse-count reset-x floorplan-check clock-report vt-share scan-enable scan-shift pulse-count-netlist
+# Full rebuild: GDS, the ECO and the views, the whole sign-off run, then the
+# own checks. Every part runs even after one has failed, and the closing line
+# names each part that failed. A part that needs the routed database is
+# counted as failed, not run, when the flow to GDS fails. The sign-off run
+# exits 0 for SIGNOFF OPEN and PARTIAL, so its verdict line is read and only
+# SIGNOFF PASS counts as a pass.
+SIGNOFF_LOG = $(BUILD)/signoff/full.log
+OWN_CHECKS = pulse-count reset-x floorplan-check clock-report vt-share scan-enable scan-shift pulse-count-netlist
+ROUTED_PARTS = eco views signoff-run clock-report vt-share scan-enable scan-shift pulse-count-netlist
+
+signoff:
+	@failed=(); \
+	routed=1; \
+	$(MAKE) gds || { routed=0; failed+=(gds); }; \
+	for part in eco views signoff-run $(OWN_CHECKS); do \
+		echo "signoff: $$part"; \
+		if [ $$routed -eq 0 ] && [[ " $(ROUTED_PARTS) " == *" $$part "* ]]; then \
+			echo "$$part: not run, the flow to GDS failed"; \
+			failed+=($$part); \
+		elif [ $$part = signoff-run ]; then \
+			mkdir -p $(dir $(SIGNOFF_LOG)); \
+			$(MAKE) --no-print-directory signoff-run 2>&1 | tee $(SIGNOFF_LOG); \
+			status=$${PIPESTATUS[0]}; \
+			verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -n 1); \
+			[ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]] || failed+=($$part); \
+		else \
+			$(MAKE) $$part || failed+=($$part); \
+		fi; \
+	done; \
+	if [ $${#failed[@]} -gt 0 ]; then echo "signoff: failed: $${failed[*]}"; exit 1; fi; \
+	echo "signoff: every part passed"
