@@ -81,6 +81,7 @@
       "+test=refused",
       "+test=crossing +seed=13",
       "+test=limits",
+      "+test=reset_refs",
       "+test=scan_modes"
     ]
   },

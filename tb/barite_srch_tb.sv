@@ -2133,10 +2133,7 @@ module barite_srch_tb;
   endfunction
 
   // phase index 0 throughout, so C = 127 and S = 0
-  function automatic longint limit_sum(input int channel, input int lane);
-    int     set = (channel * lanes + lane) % LIMIT_SETS;
-    longint chips_i = 128 - 2 * limit_negative_i[set];
-    longint chips_q = 128 - 2 * limit_negative_q[set];
+  function automatic longint constant_sum(input longint chips_i, input longint chips_q);
     longint x_i;
     longint x_q;
     longint d_i;
@@ -2151,6 +2148,11 @@ module barite_srch_tb;
     a_i = d_i * chips_i + d_q * chips_q;
     a_q = d_q * chips_i - d_i * chips_q;
     return a_i * a_i + a_q * a_q;
+  endfunction
+
+  function automatic longint limit_sum(input int channel, input int lane);
+    int set = (channel * lanes + lane) % LIMIT_SETS;
+    return constant_sum(128 - 2 * limit_negative_i[set], 128 - 2 * limit_negative_q[set]);
   endfunction
 
   function automatic int limit_energy(input int channel, input int lane, input int shift);
@@ -2240,6 +2242,100 @@ module barite_srch_tb;
     run_measure = 0;
     limit_pass(8'h61, 9, 1, 0, 0);
     limit_pass(8'h62, 10, 0, 49200, 9);
+    rd_expect(ADDR_ERROR, 0);
+  endtask
+
+  // references kept through a core reset
+  // A core reset clears references valid but leaves the ring words, and a write of word 7 of the
+  // last lane sets references valid again, so the next pass runs on the words from before the
+  // reset. The ring may stand at any rotation after the reset, which a constant snapshot cannot
+  // show, but it must not lose a chip. Each word holds +1 chips in its lowest 1 to 6 bits and -1
+  // chips above them, so one word that held while the rest of its rail advanced would change the
+  // chip sums of its lane.
+  function automatic int keep_zeros(input int channel, input int lane, input int word);
+    return 1 + (lane * (word + 1) + 3 * channel) % 6;
+  endfunction
+
+  function automatic logic [31:0] keep_ref(input int channel, input int lane, input int word);
+    return ~((32'h1 << keep_zeros(channel, lane, word)) - 32'h1);
+  endfunction
+
+  function automatic int keep_energy(input int channel, input int lane, input int shift);
+    longint chips [2] = '{0, 0};
+    longint energy;
+    for (int word = 0; word < 8; word++)
+      chips[word / 4] += 2 * keep_zeros(channel, lane, word) - 32;
+    energy = constant_sum(chips[0], chips[1]) >> shift;
+    return energy > 65535 ? 65535 : int'(energy);
+  endfunction
+
+  task automatic test_reset_refs();
+    logic [127:0] value;
+    logic [127:0] expected;
+    logic [127:0] desc = limit_desc(8'h71, 9, 1);
+    int           energy;
+
+    // every reference word, then a core reset
+    wr(ADDR_REF_INDEX, 0);
+    for (int channel = 0; channel < 2; channel++)
+      for (int lane = 0; lane < lanes; lane++)
+        for (int word = 0; word < 8; word++)
+          write_resp(ADDR_REF_DATA, keep_ref(channel, lane, word), OKAY);
+    rd_expect(ADDR_STATUS, 32'hC, 32'hC);
+    cfg_step();
+    reset_pulse(1, 0, 0);
+    wait_status(32'h8C, 32'h0, 20, "references valid cleared by the core reset");
+
+    // constant snapshot at the full rate
+    reset_pulse(0, 1, 0);
+    cfg_wait(4);
+    set_cap_period(FULL_RATE_CAP_PERIOD * core_period);
+    stim_constant = LIMIT_SAMPLE;
+    dfe_constant = 1;
+    dfe_sent = 0;
+    fork
+      dfe_stream(0, 16 * (WORDS + 16), 4);
+    join_none
+    wait (dfe_sent >= 40);
+    write_resp(ADDR_COMMAND, 1, OKAY);
+    wait (dfe_streams == 0);
+    dfe_constant = 0;
+    set_cap_period(cap_period);
+    wait_status(32'h3, 32'h2, 200, "the end of the constant capture");
+    expect_errors(0, 1 << IRQ_CAPTURE_DONE, "after the constant capture");
+    clear_errors();
+    stim_kind = STIM_CONSTANT;
+    expected = front_word(100);
+    foreach (snap_check_words[i]) begin
+      read_snap_word(snap_check_words[i], 1, value);
+      if (value !== expected)
+        fail($sformatf("constant snapshot word %0d is %032h, expected %032h", snap_check_words[i], value, expected));
+    end
+
+    // the last word of each channel alone makes its references valid again
+    for (int channel = 0; channel < 2; channel++) begin
+      wr(ADDR_REF_INDEX, (channel << 9) | ((lanes - 1) << 3) | 7);
+      write_resp(ADDR_REF_DATA, keep_ref(channel, lanes - 1, 7), OKAY);
+      rd_expect(ADDR_STATUS, channel == 0 ? 32'h4 : 32'hC, 32'hC);
+    end
+    rd_expect(ADDR_REF_INDEX, 0);
+
+    // every energy of one overwrite pass
+    wr(ADDR_THRESHOLD, 0);
+    run_measure = 0;
+    run_clear();
+    run_sync_stamp();
+    run_add(0, 0, desc);
+    run_until_idle(6 * PASS_CYCLES);
+    for (int channel = 0; channel < 2; channel++)
+      for (int lane = 0; lane < lanes; lane++)
+        for (int bin = 0; bin < 16; bin++) begin
+          energy = keep_energy(channel, lane, 9);
+          if (energy > 0)
+            expected_records[channel].push_back({run_stamp[0][28:0], 8'h71, 1'(channel), 6'(lane), 4'(bin),
+                                                 16'(energy)});
+        end
+    check_records("pass on the references kept through the core reset");
     rd_expect(ADDR_ERROR, 0);
   endtask
 
@@ -2401,7 +2497,8 @@ module barite_srch_tb;
       "workload":     watchdog_ns = 1.5e6;
       "reset_core":   watchdog_ns = 2.0e6;
       "reset_sweep":  watchdog_ns = 2.0e6;
-      "registers", "reset_cap", "reset_cfg", "reset_all", "refused", "crossing", "limits", "scan_modes":
+      "registers", "reset_cap", "reset_cfg", "reset_all", "refused", "crossing", "limits", "reset_refs",
+      "scan_modes":
         watchdog_ns = 1.5e6;
       default:
         fail("unknown test");
@@ -2487,6 +2584,14 @@ module barite_srch_tb;
     wait (block_started);
     if (test_name == "limits") begin
       test_limits();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    wait (block_started);
+    if (test_name == "reset_refs") begin
+      test_reset_refs();
       finish_pass();
     end
   end

@@ -18,6 +18,7 @@ BENCH_RUNS := \
   test=refused \
   test=crossing,seed=13 \
   test=limits \
+  test=reset_refs \
   test=scan_modes
 
 .PHONY: bench bench-build pulse-count reset-x scan-shift scan-shift-fail pulse-count-netlist pulse-count-netlist-fail
