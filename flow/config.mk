@@ -21,6 +21,7 @@ export MIN_CLK_ROUTING_LAYER = M5
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/flow/synth_memories.tcl
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc

@@ -48,7 +48,7 @@ endef
 # the flow's constraints and the files that they source
 FLOW_SDC_FILES = $(addprefix $(FLOW_ROOT)/constraints/,flow.sdc common.sdc cfg_offset.sdc crossings.sdc)
 
-SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC_FILES) $(FLOW_ROOT)/flow/wire_rc.tcl
+SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC_FILES) $(FLOW_ROOT)/flow/wire_rc.tcl $(FLOW_ROOT)/flow/synth_memories.tcl
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth \
 	$(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl scan_replace.tcl macros.tcl pins.tcl pdn.tcl)
 GLOBAL_INPUTS = $(FLOW_STAMPS)/floorplan $(FLOW_ROOT)/flow/scan_stitch.tcl
