@@ -1,11 +1,13 @@
 source [file join [file dirname [info script]] clock_leaves.tcl]
 
-# SRAM clock pins onto the register tree
-# Each bank takes the flop leaf of its own clock net's tree whose buffer
-# lies nearest its clk pin, and no two banks share a leaf. The search passes
-# the tree builder's delay buffers, which lead to the register tree, and
-# skips leaves that drive only clock gates. A net that drives only banks got
-# no tree, so the banks go back onto it as they were.
+# SRAM clock branches
+# A bank's clock pin loads its net like 45 register clock pins (25 fF), so a
+# leaf that drives 40 registers and a bank too reached 104 ps of clock slew
+# at TT (rebuild1, limit 60 ps). Each bank instead takes a buffer of its own
+# at its clock pin, driven by the net that feeds the leaf nearest the pin, so
+# the bank sits at the same depth as the registers of that leaf. No two
+# banks share a feeding leaf. A net that drives only banks got no tree, so
+# the banks go back onto it as they were.
 proc leaf_nets {net} {
   set buffers {}
   set flops 0
@@ -32,16 +34,18 @@ proc leaf_nets {net} {
 }
 
 set block [ord::get_db_block]
+set bank_buffer_cell [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set taken {}
+set bank_index 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name net_name
   set inst [$block findInst $inst_name]
   set pin [$inst findITerm clk]
   set net [$block findNet $net_name]
   set box [$pin getBBox]
-  set pin_x [$box xMin]
-  set pin_y [$box yMin]
-  set best $net
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
   set best_distance inf
   foreach leaf [leaf_nets $net] {
     set driver [$leaf getFirstOutput]
@@ -53,11 +57,34 @@ foreach entry $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  if {$best ne $net} {
-    lappend taken [$best getName]
+  if {$best eq ""} {
+    $pin connect $net
+    puts "post_cts_repair: $inst_name/clk on $net_name, which has no register tree"
+    continue
   }
-  puts "post_cts_repair: $inst_name/clk on [$best getName]"
+  lappend taken [$best getName]
+  set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+
+  # buffer just outside the bank's edge, toward the core
+  set macro_box [$inst getBBox]
+  set x $pin_x
+  set y $pin_y
+  set step [expr {2 * [$block getDbUnitsPerMicron]}]
+  if {$pin_x <= [$macro_box xMin] + $step} { set x [expr {[$macro_box xMin] - $step}] }
+  if {$pin_x >= [$macro_box xMax] - $step} { set x [expr {[$macro_box xMax] + $step}] }
+  if {$pin_y <= [$macro_box yMin] + $step} { set y [expr {[$macro_box yMin] - $step}] }
+  if {$pin_y >= [$macro_box yMax] - $step} { set y [expr {[$macro_box yMax] + $step}] }
+  set buffer [odb::dbInst_create $block $bank_buffer_cell sram_clkbuf_$bank_index]
+  set branch [odb::dbNet_create $block sram_clknet_$bank_index]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $branch
+  $pin connect $branch
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr bank_index
+  puts [format "post_cts_repair: %s/clk on sram_clkbuf_%d, fed from %s (leaf %s, %.1f um from the pin)" \
+    $inst_name [expr {$bank_index - 1}] [$feed getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # controller nets unbuffered
@@ -129,6 +156,72 @@ global_connect
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# crowded leaves split
+# A leaf of 40 sinks can leave its furthest registers with over 60 ps of
+# clock slew at TT once routed (rebuild1), and the routed slew ran 11% over
+# the placement estimate there. A leaf whose worst sink edge at the slow
+# corner is estimated over leaf_slew_limit ps is split in two along its longer
+# side, the new buffer the same cell as the old and fed from the same net, so
+# both halves keep the leaf's depth.
+set leaf_slew_limit 54.0
+set leaf_worst {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $leaf_slew_limit} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || ![string match clknet_leaf_* [$net getName]]} continue
+  if {![dict exists $leaf_worst [$net getName]] || [dict get $leaf_worst [$net getName]] < $slew} {
+    dict set leaf_worst [$net getName] $slew
+  }
+}
+set split_count 0
+dict for {net_name slew} $leaf_worst {
+  set net [$block findNet $net_name]
+  set driver [[$net getFirstOutput] getInst]
+  set sinks {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $driver} continue
+    set box [[$iterm getInst] getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $sinks] < 4} continue
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set feed [[$driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+  set branch [odb::dbNet_create $block ${net_name}_split]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $branch
+  foreach {part target} [list [lrange $sinks 0 [expr {$half - 1}]] $driver [lrange $sinks $half end] $buffer] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $part {
+      lassign $sink iterm x y
+      incr sum_x $x
+      incr sum_y $y
+      if {$target eq $buffer} {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+    }
+    $target setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+    $target setPlacementStatus PLACED
+  }
+  incr split_count
+  puts [format "post_cts_repair: %s split, %.1f ps at the slow corner over %d sinks" $net_name $slew [llength $sinks]]
+}
+puts "post_cts_repair: $split_count leaves split"
+global_connect
 estimate_parasitics -placement
 
 # insertion padded to target
