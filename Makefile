@@ -34,6 +34,7 @@ ci-function:
 -include flow/flow.mk
 -include flow/closure.mk
 -include flow/views.mk
+-include flow/image.mk
 
 ci:
 	bash scripts/ci.sh

@@ -20,7 +20,10 @@ CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # design with hold misses of 14.8 ps at SS and 11.3 ps at FF (the banks'
 # write data), and data slew up to 518 ps against 320 ps (first whole
 # sign-off run, runs/signoff_full1.rst). Slew is repaired at global route
-# to 15% under the limit, for the step from global to detailed routing.
+# to 20% under the limit, for the step from global to detailed routing: at
+# 15% the routed slew still reached 341 ps at FF against 320 ps (rebuild1),
+# and with the per-layer wire model of runs/wire_rc.rst the estimate on
+# those pins stays 16 to 19% under the extracted slew.
 # A hold margin of 20 ps after the tree found 18,500 endpoints to mend and
 # stopped at the buffer limit (RSZ-0060), 10 ps found 9,800 and stayed
 # within it.
@@ -33,7 +36,7 @@ CLOSURE_HOOKS = \
 	CTS_ARGS="$(CTS_ARGS)" \
 	SKIP_REPORT_METRICS=1 \
 	SKIP_INCREMENTAL_REPAIR=0 \
-	SLEW_MARGIN=15 \
+	SLEW_MARGIN=20 \
 	HOLD_SLACK_MARGIN=10
 
 # the flow with this block's hooks, in the build folder given

@@ -4,7 +4,7 @@ BENCH_DIR := $(BUILD)/tb/bench
 BENCH_TOP := barite_srch_tb
 BENCH_PERIOD := 1.0
 BENCH_JOBS ?= 3
-BENCH_SOURCES := $(wildcard rtl/*.sv) $(wildcard tb/cells/*.v) $(wildcard tb/macros/*.sv) $(wildcard tb/*.sv)
+BENCH_SOURCES := $(wildcard rtl/*.sv) $(wildcard tb/cells/*.v) $(wildcard tb/macros/*.sv) $(filter-out tb/scan_shift_tb.sv,$(wildcard tb/*.sv))
 
 # one word per run, plusargs joined by commas as the sign-off command names them
 BENCH_RUNS := \
