@@ -1,16 +1,78 @@
-# Liberty and LEF views, one session a corner, so that no view mixes corners.
-# The flow names each Liberty view after its corner (barite_srch_slow.lib).
+# Hand-off views of VIEWS_DB, with its SPEF and GDS beside it. The ECO stage
+# hands its own database in (VIEWS_DB=build/eco/results/6_final.odb).
+VIEWS_DB ?= $(CLOSURE_RESULTS)/6_final.odb
+VIEWS_SPEF = $(basename $(VIEWS_DB)).spef
+VIEWS_GDS = $(basename $(VIEWS_DB)).gds
 CLOSURE_VIEWS = $(CLOSURE_BUILD)/views
+VIEWS_MODES = func shift capture
+VIEWS_PORTS = dfe_i[0] res_data[0] axi_wdata[0] axi_rdata[0] scan_in[0] scan_out[0]
+VIEWS_LEF_BLOAT = 10
 
-.PHONY: views
+VIEWS_ORFS = $(CLOSURE_ORFS) NUM_CORES=1 VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_DIR=$(CLOSURE_VIEWS)
+VIEWS_LOG = $(CLOSURE_LOGS)
+
+# The SDC reads SIGNOFF_ROLE for the cfg_clk source latency of the corner.
+VIEWS_CORNERS = ss:slow ff:fast
+
+.PHONY: views views-only views-liberty views-abstract views-sdc views-sdc-fail views-lef-check views-lef-check-fail views-compare
 
 views: gds
+	@$(MAKE) --no-print-directory views-only
+
+views-only: views-liberty views-abstract views-sdc views-lef-check views-compare
+	cp $(VIEWS_SPEF) $(CLOSURE_VIEWS)/barite_srch.spef
+	cp $(VIEWS_GDS) $(CLOSURE_VIEWS)/barite_srch.gds
+
+# One session for each mode and corner. With both corners loaded the fast
+# model takes the slow delays.
+views-liberty:
+	@mkdir -p $(CLOSURE_VIEWS) $(VIEWS_LOG)
+	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+		name=$${corner%%:*}; set=$${corner##*:}; start=$$(date +%s); \
+		$(VIEWS_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views/liberty.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$name \
+			CORNERS=$$set SIGNOFF_ROLE=$$set VIEWS_MODE=$$mode VIEWS_NAME=barite_srch_$${mode}_$$name \
+			VIEWS_PORTS="$(VIEWS_PORTS)" > /dev/null || exit 1; \
+		test -s $(CLOSURE_VIEWS)/barite_srch_$${mode}_$$name.lib || exit 1; \
+		echo "barite_srch_$${mode}_$$name.lib: $$(( $$(date +%s) - start )) s"; \
+	done; done
+
+views-abstract:
 	@mkdir -p $(CLOSURE_VIEWS)
-	@for corner in slow fast; do \
-		$(CLOSURE_ORFS) do-generate_abstract CORNERS=$$corner RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
-		cp $(CLOSURE_RESULTS)/barite_srch_$$corner.lib $(CLOSURE_VIEWS)/ || exit 1; \
+	$(VIEWS_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views/abstract.tcl RUN_LOG_NAME_STEM=views_abstract \
+		CORNERS=slow VIEWS_LEF_BLOAT=$(VIEWS_LEF_BLOAT) > /dev/null
+
+# Each mode's constraints as one file, then read against the final netlist.
+# A warning between the marker lines fails the step.
+views_read_sdc = $(VIEWS_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views/read_sdc.tcl RUN_LOG_NAME_STEM=$(2) \
+	CORNERS=slow VIEWS_NETLIST=$(CLOSURE_VIEWS)/barite_srch.v VIEWS_SDC=$(1) > /dev/null && \
+	grep -q '^views: read ' $(VIEWS_LOG)/$(2).log && \
+	! sed -n '/^views: reading/,/^views: read /p' $(VIEWS_LOG)/$(2).log | grep -E 'WARNING|ERROR'
+
+views-sdc: views-abstract
+	@for mode in $(VIEWS_MODES); do \
+		$(VIEWS_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views/integration_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
+			CORNERS=slow VIEWS_MODE=$$mode VIEWS_SDC=$(CLOSURE_VIEWS)/barite_srch_$$mode.sdc > /dev/null || exit 1; \
+		$(call views_read_sdc,$(CLOSURE_VIEWS)/barite_srch_$$mode.sdc,views_read_$$mode) || exit 1; \
+		grep '^views: read ' $(VIEWS_LOG)/views_read_$$mode.log; \
 	done
-	cp $(CLOSURE_RESULTS)/barite_srch.lef $(CLOSURE_RESULTS)/6_final.v $(CLOSURE_RESULTS)/6_final.spef \
-		$(CLOSURE_RESULTS)/6_final.gds $(CLOSURE_VIEWS)/
-	cp $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc \
-		$(FLOW_ROOT)/constraints/capture.sdc $(CLOSURE_VIEWS)/
+
+# The read must fail on func constraints that name a missing reference register.
+views-sdc-fail:
+	sed '0,/-reference_pin \[get_pins {/s//-reference_pin [get_pins {missing_/' \
+		$(CLOSURE_VIEWS)/barite_srch_func.sdc > $(CLOSURE_VIEWS)/case_missing_pin.sdc
+	! $(call views_read_sdc,$(CLOSURE_VIEWS)/case_missing_pin.sdc,views_read_case)
+
+views-lef-check: views-abstract
+	python3 $(FLOW_ROOT)/flow/views/check_lef.py $(CLOSURE_VIEWS)/barite_srch.lef $(CLOSURE_VIEWS)/outline.txt \
+		$(CLOSURE_VIEWS)/barite_srch_func_ss.lib
+
+# The check must fail on the abstract with one M3 obstruction over the whole box.
+views-lef-check-fail:
+	awk '{ print } /^  OBS$$/ { print "    LAYER M3 ;"; print "     RECT  0 0 299.7 199.8 ;" }' \
+		$(CLOSURE_VIEWS)/barite_srch.lef > $(CLOSURE_VIEWS)/case_notch.lef
+	! python3 $(FLOW_ROOT)/flow/views/check_lef.py $(CLOSURE_VIEWS)/case_notch.lef $(CLOSURE_VIEWS)/outline.txt \
+		$(CLOSURE_VIEWS)/barite_srch_func_ss.lib
+
+views-compare:
+	python3 $(FLOW_ROOT)/flow/views/compare.py $(CLOSURE_VIEWS) --ports $(foreach port,$(VIEWS_PORTS),'$(port)') \
+		--views $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),barite_srch_$(mode)_$(firstword $(subst :, ,$(corner)))))

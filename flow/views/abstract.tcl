@@ -1,0 +1,23 @@
+# LEF abstract and netlists of VIEWS_DB, and the outline for the LEF check.
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(VIEWS_DB)
+
+set views $::env(VIEWS_DIR)
+set design $::env(DESIGN_NAME)
+
+# The flow's abstract fills the bounding box on every layer and so covers the
+# notch of the L, where the DFE is placed. Bloated shapes keep the notch free.
+write_abstract_lef -bloat_factor $::env(VIEWS_LEF_BLOAT) $views/$design.lef
+
+write_verilog $views/$design.v
+write_verilog -include_pwr_gnd $views/$design.pg.v
+
+# die polygon in microns, one vertex a line
+set block [ord::get_db_block]
+set outline [open $views/outline.txt w]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  puts $outline "[ord::dbu_to_microns [$point getX]] [ord::dbu_to_microns [$point getY]]"
+}
+close $outline

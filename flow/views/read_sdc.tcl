@@ -1,0 +1,13 @@
+# Reads one integration constraint file against the final netlist. The make
+# recipe fails on any warning printed between the two marker lines.
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_verilog $::env(VIEWS_NETLIST)
+link_design $::env(DESIGN_NAME)
+
+puts "views: reading $::env(VIEWS_SDC)"
+read_sdc $::env(VIEWS_SDC)
+puts "views: read $::env(VIEWS_SDC) with [llength [all_clocks]] clocks"
+
+report_checks -path_delay min_max -group_path_count 1 -format end
