@@ -40,6 +40,7 @@ views-abstract:
 	@mkdir -p $(CLOSURE_VIEWS)
 	$(VIEWS_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views/abstract.tcl RUN_LOG_NAME_STEM=views_abstract \
 		CORNERS=slow VIEWS_LEF_BLOAT=$(VIEWS_LEF_BLOAT) > /dev/null
+	python3 $(FLOW_ROOT)/flow/views/clip_lef.py $(CLOSURE_VIEWS)/barite_srch.lef $(CLOSURE_VIEWS)/outline.txt
 
 # Each mode's constraints as one file, then read against the final netlist.
 # A warning between the marker lines fails the step.
@@ -48,7 +49,7 @@ views_read_sdc = $(VIEWS_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views/read_sdc.t
 	grep -q '^views: read ' $(VIEWS_LOG)/$(2).log && \
 	! sed -n '/^views: reading/,/^views: read /p' $(VIEWS_LOG)/$(2).log | grep -E 'WARNING|ERROR'
 
-views-sdc: views-abstract
+views-sdc:
 	@for mode in $(VIEWS_MODES); do \
 		$(VIEWS_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views/integration_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
 			CORNERS=slow VIEWS_MODE=$$mode VIEWS_SDC=$(CLOSURE_VIEWS)/barite_srch_$$mode.sdc > /dev/null || exit 1; \
@@ -60,9 +61,10 @@ views-sdc: views-abstract
 views-sdc-fail:
 	sed '0,/-reference_pin \[get_pins {/s//-reference_pin [get_pins {missing_/' \
 		$(CLOSURE_VIEWS)/barite_srch_func.sdc > $(CLOSURE_VIEWS)/case_missing_pin.sdc
-	! $(call views_read_sdc,$(CLOSURE_VIEWS)/case_missing_pin.sdc,views_read_case)
+	! ( $(call views_read_sdc,$(CLOSURE_VIEWS)/case_missing_pin.sdc,views_read_case) )
+	grep -E 'WARNING.*missing_' $(VIEWS_LOG)/views_read_case.log
 
-views-lef-check: views-abstract
+views-lef-check:
 	python3 $(FLOW_ROOT)/flow/views/check_lef.py $(CLOSURE_VIEWS)/barite_srch.lef $(CLOSURE_VIEWS)/outline.txt \
 		$(CLOSURE_VIEWS)/barite_srch_func_ss.lib
 
@@ -71,7 +73,9 @@ views-lef-check-fail:
 	awk '{ print } /^  OBS$$/ { print "    LAYER M3 ;"; print "     RECT  0 0 299.7 199.8 ;" }' \
 		$(CLOSURE_VIEWS)/barite_srch.lef > $(CLOSURE_VIEWS)/case_notch.lef
 	! python3 $(FLOW_ROOT)/flow/views/check_lef.py $(CLOSURE_VIEWS)/case_notch.lef $(CLOSURE_VIEWS)/outline.txt \
-		$(CLOSURE_VIEWS)/barite_srch_func_ss.lib
+		$(CLOSURE_VIEWS)/barite_srch_func_ss.lib > $(CLOSURE_VIEWS)/case_notch.txt
+	cat $(CLOSURE_VIEWS)/case_notch.txt
+	grep -q '^FAIL obstructions cover' $(CLOSURE_VIEWS)/case_notch.txt
 
 views-compare:
 	python3 $(FLOW_ROOT)/flow/views/compare.py $(CLOSURE_VIEWS) --ports $(foreach port,$(VIEWS_PORTS),'$(port)') \

@@ -8,7 +8,9 @@ set views $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
 
 # The flow's abstract fills the bounding box on every layer and so covers the
-# notch of the L, where the DFE is placed. Bloated shapes keep the notch free.
+# notch of the L, where the DFE is placed. The reserved obstructions that hold
+# the notch are written as well, so the make recipe clips every obstruction
+# to the die polygon afterwards.
 write_abstract_lef -bloat_factor $::env(VIEWS_LEF_BLOAT) $views/$design.lef
 
 write_verilog $views/$design.v
@@ -17,7 +19,9 @@ write_verilog -include_pwr_gnd $views/$design.pg.v
 # die polygon in microns, one vertex a line
 set block [ord::get_db_block]
 set outline [open $views/outline.txt w]
-foreach point [[$block getDieAreaPolygon] getPoints] {
+set points [[$block getDieAreaPolygon] getPoints]
+for {set index 0} {$index < [$points size]} {incr index} {
+  set point [$points get $index]
   puts $outline "[ord::dbu_to_microns [$point getX]] [ord::dbu_to_microns [$point getY]]"
 }
 close $outline
