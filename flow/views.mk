@@ -40,7 +40,8 @@ views-abstract:
 	@mkdir -p $(CLOSURE_VIEWS)
 	$(VIEWS_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views/abstract.tcl RUN_LOG_NAME_STEM=views_abstract \
 		CORNERS=slow VIEWS_LEF_BLOAT=$(VIEWS_LEF_BLOAT) > /dev/null
-	python3 $(FLOW_ROOT)/flow/views/clip_lef.py $(CLOSURE_VIEWS)/barite_srch.lef $(CLOSURE_VIEWS)/outline.txt
+	python3 $(FLOW_ROOT)/flow/views/solid_lef.py $(CLOSURE_VIEWS)/barite_srch.lef $(CLOSURE_VIEWS)/outline.txt \
+		$(CLOSURE_VIEWS)/pitch.txt
 
 # Each mode's constraints as one file, then read against the final netlist.
 # A warning between the marker lines fails the step.
@@ -68,7 +69,8 @@ views-lef-check:
 	python3 $(FLOW_ROOT)/flow/views/check_lef.py $(CLOSURE_VIEWS)/barite_srch.lef $(CLOSURE_VIEWS)/outline.txt \
 		$(CLOSURE_VIEWS)/barite_srch_func_ss.lib
 
-# The check must fail on the abstract with one M3 obstruction over the whole box.
+# The check must fail on the abstract with one M3 obstruction over the whole
+# box, and with one M5 obstruction over the pins at the lower left.
 views-lef-check-fail:
 	awk '{ print } /^  OBS$$/ { print "    LAYER M3 ;"; print "     RECT  0 0 299.7 199.8 ;" }' \
 		$(CLOSURE_VIEWS)/barite_srch.lef > $(CLOSURE_VIEWS)/case_notch.lef
@@ -76,6 +78,12 @@ views-lef-check-fail:
 		$(CLOSURE_VIEWS)/barite_srch_func_ss.lib > $(CLOSURE_VIEWS)/case_notch.txt
 	cat $(CLOSURE_VIEWS)/case_notch.txt
 	grep -q '^FAIL obstructions cover' $(CLOSURE_VIEWS)/case_notch.txt
+	awk '{ print } /^  OBS$$/ { print "    LAYER M5 ;"; print "     RECT  0 0 100 50 ;" }' \
+		$(CLOSURE_VIEWS)/barite_srch.lef > $(CLOSURE_VIEWS)/case_pin.lef
+	! python3 $(FLOW_ROOT)/flow/views/check_lef.py $(CLOSURE_VIEWS)/case_pin.lef $(CLOSURE_VIEWS)/outline.txt \
+		$(CLOSURE_VIEWS)/barite_srch_func_ss.lib > $(CLOSURE_VIEWS)/case_pin.txt
+	grep -m 3 FAIL $(CLOSURE_VIEWS)/case_pin.txt
+	grep -q '^FAIL pin .* on M5 is covered' $(CLOSURE_VIEWS)/case_pin.txt
 
 views-compare:
 	python3 $(FLOW_ROOT)/flow/views/compare.py $(CLOSURE_VIEWS) --ports $(foreach port,$(VIEWS_PORTS),'$(port)') \

@@ -7,10 +7,9 @@ read_db $::env(VIEWS_DB)
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
 
-# The flow's abstract fills the bounding box on every layer and so covers the
-# notch of the L, where the DFE is placed. The reserved obstructions that hold
-# the notch are written as well, so the make recipe clips every obstruction
-# to the die polygon afterwards.
+# The flow's abstract covers the notch of the L, where the DFE is placed, and
+# its bloated obstructions leave gaps on every layer. The make recipe
+# replaces M1 to M7 with solid obstructions over the die polygon afterwards.
 write_abstract_lef -bloat_factor $::env(VIEWS_LEF_BLOAT) $views/$design.lef
 
 write_verilog $views/$design.v
@@ -25,3 +24,12 @@ for {set index 0} {$index < [$points size]} {incr index} {
   puts $outline "[ord::dbu_to_microns [$point getX]] [ord::dbu_to_microns [$point getY]]"
 }
 close $outline
+
+# routing pitch in microns, for the pin windows
+set pitch [open $views/pitch.txt w]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    puts $pitch "[$layer getName] [ord::dbu_to_microns [$layer getPitch]]"
+  }
+}
+close $pitch

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The abstract holds the outline, every port, both supplies and obstructions on M1 to M7, and leaves the notch free."""
+"""The abstract holds the outline, every port, both supplies and solid obstructions on M1 to M7 that leave the notch and the pins free."""
 import re
 import sys
 from pathlib import Path
@@ -67,6 +67,20 @@ def main():
     for layer in ROUTING:
         if not any(shape[0] == layer for shape in blocked):
             failures.append(f"no obstruction on {layer}")
+
+    # solid cover, less at most the pin windows
+    outline_area = inside_area(polygon, -1e9, -1e9, 1e9, 1e9)
+    for layer in ROUTING:
+        covered = sum((x1 - x0) * (y1 - y0) for name, x0, y0, x1, y1 in blocked if name == layer)
+        if covered < 0.99 * outline_area:
+            failures.append(f"{layer} obstructions cover {covered:.1f} of {outline_area:.1f} um2")
+
+    for port, body in pins.items():
+        for layer, x0, y0, x1, y1 in rects(body):
+            for name, bx0, by0, bx1, by1 in blocked:
+                if name == layer and layer in ROUTING and bx0 < x1 and x0 < bx1 and by0 < y1 and y0 < by1:
+                    failures.append(f"pin {port} on {layer} is covered by an obstruction")
+                    break
 
     notch = 0.0
     for layer, x0, y0, x1, y1 in blocked:
