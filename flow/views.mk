@@ -14,12 +14,13 @@ VIEWS_LOG = $(CLOSURE_LOGS)
 # The SDC reads SIGNOFF_ROLE for the cfg_clk source latency of the corner.
 VIEWS_CORNERS = ss:slow ff:fast
 
-.PHONY: views views-only views-liberty views-abstract views-sdc views-sdc-fail views-lef-check views-lef-check-fail views-compare
+.PHONY: views views-only views-liberty views-abstract views-sdc views-sdc-fail views-sdc-committed views-sdc-committed-fail \
+	views-lef-check views-lef-check-fail views-compare
 
 views: gds
 	@$(MAKE) --no-print-directory views-only
 
-views-only: views-liberty views-abstract views-sdc views-lef-check views-compare
+views-only: views-liberty views-abstract views-sdc views-sdc-committed views-lef-check views-compare
 	cp $(VIEWS_SPEF) $(CLOSURE_VIEWS)/barite_srch.spef
 	cp $(VIEWS_GDS) $(CLOSURE_VIEWS)/barite_srch.gds
 
@@ -64,6 +65,22 @@ views-sdc-fail:
 		$(CLOSURE_VIEWS)/barite_srch_func.sdc > $(CLOSURE_VIEWS)/case_missing_pin.sdc
 	! ( $(call views_read_sdc,$(CLOSURE_VIEWS)/case_missing_pin.sdc,views_read_case) )
 	grep -E 'WARNING.*missing_' $(VIEWS_LOG)/views_read_case.log
+
+# The committed integration constraints must be those just built.
+views_sdc_committed = for mode in $(VIEWS_MODES); do \
+		diff -q $(1)/barite_srch_$$mode.sdc $(CLOSURE_VIEWS)/barite_srch_$$mode.sdc || exit 1; \
+	done
+
+views-sdc-committed:
+	@$(call views_sdc_committed,$(FLOW_ROOT)/constraints/integration)
+	@echo "constraints/integration matches $(CLOSURE_VIEWS)"
+
+# The check must fail on a committed copy with one port delay changed.
+views-sdc-committed-fail:
+	rm -rf $(CLOSURE_VIEWS)/case_committed
+	cp -r $(FLOW_ROOT)/constraints/integration $(CLOSURE_VIEWS)/case_committed
+	sed -i '0,/-max \([0-9.]*\) \[get_ports/s//-max 1\1 [get_ports/' $(CLOSURE_VIEWS)/case_committed/barite_srch_func.sdc
+	! ( $(call views_sdc_committed,$(CLOSURE_VIEWS)/case_committed) )
 
 views-lef-check:
 	python3 $(FLOW_ROOT)/flow/views/check_lef.py $(CLOSURE_VIEWS)/barite_srch.lef $(CLOSURE_VIEWS)/outline.txt \
