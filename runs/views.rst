@@ -34,11 +34,39 @@ offset stays in the integration constraints. The SS and FF models read the
 same SPEF, because the kit has one set of extraction rules.
 
 The flow's abstract covered the notch of the L on every layer, since the
-reserved obstructions that hold the notch are written into it. The
-obstructions are now clipped to the die polygon. The check fails on a copy
-with one M3 obstruction over the whole box (``FAIL obstructions cover 9580.8
-um2 outside the outline (notch)``), and a constraint file naming a missing
-reference register fails the read (``[WARNING STA-0363] pin ... not found``).
+reserved obstructions that hold the notch are written into it, and its
+bloated obstructions (21,897 rectangles) left gaps on every routing layer.
+M1 to M7 are now rewritten as solid obstructions over the die polygon, less a
+window around each signal pin that reaches one routing pitch past the pin on
+every side. M8, M9 and the implant layers are kept as the flow writes them,
+clipped to the die polygon. On the abstract of release1 this gives 1,277
+obstruction shapes, of which 305 are on M1 to M7 (100 on M4 and 195 on M5,
+where the pins are). The check now also requires each of M1 to M7 to cover
+at least 99% of the outline and no signal pin on those layers to be covered.
+It fails on a copy with one M3 obstruction over the whole box (``FAIL
+obstructions cover 9580.8 um2 outside the outline (notch)``) and on a copy
+with one M5 obstruction over the lower left pins (109 failures, ``FAIL pin
+axi_araddr[0] on M5 is covered by an obstruction``). The earlier abstract
+fails the new check on cover (M7 at 5,881.5 of 50,299.3 um2) and on pins.
+These figures come from rewriting the abstract of the earlier views run, not
+from a new ``views-abstract`` session.
+
+A constraint file naming a missing reference register fails the read
+(``[WARNING STA-0363] pin ... not found``). ``views-sdc-committed`` compares
+``constraints/integration`` with the files just built and fails on a copy
+with one input delay changed from 750 to 1750. It passed against the files
+of the earlier views run.
+
+Derates
+-------
+
+The models carry no on-chip variation derate, and integration must apply it.
+``write_timing_model`` sets the derating factors aside, together with the port
+delays and external loads, while it builds the model, so a derate in the
+constraints never reaches the tables. Integration applies 5% (early 0.95,
+late 1.05) to every arc of the model. Note that the block derates the SRAMs by
+10%, which a flat derate on the model cannot reproduce, so a port path
+through an SRAM is optimistic in the model by the difference.
 
 Port arcs
 ---------
@@ -142,13 +170,35 @@ output delays differ a further 16 ps or so at SS. The wire from the output
 buffer to the pin (16.5 ps on res_data[0]) appears to be left out of the
 model, but this has not been confirmed.
 
+Shift mode
+----------
+
+The shift models are still missing. A session on the same database with the
+shift constraints (``read_db``, ``read_spef`` and ``read_sdc`` in 44 s, one
+thread) had not finished its first command after 19 minutes, ``report_checks
+-from [get_ports axi_wdata[0]] -path_delay min_max``, and was stopped at its
+20 minute limit. The sign-off timing of release1 finished the shift mode at
+SS in about 3 minutes with the same constraints, so the full update is not
+the cost. The slow part is the search from one port, which is also what
+``write_timing_model`` does for every input bit (rise and fall) before it
+visits every endpoint. In func and capture both take seconds.
+
+The likely cause is scan_en, which is left an input in shift. It drives the
+select of every scan multiplexer and, through the B pins of the two
+controllers' AND gates, the scan legs of the clock trees, so a search that
+starts at a port can reach the clock pins of all 17,300 registers and carry
+the exception states of the scan_en false path and maximum delay along.
+This has not been confirmed, and it does not explain the time spent on a
+search from axi_wdata[0]. A false path from scan_en through those AND gates
+was to be tried in the model session only, but the session did not reach it.
+
 Open items
 ----------
 
-- The shift models at SS and FF are missing, so ``views-compare`` fails with
-  two missing views.
-- A SPEF and GDS copy into the views folder was not run.
-- No check compares the committed ``constraints/integration`` files with
-  those just built.
-- Integration must apply the derates itself, or the models must be written
-  with them.
+- The shift models at SS and FF are missing, so ``views-compare`` still fails
+  with two missing views, and ``make views-only`` has not run from end to end.
+  The cause of the slow search in shift mode has not been found.
+- ``views-abstract`` and ``views-lef-check-fail`` have not been run through
+  make. The new obstructions and both failing cases were checked by running
+  the scripts on the abstract of the earlier views run.
+- The SPEF and GDS copy into the views folder was not run.
