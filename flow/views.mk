@@ -18,24 +18,32 @@ VIEWS_CORNERS = ss:slow ff:fast
 	views-lef-check views-lef-check-fail views-compare
 
 views: gds
-	@$(MAKE) --no-print-directory views-only
+	@$(MAKE) -k --no-print-directory views-only
 
 views-only: views-liberty views-abstract views-sdc views-sdc-committed views-lef-check views-compare
 	cp $(VIEWS_SPEF) $(CLOSURE_VIEWS)/barite_srch.spef
 	cp $(VIEWS_GDS) $(CLOSURE_VIEWS)/barite_srch.gds
 
 # One session for each mode and corner. With both corners loaded the fast
-# model takes the slow delays.
+# model takes the slow delays. The shift models have not yet been written
+# within 20 minutes (runs/views.rst), so each session has a time limit, and
+# every model is tried before the step fails.
+VIEWS_LIBERTY_LIMIT = 1200
+
 views-liberty:
 	@mkdir -p $(CLOSURE_VIEWS) $(VIEWS_LOG)
-	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	@failed=0; for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
 		name=$${corner%%:*}; set=$${corner##*:}; start=$$(date +%s); \
-		$(VIEWS_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views/liberty.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$name \
+		rm -f $(CLOSURE_VIEWS)/barite_srch_$${mode}_$$name.lib; \
+		timeout $(VIEWS_LIBERTY_LIMIT) $(VIEWS_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views/liberty.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$name \
 			CORNERS=$$set SIGNOFF_ROLE=$$set VIEWS_MODE=$$mode VIEWS_NAME=barite_srch_$${mode}_$$name \
-			VIEWS_PORTS="$(VIEWS_PORTS)" > /dev/null || exit 1; \
-		test -s $(CLOSURE_VIEWS)/barite_srch_$${mode}_$$name.lib || exit 1; \
-		echo "barite_srch_$${mode}_$$name.lib: $$(( $$(date +%s) - start )) s"; \
-	done; done
+			VIEWS_PORTS="$(VIEWS_PORTS)" > /dev/null; status=$$?; \
+		if [ $$status -eq 0 ] && [ -s $(CLOSURE_VIEWS)/barite_srch_$${mode}_$$name.lib ]; then \
+			echo "barite_srch_$${mode}_$$name.lib: $$(( $$(date +%s) - start )) s"; \
+		else \
+			echo "barite_srch_$${mode}_$$name.lib: FAIL (status $$status after $$(( $$(date +%s) - start )) s)"; failed=1; \
+		fi; \
+	done; done; exit $$failed
 
 views-abstract:
 	@mkdir -p $(CLOSURE_VIEWS)
