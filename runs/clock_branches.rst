@@ -1,0 +1,99 @@
+SRAM clock branches and crowded leaves
+=====================================
+
+Cause
+-----
+
+In rebuild1 the sign-off run found clock slew up to 104 ps at TT on 121
+register clock pins against the specification's 60 ps, and the clock
+report found core_clk skew of 86.5 ps at SS against 80 ps.
+
+.. code-block:: text
+
+   slew/func/TT  fail  104.19 ps (at most 60), u_snap/bank_read[5]$_DFF_P_/CLK; 121 of 17332 pins over
+
+Every pin over the limit but nine sat on one of seven leaves that each drove
+one SRAM bank beside 40 registers. The distance was not the cause: the leaf
+of u_pcs0's bank keeps its sinks within 11 um and still gave 69 ps. The
+bank's clock pin is 25 fF in the memory's Liberty view, the load of about 45
+register clock pins, so each of these leaves carried twice the load that the
+tree builder had sized it for. The other nine pins were on one gated leaf of
+u_corr1/acc_clk with 40 sinks (66 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf (rebuild1, routed)
+     - Pins over 60 ps
+     - Loads
+     - Worst at TT (ps)
+   * - clknet_leaf_90_core_root_regs (bank 5)
+     - 16
+     - 40 registers and a bank
+     - 104.2
+   * - clknet_leaf_89_core_root_regs (bank 4)
+     - 35
+     - 40 registers and a bank
+     - 92.7
+   * - clknet_leaf_34_core_root_regs (bank 2)
+     - 16
+     - 40 registers and a bank
+     - 82.8
+   * - clknet_leaf_3_u_corr1/acc_clk
+     - 9
+     - 40 registers
+     - 66.3
+
+Fix
+---
+
+flow/post_cts_repair.tcl now designs the branch of each bank instead of
+hanging the bank on a leaf. Each of the ten SRAM clock pins takes a BUFx8
+just outside the macro at the pin (``sram_clkbuf_N``), fed from the net that
+drives the leaf buffer nearest the pin. The bank therefore sits at the same
+depth of the tree as the registers of that leaf, which are the registers
+placed around the bank. After the ports are buffered, every leaf whose worst
+sink edge is estimated over 54 ps at the slow corner is split in two along
+its longer side, the new buffer being the same cell as the old and fed from
+the same net. 54 ps is the 60 ps limit less the 11% by which the routed
+slew exceeded the tree's placement estimate in rebuild1 (104.2 ps routed
+against 93.7 ps estimated on the same pin).
+
+Trial at the tree
+-----------------
+
+The tree stage was run again on the placed database of rebuild1 with the
+bank buffers (trial A), and the leaf split was then applied to trial A's
+tree database in a separate session. Clock slew at TT was measured with the
+kit's TT Liberty views and placement parasitics in an OpenROAD session that
+is not part of the flow, so these are estimates for judging the change, not
+sign-off figures.
+
+.. code-block:: text
+
+   post_cts_repair: u_snap/bank\[5\].u_sram/u_macro/clk on sram_clkbuf_7, fed from clknet_4_7__leaf_core_root_regs (leaf clknet_leaf_90_core_root_regs, 32.4 um from the pin)
+   post_cts_repair: clknet_leaf_116_core_root_regs split, 66.4 ps at the slow corner over 24 sinks
+   post_cts_repair: 7 leaves split
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree (rebuild1 placement)
+     - Worst register clock slew at TT, estimated (ps)
+     - Pins over 60 ps
+     - Hold buffers placed after the tree
+   * - rebuild1
+     - 93.7
+     - 64
+     - 6,736 at 2,713 endpoints
+   * - banks on their own buffers (trial A)
+     - 63.1
+     - 19 (one leaf of 40 sinks)
+     - 6,601 at 2,615 endpoints
+   * - trial A and 7 leaves split
+     - 44.3
+     - 0
+     - not run
+
+The whole flow from synthesis to the tree, with these changes, the per-layer
+wire model and the synthesis change of the rtl record, is trial B below.
