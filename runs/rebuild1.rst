@@ -5,7 +5,7 @@ First full rebuild from a clean checkout
 empty HOME and an empty build folder, from synthesis to GDS, the hand-off
 views, the whole sign-off run in func, shift and capture at SS, TT and FF,
 and the own checks. It is the run that the README's table names
-``release1``. Threads: 8 up to placement, 10 from the clock tree on.
+``rebuild1``. Threads: 8 up to placement, 10 from the clock tree on.
 
 The changes ahead of it answer the first whole sign-off run
 (signoff_full1.rst):
@@ -107,7 +107,7 @@ run wrote it) and the row is gone. The other four failures stand in
 
    * - Check
      - signoff_full1 (route2)
-     - release1
+     - rebuild1
    * - slack, setup
      - +52.6 ps
      - +51.9 ps

@@ -22,25 +22,25 @@ so far and the run that made it (run records in `runs/`).
 | --- | --- | --- | --- |
 | Pass interval, back-to-back passes | at most 8,192 cycles | 8,192 | bench `test=workload` |
 | Replay latency, grant to aligned window | at most 5 cycles | 5 at every offset | bench `test=workload` |
-| Bench on the RTL, synthesized and final netlists | every run passes | passed | sign-off `bench`, `gatesim` (release1) |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor is unobservable at the ports (doc/plan.rst) | sign-off `mutants` (release1) |
-| Line and branch coverage | 90% | passed | sign-off `coverage` (release1), in CI |
-| Cells | about 50,000 | 87,801 at synthesis (LANES 16, the smallest accepted), 95,008 routed | sign-off figures, `make vt-share` (release1) |
-| Utilization of the L | 53% at the floorplan | 51.7% (outline rounded up to whole rows) | doc/plan.rst, RTL freeze; `make floorplan-check` (release1) |
-| Setup, every mode, SS and FF | slack at least 0 | +51.9 ps | release1 |
-| Hold, every mode, SS, TT and FF | slack at least 0 | met at SS and TT; -3.8 ps at FF (2 endpoints) | release1 |
-| Insertion delay, core_clk / cap_clk / cfg_clk | 420 / 420 / 350 ps, within 5% | 407.8 / 423.1 / 348.1 ps routed | `make clock-report` (release1) |
-| Skew, core_clk / cap_clk / cfg_clk | 80 ps | 86.5 / 31.4 / 19.8 ps routed (core_clk misses) | `make clock-report` (release1) |
-| Skew, core to cfg sinks, with the cfg_clk offset | 80 ps | 52.6 ps routed (73.3 ps without the offset) | `make clock-report` (release1) |
-| Clock and data slew, port buffers | Liberty and the specification's limits | 121 clock pins over 60 ps at TT (104 ps), data slew up to 341 ps at FF (29 pins); every port buffered | release1 |
-| Detailed route | no violation | 0 | release1, sign-off `routing` |
-| DRC and LVS | kit deck clean, pins on their nets | passed | release1 |
-| Scan shift through all 16 chains | every chain | 16 of 16 on the final netlist | `make scan-shift` (release1) |
-| Root pulses in func, shift and capture | as the test protocol states | 8 of 8 on the RTL and on the final netlist | `make pulse-count`, `make pulse-count-netlist` (release1) |
-| scan_en to every scan enable | within the 8-cycle burst wait | 1,117.5 ps against 8,013.3 ps | `make scan-enable` (release1) |
-| SLVT share | at most 32% of cells | 0% of 95,008 (LVT only) | `make vt-share` (release1) |
-| Static IR drop, 3 mW per 256x128 bank and 2 mW per 256x64 bank | 3% per rail | 0.83% VDD (5.8 mV), 0.75% VSS, at 89.4 mW | sign-off `power`, `ir` (release1) |
-| Sign-off, all modes and corners | SIGNOFF PASS | SIGNOFF FAIL: 23 passed, 4 open (rtl, slack, clocks, electrical), record failed only on its stale pending row | release1 |
+| Bench on the RTL, synthesized and final netlists | every run passes | passed | sign-off `bench`, `gatesim` (rebuild1) |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor is unobservable at the ports (doc/plan.rst) | sign-off `mutants` (rebuild1) |
+| Line and branch coverage | 90% | passed | sign-off `coverage` (rebuild1), in CI |
+| Cells | about 50,000 | 87,801 at synthesis (LANES 16, the smallest accepted), 95,008 routed | sign-off figures, `make vt-share` (rebuild1) |
+| Utilization of the L | 53% at the floorplan | 51.7% (outline rounded up to whole rows) | doc/plan.rst, RTL freeze; `make floorplan-check` (rebuild1) |
+| Setup, every mode, SS and FF | slack at least 0 | +51.9 ps | rebuild1 |
+| Hold, every mode, SS, TT and FF | slack at least 0 | met at SS and TT; -3.8 ps at FF (2 endpoints) | rebuild1 |
+| Insertion delay, core_clk / cap_clk / cfg_clk | 420 / 420 / 350 ps, within 5% | 407.8 / 423.1 / 348.1 ps routed | `make clock-report` (rebuild1) |
+| Skew, core_clk / cap_clk / cfg_clk | 80 ps | 86.5 / 31.4 / 19.8 ps routed (core_clk misses) | `make clock-report` (rebuild1) |
+| Skew, core to cfg sinks, with the cfg_clk offset | 80 ps | 52.6 ps routed (73.3 ps without the offset) | `make clock-report` (rebuild1) |
+| Clock and data slew, port buffers | Liberty and the specification's limits | 121 clock pins over 60 ps at TT (104 ps), data slew up to 341 ps at FF (29 pins); every port buffered | rebuild1 |
+| Detailed route | no violation | 0 | rebuild1, sign-off `routing` |
+| DRC and LVS | kit deck clean, pins on their nets | passed | rebuild1 |
+| Scan shift through all 16 chains | every chain | 16 of 16 on the final netlist | `make scan-shift` (rebuild1) |
+| Root pulses in func, shift and capture | as the test protocol states | 8 of 8 on the RTL and on the final netlist | `make pulse-count`, `make pulse-count-netlist` (rebuild1) |
+| scan_en to every scan enable | within the 8-cycle burst wait | 1,117.5 ps against 8,013.3 ps | `make scan-enable` (rebuild1) |
+| SLVT share | at most 32% of cells | 0% of 95,008 (LVT only) | `make vt-share` (rebuild1) |
+| Static IR drop, 3 mW per 256x128 bank and 2 mW per 256x64 bank | 3% per rail | 0.83% VDD (5.8 mV), 0.75% VSS, at 89.4 mW | sign-off `power`, `ir` (rebuild1) |
+| Sign-off, all modes and corners | SIGNOFF PASS | SIGNOFF FAIL: 23 passed, 4 open (rtl, slack, clocks, electrical), record failed only on its stale pending row | rebuild1 |
 
 ## Use
 
@@ -75,7 +75,7 @@ ASAP7 platform (`FLOW_HOME`). Build results go to `build/`.
 ## Open items
 
 Each stands in `signoff/pending` with its figure and cause. The figures are
-those of release1 (runs/release1.rst): `make signoff RECORD=1` on a clean
+those of rebuild1 (runs/rebuild1.rst): `make signoff RECORD=1` on a clean
 clone, with an empty HOME, from synthesis to GDS, the views, the whole
 sign-off run and the own checks. That run stopped once at the views step
 (a recipe bug, fixed in the next commit) and was resumed in the same clone,
