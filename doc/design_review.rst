@@ -3,9 +3,12 @@ Design review
 
 The plan was reviewed against the requirements before the RTL was written,
 and again later for the cases below. Each row gives the failing case, its
-severity, the fix now in the plan, and the test or run that covers it. Bench
-runs are named by their plusargs (``test=workload`` and so on), and own
-scripts by their make target.
+severity, the fix now in the plan, and the test or run that covers it with
+its result. Bench runs are named by their plusargs (``test=workload`` and so
+on), and own scripts by their make target. Results are those of rebuild1
+(runs/rebuild1.rst), whose sign-off run ran every bench run on the RTL and on
+the synthesized and final netlists (``bench``, ``gatesim``) and passed them
+all.
 
 First review
 ------------
@@ -28,8 +31,8 @@ First review
        the far corners of the arms, and the placer spreads the logic over the
        whole L at a target density of 0.50. Fences per unit were tried and
        made the placer diverge.
-     - ``make check-floorplan``: density in each of 12 regions of the placed
-       design, at most 70% (49% worst)
+     - ``make floorplan-check`` on the placed database: worst region 49.0%
+       of 12 (corner block, south-west), limit 70%, passed
    * - 2
      - With a registered res_ready, the pattern 1, 1, 0 drops the record
        offered while ready is 0, and 0, 1, 1 sends one twice. axi_bready and
@@ -38,8 +41,8 @@ First review
      - res_ready, axi_bready and axi_rready go straight to the load enables
        of their output registers.
      - ``test=crossing`` (its backpressure part) and ``test=registers``
-       (random ready patterns);
-       port timing in func and capture
+       (random ready patterns), passed; port timing in func and capture met
+       at SS, TT and FF (sign-off ``slack``)
    * - 3
      - A select synchronized into scan_clk needs scan_clk edges to switch, so
        with scan_clk stopped the burst never starts, and the timer sees two
@@ -50,8 +53,10 @@ First review
        free-running functional clock, opened by a counter that the
        synchronized fall of scan_en starts. Controller state resets to the
        functional leg.
-     - ``make pulse-count`` in all three modes; STA of each mode lists one
-       clock per root
+     - ``make pulse-count`` and ``make pulse-count-netlist`` in all three
+       modes, 8 of 8 on the RTL and on the final netlist; every register
+       clock pin takes a clock of its mode (sign-off ``constrained``,
+       ``crossings``), but no check lists the clocks at each root
    * - 4
      - Window start 803 needs word 100 again at the end, so the pass reads
        2,049 words in 8,196 cycles.
@@ -59,28 +64,30 @@ First review
      - The aligner keeps the first word's leading samples and appends them
        at the end, so every pass reads exactly 2,048 words.
      - ``test=workload`` (its offsets passes: every offset, with the latency
-       measured at each)
+       measured at each), passed: interval 8,192 cycles, latency 5 cycles
+       at every offset
    * - 5
      - cap_rst_n alone mid-capture leaves the read pointer ahead of the write
        pointer, so the core side sees 11 words in an 8-word FIFO.
      - medium
      - The FIFO resets as one unit: both sides are held in reset while
        either pin is low.
-     - ``test=reset_cap``, ``test=reset_sweep``
+     - ``test=reset_cap``, ``test=reset_sweep``, passed
    * - 6
      - A one-cycle cfg strobe is seen on two core edges, and a one-cycle core
        pulse can fall between cfg edges.
      - medium
      - Events cross as toggles or held requests and are edge-detected on the
        receiving clock.
-     - ``test=crossing`` at both phases
+     - ``test=crossing`` at both phases, passed
    * - 7
      - A change of references between passes takes 512 AXI writes, and a
        reference write during a pass lands at a rotated position.
      - medium
      - The 8,192-cycle interval applies to passes that share references.
        Reference writes to a busy channel are refused and flagged.
-     - ``test=workload`` (interval), ``test=refused`` (refused write)
+     - ``test=workload`` (interval), ``test=refused`` (refused write),
+       passed
    * - 8
      - core_rst_n alone mid-pass leaves every reference ring rotated, and
        flops behind a closed clock gate see no edge during a synchronous
@@ -89,14 +96,19 @@ First review
      - A core reset clears references valid, and passes are refused until the
        references are loaded again. Every clock gate is forced open while its
        domain's reset is asserted.
-     - ``test=reset_core``; ``make reset-x`` (four-state reset simulation)
+     - ``test=reset_core`` and ``make reset-x`` (four-state reset
+       simulation), passed. One mutant survives: a reference word's clock
+       gate not forced open during the core reset (sign-off ``mutants``, 29
+       of 30 caught). The ring words have no reset and a core reset clears
+       references valid, so no port shows it.
    * - 9
      - A peak scan stalled by res_ready shares the PCS bank with the next
        pass's drain, so energies are lost.
      - medium
      - A scan is the tail of its pass, and the next pass starts only after
        its last record is accepted.
-     - ``test=crossing`` (res_ready low during a scan with a pass queued)
+     - ``test=crossing`` (res_ready low during a scan with a pass queued),
+       passed
    * - 10
      - An RVT tree with the controller, three buffer levels and two gates in
        series reaches 420 to 500 ps at SS, above the 420 ps target.
@@ -104,7 +116,9 @@ First review
      - The tree, gates, controllers and flops are LVT, clocks route on M5 and
        above, at most one gate lies in series, and the tree is padded to the
        target last.
-     - insertion and skew script on the clock-tree and routed databases
+     - ``make clock-report`` on the routed database: insertion at SS 407.8,
+       423.1 and 348.1 ps for core_clk, cap_clk and cfg_clk, each within 5%.
+       core_clk skew misses at 86.5 ps against 80 ps (open item)
    * - 11
      - A bank hanging from the north edge in R0 puts its clk pin at the
        closed end of a channel without cell sites, so the clock slew limit
@@ -112,15 +126,20 @@ First review
      - medium
      - Banks 0 to 3 are placed MX or R180 and banks 4 to 7 R0 or MY, so every
        clk pin faces the open end of its channel.
-     - ``make check-floorplan`` (orientation and pin side); clock slew in
-       sign-off
+     - ``make floorplan-check``: orientation and pin side passed. Clock
+       slew in sign-off fails at 104 ps at TT (limit 60 ps) at 121 pins, on
+       the leaves that also drive a bank's clock pin up to 90 um away, not at
+       the channels' closed ends (open item)
    * - 12
      - A fixed 70 ps cfg_clk source latency does not scale with corner, so
        cfg-to-core hold reads optimistic at FF.
      - medium
      - The offset is a condition on the modem, given per corner with early
        and late values.
-     - hold at FF on cfg-to-core paths; skew script
+     - hold at FF on cfg-to-core paths, met (the two FF hold misses lie on
+       u_pcs0's bank write data in the core domain); ``make clock-report``:
+       core-to-cfg skew 52.6 ps at SS with the 90 ps offset (73.3 ps
+       without), 23.2 ps at FF with 45 ps (56.2 ps without)
 
 Second review
 -------------
@@ -141,29 +160,31 @@ Second review
      - A delay line of 0 to 4 cycles after the aligned-window register, with
        the previous pass's tail windows inserted from their own registers,
        brings every pass to the mixer 9 cycles after its first grant.
-     - ``test=workload`` (offset 7 then 0, back to back); assertions in the
-       replay channel
+     - ``test=workload`` (offset 7 then 0, back to back) with the replay
+       channel's assertions, passed
    * - 14
      - A reset of cfg or core alone returns one end of a toggle crossing to
        0, so a false command or event follows.
      - medium
      - Both ends of every toggle are reset by the link reset, which either
        pin asserts, so they return to 0 together.
-     - ``test=reset_cfg``, ``test=reset_core``, ``test=crossing``
+     - ``test=reset_cfg``, ``test=reset_core``, ``test=crossing``, passed
    * - 15
      - Core-to-cfg hold is timed only at the smallest cfg_clk offset, which
        is the optimistic end for that direction.
      - medium
      - Hold is timed in both directions over the whole offset range, from
        zero to the largest late value.
-     - hold at FF in func mode, both directions
+     - hold at FF in func mode, both directions, met on every cfg/core
+       path
    * - 16
      - The burst races the scan_en tree, and no mode times that race.
      - medium
      - The burst starts 8 functional cycles after the synchronized fall of
        scan_en.
-     - ``make pulse-count``; scan_en delay against the wait, from the routed
-       database (not run yet)
+     - ``make pulse-count`` and ``make pulse-count-netlist``, 8 of 8;
+       ``make scan-enable`` on the routed database: latest of 17,563 scan
+       enables at 1,117.5 ps against a wait of 8,013.3 ps, met
    * - 17
      - A reset of cap or core alone in mid-capture leaves the two sides in
        different capture states.
@@ -172,4 +193,4 @@ Second review
        passes are refused until a complete capture is stored. The capture
        front is free-running, and the core side stores only words taken
        after a capture command.
-     - ``test=reset_cap``, ``test=reset_core``
+     - ``test=reset_cap``, ``test=reset_core``, passed
