@@ -1,9 +1,96 @@
 Barite-SRCH integration notes
 =============================
 
-These notes state what the modem must provide around ``barite_srch`` and what
-it can rely on. Ports and registers are specified in the interface
-specification, and the function in the plan.
+``barite_srch`` is delivered as one hard macro in ASAP7: an L-shaped outline
+of 299.70 x 199.80 um less a northeast notch of 119.88 x 79.92 um, which
+holds the DFE. These notes state what the modem must provide around the
+block and what it can rely on. Ports and registers are specified in the
+interface specification, and the function in the plan.
+
+Measured figures come from rebuild1 (runs/rebuild1.rst), the first rebuild
+from a clean checkout to GDS with a whole sign-off run. The SRAM macros have
+typical timing and power views only, so every figure on a path or a supply
+that crosses an SRAM is an estimate.
+
+Pins
+----
+
+Signal pins are 0.024 x 0.192 um rectangles on routing tracks, touching the
+die edge from inside. Horizontal edges take M5 pins and vertical edges M4.
+Coordinates are in um from the southwest corner of the die, as placed by
+``flow/pins.tcl`` and read back from the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Span
+     - Pitch
+     - Pins, in order
+   * - notch, west inner edge (x = 179.82)
+     - M4
+     - y 125.77 to 139.02
+     - 1.104
+     - cap_clk, dfe_i[11:0]
+   * - notch, south inner edge (y = 119.88)
+     - M5
+     - x 185.15 to 199.50
+     - 1.104
+     - cap_rst_n, dfe_valid, dfe_q[11:0]
+   * - south, west of the PCS banks
+     - M5
+     - x 2.99 to 65.20
+     - 0.576
+     - axi_aw*, axi_w*, axi_b*, axi_ar*, axi_r*, irq, cfg_rst_n, cfg_clk
+   * - south, east of the PCS banks
+     - M5
+     - x 119.77 to 193.74
+     - 1.104
+     - core_clk, core_rst_n, res_valid, res_ready, res_data[63:0]
+   * - west, below banks 0 to 3
+     - M4
+     - y 36.06 to 74.70
+     - 1.104
+     - scan_clk, scan_en, test_mode, test_burst_len, then scan_in[k] and
+       scan_out[k] side by side for k = 0 to 15
+
+The north edge, the east edge and the notch's outer edges carry no pin.
+Signals inside the block are routed on M2 to M7. M8 and M9 carry only the
+block's supply straps, on a 21.6 um pitch.
+
+Supplies
+--------
+
+The block has one supply, VDD, and one ground, VSS. Each has 14 pin shapes
+on the M9 straps of the block's grid (rails on M1 and M2, a mesh from M5 to
+M9). The modem's grid must connect to every one of them. The block has no power
+switch, level shifter or retention, and all of its cells and macros run on
+VDD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (rebuild1, sign-off ``power`` and ``ir``)
+     - Value
+   * - Power at the workload (func, TT, ``test=workload +nominal_captures``)
+     - 89.4 mW, of which 56.3 mW in the SRAMs (estimate) and 10.0 mW in
+       the clock network
+   * - Leakage
+     - 1.4 mW
+   * - Static IR drop, VDD
+     - 0.83% (5.81 mV), worst at a core_clk leaf buffer near (100, 124)
+   * - Static IR drop, VSS
+     - 0.75% (5.25 mV)
+
+Activity comes from 50.1 us of back-to-back passes with both channels
+running, without cell delays, so glitch power is left out. The IR drop is a
+static solution with ideal supplies at the M9 pins, taking 3 mW per 256x128
+bank and 2 mW per 256x64 bank as the specification asks. The 3% IR drop
+limit per rail applies to the whole path from the modem's supply to the
+cells, and drops add across levels. This block takes 0.83% on VDD and 0.75%
+on VSS of it, so the modem's grid down to the block's M9 pins may drop at
+most 2.17% on VDD and 2.25% on VSS at this block's current.
 
 Clocks
 ------
@@ -14,54 +101,174 @@ Clocks
    * - Clock
      - Source
      - Period
-     - Insertion delay inside the block
+     - Root inside the block
+     - Insertion target
    * - core_clk
      - modem PLL, through its OCC
      - 1.000 ns
-     - 420 ps, through ``u_core_occ``
+     - ``u_core_occ``
+     - 420 ps
    * - cap_clk
      - DFE, through its OCC
      - 2.0345 ns
-     - 420 ps, through ``u_cap_occ``
+     - ``u_cap_occ``
+     - 420 ps
    * - cfg_clk
-     - modem PLL, 1:2 to core_clk
+     - modem PLL, synchronous 1:2 to core_clk
      - 2.000 ns
-     - 350 ps, through ``u_cfg_cmux``
+     - ``u_cfg_cmux``
+     - 350 ps
    * - scan_clk
      - SoC test controller
      - 10.0 ns
-     - test only
+     - every root, in test mode
+     - none
+
+cap_clk is asynchronous to core_clk and cfg_clk. Each clock pin drives one
+buffer, which drives its controller. The insertion targets are those of the
+modem's own tree, and the port budgets below assume that the modem's
+registers see each clock as late as the block's port registers do.
+
+Measured insertion is the mean clock arrival at the registers of each
+domain, from the pin, with the routed parasitics (``make clock-report`` at
+SS and FF, sign-off mean arrival at TT):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - SS
+     - TT
+     - FF
+     - Skew at SS (FF)
+   * - core_clk
+     - 420 ps
+     - 407.8 ps
+     - 304.4 ps
+     - 247.2 ps
+     - 86.5 ps (75.1 ps)
+   * - cap_clk
+     - 420 ps
+     - 423.1 ps
+     - 309.9 ps
+     - 248.2 ps
+     - 31.4 ps (29.1 ps)
+   * - cfg_clk
+     - 350 ps
+     - 348.1 ps
+     - not reported
+     - 209.1 ps
+     - 19.8 ps (20.9 ps)
+
+Insertion is within 5% of its target in every domain at SS. core_clk skew
+misses the 80 ps limit at SS (an open item of the sign-off). The port
+registers lie closer to the mean: within 18.4 ps on core_clk, 17.2 ps on
+cap_clk and 11.3 ps on cfg_clk at SS (sign-off ``clocks``).
 
 cfg_clk is timed with core_clk as a synchronous pair, and every cfg_clk
-rising edge must coincide with a core_clk rising edge at the pins. Because the
-block's cfg tree is 70 ps shorter than its core tree, core and cfg sinks land
-together only when the modem delivers cfg_clk later than core_clk by that
-difference. This offset is a condition on the modem. The constraints time
-every path between the two clocks over an offset from 0 ps to the late value
-of each corner, so that hold is checked in both directions at both ends of
-the range:
+rising edge must coincide with a core_clk rising edge at the pins. Because
+the block's cfg tree is built 70 ps shorter than its core tree (the
+difference of the insertion targets), core and cfg sinks land together only
+when the modem delivers cfg_clk later than core_clk by about that
+difference. This offset is a condition on the modem. The
+constraints (``constraints/cfg_offset.sdc``) time every path between the two
+clocks over an offset from 0 ps to the late value of each corner, so hold
+is checked in both directions at both ends of the range:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - cfg_clk late at the pin, relative to core_clk
+     - Core-to-cfg skew (rebuild1), at 0 ps and at the late value
    * - SS 0.63 V 100 C
      - 0 to 90 ps
+     - 73.3 ps, 52.6 ps
    * - TT
      - 0 to 65 ps
+     - not reported
    * - FF 0.77 V 25 C
      - 0 to 45 ps
+     - 56.2 ps, 23.2 ps
 
 An offset outside this range is not covered by the sign-off.
+
+Port budgets
+------------
+
+Every output comes from a register. Every input is registered at the
+boundary except res_ready, axi_bready and axi_rready, which drive the load
+enables of their output registers directly. Budgets are the external share
+of the period, counted from the mean clock arrival at the block's own port
+registers. The minimum input and output delay is 0 ps in every mode, so hold
+at the far side is met by any external delay that is not negative. Inputs
+are driven by a BUFx4_ASAP7_75t_L and outputs see 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - func
+     - shift
+     - capture
+   * - dfe_i, dfe_q, dfe_valid
+     - 750 ps, cap_clk
+     - 4 ns, scan_clk
+     - 750 ps, cap_clk
+   * - res_data, res_valid, res_ready
+     - 450 ps, core_clk
+     - 4 ns, scan_clk
+     - 450 ps, core_clk
+   * - axi_*, irq
+     - 900 ps, cfg_clk
+     - 4 ns, scan_clk
+     - 4 ns, scan_clk
+   * - scan_in
+     - held at 0
+     - 4 ns, scan_clk
+     - held at 0
+   * - scan_out
+     - 4 ns, hold only, from the clock of the chain's last register
+     - 4 ns, scan_clk
+     - 4 ns, scan_clk, no setup from core_clk or cap_clk
+   * - scan_en
+     - held at 0
+     - 4 ns, scan_clk; 5 ns without hold into core_clk and cap_clk
+     - held at 0
+   * - test_mode
+     - held at 0
+     - held at 1
+     - held at 1
+   * - scan_clk
+     - held at 0
+     - clock
+     - clock
+   * - core_rst_n, cap_rst_n, cfg_rst_n, test_burst_len
+     - 1,000 ps at most, no hold
+     - 1,000 ps at most, no hold
+     - 1,000 ps at most, no hold
+
+Resets and test_burst_len are bounded by a maximum delay of one core period
+from the pin, without clock latency, because they are synchronized (or, for
+test_burst_len, static) where they are used.
 
 Resets
 ------
 
-Each of core_rst_n, cap_rst_n and cfg_rst_n may be asserted at any time,
-asynchronously, and must stay low for at least 64 ns. The resets may be
-asserted and released in any order. The effect of each reset alone is given
-in the interface specification.
+Each of core_rst_n, cap_rst_n and cfg_rst_n is active low. It may be asserted
+at any time, asynchronously, and must stay low for at least 64 ns with
+every functional clock running, because the clock gates are forced open
+during reset and the synchronous resets need clock edges, and the capture
+FIFO passes each side's reset into the other side's clock. The 64 ns cover the
+two-stage release synchronizer, the clock gate latency and the pipeline
+flush of the slowest domain (31 cap_clk cycles). The resets may be asserted
+and released in any order, and each may be asserted alone. The effect of
+each reset alone is given in the interface specification. In test mode the
+synchronizers pass their pin through.
+
+At power-up, all three resets are held low together for 64 ns after every
+functional clock runs, then released in any order.
 
 Test
 ----
@@ -73,51 +280,159 @@ Test
      - test_mode
      - scan_en
      - Clocks at the pins
+     - Core and cap roots
+     - cfg root
    * - func
      - 0
      - 0
      - core_clk, cap_clk, cfg_clk
+     - functional clock
+     - cfg_clk
    * - shift
      - 1
      - 1
-     - scan_clk for every chain
+     - scan_clk, with core_clk and cap_clk free-running
+     - scan_clk
+     - scan_clk
    * - capture
      - 1
      - 0
      - core_clk and cap_clk free-running, then one scan_clk pulse
+     - burst of 1 or 2 functional pulses
+     - scan_clk
 
-The tester keeps core_clk and cap_clk running whenever test_mode or scan_en
-changes, and changes test_mode and scan_en only while scan_clk is low. After a
-change of test_mode, scan_clk stays low for at least 3 cycles of the slowest
-functional clock (6.2 ns). In capture, each controller gives its first pulse
-10 to 11 functional cycles after the fall of scan_en at the pin, and
-test_burst_len selects one or two pulses. scan_en must stay low for at least
-13 cycles of the slowest functional clock (30 ns is used) before the single
-scan_clk pulse that captures the cfg domain, and before it rises again.
+The tester must keep the following protocol:
 
-The 16 chains run from scan_in[k] to scan_out[k]. Each chain lies within one
-clock domain. Scan flops of this kit have an inverting output, so a chain may
-invert its data. Reset synchronizers and controller state are not scanned.
+* test_mode and scan_en change only while scan_clk is low, and core_clk and
+  cap_clk run whenever either changes.
+* After a change of test_mode, scan_clk stays low for at least 3 cycles of
+  the slowest functional clock (6.2 ns).
+* test_burst_len is set before scan_en falls and held until scan_en rises
+  again. It selects one pulse (0) or two (1).
+* In capture, each controller synchronizes the fall of scan_en into its
+  functional clock (two stages) and waits 8 functional cycles, so its first
+  pulse comes 10 to 11 functional cycles after the fall at the pin.
+* scan_en stays low for at least 13 cycles of the slowest functional clock
+  (30 ns is used) before the single scan_clk pulse that captures the cfg
+  domain, and before it rises again.
 
-Power
------
+The 8-cycle wait covers the scan_en tree inside the block. In rebuild1 the
+latest of 17,563 scan enables switched 1,117.5 ps after the pin, against
+8,013.3 ps of wait (``make scan-enable``).
 
-The block has one supply (VDD) and one ground (VSS), with pins on the top
-straps (M9). The IR drop target of 3% per rail covers the block alone; the
-modem's own grid adds its drop on top.
+The 16 chains run from scan_in[k] to scan_out[k]. Each lies within one clock
+domain: 13 chains of 1,179 to 1,183 flops on core_clk, 2 of 816 to 820 on
+cap_clk and 1 of 330 on cfg_clk (``make floorplan-check``, rebuild1). Scan
+flops of this kit have an inverting output, so a chain may invert its data.
+Reset synchronizers and controller state are not scanned.
 
-Pins
-----
+Pulse-count simulation
+----------------------
+
+The pulse-count simulation is part of the hand-off. It shows that each
+clock controller switches between its functional clock and scan_clk without
+a short pulse, under the protocol above. It runs in Icarus Verilog:
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-   * - notch inner edges
-     - dfe_i, dfe_q, dfe_valid, cap_clk, cap_rst_n
-   * - south
-     - res_data, res_valid, res_ready, axi_*, irq, core_clk, cfg_clk,
-       core_rst_n, cfg_rst_n
-   * - west
-     - scan_clk, scan_en, test_mode, test_burst_len, scan_in, scan_out
+   * - Target
+     - Design
+   * - ``make pulse-count``
+     - the RTL of ``srch_occ`` (twice) and ``srch_clock_mux``
+   * - ``make pulse-count-netlist``
+     - the whole block at gate level, from ``NETLIST`` (Verilog or a
+       database), roots at ``u_core_occ/u_root_or``,
+       ``u_cap_occ/u_root_or`` and ``u_cfg_cmux/u_root_or``
+   * - ``make pulse-count-netlist-fail``
+     - the same netlist with scan_en moved while scan_clk is high, which
+       must fail
+
+The testbench (``tests/pulse_count/pulse_count_tb.sv``) starts the
+functional clocks at random phases, holds every reset for 64 ns and more,
+and runs the cases of ``tests/cases/pulse_count/modes.txt``: func and shift
+twice each, capture with a burst of one pulse twice and of two pulses twice,
+each with its own seed. At each root it counts pulses and measures every
+phase:
+
+* func: each root gives as many pulses as its functional clock over 500 ns,
+  within one, while scan_en and scan_clk toggle at random;
+* shift: each root gives one pulse for every scan_clk pulse, in windows of
+  1 to 24 pulses;
+* capture: between shift windows, the core and cap roots give exactly
+  test_burst_len + 1 pulses and the cfg root one pulse for the scan_clk
+  pulse;
+* every high phase lasts half a functional period or at least half a scan
+  period, every low phase at least half a functional period (2 ps of
+  rounding allowed), and an unknown value at a root is a miss.
+
+Each case prints ``PULSE PASS`` or ``PULSE FAIL`` and the script ends with a
+count. To check its own netlist, integration runs:
+
+.. code-block:: text
+
+   make pulse-count-netlist NETLIST=path/to/barite_srch.v NETLIST_BUILD=build/integration
+
+The netlist must be the block's netlist without supply pins and keep the
+instance names of the three root gates. Cells are simulated with the kit's
+functional models, without delays, and every flop output changes 50 ps
+after its clock, so the run checks the logic of the switch and not the
+timing of the tree. On rebuild1's final netlist it gives:
+
+.. code-block:: text
+
+   +mode=capture +burst=1 +seed=8: PULSE PASS mode capture burst 1 seed 8
+   pulse count: 8 passed, 0 failed
+
+A failure names the root, the fault and the time. With scan_en moved while
+scan_clk is high, the same netlist gives:
+
+.. code-block:: text
+
+   +mode=capture +burst=1 +seed=7 +scan_en_while_high: PULSE FAIL mode capture burst 1 seed 7: 36 misses
+   MISS core root pulse of 2.500 ns at 327.500 ns
+   MISS core root gave 4 pulses, expected 2 at 400.000 ns
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database into
+``build/closure/views``. The set below is the one for the release run.
+rebuild1 wrote an earlier set, with two Liberty models (slow and fast) and
+the block's own three mode constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Made by
+     - Leaves out
+   * - GDS
+     - the flow's final stage, merging the kit's cell layouts into the
+       routed design
+     - SRAM layouts, which the kit does not have
+   * - LEF
+     - abstract of the final database: outline, signal pins, obstructions
+       on M1 to M7, VDD and VSS pins on M9
+     - the block's internal wiring
+   * - Liberty, six models
+     - func, shift and capture at SS and at FF, each from that mode's
+       constraints and that corner's parasitics, in a session of its own
+     - TT; the SRAM arcs are typical views with a 10% derate, so paths
+       through them are estimates
+   * - Verilog netlist, with and without supply pins
+     - written from the final database
+     - timing; the SRAMs are instances of ``fakeram_256x128`` and
+       ``fakeram_256x64`` without a model (the project's own models are in
+       ``tb/macros``)
+   * - SPEF
+     - extracted from the final database
+     - parasitics inside the SRAMs
+   * - Integration constraints, one per mode
+     - from the block's mode constraints: clocks, the cfg_clk offset, case
+       analysis, port budgets and exceptions
+     - the block's internal paths, which the Liberty models carry
+
+The modem times each mode with that mode's Liberty model and integration
+constraints. No view describes the scan chains beyond their pins, and their
+lengths are given above.
