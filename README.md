@@ -57,6 +57,11 @@ tools: the `signoff` command (the project's sign-off), Yosys, OpenROAD,
 OpenSTA, Verilator, Icarus Verilog, KLayout and OpenROAD-flow-scripts with its
 ASAP7 platform (`FLOW_HOME`). Build results go to `build/`.
 
+Integration of the block into the modem (pins, clocks and the cfg_clk offset,
+port budgets by mode, test protocol, resets, supplies, the hand-off views
+that `make views` writes and the pulse-count simulation) is described in
+doc/integration.rst.
+
 ## Layout of the repository
 
 | Folder | Contents |
