@@ -97,10 +97,10 @@ First review
        references are loaded again. Every clock gate is forced open while its
        domain's reset is asserted.
      - ``test=reset_core`` and ``make reset-x`` (four-state reset
-       simulation), passed. One mutant survives: a reference word's clock
-       gate not forced open during the core reset (sign-off ``mutants``, 29
-       of 30 caught). The ring words have no reset and a core reset clears
-       references valid, so no port shows it.
+       simulation), passed. ``test=reset_refs`` catches the mutant that
+       leaves a reference word's clock gate closed during the core reset
+       (sign-off ``--only bench,mutants`` on this commit's bench, 30 of 30
+       caught; the last whole run, rebuild1, caught 29 of 30 without it).
    * - 9
      - A peak scan stalled by res_ready shares the PCS bank with the next
        pass's drain, so energies are lost.

@@ -532,6 +532,9 @@ interface specification and checks the block at its ports only. Its runs:
    * - ``test=limits``
      - energy sums just above and below 2^24, overwrite and accumulate with
        saturation; resets of either side with FIFO words in flight
+   * - ``test=reset_refs``
+     - references written, core reset, constant capture, only the last word
+       of each channel written again, every energy of one pass
    * - ``test=scan_modes``
      - shift pulses and recovery, then capture visits with no burst, one
        pulse and two pulses, seen at the ports as CYCLE advancing by 0, 1 and
@@ -544,11 +547,16 @@ the FIFO's full rate. The arithmetic and the handshakes are cycle-based, so
 this changes nothing but the run time. The plusarg ``+nominal_captures`` runs
 the other captures at the nominal period.
 
-The mutant run (sign-off command, ``--only mutants``) caught 29 of 30 drawn
-mutants and 20 of 20 in control logic. The survivor forces open a reference
-word's clock gate during the core reset. The ring words have no reset, and a
-core reset clears references valid so every word must be written again, so
-no port shows the difference.
+The mutant run (sign-off command, ``--only bench,mutants``) catches 30 of 30
+drawn mutants and 20 of 20 in control logic. The last to be caught removed
+the core reset from a reference word's clock-gate enable, so that word keeps
+its contents through a core reset while the rest of its ring rotates.
+``test=reset_refs`` shows this at the ports. It loads every reference word,
+resets the core, captures a constant DFE sample, rewrites only the last word
+of each channel (which sets references valid again) and checks the energy of
+every record of one pass. With a constant capture and a frequency offset of
+zero, each lane's energy depends only on how many +1 and -1 chips its rails
+hold, so the check holds for any rotation that the reset leaves.
 
 Own scripts cover what the sign-off command does not: ``make pulse-count``
 counts root pulses of both clock controllers and the cfg mux in every mode

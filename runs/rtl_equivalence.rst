@@ -2,7 +2,7 @@ RTL equivalence of the synthesized netlist
 ==========================================
 
 The sign-off rtl check proves the netlist against the RTL register by
-register. In the release1 run (commit 71f658e) it left 366 of 17,308
+register. In the rebuild1 run (commit 71f658e) it left 366 of 17,308
 registers unproved::
 
    registers  fail  366 of 17308 registers' next states differ from the RTL
@@ -15,7 +15,7 @@ Cause
 The front end turns every unpacked array into a memory. The memory passes
 of ``synth`` then reshape those memories before they are mapped to
 flip-flops, while the check reads the RTL without them. Two passes did the
-damage, as the log of a coarse synthesis of release1's canonical RTLIL
+damage, as the log of a coarse synthesis of rebuild1's canonical RTLIL
 shows.
 
 ``opt_mem_widen`` merged the words of each array into one wide word, so
@@ -54,7 +54,7 @@ The layout was not rebuilt.
    :header-rows: 1
 
    * - Figure
-     - release1
+     - rebuild1
      - with the hook
    * - registers proved
      - 16,942 of 17,308

@@ -2,7 +2,7 @@ Hand-off views
 ==============
 
 The hand-off views were built by the targets of ``flow/views.mk`` on the
-routed database of release1 (commit 71f658e, ``6_final.odb`` with its SPEF),
+routed database of rebuild1 (commit 71f658e, ``6_final.odb`` with its SPEF),
 each OpenROAD session on one thread. ``make views-only`` had not yet run from
 end to end, because the shift-mode models did not finish (below).
 
@@ -39,7 +39,7 @@ bloated obstructions (21,897 rectangles) left gaps on every routing layer.
 M1 to M7 are now rewritten as solid obstructions over the die polygon, less a
 window around each signal pin that reaches one routing pitch past the pin on
 every side. M8, M9 and the implant layers are kept as the flow writes them,
-clipped to the die polygon. On the abstract of release1 this gives 1,277
+clipped to the die polygon. On the abstract of rebuild1 this gives 1,277
 obstruction shapes, of which 305 are on M1 to M7 (100 on M4 and 195 on M5,
 where the pins are). The check now also requires each of M1 to M7 to cover
 at least 99% of the outline and no signal pin on those layers to be covered.
@@ -177,7 +177,7 @@ The shift models are still missing. A session on the same database with the
 shift constraints (``read_db``, ``read_spef`` and ``read_sdc`` in 44 s, one
 thread) had not finished its first command after 19 minutes, ``report_checks
 -from [get_ports axi_wdata[0]] -path_delay min_max``, and was stopped at its
-20 minute limit. The sign-off timing of release1 finished the shift mode at
+20 minute limit. The sign-off timing of rebuild1 finished the shift mode at
 SS in about 3 minutes with the same constraints, so the full update is not
 the cost. The slow part is the search from one port, which is also what
 ``write_timing_model`` does for every input bit (rise and fall) before it

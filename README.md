@@ -23,7 +23,7 @@ so far and the run that made it (run records in `runs/`).
 | Pass interval, back-to-back passes | at most 8,192 cycles | 8,192 | bench `test=workload` |
 | Replay latency, grant to aligned window | at most 5 cycles | 5 at every offset | bench `test=workload` |
 | Bench on the RTL, synthesized and final netlists | every run passes | passed | sign-off `bench`, `gatesim` (rebuild1) |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor is unobservable at the ports (doc/plan.rst) | sign-off `mutants` (rebuild1) |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 with `test=reset_refs`; 29 of 30 in rebuild1 | sign-off `--only bench,mutants` on the bench of this commit |
 | Line and branch coverage | 90% | passed | sign-off `coverage` (rebuild1), in CI |
 | Cells | about 50,000 | 87,801 at synthesis (LANES 16, the smallest accepted), 95,008 routed | sign-off figures, `make vt-share` (rebuild1) |
 | Utilization of the L | 53% at the floorplan | 51.7% (outline rounded up to whole rows) | doc/plan.rst, RTL freeze; `make floorplan-check` (rebuild1) |
