@@ -13,10 +13,16 @@ The block is one flat macro, `barite_srch`, in ASAP7: three clock domains
 controllers, three test modes, ten SRAM macros and an L-shaped outline of
 299.7 x 199.8 um less a northeast notch of 40%.
 
-![Routed block, signal and clock wires on M2 to M7](runs/routed.png)
+![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (rebuild1, commit 71f658e, make layout-units)](runs/layout.png)
 
 It is not signed off. The table gives each target with the figure measured
-so far and the run that made it (run records in `runs/`).
+so far and the run that made it (run records in `runs/`). Unless a row says
+otherwise, the figures come from rebuild1, a clean rebuild at commit 71f658e
+(runs/rebuild1.rst). The flow has changed since in ways that are not yet
+routed: SRAM clock branches and split leaves (runs/clock_branches.rst), the
+per-layer wire model and a 20% slew margin (runs/wire_rc.rst), and synthesis
+that keeps the register names of unpacked arrays (runs/rtl_equivalence.rst).
+The routed picture with its wires is runs/routed.png.
 
 | Target (SS 0.63 V 100 C unless noted) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -49,8 +55,10 @@ so far and the run that made it (run records in `runs/`).
     make place       # synthesis, floorplan, placement (ORFS with this block's scripts)
     make route gds   # clock tree, routing, fill and GDS
     make eco         # pads, port buffers and hold on the routed database, final report and GDS again
+    make views       # hand-off views: GDS, LEF, Liberty per mode and corner, netlists, SPEF, constraints
     make signoff-run # the whole sign-off run on the final design (RECORD=1 renews runs/signoff.csv)
     make signoff     # all of the above from a clean checkout, then the own checks
+    make layout-units # the picture above, from the final database
 
 The test command is `make ci`, which `.ci/run` calls. It needs the installed
 tools: the `signoff` command (the project's sign-off), Yosys, OpenROAD,
@@ -89,18 +97,29 @@ where every stage up to GDS was taken from its stamp.
 - The design has 87,801 cells at synthesis at 16 lanes, against about 50,000
   planned: a lane synthesizes to about 1,335 cells, not the 420 of the first
   estimate (runs/first_synthesis.rst).
-- Sign-off gives SIGNOFF FAIL. The four open checks:
-  - `slack`: hold misses by 3.8 ps at FF at two bank write-data inputs;
+- Sign-off gives SIGNOFF FAIL. The four open checks, each with a fix in the
+  flow that has not been routed yet:
+  - `slack`: hold misses by 3.8 ps at FF at two bank write-data inputs. No
+    hold buffer serves an SRAM input (runs/hold_classes.rst); six in ten
+    serve scan-chain hops, whose restitching by clock leaf is not done.
   - `clocks`: clock slew at TT up to 104 ps (limit 60 ps) at 121 register
-    pins, on the leaves that also drive a bank's clock pin;
-  - `electrical`: data slew up to 341 ps at FF (limit 320 ps) at 29 pins;
-  - `rtl`: 366 registers not proved against the RTL, most of them in
-    unpacked arrays that synthesis names as one flat vector.
-  `record` failed only because its pending row was still listed; the run's
-  figures are now in `runs/signoff.csv`.
+    pins, on the leaves that also drove a bank's 25 fF clock pin. Each bank
+    now has its own clock buffer and crowded leaves are split, an estimated
+    44.3 ps at the tree (runs/clock_branches.rst).
+  - `electrical`: data slew up to 341 ps at FF (limit 320 ps) at 29 pins.
+    Repair at global route now aims 20% under the limit.
+  - `rtl`: 366 registers not proved against the RTL. Synthesis now maps
+    unpacked arrays to flip-flops word by word, and the check on the new
+    synthesized database proves 17,318 of 17,324.
 - Own check missed: core_clk skew is 86.5 ps at SS against 80 ps, from the
   same slow leaves (`clock_skew_core`).
-- The routed ECO (`make eco`, runs/eco.rst) stopped in detailed routing with
-  DRT-1231 on an earlier database and is not part of `make signoff`.
+- `make signoff` now runs every part, the ECO and the views included, and
+  fails when any part fails. Two parts fail today:
+  - the routed ECO (`make eco`, runs/eco.rst) stopped in detailed routing
+    with DRT-1231, and its detailed route was not incremental, so the
+    sign-off run and the views read the database of the gds stage;
+  - `make views` has not written the shift-mode Liberty models within 20
+    minutes a session (runs/views.rst); the other views are built.
+- Release 1.0 has not been made.
 - In a clone outside the project's workspace, sign-off's `lock` check has
   nothing to compare and reads N/A; in the workspace it passes.
