@@ -97,3 +97,66 @@ sign-off figures.
 
 The whole flow from synthesis to the tree, with these changes, the per-layer
 wire model and the synthesis change of the rtl record, is trial B below.
+
+Trial B, clean flow to the tree
+-------------------------------
+
+Trial B ran the flow of commit d86f669 from synthesis to the tree on a clean
+clone with an empty build folder (synthesis 152 s, floorplan 233 s, global
+placement 499 s, placement 377 s, tree 680 s), at the pinned thread counts
+(8 for placement, 10 for the tree).
+
+.. code-block:: text
+
+   post_cts_repair: clknet_leaf_89_core_root_regs split, 77.5 ps at the slow corner over 40 sinks
+   post_cts_repair: 7 leaves split
+   post_cts_repair: core_clk mean insertion 428.3 ps over 15331 registers, 459.5 ps after 1 pad buffers (target 459)
+   post_cts_repair: cap_clk mean insertion 262.3 ps over 1640 registers, 458.5 ps after 8 pad buffers (target 457)
+   post_cts_repair: cfg_clk mean insertion 187.2 ps over 334 registers, 358.5 ps after 7 pad buffers (target 357)
+   [INFO RSZ-0046] Found 2381 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6248 hold buffers.
+   worst slack max 58.24
+   worst slack min 10.00
+
+``make clock-report`` on the tree's database (placement parasitics):
+
+.. code-block:: text
+
+   func     slow  core_clk  registers  15331  insertion  459.6 ps  min  428.2  max  509.8  skew  81.6 ps  (latest u_snap/bank[5].row[1]$_DFFE_PP_)
+   func     slow  cap_clk   registers   1640  insertion  462.0 ps  min  455.8  max  471.9  skew  16.1 ps  (latest u_front/word_data[91]$_DFF_P_)
+   func     slow  cfg_clk   registers    334  insertion  361.2 ps  min  355.6  max  366.7  skew  11.1 ps  (latest u_regs/aw_addr[9]$_DFF_P_)
+   func     fast  core_clk  registers  15331  insertion  275.4 ps  min  255.1  max  323.2  skew  68.1 ps  (latest u_snap/bank[5].row[1]$_DFFE_PP_)
+   func     slow  core_clk and cfg_clk  pairs   429  offset  90 ps  skew  36.3 ps  (u_regs/threshold_value[9]$_SDFFE_PN0P_ to u_pcs0/scan_threshold[9]$_DFFE_PP_)
+   func     fast  core_clk and cfg_clk  pairs   429  offset  45 ps  skew  44.5 ps  (u_regs/threshold_value[9]$_SDFFE_PN0P_ to u_pcs0/scan_threshold[9]$_DFFE_PP_)
+
+The insertion figures at the tree lie above 420 / 420 / 350 ps by design,
+since each root is padded to the target plus the shortfall that routing
+showed before, and the script reports them as misses at this stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the tree
+     - rebuild1
+     - Trial B
+   * - worst register clock slew at TT, estimated
+     - 93.7 ps, 64 pins over 60 ps
+     - 44.3 ps, none over
+   * - core_clk skew, SS / FF
+     - not measured at the tree (86.5 / 75.1 ps routed)
+     - 81.6 / 68.1 ps
+   * - setup / hold after repair
+     - +82.0 / +10.0 ps
+     - +58.2 / +10.0 ps
+   * - hold buffers reported by the repair
+     - 6,736 at 2,713 endpoints
+     - 6,248 at 2,381 endpoints
+   * - named hold buffers on scan-chain hops
+     - 2,137
+     - 1,603
+
+core_clk skew at the tree is still 1.6 ps over the limit at SS. The latest
+register, u_snap/bank[5].row[1], hangs on a leaf of 41 sinks whose buffer
+takes 68.4 ps, behind a branch buffer of 8 loads and 45 fF (48.3 ps). The
+leaf was not split, since its worst edge is 35.9 ps. Skew is not yet among
+the split criteria; that, and routing trial B, are the next steps.
