@@ -160,3 +160,55 @@ register, u_snap/bank[5].row[1], hangs on a leaf of 41 sinks whose buffer
 takes 68.4 ps, behind a branch buffer of 8 loads and 45 fF (48.3 ps). The
 leaf was not split, since its worst edge is 35.9 ps. Skew is not yet among
 the split criteria; that, and routing trial B, are the next steps.
+
+Trial B at global route
+-----------------------
+
+Global route and its repair on trial B's tree took 15 min (3.3 GB peak) with
+no overflow on any layer (M2 41.9%, M3 35.7%, M4 23.8% used).
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 286 buffers in 160 nets.
+   [INFO RSZ-0046] Found 324 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 334 hold buffers.
+   Total cells:                   94504
+   worst slack max 27.62
+   worst slack min 4.55
+
+Worst paths under global-route parasitics, from a separate OpenROAD session
+on the global route's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Start
+     - End
+     - Slack (ps)
+   * - setup, SS, core_clk
+     - u_pcs1/pass_shift[1]
+     - u_pcs1/energy[7]
+     - +27.6
+   * - setup, SS, cfg_clk
+     -
+     - u_regs/axi_rdata[14]
+     - +174.3
+   * - hold, FF, core_clk and scan_clk
+     - u_pcs0/rec_energy[8]
+     - u_pcs0/rec_bin[1] (SI)
+     - +4.5
+   * - hold, FF, cfg_clk
+     -
+     - u_regs/ar_addr[5] (SI)
+     - +10.2
+
+The same TT estimate of register clock slew, taken with the global route's
+parasitics instead of placement's, gives 68.0 ps with 63 pins over 60 ps,
+on leaves of about 40 sinks that were not split (clknet_leaf_119 and
+clknet_leaf_94 of core_root_regs first). The split threshold is judged on
+placement parasitics, which the global route's model (with the raised M3
+and M4 resistance of the wire model record) exceeds on these leaves. The
+design was not routed in detail, since clock slew is not yet met at global
+route. The next step is to judge the split on the global route's parasitics,
+or to lower the leaves' sink count for the tree builder.
