@@ -301,6 +301,7 @@ foreach {clock root target} {
 # constraints against the built tree
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # Hold repair can stop at its buffer limit (RSZ-0060) on misses that no
 # buffer mends, such as the gating check of the controllers' scan legs. The
