@@ -212,3 +212,94 @@ and M4 resistance of the wire model record) exceeds on these leaves. The
 design was not routed in detail, since clock slew is not yet met at global
 route. The next step is to judge the split on the global route's parasitics,
 or to lower the leaves' sink count for the tree builder.
+
+Leaves split again at global route (trial C)
+--------------------------------------------
+
+Placement parasitics are a poor guide to a leaf's routed slew. On trial B,
+the leaves that reach 60 ps at TT under global-route parasitics were
+estimated at only 28 to 53 ps at TT with placement parasitics, and the two
+estimates barely correlate. The global route's own estimate is a better one.
+On rebuild1, read leaf by leaf at TT, the slew from the routed extraction
+came to a median of 0.87 of the global-route estimate, and every leaf over
+60 ps once routed (8 leaves) was over 60 ps at global route as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf of rebuild1
+     - Sinks
+     - Global route, TT (ps)
+     - Routed, TT (ps)
+   * - clknet_leaf_90_core_root_regs
+     - 41
+     - 122.2
+     - 104.2
+   * - clknet_leaf_89_core_root_regs
+     - 41
+     - 98.9
+     - 92.7
+   * - clknet_leaf_34_core_root_regs
+     - 41
+     - 93.7
+     - 82.8
+   * - clknet_leaf_0_core_root_regs
+     - 41
+     - 60.5
+     - 68.7
+   * - clknet_leaf_3_u_corr1/acc_clk
+     - 40
+     - 84.9
+     - 66.3
+
+The split therefore runs a second time in the global route hook
+(``flow/route.tcl``), with ``flow/leaf_split.tcl`` shared by both passes.
+The flow's session has the slow and fast corners only, and on trial B's
+leaves the slow corner read 1.07 to 1.33 times the typical one under
+global-route parasitics, so a leaf is split there when its worst edge is over
+58 ps at SS. Setup and hold are then repaired again with the global
+route's parasitics, and the new and moved cells are legalized and routed
+incrementally. That repair first stopped with EST-0104 (inconsistent
+parasitics state). Estimating the parasitics from placement and then from
+the global route, before the repair, clears it; the same sequence on the
+flow's small example design shows the error and the fix.
+
+Trial C ran the route stage's global route on trial B's tree database, at 8
+threads.
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 324 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 334 hold buffers.
+   leaf_split: clknet_leaf_119_core_root_regs split, 74.7 ps at the slow corner over 42 sinks
+   leaf_split: clknet_leaf_94_core_root_regs split, 72.5 ps at the slow corner over 40 sinks
+   leaf_split: 19 leaves split over 58.0 ps
+   [INFO RSZ-0046] Found 165 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 171 hold buffers.
+   worst slack max 32.39
+   worst slack min 10.00
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global route
+     - Trial B
+     - Trial C
+   * - leaves split at global route
+     - none
+     - 19
+   * - worst register clock slew at TT, global-route parasitics
+     - 68.0 ps, 63 pins over 60 ps
+     - 53.1 ps, none over
+   * - setup / hold after repair
+     - +27.6 / +4.5 ps
+     - +32.4 / +10.0 ps
+   * - hold buffers at global route
+     - 334
+     - 334 + 171
+   * - standard cells
+     - 94,504
+     - 94,694
+
+Trial C was not routed in detail. The next routed run takes this step
+together with the scan restitch of runs/scan_restitch.rst.
