@@ -53,16 +53,17 @@ function_group() {
   step signoff_function make ci-function CORES="$function_threads"
 }
 
-# The flow's OpenROAD sessions on the whole design run one at a time, so the
-# checks on a database follow its stage instead of running beside the next
-# one. Each later make is told with -o that the stage it needs is already
-# made, because the stage's recipe copies its database again and would
-# rewrite it under a check that is reading it.
+# The checks of a stage run beside the next stage. They read the copy that
+# the stage leaves in build/flow, and -o tells make that the stage is made,
+# because its recipe would copy the database again under a reading check.
+# A check session is single-threaded apart from reading the database.
 flow_group() {
   step flow_global make global FLOW_THREADS="$flow_threads"
   if passes flow_global; then
-    step flow_check make -o global flow-check flow-check-fail FLOW_THREADS="$flow_threads"
+    step flow_check make -j 2 --output-sync -o global flow-check flow-check-fail FLOW_THREADS=1 &
+    local check=$!
     step flow_place make -o global place FLOW_THREADS="$flow_threads"
+    wait "$check"
   else
     blocked "no globally placed design" flow_check flow_place
   fi
@@ -72,15 +73,10 @@ flow_group() {
     return
   fi
 
-  # the scan shift simulation runs beside the placed checks once its netlist is written
-  local scan_build=build/tb/netlist
-  rm -f "$scan_build/scan_shift/chains.log"
-  step scan_shift make scan-shift NETLIST=build/flow/placed.odb NETLIST_BUILD="$scan_build" &
+  # the scan shift simulation holds one thread for as long as the other two steps take
+  step scan_shift make scan-shift NETLIST=build/flow/placed.odb NETLIST_BUILD=build/tb/netlist &
   local scan=$!
-  while kill -0 "$scan" 2>/dev/null && [ ! -e "$scan_build/scan_shift/chains.log" ]; do
-    sleep 1
-  done
-  step floorplan_check make -o place check-floorplan FLOW_THREADS="$flow_threads"
+  step floorplan_check make -j 2 --output-sync -o place check-floorplan FLOW_THREADS=1
   step signoff_early make ci-early CORES="$early_threads"
   wait "$scan"
 }
