@@ -57,12 +57,15 @@ function_group() {
 # the stage leaves in build/flow, and -o tells make that the stage is made,
 # because its recipe would copy the database again under a reading check.
 # A check session is single-threaded apart from reading the database.
+# The flow's own metric reports are skipped, as in the closure stages: each
+# takes two to three minutes of timing and power reports that no CI step
+# reads, and the databases are the same without them.
 flow_group() {
-  step flow_global make global FLOW_THREADS="$flow_threads"
+  step flow_global make global FLOW_THREADS="$flow_threads" SKIP_REPORT_METRICS=1
   if passes flow_global; then
     step flow_check make -j 2 --output-sync -o global flow-check flow-check-fail FLOW_THREADS=1 &
     local check=$!
-    step flow_place make -o global place FLOW_THREADS="$flow_threads"
+    step flow_place make -o global place FLOW_THREADS="$flow_threads" SKIP_REPORT_METRICS=1
     wait "$check"
   else
     blocked "no globally placed design" flow_check flow_place
