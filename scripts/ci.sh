@@ -14,7 +14,13 @@ if [ "$threads" -lt 10 ]; then
   flow_threads=$((threads > 3 ? threads - 2 : 1))
 fi
 function_threads=$((threads > flow_threads ? threads - flow_threads : 1))
+
+# With ten threads or more the scan shift simulation runs in four parts beside
+# both placed checks. Below that it takes one thread, and the early sign-off
+# run follows the floorplan checks with the rest.
+scan_parts=$((threads >= 10 ? 4 : 1))
 early_threads=$((threads > 1 ? threads - 1 : 1))
+[ "$scan_parts" -eq 1 ] || early_threads=$((threads - scan_parts - 2))
 
 step() {
   local name=$1
@@ -76,16 +82,23 @@ flow_group() {
     return
   fi
 
-  # the scan shift simulation holds one thread for as long as the other two steps take
-  step scan_shift make scan-shift NETLIST=build/flow/placed.odb NETLIST_BUILD=build/tb/netlist &
+  step scan_shift make scan-shift NETLIST=build/flow/placed.odb NETLIST_BUILD=build/tb/netlist \
+    SCAN_PARTS="$scan_parts" &
   local scan=$!
-  step floorplan_check make -j 2 --output-sync -o place check-floorplan FLOW_THREADS=1
-  step signoff_early make ci-early CORES="$early_threads"
+  if [ "$scan_parts" -gt 1 ]; then
+    step floorplan_check make -j 2 --output-sync -o place check-floorplan FLOW_THREADS=1 &
+    local floorplan=$!
+    step signoff_early make ci-early CORES="$early_threads"
+    wait "$floorplan"
+  else
+    step floorplan_check make -j 2 --output-sync -o place check-floorplan FLOW_THREADS=1
+    step signoff_early make ci-early CORES="$early_threads"
+  fi
   wait "$scan"
 }
 
 rm -f build/ci/*.verdict
-echo "threads: $threads (flow $flow_threads, function sign-off $function_threads, early sign-off $early_threads)"
+echo "threads: $threads (flow $flow_threads, function sign-off $function_threads, early sign-off $early_threads, scan shift $scan_parts)"
 start=$SECONDS
 function_group &
 flow_group &

@@ -1,13 +1,17 @@
 #!/usr/bin/env bash
-# usage: scripts/scan_shift.sh [--edit script] netlist build-folder [plusarg ...]
+# usage: scripts/scan_shift.sh [--edit script] [--parts count] netlist build-folder [plusarg ...]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 edit=
-if [ "${1:-}" = --edit ]; then
-  edit=$2
-  shift 2
-fi
+parts=1
+while [ $# -gt 0 ]; do
+  case $1 in
+    --edit) edit=$2; shift 2 ;;
+    --parts) parts=$2; shift 2 ;;
+    *) break ;;
+  esac
+done
 netlist=$1
 build=$2
 shift 2
@@ -33,13 +37,45 @@ iverilog -g2012 -s scan_shift_tb -I "$build" -o "$build/scan_shift.vvp" \
   > "$build/compile.log" 2>&1 || { grep -v 'sorry: ifnone' "$build/compile.log" | head -n 20; exit 1; }
 echo "compile: $((SECONDS - start)) s"
 
+# Chain k is shifted in part k mod parts while the other scan inputs stay
+# low, so a part costs little more than its own chains and gives its own verdict.
 start=$SECONDS
-vvp -n "$build/scan_shift.vvp" "$@" > "$build/run.log" 2>&1 || echo "simulator exit status $?"
-grep -E '^(chain|scan shift)' "$build/run.log" || true
-echo "simulation: $((SECONDS - start)) s"
-if ! grep -q '^scan shift: ' "$build/run.log"; then
-  echo "scan shift: no verdict"
-  tail -n 5 "$build/run.log"
-fi
-grep -q '^scan shift: 16 passed, 0 failed$' "$build/run.log" || status=1
+rm -f "$build"/run*.log
+pids=()
+sizes=()
+for ((part = 0; part < parts; part++)); do
+  mask=0
+  size=0
+  for ((chain = part; chain < 16; chain += parts)); do
+    mask=$((mask | 1 << chain))
+    size=$((size + 1))
+  done
+  sizes+=("$size")
+  vvp -n "$build/scan_shift.vvp" "+chains=$(printf %04x "$mask")" "$@" > "$build/run$part.log" 2>&1 &
+  pids+=($!)
+done
+for part in "${!pids[@]}"; do
+  wait "${pids[$part]}" || echo "part $part: simulator exit status $?"
+done
+grep -hE '^chain' "$build"/run*.log | sort -n -k 2,2 || true
+echo "simulation: $((SECONDS - start)) s, $parts parts"
+
+# every part must give a verdict on its own chains
+passed=0
+failed=0
+for part in "${!pids[@]}"; do
+  verdict=$(grep -E '^scan shift: [0-9]+ passed, [0-9]+ failed$' "$build/run$part.log" || true)
+  if [ -z "$verdict" ]; then
+    echo "part $part: no verdict"
+    tail -n 5 "$build/run$part.log"
+    status=1
+    continue
+  fi
+  read -r part_passed part_failed < <(echo "$verdict" | sed 's/scan shift: \([0-9]*\) passed, \([0-9]*\) failed/\1 \2/')
+  [ $((part_passed + part_failed)) -eq "${sizes[$part]}" ] || { echo "part $part: $verdict, ${sizes[$part]} chains shifted"; status=1; }
+  passed=$((passed + part_passed))
+  failed=$((failed + part_failed))
+done
+echo "scan shift: $passed passed, $failed failed"
+[ "$passed" -eq 16 ] && [ "$failed" -eq 0 ] || status=1
 exit $status

@@ -80,16 +80,20 @@ module scan_shift_tb;
   int          longest;
   int          cycles;
   int          seed;
+  logic [15:0] selected;
   logic [15:0] sent [];
   logic [15:0] seen [];
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    // +chains=MASK shifts those chains alone and holds the other scan inputs low
+    if (!$value$plusargs("chains=%h", selected))
+      selected = '1;
     void'($urandom(seed));
     longest = 0;
     for (int k = 0; k < CHAINS; k++)
-      if (chain_length(k) > longest)
+      if (selected[k] && chain_length(k) > longest)
         longest = chain_length(k);
     cycles = longest + 256;
     sent = new[cycles];
@@ -110,7 +114,7 @@ module scan_shift_tb;
     for (int t = 0; t < cycles; t++) begin
       #(SCAN_PERIOD / 4);
       seen[t] = scan_out;
-      scan_in = 16'($urandom);
+      scan_in = 16'($urandom) & selected;
       sent[t] = scan_in;
       #(SCAN_PERIOD / 4);
       scan_clk = 1'b1;
@@ -131,6 +135,8 @@ module scan_shift_tb;
       int length = chain_length(k);
       int wrong = 0;
       int first = -1;
+      if (!selected[k])
+        continue;
       if (length == 0) begin
         best_match(k, found);
         $display("chain %2d FAIL, not traced%s", k, found);

@@ -64,15 +64,18 @@ pulse-count-netlist-fail:
 	if [ $$status -eq 0 ]; then echo "pulse count passed scan_en moved in the high phase"; exit 1; fi
 	grep -q 'PULSE FAIL mode capture' $(NETLIST_BUILD)/pulse_count_case/check.log
 
+# chain k is shifted in part k mod SCAN_PARTS, the parts side by side
+SCAN_PARTS ?= 4
+
 scan-shift:
-	bash scripts/scan_shift.sh $(NETLIST) $(NETLIST_BUILD)/scan_shift
+	bash scripts/scan_shift.sh --parts $(SCAN_PARTS) $(NETLIST) $(NETLIST_BUILD)/scan_shift
 
 # The check must fail on a copy of the netlist with chain 3 forked by a moved
 # scan input and a scan enable of chain 9 tied low: chain 3 in the trace and
 # chains 3 and 9 in the simulation, every other chain passing.
 scan-shift-fail:
 	@mkdir -p $(NETLIST_BUILD)/scan_shift_case
-	@status=0; bash scripts/scan_shift.sh --edit tests/cases/broken_scan.py $(NETLIST) \
+	@status=0; bash scripts/scan_shift.sh --edit tests/cases/broken_scan.py --parts $(SCAN_PARTS) $(NETLIST) \
 		$(NETLIST_BUILD)/scan_shift_case > $(NETLIST_BUILD)/scan_shift_case/check.log || status=$$?; \
 	cat $(NETLIST_BUILD)/scan_shift_case/check.log; \
 	if [ $$status -eq 0 ]; then echo "scan shift passed a broken netlist"; exit 1; fi
