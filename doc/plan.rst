@@ -563,3 +563,11 @@ counts root pulses of both clock controllers and the cfg mux in every mode
 (none shorter than half a period, exactly one or two in capture), and
 ``make reset-x`` runs the whole block in Icarus with four-state values and
 fails when a control output is unknown after reset.
+
+``make scan-shift`` shifts random data through all 16 chains of a netlist
+and compares every bit at scan_out. It runs as four simulations side by
+side, each shifting four chains while the scan inputs of the other twelve
+stay low. A fault that shows only when a neighbouring chain carries ones
+(a short between chains, for example) is therefore not seen by the
+simulation. The pin-by-pin trace of each chain before the simulation still
+checks the structure.
