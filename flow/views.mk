@@ -5,7 +5,7 @@ VIEWS_SPEF = $(basename $(VIEWS_DB)).spef
 VIEWS_GDS = $(basename $(VIEWS_DB)).gds
 CLOSURE_VIEWS = $(CLOSURE_BUILD)/views
 VIEWS_MODES = func shift capture
-VIEWS_PORTS = dfe_i[0] res_data[0] axi_wdata[0] axi_rdata[0] scan_in[0] scan_out[0]
+VIEWS_PORTS = dfe_i[0] res_data[0] axi_wdata[0] axi_rdata[0] scan_in[0] scan_out[0] scan_en
 VIEWS_LEF_BLOAT = 10
 
 VIEWS_ORFS = $(CLOSURE_ORFS) NUM_CORES=1 VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_DIR=$(CLOSURE_VIEWS)
@@ -25,9 +25,8 @@ views-only: views-liberty views-abstract views-sdc views-sdc-committed views-lef
 	cp $(VIEWS_GDS) $(CLOSURE_VIEWS)/barite_srch.gds
 
 # One session for each mode and corner. With both corners loaded the fast
-# model takes the slow delays. The shift models have not yet been written
-# within 20 minutes (runs/views.rst), so each session has a time limit, and
-# every model is tried before the step fails.
+# model takes the slow delays. Each session has a time limit, so that a
+# search that does not end fails the step, and every model is tried first.
 VIEWS_LIBERTY_LIMIT = 1200
 
 views-liberty:

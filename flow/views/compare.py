@@ -12,6 +12,8 @@ LOAD = 5.0
 NO_PATH = {
     ("func", "scan_in[0]"): "held at 0 by case analysis",
     ("capture", "scan_in[0]"): "held at 0 by case analysis",
+    ("func", "scan_en"): "held at 0 by case analysis",
+    ("capture", "scan_en"): "held at 0 by case analysis",
     ("func", "scan_out[0]", "max"): "false path for setup",
     ("capture", "scan_out[0]", "max"): "false path for setup from core_clk and cap_clk",
 }
