@@ -1,10 +1,11 @@
 Hand-off views
 ==============
 
-The hand-off views were built by the targets of ``flow/views.mk`` on the
-routed database of rebuild1 (commit 71f658e, ``6_final.odb`` with its SPEF),
-each OpenROAD session on one thread. ``make views-only`` had not yet run from
-end to end, because the shift-mode models did not finish (below).
+The hand-off views were built by ``make views-only`` at commit 835c888 (the
+views run) on the routed database of rebuild1 (commit 71f658e,
+``6_final.odb`` with its SPEF and GDS), each OpenROAD session on one thread. This views run went from end
+to end and every step passed. Session times of the earlier views run, in
+which the shift models did not finish, are given beside them.
 
 .. list-table::
    :header-rows: 1
@@ -12,20 +13,27 @@ end to end, because the shift-mode models did not finish (below).
    * - View
      - Result
      - Session time
+     - Earlier views run
    * - Liberty, func at SS and FF
      - written
+     - 164 s and 179 s
      - 180 s each
+   * - Liberty, shift at SS and FF
+     - written
+     - 104 s and 89 s
+     - SS stopped by hand after 19 minutes, FF not run
    * - Liberty, capture at SS and FF
      - written
+     - 97 s and 102 s
      - 104 s and 98 s
-   * - Liberty, shift at SS
-     - stopped by hand after 19 minutes in ``write_timing_model``
-     -
    * - LEF and both netlists
      - written, LEF check passes
-     - 21 s
+     - 37 s with the obstruction rewrite
+     - 21 s for the session
    * - integration constraints, three modes
-     - written and read against the final netlist with no warning
+     - written, read against the final netlist with no warning, and equal
+       to ``constraints/integration``
+     - 330 s for the three
      - 259 s for the three
 
 Each Liberty model is written in a session with exactly one corner loaded.
@@ -48,14 +56,14 @@ obstructions cover 9580.8 um2 outside the outline (notch)``) and on a copy
 with one M5 obstruction over the lower left pins (109 failures, ``FAIL pin
 axi_araddr[0] on M5 is covered by an obstruction``). The earlier abstract
 fails the new check on cover (M7 at 5,881.5 of 50,299.3 um2) and on pins.
-These figures come from rewriting the abstract of the earlier views run, not
-from a new ``views-abstract`` session.
+The shape counts and the two failing copies were first checked on the
+abstract of the earlier views run. ``views-abstract`` and
+``views-lef-check-fail`` in this views run gave the same figures.
 
 A constraint file naming a missing reference register fails the read
 (``[WARNING STA-0363] pin ... not found``). ``views-sdc-committed`` compares
 ``constraints/integration`` with the files just built and fails on a copy
-with one input delay changed from 750 to 1750. It passed against the files
-of the earlier views run.
+with one input delay changed from 750 to 1750. It passes in this views run.
 
 Derates
 -------
@@ -73,7 +81,7 @@ Port arcs
 
 ``flow/views/compare.py`` sets each Liberty arc beside the block's own path in
 the same mode and corner (``report_checks`` with the mode's constraints and
-the SPEF). Figures are in ps. The output delays are read from the model at
+the SPEF). Figures are in ps and come from this views run. The output delays are read from the model at
 5 fF. None of these paths passes through an SRAM.
 
 .. list-table::
@@ -133,6 +141,42 @@ the SPEF). Figures are in ps. The output delays are read from the model at
      - cfg_clk
      - 346.1
      - 356.3
+   * - shift SS
+     - scan_in[0]
+     - setup / hold
+     - scan_clk
+     - -266.1 / 315.0
+     - -232.9 / 349.2
+   * - shift SS
+     - scan_out[0]
+     - delay
+     - scan_clk
+     - 640.1
+     - 657.2
+   * - shift SS
+     - scan_en
+     - setup / hold
+     - scan_clk
+     - 650.4 / 354.4
+     - 727.1 / 385.6
+   * - shift FF
+     - scan_in[0]
+     - setup / hold
+     - scan_clk
+     - -182.4 / 215.6
+     - -162.7 / 235.9
+   * - shift FF
+     - scan_out[0]
+     - delay
+     - scan_clk
+     - 373.3
+     - 385.0
+   * - shift FF
+     - scan_en
+     - setup / hold
+     - scan_clk
+     - 417.9 / 224.2
+     - 464.9 / 242.5
    * - capture SS
      - axi_wdata[0]
      - setup / hold
@@ -158,9 +202,13 @@ the SPEF). Figures are in ps. The output delays are read from the model at
      - 388.1
      - 400.5
 
-In capture, dfe_i[0] and res_data[0] give the same figures as in func.
-scan_in[0] is held at 0 by case analysis in func and capture. scan_out[0] has
-no setup path in func and capture (false path), so its delay is not compared.
+In capture, dfe_i[0] and res_data[0] give the same figures as in func. In
+shift, dfe_i[0], res_data[0], axi_wdata[0] and axi_rdata[0] are budgeted
+against scan_clk, and axi_wdata[0] and axi_rdata[0] give the same figures as
+in capture. scan_in[0] and scan_en are held at 0 by case analysis in func and
+capture. scan_out[0] has no setup path in func and capture (false path), so
+its delay is not compared there. The func and capture figures are the same as
+in the earlier views run.
 
 The models are optimistic by 17 to 36 ps because they carry no on-chip
 variation derate. For dfe_i[0] at SS, the block's data delay of 198.8 ps
@@ -170,35 +218,94 @@ output delays differ a further 16 ps or so at SS. The wire from the output
 buffer to the pin (16.5 ps on res_data[0]) appears to be left out of the
 model, but this has not been confirmed.
 
+scan_en has the largest setup arc, 650.4 ps at SS, because it reaches about
+17,300 scan enables through a buffer tree. Its worst path to a scan enable in
+shift takes 1,117.5 ps from the port against a capture clock of 445.4 ps, and
+1,117.5 / 1.05 - 445.4 / 0.95 + 55.0 (setup) gives the model's 650.4 ps, so
+the difference of 76.7 ps is the derate alone. The shift models also hold
+setup arcs from scan_en to core_clk (89.5 ps at SS) and cap_clk (71.8 ps),
+from the synchronizers in the clock controllers. The integration constraints
+bound these by the same 5 ns maximum delay and hold false path as the block.
+
 Shift mode
 ----------
 
-The shift models are still missing. A session on the same database with the
-shift constraints (``read_db``, ``read_spef`` and ``read_sdc`` in 44 s, one
-thread) had not finished its first command after 19 minutes, ``report_checks
--from [get_ports axi_wdata[0]] -path_delay min_max``, and was stopped at its
-20 minute limit. The sign-off timing of rebuild1 finished the shift mode at
-SS in about 3 minutes with the same constraints, so the full update is not
-the cost. The slow part is the search from one port, which is also what
-``write_timing_model`` does for every input bit (rise and fall) before it
-visits every endpoint. In func and capture both take seconds.
+In the earlier views run the shift models did not appear within 20 minutes.
+The model writer was not the cause. A session that ran ``write_timing_model``
+alone on the shift constraints at SS wrote the model in 31 s. The time went
+into the port reports that ``flow/views/liberty.tcl`` writes before the model,
+and the first of them, ``report_checks -from dfe_i[0]``, was still searching
+when it was stopped at 420 s.
 
-The likely cause is scan_en, which is left an input in shift. It drives the
-select of every scan multiplexer and, through the B pins of the two
-controllers' AND gates, the scan legs of the clock trees, so a search that
-starts at a port can reach the clock pins of all 17,300 registers and carry
-the exception states of the scan_en false path and maximum delay along.
-This has not been confirmed, and it does not explain the time spent on a
-search from axi_wdata[0]. A false path from scan_en through those AND gates
-was to be tried in the model session only, but the session did not reach it.
+In shift every data port, scan_en included, is budgeted against scan_clk at
+the mean clock arrival, so its input delay names a reference register
+(``u_sched/queue_entry1[82]$_DFFE_PP_/CLK`` on rebuild1). scan_en also drives
+the B pins of the scan-leg AND gates of the two clock controllers, so in the
+timing graph it reaches the clock pins of the core and cap domains, the
+reference pin among them. A search from given start points (``report_checks
+-from``, and ``write_timing_model`` for each input) passes every pin it
+reaches on to its whole fanout, whether its arrivals changed or not, and it
+follows every edge of the graph, one disabled by ``set_disable_timing``
+included. At the reference pin it queues every input budgeted against that
+pin once more. A search from scan_en, or from any port as the first search of
+a session, when every input is seeded, therefore comes back to the reference
+pin and never ends. A full update ends, because it passes on only the
+arrivals that changed. ``write_timing_model`` sets the port delays aside
+while it builds the model, reference pins included, so its own searches are
+not affected. In func and capture scan_en is held at 0 and is not budgeted.
+
+The profile below was taken on the rebuild1 database with the shift
+constraints at SS, one thread. With ``sta::set_debug search 2`` the search
+from scan_en visited about 40,200 pins a turn, from scan_en through the scan
+legs and the clock trees to the reference pin and back to the budgeted
+inputs, and went round 187 times in two minutes. A ``set_disable_timing`` of
+B to Y on both AND gates left the loop as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - ``read_db`` and ``read_spef``
+     - 33 to 36 s
+   * - ``read_sdc`` of the shift constraints, with the mean clock arrivals
+     - 25 to 29 s
+   * - full update, max then min (69,846 tags)
+     - 3.9 s and 0.6 s
+   * - ``report_checks -from`` scan_in[0], after the full update
+     - 0.3 s
+   * - ``report_checks -from`` axi_wdata[0], after the full update
+     - 0.6 s
+   * - ``report_checks -from`` scan_en, after the full update
+     - not finished, stopped after 16 minutes
+   * - ``report_checks -from`` dfe_i[0] as the first search (earlier script)
+     - not finished, stopped after 420 s
+   * - ``write_timing_model`` alone
+     - 31 s
+
+The size of the model was not the cost either. The shift model at SS holds
+348 timing groups on 242 pins (func 310, capture 314), 334 of them against
+scan_clk, and no mode has a combinational arc from an input to an output.
+
+``liberty.tcl`` now brings the timing up to date before the port reports,
+so a search from a port revisits only its own fanout. An input whose fanout
+reaches a reference pin of the port budgets is found by walking the graph
+edges that a search follows, and its paths are taken to its endpoints
+(``find_timing_paths -to``) instead of from the port. Of the paths that start
+at the port, the worst one captured by the clock of its own budget is
+reported, because the synchronizers that sample scan_en are bounded by a
+maximum delay and would come first. In this views run only scan_en in shift
+is reported this way. The model sessions read the sign-off's shift
+constraints unchanged, with no exception added. scan_en is now one of the
+compared ports in every mode.
 
 Open items
 ----------
 
-- The shift models at SS and FF are missing, so ``views-compare`` still fails
-  with two missing views, and ``make views-only`` has not run from end to end.
-  The cause of the slow search in shift mode has not been found.
-- ``views-abstract`` and ``views-lef-check-fail`` have not been run through
-  make. The new obstructions and both failing cases were checked by running
-  the scripts on the abstract of the earlier views run.
-- The SPEF and GDS copy into the views folder was not run.
+- The walk that finds an input reaching a reference pin has no failing case
+  of its own. In the views run it picked scan_en in both shift sessions and
+  no other port. If it missed an input, the search from that input would not
+  end and the session would fail at its 1200 s limit, as the earlier script
+  did.
+- scan_en is compared only against scan_clk. Its arcs to core_clk and
+  cap_clk, which come from maximum-delay paths, are not compared.
