@@ -4,8 +4,8 @@
 # pin takes a buffer and each root the pads that its extracted mean still
 # lacks. Ports without a buffer get one, nets with slow edges are buffered at
 # their driver, slow clock leaves get a larger buffer and hold is repaired
-# against the extracted wires. Only the new and resized cells and the nets
-# that they touch are placed and routed again.
+# against the extracted wires. Only the new and resized cells are placed,
+# and only the nets whose pins changed are routed again (eco_route.tcl).
 set flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -15,6 +15,8 @@ read_sdc $::env(ECO_SDC)
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source $flow_dir/eco_route.tcl
+eco_snapshot
 
 # extracted latencies, without the modem's cfg_clk offset
 foreach corner $::env(CORNERS) {
@@ -76,15 +78,6 @@ foreach inst [$block getInsts] {
 source $flow_dir/fastroute.tcl
 global_route -start_incremental
 estimate_parasitics -placement
-set touched {}
-
-proc touch_cell {inst} {
-  global touched
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched $net }
-  }
-}
 
 proc place_at {inst x y} {
   $inst setLocation $x $y
@@ -139,7 +132,6 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm Y] connect $inner
   }
   place_at $buffer [$box xMin] [$box yMin]
-  lappend touched $net $inner
   puts "eco: $name takes ${base}_port_buffer"
 }
 global_connect
@@ -169,7 +161,6 @@ foreach {clock root target} $roots {
       error "eco: a pad buffer on $clock added no delay"
     }
   }
-  lappend touched [$driver getNet]
   puts [format "eco: %s mean insertion %.1f ps extracted, %.1f ps added by its port buffer and %d pads (target %d)" \
     $clock $mean $added $count $target]
 }
@@ -199,7 +190,6 @@ dict for {name unused} $slow_leaves {
   set larger [lindex $sizes [expr {$index + 1}]]
   replace_cell [get_cells $name] [lindex [get_lib_cells */$larger] 0]
   $inst setPlacementStatus PLACED
-  touch_cell $inst
   puts "eco: $name up to $larger"
 }
 
@@ -210,10 +200,6 @@ dict for {name unused} $slow_leaves {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
-set existing {}
-foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
-}
 repair_timing -hold -hold_margin 5 -verbose
 
 detailed_placement
@@ -221,18 +207,7 @@ foreach inst $held {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 
-# nets of the new and resized cells are routed again
-foreach inst [$block getInsts] {
-  if {![dict exists $existing [$inst getName]] || [regexp {_eco_pad_|^eco_slew_|_port_buffer$} [$inst getName]]} {
-    touch_cell $inst
-  }
-}
-foreach net [lsort -unique $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+eco_route $::env(REPORTS_DIR)/eco_route_drc.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect
