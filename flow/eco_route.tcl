@@ -116,8 +116,9 @@ proc eco_snapshot {} {
 }
 
 # Routes the nets that the edits changed and keeps every other wire. Call it
-# after the edits, with global routing still in its incremental mode.
-proc eco_route {drc_report args} {
+# after the edits, with global routing still in its incremental mode. The
+# first two passes use tiles of the given size in gcells.
+proc eco_route {drc_report {tile 21} args} {
   global eco_pins eco_wires
   set block [ord::get_db_block]
 
@@ -156,8 +157,30 @@ proc eco_route {drc_report args} {
   }
   puts "eco: $changed nets changed, [dict size $held] wires held, $guided nets with $guides guides to route"
 
-  detailed_route -output_drc $drc_report -verbose 1 {*}$args
+  # The two incremental passes set up every tile of the block, and each
+  # finished worker keeps its grid until its batch ends. With the router's
+  # 7-gcell tiles and the held wires in every tile, the first pass on the
+  # full block passed 37 GB at a fifth of the tiles. With 21-gcell tiles it
+  # stayed under 20 GB, since a batch then holds fewer workers and less halo.
+  # A single incremental pass left violations that only check_drc found.
+  # step_dr takes the tile size, offset, maze passes, costs of violations,
+  # markers and fixed shapes, decay, rip-up mode (3 incremental, 0 only near
+  # violations) and whether guides are followed.
+  detailed_route -output_drc $drc_report -verbose 1 -single_step_dr {*}$args
+  drt::step_dr $tile 0 3 8 0 8 0.95 3 1
+  drt::step_dr $tile [expr {-$tile / 2}] 3 8 8 8 0.95 3 1
+
+  # then the router's own repair passes, which visit only tiles with violations
+  foreach {offset drc fixed} {
+    0 8 16  -1 8 16  -2 8 16  -3 8 16  -4 8 16  -5 8 16  -6 8 16
+    0 16 24  -1 16 24  -2 16 24  -3 16 24  -4 16 24  -5 16 32  -6 16 32
+    0 32 32  -1 32 32  -2 32 80  -3 32 80  -4 32 80  -6 32 80
+  } {
+    drt::step_dr 7 $offset 8 $drc 32 $fixed 0.95 0 0
+  }
+  drt::step_end
   set violations [drt::detailed_route_num_drvs]
+  puts "eco: detailed routing left $violations violations"
 
   # original wires back
   set moved 0
@@ -174,7 +197,7 @@ proc eco_route {drc_report args} {
     error "eco: $moved held wires differ from the routed database"
   }
   puts "eco: [dict size $held] held wires equal the routed database"
-  if {$violations > 0} {
+  if {$violations != 0} {
     error "eco: detailed routing left $violations violations ($drc_report)"
   }
 }
