@@ -1,0 +1,203 @@
+# Routing for an ECO on a routed database. Only the nets whose pins changed
+# lose their wires. Every other wire is handed to the detailed router as a
+# FIXED copy without guides, so the router neither rips it up nor routes its
+# net again, and all of its rip-up passes run incrementally. The original
+# wires are put back afterwards and compared with the snapshot.
+
+set eco_decoder [odb::dbWireDecoder]
+set eco_encoder [odb::dbWireEncoder]
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+      [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+proc wire_signature {wire} {
+  set text {}
+  set count [$wire length]
+  for {set index 0} {$index < $count} {incr index} {
+    append text [$wire getOpcode $index] / [$wire getData $index] " "
+  }
+  return [zlib crc32 $text]
+}
+
+# Copies the geometry of a wire into a new unattached wire of FIXED paths.
+# Point properties and mask colours are left out, since the copy only lives
+# for the detailed route. Rects are read from the raw wire, because the
+# decoder's getRect takes output arguments that Tcl cannot pass.
+proc fixed_copy {wire} {
+  global eco_decoder eco_encoder
+  $eco_decoder begin $wire
+  set items {}
+  set op [$eco_decoder next]
+  while {$op != $odb::dbWireDecoder_END_DECODE} {
+    switch $op {
+      0 { set item [list path [$eco_decoder getLayer]] }
+      1 { set item [list junction [$eco_decoder getJunctionValue]] }
+      2 { set item [list short [$eco_decoder getJunctionValue] [$eco_decoder getLayer]] }
+      3 { set item [list vwire [$eco_decoder getJunctionValue] [$eco_decoder getLayer]] }
+      4 { set item [list point [$eco_decoder getJunctionId] {*}[$eco_decoder getPoint]] }
+      5 { set item [list point [$eco_decoder getJunctionId] {*}[$eco_decoder getPoint_ext]] }
+      6 { set item [list via [$eco_decoder getJunctionId] [$eco_decoder getVia]] }
+      7 { set item [list techvia [$eco_decoder getJunctionId] [$eco_decoder getTechVia]] }
+      8 {
+        set index [$eco_decoder getJunctionId]
+        set item [list rect]
+        for {set offset 0} {$offset < 4} {incr offset} {
+          lappend item [$wire getData [expr {$index + $offset}]]
+        }
+      }
+      9 { set item [list iterm [$eco_decoder getITerm]] }
+      10 { set item [list bterm [$eco_decoder getBTerm]] }
+      11 {
+        # a rule belongs to the path opened just before it
+        lset items end 2 [$eco_decoder getRule]
+        set op [$eco_decoder next]
+        continue
+      }
+      default { error "eco: wire opcode $op on [[$wire getNet] getName] is not handled" }
+    }
+    if {$op <= 3} {
+      set item [list [lindex $item 0] [lrange $item 1 end] {}]
+    }
+    lappend items $item
+    set op [$eco_decoder next]
+  }
+
+  set copy [odb::dbWire_create [$wire getBlock]]
+  $eco_encoder begin $copy
+  set junctions {}
+  foreach item $items {
+    lassign $item kind first second
+    switch $kind {
+      path { $eco_encoder newPath {*}$first FIXED {*}$second }
+      junction { $eco_encoder newPath [dict get $junctions $first] FIXED {*}$second }
+      short {
+        lassign $first junction layer
+        $eco_encoder newPathShort [dict get $junctions $junction] $layer FIXED {*}$second
+      }
+      vwire {
+        lassign $first junction layer
+        $eco_encoder newPathVirtualWire [dict get $junctions $junction] $layer FIXED {*}$second
+      }
+      point { dict set junctions $first [$eco_encoder addPoint {*}[lrange $item 2 end]] }
+      via { dict set junctions $first [$eco_encoder addVia $second] }
+      techvia { dict set junctions $first [$eco_encoder addTechVia $second] }
+      rect { $eco_encoder addRect {*}[lrange $item 1 4] }
+      iterm { $eco_encoder addITerm $first }
+      bterm { $eco_encoder addBTerm $first }
+    }
+  }
+  $eco_encoder end
+  return $copy
+}
+
+# pins and wires before the edits
+proc eco_snapshot {} {
+  global eco_pins eco_wires
+  set eco_pins {}
+  set eco_wires {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set eco_pins [$net getName] [net_pins $net]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set eco_wires [$net getName] [wire_signature $wire]
+    }
+  }
+}
+
+# Routes the nets that the edits changed and keeps every other wire. Call it
+# after the edits, with global routing still in its incremental mode. The
+# first two passes use tiles of the given size in gcells.
+proc eco_route {drc_report {tile 21} args} {
+  global eco_pins eco_wires
+  set block [ord::get_db_block]
+
+  # changed nets lose their wires
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $eco_pins $name] && [dict get $eco_pins $name] eq [net_pins $net]} continue
+    incr changed
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+
+  # every other wire held
+  set held {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} continue
+    set copy [fixed_copy $wire]
+    $wire detach
+    $copy attach $net
+    $net clearGuides
+    dict set held $net $wire
+  }
+  set guided 0
+  set guides 0
+  foreach net [$block getNets] {
+    set count [llength [$net getGuides]]
+    if {$count > 0} {
+      incr guided
+      incr guides $count
+    }
+  }
+  puts "eco: $changed nets changed, [dict size $held] wires held, $guided nets with $guides guides to route"
+
+  # The two incremental passes set up every tile of the block, and each
+  # finished worker keeps its grid until its batch ends. With the router's
+  # 7-gcell tiles and the held wires in every tile, the first pass on the
+  # full block passed 37 GB at a fifth of the tiles. With 21-gcell tiles it
+  # stayed under 20 GB, since a batch then holds fewer workers and less halo.
+  # A single incremental pass left violations that only check_drc found.
+  # step_dr takes the tile size, offset, maze passes, costs of violations,
+  # markers and fixed shapes, decay, rip-up mode (3 incremental, 0 only near
+  # violations) and whether guides are followed.
+  detailed_route -output_drc $drc_report -verbose 1 -single_step_dr {*}$args
+  drt::step_dr $tile 0 3 8 0 8 0.95 3 1
+  drt::step_dr $tile [expr {-$tile / 2}] 3 8 8 8 0.95 3 1
+
+  # then the router's own repair passes, which visit only tiles with violations
+  foreach {offset drc fixed} {
+    0 8 16  -1 8 16  -2 8 16  -3 8 16  -4 8 16  -5 8 16  -6 8 16
+    0 16 24  -1 16 24  -2 16 24  -3 16 24  -4 16 24  -5 16 32  -6 16 32
+    0 32 32  -1 32 32  -2 32 80  -3 32 80  -4 32 80  -6 32 80
+  } {
+    drt::step_dr 7 $offset 8 $drc 32 $fixed 0.95 0 0
+  }
+  drt::step_end
+  set violations [drt::detailed_route_num_drvs]
+  puts "eco: detailed routing left $violations violations"
+
+  # original wires back
+  set moved 0
+  dict for {net wire} $held {
+    odb::dbWire_destroy [$net getWire]
+    $wire attach $net
+    set name [$net getName]
+    if {![dict exists $eco_wires $name] || [wire_signature $wire] ne [dict get $eco_wires $name]} {
+      incr moved
+      puts "eco: held wire of $name differs from the routed database"
+    }
+  }
+  if {$moved > 0} {
+    error "eco: $moved held wires differ from the routed database"
+  }
+  puts "eco: [dict size $held] held wires equal the routed database"
+  if {$violations != 0} {
+    error "eco: detailed routing left $violations violations ($drc_report)"
+  }
+}
