@@ -47,7 +47,7 @@ orfs_in = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile 
 	LOG_DIR=$(1)/logs \
 	REPORTS_DIR=$(1)/reports \
 	OBJECTS_DIR=$(1)/objects \
-	NUM_CORES=$(CLOSURE_THREADS) \
+	NUM_CORES=$(or $(2),$(CLOSURE_THREADS)) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(CLOSURE_HOOKS)
 
@@ -94,16 +94,21 @@ gds: finish
 	$(call closure_stage,gds,$(CLOSURE_STAMPS)/finish,do-gds)
 
 # Pads, port buffers, slow-edge buffers and hold on the routed database, then
-# the final report and GDS again in build/eco. Its first run stopped in
-# detailed routing (DRT-1231, runs/eco.rst), so the sign-off run and the
-# views read the database of the gds stage.
+# the final report and GDS again in build/eco. Only the nets whose pins
+# changed are routed again, the others held as fixed wires (eco_route.tcl).
+# Its routing passes still visit every tile of the block, and at 4 threads
+# they peaked at 20 GB on rebuild1's database, so the stage keeps to 4
+# threads beside a detailed route of 35 GB. No ECO has yet finished on the
+# whole block, so the sign-off run and the views read the gds stage's
+# database.
 ECO_BUILD = $(FLOW_ROOT)/build/eco
 ECO_RESULTS = $(ECO_BUILD)/results
-ECO_ORFS = $(call orfs_in,$(ECO_BUILD))
+ECO_THREADS = 4
+ECO_ORFS = $(call orfs_in,$(ECO_BUILD),$(ECO_THREADS))
 
 eco: gds
 	@mkdir -p $(ECO_RESULTS)
-	$(call closure_stage,eco,$(CLOSURE_STAMPS)/gds $(FLOW_ROOT)/flow/eco.tcl,run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl \
+	$(call closure_stage,eco,$(CLOSURE_STAMPS)/gds $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_route.tcl,run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl \
 		RUN_LOG_NAME_STEM=eco ECO_DB=$(CLOSURE_RESULTS)/6_final.odb ECO_SDC=$(CLOSURE_RESULTS)/6_final.sdc \
 		ECO_SPEF=$(CLOSURE_RESULTS)/6_final.spef do-6_report do-gds,$(ECO_ORFS))
 
