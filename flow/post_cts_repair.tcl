@@ -189,12 +189,14 @@ set measured [::clock_arrival::latencies [::clock_arrival::macros]]
 set dbu [$block getDbUnitsPerMicron]
 # The padding is measured under placement estimates. On the second route
 # the routed means (SS, SPEF) fell below these estimates by 38.9 ps for
-# core_clk, 37.4 ps for cap_clk and 7.5 ps for cfg_clk (runs/route2.rst,
-# runs/signoff_full1.rst), so each target here is the specification's
-# insertion plus that shortfall.
+# core_clk and 7.5 ps for cfg_clk (runs/route2.rst, runs/signoff_full1.rst),
+# so each target here is the specification's insertion plus that shortfall.
+# cap_clk fell 37.4 ps short there, but only 14.8 ps on trial D, whose
+# cap_clk tree came out at 443.7 ps against 420 (runs/trial_d.rst), so its
+# target takes the later figure.
 foreach {clock root target} {
   core_clk u_core_occ/u_root_or/Y 459
-  cap_clk u_cap_occ/u_root_or/Y 457
+  cap_clk u_cap_occ/u_root_or/Y 435
   cfg_clk u_cfg_cmux/u_root_or/Y 357
 } {
   if {![dict exists $measured $clock]} {
