@@ -16,37 +16,37 @@ controllers, three test modes, ten SRAM macros and an L-shaped outline of
 ![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (rebuild1, commit 71f658e, make layout-units)](runs/layout.png)
 
 It is not signed off. The table gives each target with the figure measured
-so far and the run that made it (run records in `runs/`). Unless a row says
-otherwise, the figures come from rebuild1, a clean rebuild at commit 71f658e
-(runs/rebuild1.rst). The flow has changed since in ways that are not yet
-routed: SRAM clock branches and split leaves (runs/clock_branches.rst), the
-per-layer wire model and a 20% slew margin (runs/wire_rc.rst), and synthesis
-that keeps the register names of unpacked arrays (runs/rtl_equivalence.rst).
-The routed picture with its wires is runs/routed.png.
+so far and the run that made it (run records in `runs/`). Routed figures
+come from trial D (runs/trial_d.rst): the flow of commit e3e0692 from the
+placement of an earlier clean run, to GDS, with the whole sign-off run and
+the clock, SLVT and scan_en checks. Rows marked rebuild1 come from the last
+clean rebuild, at commit 71f658e (runs/rebuild1.rst). The routed picture
+with its wires is runs/routed.png (rebuild1).
 
 | Target (SS 0.63 V 100 C unless noted) | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Pass interval, back-to-back passes | at most 8,192 cycles | 8,192 | bench `test=workload` |
 | Replay latency, grant to aligned window | at most 5 cycles | 5 at every offset | bench `test=workload` |
-| Bench on the RTL, synthesized and final netlists | every run passes | passed | sign-off `bench`, `gatesim` (rebuild1) |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 with `test=reset_refs`; 29 of 30 in rebuild1 | sign-off `--only bench,mutants` on the bench of this commit |
-| Line and branch coverage | 90% | passed | sign-off `coverage` (rebuild1), in CI |
-| Cells | about 50,000 | 87,801 at synthesis (LANES 16, the smallest accepted), 95,008 routed | sign-off figures, `make vt-share` (rebuild1) |
+| Bench on the RTL, synthesized and final netlists | every run passes | passed | sign-off `bench`, `gatesim` (trial D) |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off `mutants` (trial D) |
+| Line and branch coverage | 90% | passed | sign-off `coverage` (trial D), in CI |
+| Register equivalence, RTL to layout | every register | passed (6 of 53,299 compare points on random cycles) | sign-off `rtl` (trial D) |
+| Cells | about 50,000 | 87,894 at synthesis (LANES 16, the smallest accepted), 93,132 placed | sign-off figures (trial D) |
 | Utilization of the L | 53% at the floorplan | 51.7% (outline rounded up to whole rows) | doc/plan.rst, RTL freeze; `make floorplan-check` (rebuild1) |
-| Setup, every mode, SS and FF | slack at least 0 | +51.9 ps | rebuild1 |
-| Hold, every mode, SS, TT and FF | slack at least 0 | met at SS and TT; -3.8 ps at FF (2 endpoints) | rebuild1 |
-| Insertion delay, core_clk / cap_clk / cfg_clk | 420 / 420 / 350 ps, within 5% | 407.8 / 423.1 / 348.1 ps routed | `make clock-report` (rebuild1) |
-| Skew, core_clk / cap_clk / cfg_clk | 80 ps | 86.5 / 31.4 / 19.8 ps routed (core_clk misses) | `make clock-report` (rebuild1) |
-| Skew, core to cfg sinks, with the cfg_clk offset | 80 ps | 52.6 ps routed (73.3 ps without the offset) | `make clock-report` (rebuild1) |
-| Clock and data slew, port buffers | Liberty and the specification's limits | 121 clock pins over 60 ps at TT (104 ps), data slew up to 341 ps at FF (29 pins); every port buffered | rebuild1 |
-| Detailed route | no violation | 0 | rebuild1, sign-off `routing` |
-| DRC and LVS | kit deck clean, pins on their nets | passed | rebuild1 |
+| Setup, every mode, SS and FF | slack at least 0 | +10.9 ps (func SS, cfg to core) | sign-off `slack` (trial D) |
+| Hold, every mode, SS, TT and FF | slack at least 0 | met in func and capture (+0.7 ps at FF); -33.3 ps in shift at 26 DFE inputs | sign-off `slack` (trial D) |
+| Insertion delay, core_clk / cap_clk / cfg_clk | 420 / 420 / 350 ps, within 5% | 422.4 / 443.7 / 349.9 ps routed (cap_clk misses) | `make clock-report` (trial D) |
+| Skew, core_clk / cap_clk / cfg_clk | 80 ps | 62.2 / 16.7 / 14.4 ps routed | `make clock-report` (trial D) |
+| Skew, core to cfg sinks, with the cfg_clk offset | 80 ps | 29.1 ps routed (102.4 ps without the offset) | `make clock-report` (trial D) |
+| Clock and data slew | Liberty and the specification's limits | clock slew 47.3 ps at TT; data slew within 320 ps | sign-off `clocks`, `electrical` (trial D) |
+| Detailed route | no violation | 0 | sign-off `routing` (trial D) |
+| DRC and LVS | kit deck clean, pins on their nets | passed | sign-off `drc`, `lvs` (trial D) |
 | Scan shift through all 16 chains | every chain | 16 of 16 on the final netlist | `make scan-shift` (rebuild1) |
 | Root pulses in func, shift and capture | as the test protocol states | 8 of 8 on the RTL and on the final netlist | `make pulse-count`, `make pulse-count-netlist` (rebuild1) |
-| scan_en to every scan enable | within the 8-cycle burst wait | 1,117.5 ps against 8,013.3 ps | `make scan-enable` (rebuild1) |
-| SLVT share | at most 32% of cells | 0% of 95,008 (LVT only) | `make vt-share` (rebuild1) |
-| Static IR drop, 3 mW per 256x128 bank and 2 mW per 256x64 bank | 3% per rail | 0.83% VDD (5.8 mV), 0.75% VSS, at 89.4 mW | sign-off `power`, `ir` (rebuild1) |
-| Sign-off, all modes and corners | SIGNOFF PASS | SIGNOFF FAIL: 23 passed, 4 open (rtl, slack, clocks, electrical), record failed only on its stale pending row | rebuild1 |
+| scan_en to every scan enable | within the 8-cycle burst wait | 1,073.5 ps against 8,019.4 ps | `make scan-enable` (trial D) |
+| SLVT share | at most 32% of cells | 0% of 93,006 (LVT only) | `make vt-share` (trial D) |
+| Static IR drop, 3 mW per 256x128 bank and 2 mW per 256x64 bank | 3% per rail | 1.23% (8.6 mV) at 89.0 mW | sign-off `power`, `ir` (trial D) |
+| Sign-off, all modes and corners | SIGNOFF PASS | SIGNOFF FAIL: open `slack` (shift hold); `clocks`, `electrical` and `rtl` passed and failed only on their old pending rows; `record` against rebuild1's figures | trial D |
 
 ## Use
 
@@ -87,39 +87,37 @@ doc/integration.rst.
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure and cause. The figures are
-those of rebuild1 (runs/rebuild1.rst): `make signoff RECORD=1` on a clean
-clone, with an empty HOME, from synthesis to GDS, the views, the whole
-sign-off run and the own checks. That run stopped once at the views step
-(a recipe bug, fixed in the next commit) and was resumed in the same clone,
-where every stage up to GDS was taken from its stamp.
+Each stands in `signoff/pending` with its figure and cause, from trial D
+(runs/trial_d.rst).
 
-- The design has 87,801 cells at synthesis at 16 lanes, against about 50,000
+- The design has 87,894 cells at synthesis at 16 lanes, against about 50,000
   planned: a lane synthesizes to about 1,335 cells, not the 420 of the first
   estimate (runs/first_synthesis.rst).
-- Sign-off gives SIGNOFF FAIL. The four open checks, each with a fix in the
-  flow that has not been routed yet:
-  - `slack`: hold misses by 3.8 ps at FF at two bank write-data inputs. No
-    hold buffer serves an SRAM input (runs/hold_classes.rst); six in ten
-    serve scan-chain hops, whose restitching by clock leaf is not done.
-  - `clocks`: clock slew at TT up to 104 ps (limit 60 ps) at 121 register
-    pins, on the leaves that also drove a bank's 25 fF clock pin. Each bank
-    now has its own clock buffer and crowded leaves are split, an estimated
-    44.3 ps at the tree (runs/clock_branches.rst).
-  - `electrical`: data slew up to 341 ps at FF (limit 320 ps) at 29 pins.
-    Repair at global route now aims 20% under the limit.
-  - `rtl`: 366 registers not proved against the RTL. Synthesis now maps
-    unpacked arrays to flip-flops word by word, and the check on the new
-    synthesized database proves 17,318 of 17,324.
-- Own check missed: core_clk skew is 86.5 ps at SS against 80 ps, from the
-  same slow leaves (`clock_skew_core`).
-- `make signoff` now runs every part, the ECO and the views included, and
-  fails when any part fails. Two parts fail today:
-  - the routed ECO (`make eco`, runs/eco.rst) stopped in detailed routing
-    with DRT-1231, and its detailed route was not incremental, so the
-    sign-off run and the views read the database of the gds stage;
-  - `make views` has not written the shift-mode Liberty models within 20
-    minutes a session (runs/views.rst); the other views are built.
-- Release 1.0 has not been made.
+- Sign-off gives SIGNOFF FAIL with one open check, `slack`: hold misses by
+  33.3 ps at SS in shift, at 26 DFE inputs captured by u_front. The flow's
+  constraints budget these inputs against their functional clocks only, so
+  repair never sees their shift budget against scan_clk; in shift the
+  capture tree also reaches u_front 137 ps after the core reference register.
+  The shift budgets are not yet in the flow's constraints. Func and capture
+  meet hold, with +0.7 ps at FF on a scan hop.
+- Own check missed: cap_clk insertion is 443.7 ps at SS against 420 ps
+  within 5% (`clock_insertion_cap`). Its target at the tree is lowered from
+  457 to 435 ps, from the shortfall that trial D measured; not yet routed.
+- The record check fails against rebuild1's figures in runs/signoff.csv:
+  setup fell from +51.9 to +10.9 ps, hold moved to the shift misses, and the
+  wire is 47,000 um shorter. The figures are renewed only by a clean run.
+- Trial D is not a clean rebuild: it took its placement from an earlier
+  clean run whose placement inputs were the same. No clean `make signoff`
+  has run since rebuild1, and release 1.0 has not been made.
+- The routed ECO (`make eco`) now routes only the nets whose pins changed
+  and holds every other wire (flow/eco_route.tcl). On trial D it changed 16
+  nets and held 93,651 wires; it had not finished when these figures were
+  taken, so the sign-off run, the views and the own checks read the gds
+  stage's database.
+- `make views` builds all six Liberty models, the shift ones included
+  (runs/views.rst, on rebuild1's database); it has not run on trial D.
+- The scan shift simulation runs in four parts; within a part the other
+  chains' scan inputs stay low, so a fault between chains that shows only
+  with ones on a neighbour is not seen (doc/plan.rst, Verification).
 - In a clone outside the project's workspace, sign-off's `lock` check has
   nothing to compare and reads N/A; in the workspace it passes.
