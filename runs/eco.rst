@@ -72,3 +72,95 @@ stands. The failing pin's net is a scan enable that the ECO did not touch.
 The next attempt destroys the wires of the nets around each new cell as
 well, and takes fewer new cells at a time: the 62 slow-net buffers were
 placed at their drivers, inside the densest rows.
+
+Why the whole block was routed again
+------------------------------------
+
+The ECO's log shows that the router read guides for every net (975,164
+guides, 94,727 nets) and assigned tracks to all of them, so it routed the
+whole block again, at 20 minutes a pass and 38 GB at 10 threads. The same
+happens on the flow's small example design (gcd): a fresh session with three
+new buffers routes all of its nets again, and so does a second
+``detailed_route`` in the session that routed the design first. Clearing the
+guides of the untouched nets made the router route only the 6 changed nets,
+but its violations grew from 4 to 54, because its passes over all nets still
+ripped up the untouched routed nets and had no guides to route them by.
+
+Routing only the changed nets
+-----------------------------
+
+This build of the detailed router treats a net as fixed when its wire's
+paths are FIXED, never rips it up, and then runs every pass incrementally,
+routing only the nets that have guides and no wire. ``flow/eco_route.tcl``
+uses that. The nets whose pins changed (compared pin by pin before and after
+the edits) lose their wires. Every other wire is handed to the router as a
+FIXED copy without guides, and the original wire is put back afterwards and
+compared with a snapshot taken before the edits. The ECO stops if a held wire
+differs or if the router leaves violations. The two incremental passes run
+in tiles of 21 gcells, which kept memory at 20 GB at 4 threads on the whole
+block, against 37.7 GB with the router's default tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gcd, 2 threads
+     - Nets changed / held
+     - Guides
+     - Violations by pass
+     - Other wires changed
+   * - fresh session, nothing held
+     - 6 / none
+     - 3,008
+     - 9, 4, 4, 0
+     - 6 of 428
+   * - held, 3 buffers
+     - 6 / 428
+     - 42
+     - 1, 0
+     - 0
+   * - held, 12 buffers, 21-gcell tiles
+     - 24 / 419
+     - 183
+     - 4, 0
+     - 0
+
+Both stops were seen on bad inputs there: one untouched wire replaced before
+routing gave "1 held wires differ", and routing stopped after the first pass
+gave "left 1 violations". The router's own count is trusted at the end; on
+gcd a single pass with the default tiles reported 0 while ``check_drc``
+found 5, so both passes are kept. ``-no_pin_access`` fails (DRT-0218) on the
+new cells' nets, so pin access (about 10 minutes on the block) is paid on
+every ECO.
+
+On rebuild1's database (4 threads) the repairs took about 4 minutes (2 slow
+nets, 5 clock leaves resized, 84 hold buffers) and left 184 changed nets and
+95,547 held wires with 2,562 guides. The two passes took 25 minutes each
+(19.7 and 20.0 GB) and left 129 and then 7 violations. That run was stopped
+by its memory watch when a detailed route of 35 GB started beside it.
+
+Trial D
+-------
+
+``make eco`` on trial D's routed database (runs/trial_d.rst), at 4 threads,
+finished in 69 minutes with a clean route.
+
+.. code-block:: text
+
+   eco: 1 nets and 0 clock leaves with slow edges
+   eco: core_clk mean insertion 422.4 ps extracted, 0.0 ps added by its port buffer and 0 pads (target 420)
+   eco: cap_clk mean insertion 443.7 ps extracted, 0.0 ps added by its port buffer and 0 pads (target 420)
+   eco: cfg_clk mean insertion 349.9 ps extracted, 25.2 ps added by its port buffer and 1 pads (target 350)
+   [INFO RSZ-0046] Found 6 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6 hold buffers.
+   eco: 16 nets changed, 93651 wires held, 16 nets with 358 guides to route
+   eco: detailed routing left 0 violations
+   eco: 93651 held wires equal the routed database
+
+The two incremental passes took 23.7 and 25.6 minutes and peaked at 19.3
+and 20.8 GB, and pin access about 10 minutes more. The ECO reads the flow's
+constraints, so it did not see the shift hold misses at the DFE inputs that
+sign-off found on the same database, and it cannot take cap_clk's insertion
+down, since pads only add delay. Its database was not run through sign-off
+or the own checks; the sign-off configuration, the views and the own checks
+still read the gds stage's database, and moving them to the ECO's database
+is the next step.

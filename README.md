@@ -13,7 +13,7 @@ The block is one flat macro, `barite_srch`, in ASAP7: three clock domains
 controllers, three test modes, ten SRAM macros and an L-shaped outline of
 299.7 x 199.8 um less a northeast notch of 40%.
 
-![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (rebuild1, commit 71f658e, make layout-units)](runs/layout.png)
+![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (trial D, make layout-units)](runs/layout.png)
 
 It is not signed off. The table gives each target with the figure measured
 so far and the run that made it (run records in `runs/`). Routed figures
