@@ -98,9 +98,9 @@ gds: finish
 # changed are routed again, the others held as fixed wires (eco_route.tcl).
 # Its routing passes still visit every tile of the block, and at 4 threads
 # they peaked at 20 GB on rebuild1's database, so the stage keeps to 4
-# threads beside a detailed route of 35 GB. No ECO has yet finished on the
-# whole block, so the sign-off run and the views read the gds stage's
-# database.
+# threads beside a detailed route of 35 GB. It has finished on one routed
+# block (trial D, 69 minutes); the sign-off run and the views still read the
+# gds stage's database.
 ECO_BUILD = $(FLOW_ROOT)/build/eco
 ECO_RESULTS = $(ECO_BUILD)/results
 ECO_THREADS = 4

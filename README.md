@@ -110,10 +110,10 @@ Each stands in `signoff/pending` with its figure and cause, from trial D
   clean run whose placement inputs were the same. No clean `make signoff`
   has run since rebuild1, and release 1.0 has not been made.
 - The routed ECO (`make eco`) now routes only the nets whose pins changed
-  and holds every other wire (flow/eco_route.tcl). On trial D it changed 16
-  nets and held 93,651 wires; it had not finished when these figures were
-  taken, so the sign-off run, the views and the own checks read the gds
-  stage's database.
+  and holds every other wire (flow/eco_route.tcl, runs/eco.rst). On trial D
+  it changed 16 nets, held 93,651 wires and routed clean in 69 minutes at 4
+  threads. The sign-off run, the views and the own checks still read the gds
+  stage's database, not the ECO's.
 - `make views` builds all six Liberty models, the shift ones included
   (runs/views.rst, on rebuild1's database); it has not run on trial D.
 - The scan shift simulation runs in four parts; within a part the other
