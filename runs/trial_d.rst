@@ -174,6 +174,14 @@ tree is 23.7 ps over its insertion target (below). The fix is for the next
 run: the shift budgets of those inputs go into the flow's constraints, so
 that hold is repaired against them after the tree and at global route.
 
+In an OpenROAD session on trial D's final database with its extraction and
+constraints/flow.sdc, adding those budgets to the flow's constraints
+(``set_input_delay`` against scan_clk at the same reference pin, maximum
+4,000 ps and minimum 0, with ``-add_delay``) shows the same endpoints:
+u_front/in_i[5] at -33.08 ps, then in_i[6], in_q[10], in_q[11] and in_i[7].
+That session was not part of the flow, and the change has not been run in
+it.
+
 cap_clk insertion
 -----------------
 
