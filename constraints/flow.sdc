@@ -40,6 +40,18 @@ port_budget cfg_clk 900 $axi_inputs $axi_outputs
 # scan and test ports
 port_budget scan_clk 4000 {test_mode scan_en scan_in[*]} {scan_out[*]}
 
+# functional ports in shift
+# Shift times the functional ports against scan_clk as well, as the shift
+# constraints do. Without these budgets repair never saw the DFE inputs' hold
+# in shift, which missed by 33 ps at sign-off on trial D (runs/trial_d.rst).
+set shift_budget [at_mean_arrival scan_clk]
+set shift_inputs [get_ports [concat $dfe_inputs $result_inputs $axi_inputs]]
+set shift_outputs [get_ports [concat $result_outputs $axi_outputs]]
+set_input_delay {*}$shift_budget -max 4000 -add_delay $shift_inputs
+set_input_delay {*}$shift_budget -min 0 -add_delay $shift_inputs
+set_output_delay {*}$shift_budget -max 4000 -add_delay $shift_outputs
+set_output_delay {*}$shift_budget -min 0 -add_delay $shift_outputs
+
 # The test protocol changes scan_en and test_mode only while scan_clk is low,
 # which the pulse-count simulation drives and checks, so the AND gates of the
 # scan legs take no gating hold check against the falling edge.
