@@ -170,17 +170,17 @@ ECO, which reads the same constraints, found none of these endpoints. And
 the capture tree reaches u_front 137 ps after the core reference in shift:
 the capture controller's scan AND gate drives 16.7 fF to its OR gate (55 ps
 and 70 ps, against 33 ps and 27 ps in the core controller), and the capture
-tree is 23.7 ps over its insertion target (below). The fix is for the next
-run: the shift budgets of those inputs go into the flow's constraints, so
-that hold is repaired against them after the tree and at global route.
+tree is 23.7 ps over its insertion target (below). The shift budgets of
+the functional ports are now in the flow's constraints (constraints/flow.sdc),
+so that hold is repaired against them after the tree and at global route.
+That change has not been routed.
 
 In an OpenROAD session on trial D's final database with its extraction and
 constraints/flow.sdc, adding those budgets to the flow's constraints
 (``set_input_delay`` against scan_clk at the same reference pin, maximum
 4,000 ps and minimum 0, with ``-add_delay``) shows the same endpoints:
 u_front/in_i[5] at -33.08 ps, then in_i[6], in_q[10], in_q[11] and in_i[7].
-That session was not part of the flow, and the change has not been run in
-it.
+That session was not part of the flow.
 
 cap_clk insertion
 -----------------

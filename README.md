@@ -98,8 +98,9 @@ Each stands in `signoff/pending` with its figure and cause, from trial D
   constraints budget these inputs against their functional clocks only, so
   repair never sees their shift budget against scan_clk; in shift the
   capture tree also reaches u_front 137 ps after the core reference register.
-  The shift budgets are not yet in the flow's constraints. Func and capture
-  meet hold, with +0.7 ps at FF on a scan hop.
+  The shift budgets are now in the flow's constraints (constraints/flow.sdc),
+  not yet routed. Func and capture meet hold, with +0.7 ps at FF on a scan
+  hop.
 - Own check missed: cap_clk insertion is 443.7 ps at SS against 420 ps
   within 5% (`clock_insertion_cap`). Its target at the tree is lowered from
   457 to 435 ps, from the shortfall that trial D measured; not yet routed.
