@@ -50,34 +50,46 @@ ci-flow: flow-check flow-check-fail place
 
 check-floorplan: floorplan-check floorplan-check-fail
 
-# Full rebuild: GDS, the ECO and the views, the whole sign-off run, then the
-# own checks. Every part runs even after one has failed, and the closing line
-# names each part that failed. A part that needs the routed database is
-# counted as failed, not run, when the flow to GDS fails. The sign-off run
-# exits 0 for SIGNOFF OPEN and PARTIAL, so its verdict line is read and only
-# SIGNOFF PASS counts as a pass.
+# Full rebuild: GDS, the ECO, then side by side the whole sign-off run (10
+# threads) and, one after another, the views and the own checks (1 to 4
+# threads). Every part runs even after one has failed, each part's output
+# goes to build/signoff/parts/PART.log and is printed once all have ended,
+# and the closing line names each part that failed. A part that needs the
+# routed database is counted as failed, not run, when the flow to GDS fails.
+# The sign-off run exits 0 for SIGNOFF OPEN and PARTIAL, so its verdict line
+# is read and only SIGNOFF PASS counts as a pass.
 SIGNOFF_LOG = $(BUILD)/signoff/full.log
+SIGNOFF_PARTS = $(BUILD)/signoff/parts
 OWN_CHECKS = pulse-count reset-x floorplan-check clock-report vt-share scan-enable scan-shift pulse-count-netlist
 ROUTED_PARTS = eco views signoff-run clock-report vt-share scan-enable scan-shift pulse-count-netlist
 
 signoff:
-	@failed=(); \
-	routed=1; \
+	@failed=(); routed=1; rm -rf $(SIGNOFF_PARTS); mkdir -p $(SIGNOFF_PARTS) $(dir $(SIGNOFF_LOG)); \
 	$(MAKE) gds || { routed=0; failed+=(gds); }; \
-	for part in eco views signoff-run $(OWN_CHECKS); do \
-		echo "signoff: $$part"; \
-		if [ $$routed -eq 0 ] && [[ " $(ROUTED_PARTS) " == *" $$part "* ]]; then \
-			echo "$$part: not run, the flow to GDS failed"; \
-			failed+=($$part); \
-		elif [ $$part = signoff-run ]; then \
-			mkdir -p $(dir $(SIGNOFF_LOG)); \
+	part_run() { \
+		if [ $$routed -eq 0 ] && [[ " $(ROUTED_PARTS) " == *" $$1 "* ]]; then \
+			echo "$$1: not run, the flow to GDS failed"; return 1; \
+		elif [ $$1 = signoff-run ]; then \
 			$(MAKE) --no-print-directory signoff-run 2>&1 | tee $(SIGNOFF_LOG); \
 			status=$${PIPESTATUS[0]}; \
 			verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -n 1); \
-			[ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]] || failed+=($$part); \
+			[ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]]; \
 		else \
-			$(MAKE) $$part || failed+=($$part); \
+			$(MAKE) --no-print-directory $$1; \
 		fi; \
+	}; \
+	echo "signoff: eco"; \
+	part_run eco > $(SIGNOFF_PARTS)/eco.log 2>&1 || failed+=(eco); \
+	cat $(SIGNOFF_PARTS)/eco.log; \
+	echo "signoff: signoff-run, then side by side views $(OWN_CHECKS)"; \
+	( part_run signoff-run > $(SIGNOFF_PARTS)/signoff-run.log 2>&1; echo $$? > $(SIGNOFF_PARTS)/signoff-run.status ) & \
+	for part in views $(OWN_CHECKS); do \
+		part_run $$part > $(SIGNOFF_PARTS)/$$part.log 2>&1; echo $$? > $(SIGNOFF_PARTS)/$$part.status; \
+	done; \
+	wait; \
+	for part in signoff-run views $(OWN_CHECKS); do \
+		echo "signoff: $$part"; cat $(SIGNOFF_PARTS)/$$part.log; \
+		[ "$$(cat $(SIGNOFF_PARTS)/$$part.status 2>/dev/null)" = 0 ] || failed+=($$part); \
 	done; \
 	if [ $${#failed[@]} -gt 0 ]; then echo "signoff: failed: $${failed[*]}"; exit 1; fi; \
 	echo "signoff: every part passed"

@@ -96,14 +96,16 @@ gds: finish
 # Pads, port buffers, slow-edge buffers and hold on the routed database, then
 # the final report and GDS again in build/eco. Only the nets whose pins
 # changed are routed again, the others held as fixed wires (eco_route.tcl).
-# Its routing passes still visit every tile of the block, and at 4 threads
-# they peaked at 20 GB on rebuild1's database, so the stage keeps to 4
-# threads beside a detailed route of 35 GB. It has finished on one routed
-# block (trial D, 69 minutes); the sign-off run and the views still read the
-# gds stage's database.
+# Its routing passes still visit every tile of the block: at 4 threads they
+# peaked at 20.8 GB on trial D, and detailed routing at 10 threads at 35.9 GB,
+# so about 10.7 GB plus 2.5 GB a thread, or about 31 GB at 8 threads. In
+# `make signoff` nothing else runs beside it. It finished on trial D in 69
+# minutes at 4 threads. The sign-off run, the views and the own checks read
+# the ECO's database (FINAL_RESULTS).
 ECO_BUILD = $(FLOW_ROOT)/build/eco
 ECO_RESULTS = $(ECO_BUILD)/results
-ECO_THREADS = 4
+FINAL_RESULTS = $(ECO_RESULTS)
+ECO_THREADS = 8
 ECO_ORFS = $(call orfs_in,$(ECO_BUILD),$(ECO_THREADS))
 
 eco: gds
@@ -112,13 +114,13 @@ eco: gds
 		RUN_LOG_NAME_STEM=eco ECO_DB=$(CLOSURE_RESULTS)/6_final.odb ECO_SDC=$(CLOSURE_RESULTS)/6_final.sdc \
 		ECO_SPEF=$(CLOSURE_RESULTS)/6_final.spef do-6_report do-gds,$(ECO_ORFS))
 
-# insertion and skew per clock, mode and corner: on the final database (after
-# the padding ECO) with its parasitics once routed, else on the tree's
+# insertion and skew per clock, mode and corner: on the ECO's database with
+# its parasitics once routed, else on the tree's
 CLOCK_REPORT = $(CLOSURE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_report.tcl NUM_CORES=1
 CLOCK_MODES = func capture
-CLOCK_FINAL = $(wildcard $(CLOSURE_RESULTS)/6_final.odb)
+CLOCK_FINAL = $(wildcard $(FINAL_RESULTS)/6_final.odb)
 CLOCK_STAGE = $(if $(CLOCK_FINAL),final,cts)
-CLOCK_INPUTS = $(if $(CLOCK_FINAL),CLOCK_DB=$(CLOCK_FINAL) CLOCK_SPEF=$(CLOSURE_RESULTS)/6_final.spef,CLOCK_DB=$(CLOSURE_RESULTS)/4_cts.odb)
+CLOCK_INPUTS = $(if $(CLOCK_FINAL),CLOCK_DB=$(CLOCK_FINAL) CLOCK_SPEF=$(FINAL_RESULTS)/6_final.spef,CLOCK_DB=$(CLOSURE_RESULTS)/4_cts.odb)
 
 clock-report: cts
 	@status=0; for mode in $(CLOCK_MODES); do \
@@ -135,7 +137,7 @@ VT_SHARE = $(CLOSURE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/vt_share.tcl NUM_
 
 vt-share: cts
 	$(VT_SHARE) RUN_LOG_NAME_STEM=vt_share \
-		VT_DB=$(lastword $(wildcard $(CLOSURE_RESULTS)/4_cts.odb $(CLOSURE_RESULTS)/6_final.odb))
+		VT_DB=$(lastword $(wildcard $(CLOSURE_RESULTS)/4_cts.odb $(FINAL_RESULTS)/6_final.odb))
 
 # The count must fail on a copy of the tree's database with half its cells in SLVT.
 vt-share-fail: cts
@@ -146,8 +148,8 @@ vt-share-fail: cts
 
 # scan_en against the controllers' burst wait, on the final database once routed
 SCAN_ENABLE = $(CLOSURE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/scan_enable_delay.tcl NUM_CORES=1
-SCAN_ENABLE_DB = $(lastword $(wildcard $(CLOSURE_RESULTS)/4_cts.odb $(CLOSURE_RESULTS)/6_final.odb))
-SCAN_ENABLE_SPEF = $(if $(findstring 6_final,$(SCAN_ENABLE_DB)),$(CLOSURE_RESULTS)/6_final.spef)
+SCAN_ENABLE_DB = $(lastword $(wildcard $(CLOSURE_RESULTS)/4_cts.odb $(FINAL_RESULTS)/6_final.odb))
+SCAN_ENABLE_SPEF = $(if $(findstring 6_final,$(SCAN_ENABLE_DB)),$(FINAL_RESULTS)/6_final.spef)
 
 scan-enable: cts
 	$(SCAN_ENABLE) RUN_LOG_NAME_STEM=scan_enable SCAN_DB=$(SCAN_ENABLE_DB) SCAN_SPEF=$(SCAN_ENABLE_SPEF) > /dev/null; \
@@ -159,13 +161,13 @@ scan-enable-fail: cts
 		SCAN_LIMITS=$(FLOW_ROOT)/tests/cases/tight_scan_limits.tcl > /dev/null
 
 # picture of the routed block for runs/ (generated, committed)
-layout-image: gds
+layout-image: eco
 	printf 'source $(FLOW_ROOT)/flow/layout_image.tcl\nexit\n' > $(CLOSURE_BUILD)/layout_image_run.tcl
-	IMAGE_DB=$(CLOSURE_RESULTS)/6_final.odb IMAGE_FILE=$(FLOW_ROOT)/runs/routed.png IMAGE_ROUTED=1 \
+	IMAGE_DB=$(FINAL_RESULTS)/6_final.odb IMAGE_FILE=$(FLOW_ROOT)/runs/routed.png IMAGE_ROUTED=1 \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $(CLOSURE_BUILD)/layout_image_run.tcl
 
 SIGNOFF_OUT = $(BUILD)/signoff/full
 
 # RECORD=1 renews runs/signoff.csv, the figures that later runs are held to
-signoff-run: gds
+signoff-run: eco
 	signoff run $(SIGNOFF_CONFIG) -j $(CLOSURE_THREADS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)

@@ -1,6 +1,6 @@
-# Hand-off views of VIEWS_DB, with its SPEF and GDS beside it. The ECO stage
-# hands its own database in (VIEWS_DB=build/eco/results/6_final.odb).
-VIEWS_DB ?= $(CLOSURE_RESULTS)/6_final.odb
+# Hand-off views of VIEWS_DB, with its SPEF and GDS beside it: the ECO's
+# database, the final one.
+VIEWS_DB ?= $(FINAL_RESULTS)/6_final.odb
 VIEWS_SPEF = $(basename $(VIEWS_DB)).spef
 VIEWS_GDS = $(basename $(VIEWS_DB)).gds
 CLOSURE_VIEWS = $(CLOSURE_BUILD)/views
@@ -17,7 +17,7 @@ VIEWS_CORNERS = ss:slow ff:fast
 .PHONY: views views-only views-liberty views-abstract views-sdc views-sdc-fail views-sdc-committed views-sdc-committed-fail \
 	views-lef-check views-lef-check-fail views-compare
 
-views: gds
+views: eco
 	@$(MAKE) -k --no-print-directory views-only
 
 views-only: views-liberty views-abstract views-sdc views-sdc-committed views-lef-check views-compare

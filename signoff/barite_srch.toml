@@ -7,8 +7,8 @@ related_clocks = [["cfg_clk", "core_clk"]]
 
 [files]
 synth = "build/closure/results/1_2_yosys.v"
-odb = "build/closure/results/6_final.odb"
-gds = "build/closure/results/6_final.gds"
+odb = "build/eco/results/6_final.odb"
+gds = "build/eco/results/6_final.gds"
 
 # modes
 [[mode]]

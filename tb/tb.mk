@@ -49,7 +49,7 @@ pulse-count:
 	bash scripts/pulse_count.sh
 
 # gate-level simulations, on a Verilog netlist or a database (.odb)
-NETLIST ?= build/closure/results/6_final.v
+NETLIST ?= build/eco/results/6_final.v
 NETLIST_BUILD ?= build/tb/netlist
 
 pulse-count-netlist:
