@@ -68,8 +68,8 @@ Each port budget names the register nearest its clock's mean arrival on the
 database the views come from, so the views of another database give other
 names. On trial D's ECO database the three files differ from the committed
 ones in those names, and in func also in the clock of scan_out[12] to
-scan_out[15], whose chains now end in another domain since the chains are
-restitched by clock leaf. ``make views`` therefore reports whether the
+scan_out[15]: on trial D those four chains lie in other domains than on the
+database that the committed files came from. ``make views`` therefore reports whether the
 copies match and does not fail on it; ``make views-sdc-renew`` copies the
 files of a release run into ``constraints/integration``, and
 ``views-sdc-committed`` checks them there.
