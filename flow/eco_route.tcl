@@ -135,14 +135,21 @@ proc eco_route {drc_report {tile 21} args} {
   }
   global_route -end_incremental
 
-  # every other wire held
+  # every other wire held, its guides kept aside
   set held {}
+  set kept_guides {}
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$net isSpecial]} continue
     set copy [fixed_copy $wire]
     $wire detach
     $copy attach $net
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    dict set kept_guides $net $guides
     $net clearGuides
     dict set held $net $wire
   }
@@ -166,7 +173,44 @@ proc eco_route {drc_report {tile 21} args} {
   # step_dr takes the tile size, offset, maze passes, costs of violations,
   # markers and fixed shapes, decay, rip-up mode (3 incremental, 0 only near
   # violations) and whether guides are followed.
-  detailed_route -output_drc $drc_report -verbose 1 -single_step_dr {*}$args
+  # Pin access can stop on a pin of an untouched net (DRT-1231) when the
+  # held wires leave it no access point: on trial D's placement, 10 minutes
+  # into the ECO, at the SE pin of u_regs/pass_start1[8] (its scan enable
+  # net held). That net then loses its wire too, gets its guides back and
+  # is routed again, and the router starts over, at most four times.
+  set released 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -single_step_dr {*}$args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+      error "eco: detailed routing stopped: $message"
+    }
+    incr released
+    if {$released > 4} {
+      error "eco: detailed routing stopped on a fifth pin without access point ($pin)"
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: $pin has no access point and its instance is not found"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL" || ![dict exists $held $net]} {
+      error "eco: $pin has no access point and its net is not a held one"
+    }
+    odb::dbWire_destroy [$net getWire]
+    odb::dbWire_destroy [dict get $held $net]
+    dict unset held $net
+    foreach guide [dict get $kept_guides $net] {
+      lassign $guide layer via box congested to_term jumper
+      set copy [odb::dbGuide_create $net $layer $via $box $congested]
+      $copy setIsConnectedToTerm $to_term
+      $copy setIsJumper $jumper
+    }
+    puts "eco: $pin has no access point with its net held; [$net getName] is routed again with [llength [dict get $kept_guides $net]] guides"
+  }
   drt::step_dr $tile 0 3 8 0 8 0.95 3 1
   drt::step_dr $tile [expr {-$tile / 2}] 3 8 8 8 0.95 3 1
 

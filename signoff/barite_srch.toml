@@ -5,10 +5,15 @@ patience = 4
 # cfg_clk and core_clk are timed together as a synchronous pair
 related_clocks = [["cfg_clk", "core_clk"]]
 
+# the final database is the ECO's (build/eco); -D final=closure judges the
+# database of the gds stage instead
+[vars]
+final = "eco"
+
 [files]
 synth = "build/closure/results/1_2_yosys.v"
-odb = "build/eco/results/6_final.odb"
-gds = "build/eco/results/6_final.gds"
+odb = "build/$final/results/6_final.odb"
+gds = "build/$final/results/6_final.gds"
 
 # modes
 [[mode]]
