@@ -108,11 +108,20 @@ FINAL_RESULTS = $(ECO_RESULTS)
 ECO_THREADS = 8
 ECO_ORFS = $(call orfs_in,$(ECO_BUILD),$(ECO_THREADS))
 
+# Detailed routing can stop on a pin of a held net that it finds without
+# access point (DRT-1231): on this placement at the SE pin of
+# u_regs/pass_start1[8], 10 minutes into the first pass, with no new cell
+# near it. flow/eco_tries.sh then runs the stage again with that net
+# released as well (ECO_RELEASE), at most three tries.
+ECO_RELEASE = $(ECO_BUILD)/release_pins.txt
+
 eco: gds
-	@mkdir -p $(ECO_RESULTS)
-	$(call closure_stage,eco,$(CLOSURE_STAMPS)/gds $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_route.tcl,run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl \
+	@mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/logs
+	$(call closure_stage,eco,$(CLOSURE_STAMPS)/gds $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_route.tcl eco_tries.sh),,\
+		bash $(FLOW_ROOT)/flow/eco_tries.sh $(ECO_RELEASE) $(ECO_BUILD)/logs/eco.log \
+		$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl ECO_RELEASE=$(ECO_RELEASE) \
 		RUN_LOG_NAME_STEM=eco ECO_DB=$(CLOSURE_RESULTS)/6_final.odb ECO_SDC=$(CLOSURE_RESULTS)/6_final.sdc \
-		ECO_SPEF=$(CLOSURE_RESULTS)/6_final.spef do-6_report do-gds,$(ECO_ORFS))
+		ECO_SPEF=$(CLOSURE_RESULTS)/6_final.spef do-6_report do-gds)
 
 # insertion and skew per clock, mode and corner: on the ECO's database with
 # its parasitics once routed, else on the tree's

@@ -133,6 +133,30 @@ proc eco_route {drc_report {tile 21} args} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  # nets on the pins of ECO_RELEASE, where an earlier try stopped without
+  # access point (flow/eco_tries.sh), lose their wires and keep their guides
+  set released_nets 0
+  if {[info exists ::env(ECO_RELEASE)] && [file exists $::env(ECO_RELEASE)]} {
+    set file [open $::env(ECO_RELEASE)]
+    foreach pin [split [string trim [read $file]] "\n"] {
+      if {$pin eq ""} continue
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        puts "eco: released pin $pin: no such instance, left out"
+        continue
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: released pin $pin: no net" }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr released_nets
+      puts "eco: [$net getName] on $pin released, routed again along its [llength [$net getGuides]] guides"
+    }
+    close $file
+  }
   global_route -end_incremental
 
   # every other wire held, its guides kept aside
