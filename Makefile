@@ -55,7 +55,8 @@ check-floorplan: floorplan-check floorplan-check-fail
 # threads). Every part runs even after one has failed, each part's output
 # goes to build/signoff/parts/PART.log and is printed once all have ended,
 # and the closing line names each part that failed. A part that needs the
-# routed database is counted as failed, not run, when the flow to GDS fails.
+# routed database is counted as failed, not run, when the flow to GDS or the
+# ECO fails (each of them would otherwise start the ECO again, side by side).
 # The sign-off run exits 0 for SIGNOFF OPEN and PARTIAL, so its verdict line
 # is read and only SIGNOFF PASS counts as a pass.
 SIGNOFF_LOG = $(BUILD)/signoff/full.log
@@ -69,6 +70,8 @@ signoff:
 	part_run() { \
 		if [ $$routed -eq 0 ] && [[ " $(ROUTED_PARTS) " == *" $$1 "* ]]; then \
 			echo "$$1: not run, the flow to GDS failed"; return 1; \
+		elif [ $$eco_ok -eq 0 ] && [[ " $(ROUTED_PARTS) " == *" $$1 "* ]]; then \
+			echo "$$1: not run, the ECO failed"; return 1; \
 		elif [ $$1 = signoff-run ]; then \
 			$(MAKE) --no-print-directory signoff-run 2>&1 | tee $(SIGNOFF_LOG); \
 			status=$${PIPESTATUS[0]}; \
@@ -78,8 +81,8 @@ signoff:
 			$(MAKE) --no-print-directory $$1; \
 		fi; \
 	}; \
-	echo "signoff: eco"; \
-	part_run eco > $(SIGNOFF_PARTS)/eco.log 2>&1 || failed+=(eco); \
+	echo "signoff: eco"; eco_ok=1; \
+	part_run eco > $(SIGNOFF_PARTS)/eco.log 2>&1 || { failed+=(eco); eco_ok=0; }; \
 	cat $(SIGNOFF_PARTS)/eco.log; \
 	echo "signoff: signoff-run, then side by side views $(OWN_CHECKS)"; \
 	( part_run signoff-run > $(SIGNOFF_PARTS)/signoff-run.log 2>&1; echo $$? > $(SIGNOFF_PARTS)/signoff-run.status ) & \

@@ -164,3 +164,33 @@ down, since pads only add delay. Its database was not run through sign-off
 or the own checks; the sign-off configuration, the views and the own checks
 still read the gds stage's database, and moving them to the ECO's database
 is the next step.
+
+Stop on a held net's pin (rebuild2)
+-----------------------------------
+
+In rebuild2 (runs/rebuild2.rst) the ECO changed 28 nets and held 93,749
+wires, and detailed routing stopped 10 minutes into its first pass, at 8
+threads:
+
+.. code-block:: text
+
+   eco: 28 nets changed, 93749 wires held, 28 nets with 212 guides to route
+       Completing 80% with 5 violations.
+   [ERROR DRT-1231] Pin u_regs/pass_start1\[8\]$_SDFFE_PN0P_/SE does not have access point
+   Error: eco.tcl, 210 DRT-1231
+
+The pin's net (net9515, a scan enable branch of 26 pins) was not changed
+and was held. A session that repeated the ECO's edits without routing
+listed the 28 changed nets and the cells within 3 um of the pin: none of
+the 12 hold buffers, the slew buffer or the cfg_clk pad is among them. The
+stop comes from inside a routing pass, so a retry around ``detailed_route``
+in the same session, tried first, did not catch it and the stage stopped in
+the same place (second attempt, same pin).
+
+``flow/eco_tries.sh`` now runs the stage up to three times. When a try
+stops on DRT-1231, the pin goes into ``build/eco/release_pins.txt``, and in
+the next try the net on that pin loses its wire as well and is routed again
+along the guides that the routed database keeps for it
+(``flow/eco_route.tcl``). A stop on any other error, or again on a released
+pin, fails the stage. The third attempt in rebuild2 started with the pin
+already in the list.
