@@ -146,7 +146,12 @@ foreach {clock root target} $roots {
   lassign [[$driver getInst] getLocation] x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set added [expr {[get_property $reference_pin arrival_max_rise] - $start}]
-  set step $added
+  # A pad is added only while the shortfall is over half a pad's delay. The
+  # first step is taken as 25 ps, what one BUFx4 pad added at cfg_clk's root
+  # in rebuild2. Starting from the port buffer's own delay (0 ps there) let
+  # 0.7 ps of shortfall take a 25.2 ps pad, which cost the cfg-to-core
+  # paths their setup slack (runs/rebuild2.rst).
+  set step 25.0
   set count 0
   while {$target - $mean - $added > $step / 2 && $count < 8} {
     set net_name [[$driver getNet] getName]
