@@ -177,6 +177,7 @@ layout-image: eco
 
 SIGNOFF_OUT = $(BUILD)/signoff/full
 
-# RECORD=1 renews runs/signoff.csv, the figures that later runs are held to
+# RECORD=1 renews runs/signoff.csv, the figures that later runs are held to;
+# RELEASE=1 applies the release bars, under which an open item fails
 signoff-run: eco
-	signoff run $(SIGNOFF_CONFIG) -j $(CLOSURE_THREADS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
+	signoff run $(SIGNOFF_CONFIG) -j $(CLOSURE_THREADS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) $(if $(RELEASE),--release)
