@@ -177,7 +177,12 @@ layout-image: eco
 
 SIGNOFF_OUT = $(BUILD)/signoff/full
 
-# RECORD=1 renews runs/signoff.csv, the figures that later runs are held to;
-# RELEASE=1 applies the release bars, under which an open item fails
+# RECORD=1 renews runs/signoff.csv, the figures that later runs are held to.
+# RELEASE=1 applies the release bars, under which an open item fails, and
+# compares the figures with runs/signoff.csv; the sign-off command refuses
+# both in one run (SIGNOFF ERROR), so a release is `make signoff RECORD=1`,
+# the renewed file committed, then `make signoff-run RELEASE=1`.
 signoff-run: eco
+	@if [ -n "$(RECORD)" ] && [ -n "$(RELEASE)" ]; then \
+		echo "signoff-run: RECORD and RELEASE go in runs of their own: record first, then release"; exit 2; fi
 	signoff run $(SIGNOFF_CONFIG) -j $(CLOSURE_THREADS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) $(if $(RELEASE),--release)

@@ -56,7 +56,7 @@ with its wires is runs/routed.png (rebuild1).
     make route gds   # clock tree, routing, fill and GDS
     make eco         # pads, port buffers and hold on the routed database, final report and GDS again
     make views       # hand-off views: GDS, LEF, Liberty per mode and corner, netlists, SPEF, constraints
-    make signoff-run # the whole sign-off run on the final design (RECORD=1 renews runs/signoff.csv, RELEASE=1 applies the release bars)
+    make signoff-run # the whole sign-off run on the final design (RECORD=1 renews runs/signoff.csv; RELEASE=1, in a later run, applies the release bars)
     make signoff     # all of the above from a clean checkout, then the own checks
     make layout-units # the picture above, from the final database
 
