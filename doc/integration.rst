@@ -7,8 +7,10 @@ holds the DFE. These notes state what the modem must provide around the
 block and what it can rely on. Ports and registers are specified in the
 interface specification, and the function in the plan.
 
-Measured figures come from rebuild1 (runs/rebuild1.rst), the first rebuild
-from a clean checkout to GDS with a whole sign-off run. The SRAM macros have
+Measured figures come from release 1.0 (run ``release-1.0``,
+runs/release-1.0.rst): one ``make signoff`` from a clean checkout to GDS,
+the routed ECO, the views and the own checks, and the sign-off runs on its
+final database. The SRAM macros have
 typical timing and power views only, so every figure on a path or a supply
 that crosses an SRAM is an estimate.
 
@@ -71,26 +73,26 @@ VDD.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (rebuild1, sign-off ``power`` and ``ir``)
+   * - Figure (release 1.0, sign-off ``power`` and ``ir``)
      - Value
    * - Power at the workload (func, TT, ``test=workload +nominal_captures``)
-     - 89.4 mW, of which 56.3 mW in the SRAMs (estimate) and 10.0 mW in
+     - 89.0 mW, of which 56.3 mW in the SRAMs (estimate) and 10.0 mW in
        the clock network
    * - Leakage
      - 1.4 mW
    * - Static IR drop, VDD
-     - 0.83% (5.81 mV), worst at a core_clk leaf buffer near (100, 124)
+     - 1.25% (8.77 mV), worst at a core_clk leaf buffer near (100, 121)
    * - Static IR drop, VSS
-     - 0.75% (5.25 mV)
+     - 0.96% (6.71 mV), worst at a core_clk tree buffer near (100, 121)
 
 Activity comes from 50.1 us of back-to-back passes with both channels
 running, without cell delays, so glitch power is left out. The IR drop is a
 static solution with ideal supplies at the M9 pins, taking 3 mW per 256x128
 bank and 2 mW per 256x64 bank as the specification asks. The 3% IR drop
 limit per rail applies to the whole path from the modem's supply to the
-cells, and drops add across levels. This block takes 0.83% on VDD and 0.75%
+cells, and drops add across levels. This block takes 1.25% on VDD and 0.96%
 on VSS of it, so the modem's grid down to the block's M9 pins may drop at
-most 2.17% on VDD and 2.25% on VSS at this block's current.
+most 1.75% on VDD and 2.04% on VSS at this block's current.
 
 Clocks
 ------
@@ -144,27 +146,28 @@ SS and FF, sign-off mean arrival at TT):
      - Skew at SS (FF)
    * - core_clk
      - 420 ps
-     - 407.8 ps
-     - 304.4 ps
-     - 247.2 ps
-     - 86.5 ps (75.1 ps)
+     - 423.2 ps
+     - 315.6 ps
+     - 255.9 ps
+     - 65.0 ps (53.7 ps)
    * - cap_clk
      - 420 ps
-     - 423.1 ps
-     - 309.9 ps
-     - 248.2 ps
-     - 31.4 ps (29.1 ps)
+     - 420.2 ps
+     - 307.8 ps
+     - 246.1 ps
+     - 15.7 ps (12.9 ps)
    * - cfg_clk
      - 350 ps
-     - 348.1 ps
+     - 349.3 ps
      - not reported
-     - 209.1 ps
-     - 19.8 ps (20.9 ps)
+     - 207.7 ps
+     - 15.2 ps (17.0 ps)
 
-Insertion is within 5% of its target in every domain at SS. core_clk skew
-misses the 80 ps limit at SS (an open item of the sign-off). The port
-registers lie closer to the mean: within 18.4 ps on core_clk, 17.2 ps on
-cap_clk and 11.3 ps on cfg_clk at SS (sign-off ``clocks``).
+Insertion is within 1% of its target in every domain at SS, and skew is
+within the 80 ps limit in every domain at SS and FF. The port registers lie
+closer to the mean: within 12.6 ps on core_clk, 3.3 ps on cap_clk and
+7.8 ps on cfg_clk at SS (sign-off ``clocks``). Clock slew is at most
+46.8 ps at TT on every register clock pin (limit 60 ps).
 
 cfg_clk is timed with core_clk as a synchronous pair, and every cfg_clk
 rising edge must coincide with a core_clk rising edge at the pins. Because
@@ -181,18 +184,22 @@ is checked in both directions at both ends of the range:
 
    * - Corner
      - cfg_clk late at the pin, relative to core_clk
-     - Core-to-cfg skew (rebuild1), at 0 ps and at the late value
+     - Core-to-cfg skew (release 1.0, 429 pairs), at 0 ps and at the late value
    * - SS 0.63 V 100 C
      - 0 to 90 ps
-     - 73.3 ps, 52.6 ps
+     - 99.6 ps, 28.6 ps
    * - TT
      - 0 to 65 ps
      - not reported
    * - FF 0.77 V 25 C
      - 0 to 45 ps
-     - 56.2 ps, 23.2 ps
+     - 75.4 ps, 30.4 ps
 
-An offset outside this range is not covered by the sign-off.
+At an offset of 0 ps the core-to-cfg skew is 99.6 ps at SS, above the
+80 ps skew limit, which ``make clock-report`` judges at the late value;
+setup and hold of every core-to-cfg path are met over the whole range
+(sign-off ``slack``). An offset outside this range is not covered by the
+sign-off.
 
 Port budgets
 ------------
@@ -316,13 +323,15 @@ The tester must keep the following protocol:
   (30 ns is used) before the single scan_clk pulse that captures the cfg
   domain, and before it rises again.
 
-The 8-cycle wait covers the scan_en tree inside the block. In rebuild1 the
-latest of 17,563 scan enables switched 1,117.5 ps after the pin, against
-8,013.3 ps of wait (``make scan-enable``).
+The 8-cycle wait covers the scan_en tree inside the block. In release 1.0
+the latest of 17,557 scan enables switched 1,090.7 ps after the pin, against
+8,019.8 ps of wait (``make scan-enable``).
 
 The 16 chains run from scan_in[k] to scan_out[k]. Each lies within one clock
-domain: 13 chains of 1,179 to 1,183 flops on core_clk, 2 of 816 to 820 on
-cap_clk and 1 of 330 on cfg_clk (``make floorplan-check``, rebuild1). Scan
+domain: 13 chains of 1,178 to 1,183 flops on core_clk, 2 of 816 to 820 on
+cap_clk and 1 of 330 on cfg_clk (``make floorplan-check``, release 1.0).
+``make scan-shift`` shifted random data through all 16 on the final
+netlist of release 1.0. Scan
 flops of this kit have an inverting output, so a chain may invert its data.
 Reset synchronizers and controller state are not scanned.
 
@@ -377,7 +386,7 @@ The netlist must be the block's netlist without supply pins and keep the
 instance names of the three root gates. Cells are simulated with the kit's
 functional models, without delays, and every flop output changes 50 ps
 after its clock, so the run checks the logic of the switch and not the
-timing of the tree. On rebuild1's final netlist it gives:
+timing of the tree. On the final netlist of release 1.0 it gives:
 
 .. code-block:: text
 
@@ -397,9 +406,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views from the final database into
-``build/closure/views``. The set below is the one for the release run.
-rebuild1 wrote an earlier set, with two Liberty models (slow and fast) and
-the block's own three mode constraints.
+``build/closure/views``. The set below is the one of release 1.0, written
+from the ECO's database (runs/release-1.0.rst, port arcs against the
+block's own timing).
 
 .. list-table::
    :header-rows: 1

@@ -308,6 +308,80 @@ is reported this way. The model sessions read the sign-off's shift
 constraints unchanged, with no exception added. scan_en is now one of the
 compared ports in every mode.
 
+Release 1.0
+-----------
+
+``make views`` in the ``make signoff`` of release 1.0 (runs/release-1.0.rst)
+built all six Liberty models from the ECO's database, each in a session of
+its own (81 to 155 s), and every step passed. Its comparison of port arcs
+(``flow/views/compare.py``, figures in ps; rows that case analysis or a
+false path leave empty are omitted here):
+
+.. code-block:: text
+
+   barite_srch_func_ss.lib: 149 s
+   barite_srch_func_ff.lib: 155 s
+   barite_srch_shift_ss.lib: 81 s
+   barite_srch_shift_ff.lib: 81 s
+   barite_srch_capture_ss.lib: 87 s
+   barite_srch_capture_ff.lib: 92 s
+   view                     port           arc    clock       liberty     block    diff
+   barite_srch_func_ss      dfe_i[0]       setup  cap_clk      -169.6    -137.9   -31.7
+   barite_srch_func_ss      dfe_i[0]       hold   cap_clk       227.3     258.4   -31.2
+   barite_srch_func_ss      res_data[0]    delay  core_clk      565.7     614.2   -48.5
+   barite_srch_func_ss      axi_wdata[0]   setup  cfg_clk        22.7      57.3   -34.6
+   barite_srch_func_ss      axi_wdata[0]   hold   cfg_clk        36.1      69.4   -33.3
+   barite_srch_func_ss      axi_rdata[0]   delay  cfg_clk       608.2     623.1   -14.8
+   barite_srch_func_ff      dfe_i[0]       setup  cap_clk      -117.9    -100.1   -17.8
+   barite_srch_func_ff      dfe_i[0]       hold   cap_clk       145.6     163.8   -18.1
+   barite_srch_func_ff      res_data[0]    delay  core_clk      334.4     360.4   -26.0
+   barite_srch_func_ff      axi_wdata[0]   setup  cfg_clk       -14.4       4.7   -19.1
+   barite_srch_func_ff      axi_wdata[0]   hold   cfg_clk        40.0      59.2   -19.2
+   barite_srch_func_ff      axi_rdata[0]   delay  cfg_clk       345.7     355.9   -10.2
+   barite_srch_shift_ss     dfe_i[0]       setup  scan_clk     -272.9    -236.0   -36.8
+   barite_srch_shift_ss     dfe_i[0]       hold   scan_clk      329.8     366.1   -36.3
+   barite_srch_shift_ss     res_data[0]    delay  scan_clk      618.0     669.1   -51.1
+   barite_srch_shift_ss     axi_wdata[0]   setup  scan_clk      -39.3      -1.7   -37.7
+   barite_srch_shift_ss     axi_wdata[0]   hold   scan_clk       99.3     135.7   -36.4
+   barite_srch_shift_ss     axi_rdata[0]   delay  scan_clk      671.4     689.4   -18.0
+   barite_srch_shift_ss     scan_in[0]     setup  scan_clk     -263.8    -229.3   -34.5
+   barite_srch_shift_ss     scan_in[0]     hold   scan_clk      316.8     352.3   -35.6
+   barite_srch_shift_ss     scan_out[0]    delay  scan_clk      625.2     641.7   -16.4
+   barite_srch_shift_ss     scan_en        setup  scan_clk      624.4     699.9   -75.4
+   barite_srch_shift_ss     scan_en        hold   scan_clk      361.0     393.2   -32.2
+   barite_srch_shift_ff     dfe_i[0]       setup  scan_clk     -180.8    -159.9   -20.9
+   barite_srch_shift_ff     dfe_i[0]       hold   scan_clk      208.8     230.1   -21.3
+   barite_srch_shift_ff     res_data[0]    delay  scan_clk      367.1     394.8   -27.6
+   barite_srch_shift_ff     axi_wdata[0]   setup  scan_clk      -51.9     -31.0   -20.9
+   barite_srch_shift_ff     axi_wdata[0]   hold   scan_clk       78.2      99.3   -21.1
+   barite_srch_shift_ff     axi_rdata[0]   delay  scan_clk      383.8     395.9   -12.1
+   barite_srch_shift_ff     scan_in[0]     setup  scan_clk     -184.4    -163.9   -20.5
+   barite_srch_shift_ff     scan_in[0]     hold   scan_clk      220.1     241.4   -21.2
+   barite_srch_shift_ff     scan_out[0]    delay  scan_clk      363.7     375.2   -11.5
+   barite_srch_shift_ff     scan_en        setup  scan_clk      399.4     444.8   -45.4
+   barite_srch_shift_ff     scan_en        hold   scan_clk      234.0     252.6   -18.7
+   barite_srch_capture_ss   dfe_i[0]       setup  cap_clk      -169.6    -137.9   -31.7
+   barite_srch_capture_ss   dfe_i[0]       hold   cap_clk       227.3     258.4   -31.2
+   barite_srch_capture_ss   res_data[0]    delay  core_clk      565.7     614.2   -48.5
+   barite_srch_capture_ss   axi_wdata[0]   setup  scan_clk      -39.3      -1.7   -37.7
+   barite_srch_capture_ss   axi_wdata[0]   hold   scan_clk       99.3     135.7   -36.4
+   barite_srch_capture_ss   axi_rdata[0]   delay  scan_clk      671.4     689.4   -18.0
+   barite_srch_capture_ff   dfe_i[0]       setup  cap_clk      -117.9    -100.1   -17.8
+   barite_srch_capture_ff   dfe_i[0]       hold   cap_clk       145.6     163.8   -18.1
+   barite_srch_capture_ff   res_data[0]    delay  core_clk      334.4     360.4   -26.0
+   barite_srch_capture_ff   axi_wdata[0]   setup  scan_clk      -51.9     -31.0   -20.9
+   barite_srch_capture_ff   axi_wdata[0]   hold   scan_clk       78.2      99.3   -21.1
+   barite_srch_capture_ff   axi_rdata[0]   delay  scan_clk      383.8     395.9   -12.1
+
+As in the views run above, every model figure lies below the block's own,
+here by 10.2 to 75.4 ps, and the difference is largest at SS, where the
+block's 5% on-chip variation derate acts on the longest clock and data
+delays; scan_en in shift, through its buffer tree to about 17,500 scan
+enables, differs most. None of these paths passes through an SRAM. The
+integration constraints that these views wrote differ from the committed
+ones only in their reference pins, and the committed copies in
+``constraints/integration`` were renewed from them.
+
 Open items
 ----------
 
