@@ -5,10 +5,10 @@ The plan was reviewed against the requirements before the RTL was written,
 and again later for the cases below. Each row gives the failing case, its
 severity, the fix now in the plan, and the test or run that covers it with
 its result. Bench runs are named by their plusargs (``test=workload`` and so
-on), and own scripts by their make target. Results are those of rebuild1
-(runs/rebuild1.rst), whose sign-off run ran every bench run on the RTL and on
-the synthesized and final netlists (``bench``, ``gatesim``) and passed them
-all.
+on), and own scripts by their make target. Results are those of
+release-1.0 (runs/release-1.0.rst), whose record sign-off run ran every
+bench run on the RTL and on the synthesized and final netlists (``bench``,
+``gatesim``) and passed them all.
 
 First review
 ------------
@@ -99,8 +99,8 @@ First review
      - ``test=reset_core`` and ``make reset-x`` (four-state reset
        simulation), passed. ``test=reset_refs`` catches the mutant that
        leaves a reference word's clock gate closed during the core reset
-       (sign-off ``--only bench,mutants`` on this commit's bench, 30 of 30
-       caught; the last whole run, rebuild1, caught 29 of 30 without it).
+       (sign-off ``mutants`` in release-1.0, 30 of 30 and 20 of 20 in
+       control logic caught; rebuild1, without this run, caught 29 of 30).
    * - 9
      - A peak scan stalled by res_ready shares the PCS bank with the next
        pass's drain, so energies are lost.
@@ -116,9 +116,9 @@ First review
      - The tree, gates, controllers and flops are LVT, clocks route on M5 and
        above, at most one gate lies in series, and the tree is padded to the
        target last.
-     - ``make clock-report`` on the routed database: insertion at SS 407.8,
-       423.1 and 348.1 ps for core_clk, cap_clk and cfg_clk, each within 5%.
-       core_clk skew misses at 86.5 ps against 80 ps (open item)
+     - ``make clock-report`` on the ECO's database: insertion at SS 423.2,
+       420.2 and 349.3 ps for core_clk, cap_clk and cfg_clk, each within 1%;
+       skew 65.0, 15.7 and 15.2 ps at SS, within 80 ps, passed
    * - 11
      - A bank hanging from the north edge in R0 puts its clk pin at the
        closed end of a channel without cell sites, so the clock slew limit
@@ -127,19 +127,19 @@ First review
      - Banks 0 to 3 are placed MX or R180 and banks 4 to 7 R0 or MY, so every
        clk pin faces the open end of its channel.
      - ``make floorplan-check``: orientation and pin side passed. Clock
-       slew in sign-off fails at 104 ps at TT (limit 60 ps) at 121 pins, on
-       the leaves that also drive a bank's clock pin up to 90 um away, not at
-       the channels' closed ends (open item)
+       slew in sign-off ``clocks`` is at most 46.8 ps at TT (limit 60 ps) on
+       every register and macro clock pin, passed (cause and fix of the
+       earlier 104 ps in runs/clock_branches.rst)
    * - 12
      - A fixed 70 ps cfg_clk source latency does not scale with corner, so
        cfg-to-core hold reads optimistic at FF.
      - medium
      - The offset is a condition on the modem, given per corner with early
        and late values.
-     - hold at FF on cfg-to-core paths, met (the two FF hold misses lie on
-       u_pcs0's bank write data in the core domain); ``make clock-report``:
-       core-to-cfg skew 52.6 ps at SS with the 90 ps offset (73.3 ps
-       without), 23.2 ps at FF with 45 ps (56.2 ps without)
+     - hold at FF on cfg-to-core paths, met (sign-off ``slack``, every
+       mode, worst hold +5.3 ps in the core domain); ``make clock-report``:
+       core-to-cfg skew 28.6 ps at SS with the 90 ps offset (99.6 ps
+       without), 30.4 ps at FF with 45 ps (75.4 ps without)
 
 Second review
 -------------
@@ -183,8 +183,8 @@ Second review
      - The burst starts 8 functional cycles after the synchronized fall of
        scan_en.
      - ``make pulse-count`` and ``make pulse-count-netlist``, 8 of 8;
-       ``make scan-enable`` on the routed database: latest of 17,563 scan
-       enables at 1,117.5 ps against a wait of 8,013.3 ps, met
+       ``make scan-enable`` on the ECO's database: latest of 17,557 scan
+       enables at 1,090.7 ps against a wait of 8,019.8 ps, met
    * - 17
      - A reset of cap or core alone in mid-capture leaves the two sides in
        different capture states.
