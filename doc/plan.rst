@@ -468,7 +468,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit eb22503. Later RTL changes need a reason from a
-report, a review finding or a failing test, and are listed here.
+report, a review finding or a failing test, and are listed here. None has
+been made: release 1.0 carries the RTL of that commit.
 
 The final outline follows from the floorplan of that RTL. The netlist needs
 12,081 um2 of standard cells, 1,262 um2 more once every flop is a scan flop,
@@ -571,3 +572,31 @@ stay low. A fault that shows only when a neighbouring chain carries ones
 (a short between chains, for example) is therefore not seen by the
 simulation. The pin-by-pin trace of each chain before the simulation still
 checks the structure.
+
+Closure status and release 1.0
+------------------------------
+
+This commit is release 1.0 of ``barite_srch``. Its figures come from run
+``release-1.0`` (runs/release-1.0.rst): one ``make signoff`` on a clean
+clone of commit 51ecf6f with an empty build folder, and the record and
+release sign-off runs on its final database. The design, the flow and the
+checks are those of 51ecf6f.
+
+Signed off: the record run gave SIGNOFF PASS in func, shift and capture at
+SS, TT and FF, with 5% on-chip variation and the specification's
+uncertainty: setup +8.9 ps, hold +5.3 ps, clock slew 46.8 ps at TT, data
+slew 298.9 ps, the equivalence check passed (17,318 of 17,324 registers'
+next states proved, no difference in 64 random runs), DRC, LVS and routing
+clean. The release run (``--release``) gave SIGNOFF PASS with 29 checks
+passed, ``record`` among them. Every own check passed in the same
+invocation: clock report (insertion 423.2 / 420.2 / 349.3 ps against
+420 / 420 / 350 ps, skew at most 65.0 ps), SLVT share (0%), scan_en against
+the burst wait, scan shift through all 16 chains, pulse count on the RTL and
+the final netlist, the four-state reset simulation and the floorplan check.
+
+Open: the cell count (87,894 at synthesis against about 50,000 planned);
+the routed ECO's first try, which stops on a held pin without access point
+(DRT-1231) and is repeated with that net routed again; the verdict line of
+the one invocation, which was a SIGNOFF ERROR from asking for the record
+and the release in one sign-off run, so that the record run followed on its
+build; and the weaknesses that the README lists.

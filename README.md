@@ -13,40 +13,46 @@ The block is one flat macro, `barite_srch`, in ASAP7: three clock domains
 controllers, three test modes, ten SRAM macros and an L-shaped outline of
 299.7 x 199.8 um less a northeast notch of 40%.
 
-![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (trial D, make layout-units)](runs/layout.png)
+![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (release-1.0, make layout-units)](runs/layout.png)
 
-It is not signed off. The table gives each target with the figure measured
-so far and the run that made it (run records in `runs/`). Routed figures
-come from trial D (runs/trial_d.rst): the flow of commit e3e0692 from the
-placement of an earlier clean run, to GDS, with the whole sign-off run and
-the clock, SLVT and scan_en checks. Rows marked rebuild1 come from the last
-clean rebuild, at commit 71f658e (runs/rebuild1.rst). The routed picture
-with its wires is runs/routed.png (rebuild1).
+This commit is release 1.0. Its figures come from run `release-1.0`
+(runs/release-1.0.rst): one `make signoff RECORD=1 RELEASE=1` on a clean
+clone of commit 51ecf6f with an empty build folder, which built synthesis,
+placement, the clock tree, routing, GDS, the routed ECO, the hand-off views
+and every own check in one invocation, and then two sign-off runs on its
+final database: the record run (`--record`, which wrote runs/signoff.csv)
+and the release run (`--release`). The design, the flow and the checks of
+this commit are those of 51ecf6f; the later commits hold the run records,
+the renewed runs/signoff.csv and integration constraints, and a guard in
+`make signoff-run`. The release run gave SIGNOFF PASS under the release
+bars, so this release is signed off. The routed picture with its wires is
+runs/routed.png (release-1.0).
 
 | Target (SS 0.63 V 100 C unless noted) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Pass interval, back-to-back passes | at most 8,192 cycles | 8,192 | bench `test=workload` |
-| Replay latency, grant to aligned window | at most 5 cycles | 5 at every offset | bench `test=workload` |
-| Bench on the RTL, synthesized and final netlists | every run passes | passed | sign-off `bench`, `gatesim` (trial D) |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off `mutants` (trial D) |
-| Line and branch coverage | 90% | passed | sign-off `coverage` (trial D), in CI |
-| Register equivalence, RTL to layout | every register | passed (6 of 53,299 compare points on random cycles) | sign-off `rtl` (trial D) |
-| Cells | about 50,000 | 87,894 at synthesis (LANES 16, the smallest accepted), 93,132 placed | sign-off figures (trial D) |
-| Utilization of the L | 53% at the floorplan | 51.7% (outline rounded up to whole rows) | doc/plan.rst, RTL freeze; `make floorplan-check` (rebuild1) |
-| Setup, every mode, SS and FF | slack at least 0 | +10.9 ps (func SS, cfg to core) | sign-off `slack` (trial D) |
-| Hold, every mode, SS, TT and FF | slack at least 0 | met in func and capture (+0.7 ps at FF); -33.3 ps in shift at 26 DFE inputs | sign-off `slack` (trial D) |
-| Insertion delay, core_clk / cap_clk / cfg_clk | 420 / 420 / 350 ps, within 5% | 422.4 / 443.7 / 349.9 ps routed (cap_clk misses) | `make clock-report` (trial D) |
-| Skew, core_clk / cap_clk / cfg_clk | 80 ps | 62.2 / 16.7 / 14.4 ps routed | `make clock-report` (trial D) |
-| Skew, core to cfg sinks, with the cfg_clk offset | 80 ps | 29.1 ps routed (102.4 ps without the offset) | `make clock-report` (trial D) |
-| Clock and data slew | Liberty and the specification's limits | clock slew 47.3 ps at TT; data slew within 320 ps | sign-off `clocks`, `electrical` (trial D) |
-| Detailed route | no violation | 0 | sign-off `routing` (trial D) |
-| DRC and LVS | kit deck clean, pins on their nets | passed | sign-off `drc`, `lvs` (trial D) |
-| Scan shift through all 16 chains | every chain | 16 of 16 on the final netlist | `make scan-shift` (rebuild1) |
-| Root pulses in func, shift and capture | as the test protocol states | 8 of 8 on the RTL and on the final netlist | `make pulse-count`, `make pulse-count-netlist` (rebuild1) |
-| scan_en to every scan enable | within the 8-cycle burst wait | 1,073.5 ps against 8,019.4 ps | `make scan-enable` (trial D) |
-| SLVT share | at most 32% of cells | 0% of 93,006 (LVT only) | `make vt-share` (trial D) |
-| Static IR drop, 3 mW per 256x128 bank and 2 mW per 256x64 bank | 3% per rail | 1.23% (8.6 mV) at 89.0 mW | sign-off `power`, `ir` (trial D) |
-| Sign-off, all modes and corners | SIGNOFF PASS | SIGNOFF FAIL: open `slack` (shift hold); `clocks`, `electrical` and `rtl` passed and failed only on their old pending rows; `record` against rebuild1's figures | trial D |
+| Pass interval, back-to-back passes | at most 8,192 cycles | 8,192 | sign-off `goals`, bench `test=workload` (release-1.0) |
+| Replay latency, grant to aligned window | at most 5 cycles | 5 at every offset | sign-off `goals`, bench `test=workload` (release-1.0) |
+| Bench on the RTL, synthesized and final netlists | every run passes | 12 runs on each, passed | sign-off `bench`, `gatesim` (release-1.0) |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off `mutants` (release-1.0) |
+| Line and branch coverage | 90% | 99.7% lines, 99.6% branches | sign-off `coverage` (release-1.0) |
+| Register equivalence, RTL to layout | every register | passed: 17,318 of 17,324 next states proved, 0 differences in 64 random runs | sign-off `rtl` (release-1.0) |
+| Cells | about 50,000 | 87,894 at synthesis (LANES 16, the smallest accepted), 93,122 in the final database | sign-off `size`, `make vt-share` (release-1.0) |
+| Utilization of the L | 53% at the floorplan | 51.6% (outline rounded up to whole rows) | `make floorplan-check` (release-1.0) |
+| Setup, every mode, SS and FF | slack at least 0 | +8.9 ps (func SS, cfg to core) | sign-off `slack` (release-1.0) |
+| Hold, every mode, SS, TT and FF | slack at least 0 | +5.3 ps (FF, a scan hop in u_snap) | sign-off `slack` (release-1.0) |
+| Insertion delay, core_clk / cap_clk / cfg_clk | 420 / 420 / 350 ps, within 5% | 423.2 / 420.2 / 349.3 ps | `make clock-report` (release-1.0) |
+| Skew, core_clk / cap_clk / cfg_clk, SS (FF) | 80 ps | 65.0 (53.7) / 15.7 (12.9) / 15.2 (17.0) ps | `make clock-report` (release-1.0) |
+| Skew, core to cfg sinks, with the cfg_clk offset, SS (FF) | 80 ps | 28.6 (30.4) ps; 99.6 (75.4) ps without the offset | `make clock-report` (release-1.0) |
+| Clock and data slew | 60 ps clock at TT, 320 ps data | 46.8 ps clock at TT; 298.9 ps data at FF | sign-off `clocks`, `electrical` (release-1.0) |
+| Detailed route | no violation | 0 | sign-off `routing` (release-1.0) |
+| DRC and LVS | kit deck clean, pins on their nets | passed | sign-off `drc`, `lvs` (release-1.0) |
+| Scan shift through all 16 chains | every chain | 16 of 16 on the final netlist | `make scan-shift` (release-1.0) |
+| Root pulses in func, shift and capture | as the test protocol states | 8 of 8 on the RTL and on the final netlist | `make pulse-count`, `make pulse-count-netlist` (release-1.0) |
+| Four-state reset | no unknown control output after reset | passed | `make reset-x` (release-1.0) |
+| scan_en to every scan enable | within the 8-cycle burst wait | 1,090.7 ps against 8,019.8 ps | `make scan-enable` (release-1.0) |
+| SLVT share | at most 32% of cells | 0% of 93,122 (LVT only) | `make vt-share` (release-1.0) |
+| Static IR drop, 3 mW per 256x128 bank and 2 mW per 256x64 bank | 3% per rail | 1.25% VDD (8.8 mV), 0.96% VSS at 89.0 mW | sign-off `power`, `ir` (release-1.0) |
+| Sign-off, all modes and corners | SIGNOFF PASS | record run: SIGNOFF PASS (28 passed); release run (`--release`): SIGNOFF PASS (29 passed, `record` against the record run) | release-1.0 |
 
 ## Use
 
@@ -87,38 +93,33 @@ doc/integration.rst.
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure and cause, from trial D
-(runs/trial_d.rst).
+Nothing stands in `signoff/pending`. What is open or weak, from release-1.0:
 
 - The design has 87,894 cells at synthesis at 16 lanes, against about 50,000
   planned: a lane synthesizes to about 1,335 cells, not the 420 of the first
   estimate (runs/first_synthesis.rst).
-- Sign-off gives SIGNOFF FAIL with one open check, `slack`: hold misses by
-  33.3 ps at SS in shift, at 26 DFE inputs captured by u_front. The flow's
-  constraints budget these inputs against their functional clocks only, so
-  repair never sees their shift budget against scan_clk; in shift the
-  capture tree also reaches u_front 137 ps after the core reference register.
-  The shift budgets are now in the flow's constraints (constraints/flow.sdc),
-  not yet routed. Func and capture meet hold, with +0.7 ps at FF on a scan
-  hop.
-- Own check missed: cap_clk insertion is 443.7 ps at SS against 420 ps
-  within 5% (`clock_insertion_cap`). Its target at the tree is lowered from
-  457 to 435 ps, from the shortfall that trial D measured; not yet routed.
-- The record check fails against rebuild1's figures in runs/signoff.csv:
-  setup fell from +51.9 to +10.9 ps, hold moved to the shift misses, and the
-  wire is 47,000 um shorter. The figures are renewed only by a clean run.
-- Trial D is not a clean rebuild: it took its placement from an earlier
-  clean run whose placement inputs were the same. No clean `make signoff`
-  has run since rebuild1, and release 1.0 has not been made.
-- The routed ECO (`make eco`) now routes only the nets whose pins changed
-  and holds every other wire (flow/eco_route.tcl, runs/eco.rst). On trial D
-  it changed 16 nets, held 93,651 wires and routed clean in 69 minutes at 4
-  threads. The sign-off run, the views and the own checks still read the gds
-  stage's database, not the ECO's.
-- `make views` builds all six Liberty models, the shift ones included
-  (runs/views.rst, on rebuild1's database); it has not run on trial D.
+- The sign-off part of the `make signoff` of release-1.0 stopped at once
+  with SIGNOFF ERROR, because `RECORD=1 RELEASE=1` asked the sign-off
+  command to write runs/signoff.csv and compare with it in one run. The
+  record run is the command that `make signoff RECORD=1` runs, and it ran
+  on the untouched build afterwards; `make signoff-run` now refuses the two
+  settings together. So the one invocation built and checked everything,
+  but its own verdict line was the error, not the PASS.
+- The routed ECO's first try stops on every run of this placement with
+  DRT-1231 at u_regs/pass_start1[8]/SE, a pin of a held scan enable net that
+  no edit touches; the second try routes that net again and is clean
+  (runs/eco.rst). Why detailed routing finds no access point there is not
+  known, and the stop costs about 25 minutes a run.
+- The closure stages' input hash includes the checkout's path, so a build
+  copied to another clone is rebuilt from the clock tree on.
 - The scan shift simulation runs in four parts; within a part the other
   chains' scan inputs stay low, so a fault between chains that shows only
   with ones on a neighbour is not seen (doc/plan.rst, Verification).
+- The SRAM views are typical only: every figure on a path or supply that
+  crosses an SRAM is an estimate, and the SRAMs have no layout in the GDS.
+- Without the cfg_clk offset that the integration notes ask of the modem,
+  core-to-cfg skew is 99.6 ps at SS; timing is met over the whole offset
+  range.
 - In a clone outside the project's workspace, sign-off's `lock` check has
-  nothing to compare and reads N/A; in the workspace it passes.
+  nothing to compare and reads N/A; the release runs were made where the
+  locked limits are present, and `lock` passed.
