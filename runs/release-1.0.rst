@@ -1,5 +1,5 @@
 Release 1.0: one clean make signoff, the record run and the release run
-======================================================================
+=======================================================================
 
 Run ``release-1.0``: ``make signoff RECORD=1 RELEASE=1`` on a fresh clone of
 commit 51ecf6f, with an empty build folder and an empty stamp set, in one
