@@ -53,10 +53,12 @@ orfs_in = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile 
 
 CLOSURE_ORFS = $(call orfs_in,$(CLOSURE_BUILD))
 
-# Same stamps as the placement stages: the hash of the inputs decides.
+# Same stamps as the placement stages: the hash of the inputs decides. The
+# hooks are hashed without the checkout's path, so that a build copied to
+# another checkout of the same files is taken as it is.
 define closure_stage
 	@mkdir -p $(CLOSURE_STAMPS) $(CLOSURE_LOGS)
-	@hash=$$( { cat $(2); echo '$(FLOW_DONT_USE) $(CLOSURE_HOOKS)'; } | sha256sum | cut -d' ' -f1 ); \
+	@hash=$$( { cat $(2); echo '$(subst $(FLOW_ROOT),.,$(FLOW_DONT_USE) $(CLOSURE_HOOKS))'; } | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$hash" = "$$(cat $(CLOSURE_STAMPS)/$(1) 2>/dev/null)" ]; then \
 		echo "$(1): inputs unchanged"; \
 	else \
