@@ -15,12 +15,12 @@ if [ "$threads" -lt 10 ]; then
 fi
 function_threads=$((threads > flow_threads ? threads - flow_threads : 1))
 
-# With ten threads or more the scan shift simulation runs in four parts beside
-# both placed checks. Below that it takes one thread, and the early sign-off
-# run follows the floorplan checks with the rest.
-scan_parts=$((threads >= 10 ? 4 : 1))
+# The scan shift simulation takes one thread. With ten threads or more it
+# runs beside both placed checks. Below that the early sign-off run follows
+# the floorplan checks with the rest.
+scan_beside=$((threads >= 10))
 early_threads=$((threads > 1 ? threads - 1 : 1))
-[ "$scan_parts" -eq 1 ] || early_threads=$((threads - scan_parts - 2))
+[ "$scan_beside" -eq 0 ] || early_threads=$((threads - 3))
 
 step() {
   local name=$1
@@ -82,10 +82,9 @@ flow_group() {
     return
   fi
 
-  step scan_shift make scan-shift NETLIST=build/flow/placed.odb NETLIST_BUILD=build/tb/netlist \
-    SCAN_PARTS="$scan_parts" &
+  step scan_shift make scan-shift NETLIST=build/flow/placed.odb NETLIST_BUILD=build/tb/netlist &
   local scan=$!
-  if [ "$scan_parts" -gt 1 ]; then
+  if [ "$scan_beside" -eq 1 ]; then
     step floorplan_check make -j 2 --output-sync -o place check-floorplan FLOW_THREADS=1 &
     local floorplan=$!
     step signoff_early make ci-early CORES="$early_threads"
@@ -98,7 +97,7 @@ flow_group() {
 }
 
 rm -f build/ci/*.verdict
-echo "threads: $threads (flow $flow_threads, function sign-off $function_threads, early sign-off $early_threads, scan shift $scan_parts)"
+echo "threads: $threads (flow $flow_threads, function sign-off $function_threads, early sign-off $early_threads, scan shift 1)"
 start=$SECONDS
 function_group &
 flow_group &

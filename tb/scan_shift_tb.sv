@@ -78,26 +78,58 @@ module scan_shift_tb;
 
   // shift
   int          longest;
+  int          margin;
   int          cycles;
-  int          seed;
-  logic [15:0] selected;
+  int unsigned seed;
+  logic [31:0] stream [CHAINS];
   logic [15:0] sent [];
   logic [15:0] seen [];
+
+  // murmur3 finalizer
+  function automatic logic [31:0] scramble(logic [31:0] value);
+    value = value ^ (value >> 16);
+    value = value * 32'h85ebca6b;
+    value = value ^ (value >> 13);
+    value = value * 32'hc2b2ae35;
+    return value ^ (value >> 16);
+  endfunction
+
+  // xorshift32
+  function automatic logic [31:0] advance(logic [31:0] value);
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    return value ^ (value << 5);
+  endfunction
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    // +chains=MASK shifts those chains alone and holds the other scan inputs low
-    if (!$value$plusargs("chains=%h", selected))
-      selected = '1;
-    void'($urandom(seed));
+    if (!$value$plusargs("margin=%d", margin))
+      margin = 64;
+
+    // Below 32 bits a flop stuck at one value is too likely to go unseen,
+    // and a margin below zero would leave bits of the longest chain unchecked.
+    if (margin < 32) begin
+      $display("scan shift: margin %0d refused, 32 cycles at least", margin);
+      $finish;
+    end
+
+    // One stream a chain, started from the seed and the chain's index. An
+    // xorshift state of zero stays zero, so a zero start is moved to one.
+    for (int k = 0; k < CHAINS; k++) begin
+      stream[k] = scramble(scramble(seed) ^ (32'(k + 1) * 32'h9e3779b9));
+      if (stream[k] == '0)
+        stream[k] = 32'h1;
+    end
+
     longest = 0;
     for (int k = 0; k < CHAINS; k++)
-      if (selected[k] && chain_length(k) > longest)
+      if (chain_length(k) > longest)
         longest = chain_length(k);
-    cycles = longest + 256;
+    cycles = longest + margin;
     sent = new[cycles];
     seen = new[cycles];
+    $display("scan shift: seed %0d, %0d chains at once, %0d cycles", seed, CHAINS, cycles);
 
     // test protocol: resets released in func, then test_mode and scan_en
     // with scan_clk low and the functional clocks running
@@ -114,7 +146,10 @@ module scan_shift_tb;
     for (int t = 0; t < cycles; t++) begin
       #(SCAN_PERIOD / 4);
       seen[t] = scan_out;
-      scan_in = 16'($urandom) & selected;
+      for (int k = 0; k < CHAINS; k++) begin
+        stream[k] = advance(stream[k]);
+        scan_in[k] = stream[k][31];
+      end
       sent[t] = scan_in;
       #(SCAN_PERIOD / 4);
       scan_clk = 1'b1;
@@ -135,8 +170,6 @@ module scan_shift_tb;
       int length = chain_length(k);
       int wrong = 0;
       int first = -1;
-      if (!selected[k])
-        continue;
       if (length == 0) begin
         best_match(k, found);
         $display("chain %2d FAIL, not traced%s", k, found);
@@ -144,7 +177,7 @@ module scan_shift_tb;
         continue;
       end
       for (int t = length; t < cycles; t++)
-        if (!follows(k, t, length, chain_invert(k))) begin
+        if (!follows(k, k, t, length, chain_invert(k))) begin
           wrong++;
           if (first < 0)
             first = t;
@@ -162,30 +195,38 @@ module scan_shift_tb;
     $display("scan shift: %0d passed, %0d failed", passed, failed);
   endtask
 
-  function automatic bit follows(int k, int t, int length, bit invert);
+  // scan_out[k] in cycle t against scan_in[source] in cycle t - length
+  function automatic bit follows(int k, int source, int t, int length, bit invert);
     logic [15:0] out_word;
     logic [15:0] in_word;
     out_word = seen[t];
     in_word = sent[t - length];
-    return out_word[k] === (in_word[k] ^ invert);
+    return out_word[k] === (in_word[source] ^ invert);
   endfunction
 
-  // the length and polarity that the output does follow, if any
+  // the scan input, length and polarity that the output does follow, if any
   task automatic best_match(input int k, output string found);
+    int  source;
     int  lag;
     int  invert;
     bit  match;
     found = "";
-    for (lag = 1; lag < cycles - 16; lag++)
-      for (invert = 0; invert < 2; invert++) begin
-        match = 1'b1;
-        for (int t = lag; t < cycles && match; t++)
-          match = follows(k, t, lag, invert[0]);
-        if (match) begin
-          found = $sformatf("; output follows length %0d invert %0d", lag, invert);
-          return;
+    for (int offset = 0; offset < CHAINS; offset++) begin
+      source = (k + offset) % CHAINS;
+      for (lag = 1; lag < cycles - 16; lag++)
+        for (invert = 0; invert < 2; invert++) begin
+          match = 1'b1;
+          for (int t = lag; t < cycles && match; t++)
+            match = follows(k, source, t, lag, invert[0]);
+          if (match) begin
+            if (source == k)
+              found = $sformatf("; output follows length %0d invert %0d", lag, invert);
+            else
+              found = $sformatf("; output follows scan_in[%0d] length %0d invert %0d", source, lag, invert);
+            return;
+          end
         end
-      end
+    end
   endtask
 
 endmodule

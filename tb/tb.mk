@@ -21,7 +21,8 @@ BENCH_RUNS := \
   test=reset_refs \
   test=scan_modes
 
-.PHONY: bench bench-build pulse-count reset-x scan-shift scan-shift-fail pulse-count-netlist pulse-count-netlist-fail
+.PHONY: bench bench-build pulse-count reset-x scan-shift scan-shift-fail scan-shift-fail-broken scan-shift-fail-bridged \
+  pulse-count-netlist pulse-count-netlist-fail
 
 $(BENCH_DIR)/vsim: $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)
@@ -64,19 +65,25 @@ pulse-count-netlist-fail:
 	if [ $$status -eq 0 ]; then echo "pulse count passed scan_en moved in the high phase"; exit 1; fi
 	grep -q 'PULSE FAIL mode capture' $(NETLIST_BUILD)/pulse_count_case/check.log
 
-# chain k is shifted in part k mod SCAN_PARTS, the parts side by side
-SCAN_PARTS ?= 4
+# every chain at once, each scan input from its own stream of SCAN_SEED, for
+# the longest chain plus SCAN_MARGIN cycles
+SCAN_SEED ?= 1
+SCAN_MARGIN ?= 64
+SCAN_PLUSARGS = +seed=$(SCAN_SEED) +margin=$(SCAN_MARGIN)
 
 scan-shift:
-	bash scripts/scan_shift.sh --parts $(SCAN_PARTS) $(NETLIST) $(NETLIST_BUILD)/scan_shift
+	bash scripts/scan_shift.sh $(NETLIST) $(NETLIST_BUILD)/scan_shift $(SCAN_PLUSARGS)
 
-# The check must fail on a copy of the netlist with chain 3 forked by a moved
-# scan input and a scan enable of chain 9 tied low: chain 3 in the trace and
-# chains 3 and 9 in the simulation, every other chain passing.
-scan-shift-fail:
+# Both cases must fail, side by side with make -j 2.
+scan-shift-fail: scan-shift-fail-broken scan-shift-fail-bridged
+
+# A copy of the netlist with chain 3 forked by a moved scan input and a scan
+# enable of chain 9 tied low: chain 3 in the trace and chains 3 and 9 in the
+# simulation, every other chain passing.
+scan-shift-fail-broken:
 	@mkdir -p $(NETLIST_BUILD)/scan_shift_case
-	@status=0; bash scripts/scan_shift.sh --edit tests/cases/broken_scan.py --parts $(SCAN_PARTS) $(NETLIST) \
-		$(NETLIST_BUILD)/scan_shift_case > $(NETLIST_BUILD)/scan_shift_case/check.log || status=$$?; \
+	@status=0; bash scripts/scan_shift.sh --edit tests/cases/broken_scan.py $(NETLIST) \
+		$(NETLIST_BUILD)/scan_shift_case $(SCAN_PLUSARGS) > $(NETLIST_BUILD)/scan_shift_case/check.log || status=$$?; \
 	cat $(NETLIST_BUILD)/scan_shift_case/check.log; \
 	if [ $$status -eq 0 ]; then echo "scan shift passed a broken netlist"; exit 1; fi
 	grep -q '^FAIL chain  3 .*forks at net' $(NETLIST_BUILD)/scan_shift_case/check.log
@@ -84,6 +91,21 @@ scan-shift-fail:
 	grep -q '^chain  3 FAIL, not traced' $(NETLIST_BUILD)/scan_shift_case/check.log
 	grep -q '^chain  9 length .* FAIL' $(NETLIST_BUILD)/scan_shift_case/check.log
 	grep -q '^scan shift: 14 passed, 2 failed$$' $(NETLIST_BUILD)/scan_shift_case/check.log
+
+# A copy whose chain 4 takes chain 5's ones at its first flop, as a bridge
+# that pulls high would. The trace sees every chain whole, and with chain 5
+# held low chain 4 shifts correctly, so only chain 4 under all chains at once
+# may fail.
+scan-shift-fail-bridged:
+	@mkdir -p $(NETLIST_BUILD)/scan_shift_bridged
+	@status=0; bash scripts/scan_shift.sh --edit tests/cases/bridged_scan.py $(NETLIST) \
+		$(NETLIST_BUILD)/scan_shift_bridged $(SCAN_PLUSARGS) > $(NETLIST_BUILD)/scan_shift_bridged/check.log || status=$$?; \
+	cat $(NETLIST_BUILD)/scan_shift_bridged/check.log; \
+	if [ $$status -eq 0 ]; then echo "scan shift passed a bridged netlist"; exit 1; fi
+	! grep -q '^FAIL' $(NETLIST_BUILD)/scan_shift_bridged/check.log
+	grep -q '^chain  4 .* inverters' $(NETLIST_BUILD)/scan_shift_bridged/check.log
+	grep -q '^chain  4 length .* FAIL' $(NETLIST_BUILD)/scan_shift_bridged/check.log
+	grep -q '^scan shift: 15 passed, 1 failed$$' $(NETLIST_BUILD)/scan_shift_bridged/check.log
 
 reset-x:
 	bash scripts/reset_x.sh
