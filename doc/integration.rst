@@ -330,9 +330,10 @@ the latest of 17,557 scan enables switched 1,090.7 ps after the pin, against
 The 16 chains run from scan_in[k] to scan_out[k]. Each lies within one clock
 domain: 13 chains of 1,178 to 1,183 flops on core_clk, 2 of 816 to 820 on
 cap_clk and 1 of 330 on cfg_clk (``make floorplan-check``, release 1.0).
-``make scan-shift`` shifted random data through all 16 on the final
-netlist of release 1.0. Scan
-flops of this kit have an inverting output, so a chain may invert its data.
+``make scan-shift`` shifted independent random data through all 16 chains
+at once on the final netlist of release 1.0, and every chain's output
+followed its traced length and polarity. Scan flops of this kit have an
+inverting output, so a chain may invert its data.
 Reset synchronizers and controller state are not scanned.
 
 Pulse-count simulation

@@ -565,13 +565,26 @@ counts root pulses of both clock controllers and the cfg mux in every mode
 ``make reset-x`` runs the whole block in Icarus with four-state values and
 fails when a control output is unknown after reset.
 
-``make scan-shift`` shifts random data through all 16 chains of a netlist
-and compares every bit at scan_out. It runs as four simulations side by
-side, each shifting four chains while the scan inputs of the other twelve
-stay low. A fault that shows only when a neighbouring chain carries ones
-(a short between chains, for example) is therefore not seen by the
-simulation. The pin-by-pin trace of each chain before the simulation still
-checks the structure.
+``make scan-shift`` traces the 16 chains of a netlist pin by pin and then
+shifts random data through all of them at once in Icarus, comparing every
+bit at scan_out with what the traced length and inversions of its chain
+predict. Each scan input takes its own pseudo-random stream, started from
+the seed and the chain's index, so a chain that loads its neighbour's data
+or a short between two chains shows at scan_out. The seed (``SCAN_SEED``,
+1 by default) is printed with the verdict. The run shifts for the longest
+traced chain plus 64 cycles (``SCAN_MARGIN``, refused below 32), so every
+flop of every chain carries at least 64 checked bits. On the release-1.0
+final netlist it compiled in 14 s and shifted 1,247 cycles in 285 s on one
+thread, where the four simulations of one part each that it replaces took
+156 s side by side on four threads.
+
+``make -j 2 scan-shift-fail`` runs the check on two bad copies of the
+netlist, which must both fail. In the first, a moved scan input forks
+chain 3 and a scan enable of chain 9 is tied low. In the second, the first
+flop of chain 4 loads the OR of its own scan input and that of chain 5.
+The trace finds every chain of that copy whole, and chain 4 shifts
+correctly while chain 5's input stays low, so only the shift of all chains
+at once can fail it.
 
 Closure status and release 1.0
 ------------------------------
