@@ -133,7 +133,8 @@ registers see each clock as late as the block's port registers do.
 
 Measured insertion is the mean clock arrival at the registers of each
 domain, from the pin, with the routed parasitics (``make clock-report`` at
-SS and FF, sign-off mean arrival at TT):
+SS and FF, and its measurement repeated with the kit's typical libraries at
+TT):
 
 .. list-table::
    :header-rows: 1
@@ -147,19 +148,19 @@ SS and FF, sign-off mean arrival at TT):
    * - core_clk
      - 420 ps
      - 423.2 ps
-     - 315.6 ps
+     - 315.8 ps
      - 255.9 ps
      - 65.0 ps (53.7 ps)
    * - cap_clk
      - 420 ps
      - 420.2 ps
-     - 307.8 ps
+     - 309.5 ps
      - 246.1 ps
      - 15.7 ps (12.9 ps)
    * - cfg_clk
      - 350 ps
      - 349.3 ps
-     - not reported
+     - 259.6 ps
      - 207.7 ps
      - 15.2 ps (17.0 ps)
 
@@ -169,15 +170,19 @@ closer to the mean: within 12.6 ps on core_clk, 3.3 ps on cap_clk and
 7.8 ps on cfg_clk at SS (sign-off ``clocks``). Clock slew is at most
 46.8 ps at TT on every register clock pin (limit 60 ps).
 
+cfg_clk offset
+~~~~~~~~~~~~~~
+
 cfg_clk is timed with core_clk as a synchronous pair, and every cfg_clk
-rising edge must coincide with a core_clk rising edge at the pins. Because
-the block's cfg tree is built 70 ps shorter than its core tree (the
-difference of the insertion targets), core and cfg sinks land together only
-when the modem delivers cfg_clk later than core_clk by about that
-difference. This offset is a condition on the modem. The
-constraints (``constraints/cfg_offset.sdc``) time every path between the two
-clocks over an offset from 0 ps to the late value of each corner, so hold
-is checked in both directions at both ends of the range:
+rising edge must coincide with a core_clk rising edge at the pins. The
+block's cfg tree is built shorter than its core tree (insertion targets of
+420 ps and 350 ps at SS), so core and cfg sinks land together only when the
+modem delivers cfg_clk later than core_clk by about the difference of the
+two insertions. This offset is a condition on the modem. The constraints
+(``constraints/cfg_offset.sdc``) give it as a source latency of cfg_clk,
+early 0 ps and late a value for each corner, and time every path between
+the two clocks over that whole range, so hold is checked in both directions
+at both ends of it:
 
 .. list-table::
    :header-rows: 1
@@ -190,16 +195,106 @@ is checked in both directions at both ends of the range:
      - 99.6 ps, 28.6 ps
    * - TT
      - 0 to 65 ps
-     - not reported
+     - 82.5 ps, 18.1 ps
    * - FF 0.77 V 25 C
      - 0 to 45 ps
      - 75.4 ps, 30.4 ps
 
 At an offset of 0 ps the core-to-cfg skew is 99.6 ps at SS, above the
-80 ps skew limit, which ``make clock-report`` judges at the late value;
-setup and hold of every core-to-cfg path are met over the whole range
+80 ps skew limit, which ``make clock-report`` judges at the late value.
+Setup and hold of every core-to-cfg path are met over the whole range
 (sign-off ``slack``). An offset outside this range is not covered by the
-sign-off.
+sign-off. The TT skew comes from the clock report's measurement repeated
+with the typical libraries, since ``make clock-report`` covers SS and FF
+only.
+
+The late value must bound the offset that lands core and cfg sinks together
+at its corner. With nominal trees that offset is the difference of the built
+mean insertions. Under 5% OCV the core tree can run 5% long while the cfg
+tree runs 5% short, which adds 5% of the sum of the two insertions. The
+bound is therefore 1.05 times the core insertion less 0.95 times the cfg
+insertion, from the release 1.0 insertions above taken to 0.01 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core_clk insertion
+     - cfg_clk insertion
+     - Difference
+     - OCV spread
+     - Bound
+     - Late value in the constraints
+   * - SS
+     - 423.19 ps
+     - 349.27 ps
+     - 73.92 ps
+     - 38.62 ps
+     - 112.54 ps
+     - 90 ps
+   * - TT
+     - 315.83 ps
+     - 259.56 ps
+     - 56.27 ps
+     - 28.77 ps
+     - 85.04 ps
+     - 65 ps
+   * - FF
+     - 255.93 ps
+     - 207.71 ps
+     - 48.22 ps
+     - 23.18 ps
+     - 71.40 ps
+     - 45 ps
+
+None of the late values in the constraints follows from the built trees,
+and each lies below its bound. The 90 ps at SS covers the difference with
+16 ps to spare, less than half of the OCV spread. The TT and FF values stand
+at 0.72 and 0.50 of the SS value, while the built trees give 0.76 and 0.65
+for the difference. At FF, 45 ps is below even the difference itself, so a
+modem that lands the sinks together there with nominal trees delivers an
+offset outside the timed range. The 429 register pairs that exchange data
+agree: their mean difference is 73.8 ps at SS, 57.8 ps at TT and 51.0 ps at
+FF. Rounded up to the whole picosecond, the bounds are 113 ps at SS, 86 ps
+at TT and 72 ps at FF.
+
+Three kinds of path lose exactly what the late value gains: cfg-to-core
+setup, which launches at it, core-to-cfg hold, which captures at it, and
+the AXI4-Lite port paths, whose budgets count from a cfg_clk register. The
+worst between the two clocks on release 1.0, at the value in the
+constraints (sign-off ``slack``) and at the rounded bound (the sign-off's
+func sessions timed again with only the late value changed, not a sign-off
+run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - Path
+     - At the constraints' value
+     - At the bound
+   * - cfg-to-core setup
+     - SS
+     - ``u_regs/cmd_code[1]`` to ``u_sched/ref_data[18]``
+     - +8.9 ps at 90 ps
+     - -14.1 ps at 113 ps
+   * - core-to-cfg hold
+     - TT
+     - ``u_sched/ack_data[7]`` to ``u_regs/axi_rdata[7]``
+     - +28.4 ps at 65 ps
+     - +7.4 ps at 86 ps
+   * - core-to-cfg hold
+     - FF
+     - ``u_sched/ack_data[7]`` to ``u_regs/axi_rdata[7]``
+     - +28.9 ps at 45 ps
+     - +1.9 ps at 72 ps
+
+The AXI4-Lite port paths keep at least 19.1 ps at the bounds (output hold
+at FF, +46.1 ps at 45 ps). The block is therefore signed off for the
+offsets in the constraints and no wider. Note that sign-off already derates
+both trees by 5% on every path between the two clocks, so a late value that
+also carries the OCV spread counts that variation twice on these paths.
 
 Port budgets
 ------------
