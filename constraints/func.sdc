@@ -15,9 +15,8 @@ create_clock -name cfg_clk -period 2000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 60 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 10 [get_clocks cfg_clk]
 
-# The modem delivers cfg_clk after core_clk by about the difference of the
-# built insertions (73.9 ps at SS, 56.3 ps at TT, 48.2 ps at FF), which the
-# targets alone put at 70 ps at SS. The range starts at zero, so cfg-to-core
+# The modem delivers cfg_clk after core_clk by the difference of the
+# insertions, within a tolerance. The range starts at zero, so cfg-to-core
 # hold is timed without offset and core-to-cfg hold at the late value.
 source constraints/cfg_offset.sdc
 set_clock_latency -source -early 0 [get_clocks cfg_clk]

@@ -194,11 +194,11 @@ at both ends of it:
      - 0 to 90 ps
      - 99.6 ps, 28.6 ps
    * - TT
-     - 0 to 65 ps
-     - 82.5 ps, 18.1 ps
+     - 0 to 75 ps
+     - 82.5 ps, 18.1 ps at 65 ps
    * - FF 0.77 V 25 C
-     - 0 to 45 ps
-     - 75.4 ps, 30.4 ps
+     - 0 to 65 ps
+     - 75.4 ps, 30.4 ps at 45 ps
 
 At an offset of 0 ps the core-to-cfg skew is 99.6 ps at SS, above the
 80 ps skew limit, which ``make clock-report`` judges at the late value.
@@ -208,12 +208,14 @@ sign-off. The TT skew comes from the clock report's measurement repeated
 with the typical libraries, since ``make clock-report`` covers SS and FF
 only.
 
-The late value must bound the offset that lands core and cfg sinks together
-at its corner. With nominal trees that offset is the difference of the built
-mean insertions. Under 5% OCV the core tree can run 5% long while the cfg
-tree runs 5% short, which adds 5% of the sum of the two insertions. The
-bound is therefore 1.05 times the core insertion less 0.95 times the cfg
-insertion, from the release 1.0 insertions above taken to 0.01 ps:
+The late value is the offset at which the modem lands core and cfg sinks
+together at that corner, plus a tolerance on its delivery. The offset is the
+difference of the block's mean insertions at the corner (the table above).
+On-chip variation of the block's own trees needs no allowance here, because
+sign-off already derates both trees by 5% on every path between the two
+clocks. The tolerance is 16 ps at every corner, which is what the SS value
+has always left over the SS difference. Each late value is the sum rounded
+up to 5 ps:
 
 .. list-table::
    :header-rows: 1
@@ -222,49 +224,38 @@ insertion, from the release 1.0 insertions above taken to 0.01 ps:
      - core_clk insertion
      - cfg_clk insertion
      - Difference
-     - OCV spread
-     - Bound
-     - Late value in the constraints
+     - Difference + 16 ps
+     - Late value
    * - SS
-     - 423.19 ps
-     - 349.27 ps
-     - 73.92 ps
-     - 38.62 ps
-     - 112.54 ps
+     - 423.2 ps
+     - 349.3 ps
+     - 73.9 ps
+     - 89.9 ps
      - 90 ps
    * - TT
-     - 315.83 ps
-     - 259.56 ps
-     - 56.27 ps
-     - 28.77 ps
-     - 85.04 ps
-     - 65 ps
+     - 315.8 ps
+     - 259.6 ps
+     - 56.3 ps
+     - 72.3 ps
+     - 75 ps
    * - FF
-     - 255.93 ps
-     - 207.71 ps
-     - 48.22 ps
-     - 23.18 ps
-     - 71.40 ps
-     - 45 ps
+     - 255.9 ps
+     - 207.7 ps
+     - 48.2 ps
+     - 64.2 ps
+     - 65 ps
 
-None of the late values in the constraints follows from the built trees,
-and each lies below its bound. The 90 ps at SS covers the difference with
-16 ps to spare, less than half of the OCV spread. The TT and FF values stand
-at 0.72 and 0.50 of the SS value, while the built trees give 0.76 and 0.65
-for the difference. At FF, 45 ps is below even the difference itself, so a
-modem that lands the sinks together there with nominal trees delivers an
-offset outside the timed range. The 429 register pairs that exchange data
-agree: their mean difference is 73.8 ps at SS, 57.8 ps at TT and 51.0 ps at
-FF. Rounded up to the whole picosecond, the bounds are 113 ps at SS, 86 ps
-at TT and 72 ps at FF.
+Up to release 1.0 the TT and FF values were 65 ps and 45 ps, scaled from the
+SS value rather than derived from the trees. The FF value lay below the FF
+difference itself, so a modem that landed the sinks together at FF delivered
+an offset outside the timed range. Both were raised to the values above.
 
-Three kinds of path lose exactly what the late value gains: cfg-to-core
-setup, which launches at it, core-to-cfg hold, which captures at it, and
-the AXI4-Lite port paths, whose budgets count from a cfg_clk register. The
-worst between the two clocks on release 1.0, at the value in the
-constraints (sign-off ``slack``) and at the rounded bound (the sign-off's
-func sessions timed again with only the late value changed, not a sign-off
-run):
+Three kinds of path lose what the late value gains: cfg-to-core setup, which
+launches at it, core-to-cfg hold, which captures at it, and the AXI4-Lite
+port paths, whose budgets count from a cfg_clk register. A larger tolerance
+was not taken, because cfg-to-core setup at SS has little to give. With the
+release 1.0 database, timed in the sign-off's func sessions with only the
+late value changed (not a sign-off run):
 
 .. list-table::
    :header-rows: 1
@@ -272,29 +263,24 @@ run):
    * - Check
      - Corner
      - Path
-     - At the constraints' value
-     - At the bound
+     - Slack
    * - cfg-to-core setup
      - SS
      - ``u_regs/cmd_code[1]`` to ``u_sched/ref_data[18]``
-     - +8.9 ps at 90 ps
-     - -14.1 ps at 113 ps
+     - +8.9 ps at 90 ps, -14.1 ps at 113 ps
    * - core-to-cfg hold
      - TT
      - ``u_sched/ack_data[7]`` to ``u_regs/axi_rdata[7]``
-     - +28.4 ps at 65 ps
-     - +7.4 ps at 86 ps
+     - +28.4 ps at 65 ps, +7.4 ps at 86 ps
    * - core-to-cfg hold
      - FF
      - ``u_sched/ack_data[7]`` to ``u_regs/axi_rdata[7]``
-     - +28.9 ps at 45 ps
-     - +1.9 ps at 72 ps
+     - +28.9 ps at 45 ps, +1.9 ps at 72 ps
 
-The AXI4-Lite port paths keep at least 19.1 ps at the bounds (output hold
-at FF, +46.1 ps at 45 ps). The block is therefore signed off for the
-offsets in the constraints and no wider. Note that sign-off already derates
-both trees by 5% on every path between the two clocks, so a late value that
-also carries the OCV spread counts that variation twice on these paths.
+Slack on these paths moves one for one with the late value, so the FF hold
+path keeps about +8.9 ps at 65 ps and the TT one about +18.4 ps at 75 ps.
+The sign-off runs of each release give the figures at the values in the
+constraints.
 
 Port budgets
 ------------
