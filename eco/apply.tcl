@@ -23,6 +23,10 @@ set report [open $::env(ECO_REPORT) w]
 
 # every placed cell is held while the new ones are legalized
 remove_fillers
+set start_names {}
+foreach inst [$block getInsts] {
+  dict set start_names [$inst getName] 1
+}
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -306,6 +310,14 @@ dict for {inst location} $held {
   $inst setPlacementStatus PLACED
 }
 if {$moved > 0} { error "eco: $moved cells of the start database moved" }
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_names [$inst getName]]} { lappend added [$inst getName] }
+}
+puts $report "cells new to the database [llength $added]"
+foreach name [lsort $added] {
+  puts $report "  added $name"
+}
 close $report
 
 eco_route $::env(REPORTS_DIR)/eco1_route_drc.rpt

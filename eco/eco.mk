@@ -115,10 +115,16 @@ eco1-views: eco1
 	@$(MAKE) -k --no-print-directory views-only VIEWS_DB=$(ECO1_RESULTS)/6_final.odb CLOSURE_VIEWS=$(ECO1_BUILD)/views
 
 # layout picture of the ECO's database with the new cells marked
+# The GUI leaves with status 0 even when its script fails, so the picture
+# is written in the build folder and copied only if it is there.
 eco1-layout-image: eco1
-	printf 'source $(FLOW_ROOT)/flow/layout_image.tcl\nexit\n' > $(ECO1_BUILD)/layout_image_run.tcl
-	IMAGE_DB=$(ECO1_RESULTS)/6_final.odb IMAGE_FILE=$(FLOW_ROOT)/runs/eco1_routed.png IMAGE_ROUTED=1 \
-		IMAGE_MARK=eco1_* QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $(ECO1_BUILD)/layout_image_run.tcl
+	rm -f $(ECO1_BUILD)/routed.png
+	printf 'if {[catch {source $(FLOW_ROOT)/eco/layout_image.tcl} message]} {puts stderr $$message; exit 1}\nexit\n' \
+		> $(ECO1_BUILD)/layout_image_run.tcl
+	IMAGE_DB=$(ECO1_RESULTS)/6_final.odb IMAGE_FILE=$(ECO1_BUILD)/routed.png ECO_REPORT=$(ECO1_BUILD)/eco1.txt \
+		QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_splash -threads 1 $(ECO1_BUILD)/layout_image_run.tcl
+	test -s $(ECO1_BUILD)/routed.png
+	cp $(ECO1_BUILD)/routed.png $(FLOW_ROOT)/runs/eco1_routed.png
 
 # RECORD=1 and RELEASE=1 as for signoff-run
 ECO1_SIGNOFF_THREADS = 10

@@ -1,0 +1,35 @@
+# routed picture of the ECO's database with the cells that it added in
+# yellow (ECO_REPORT, lines "  added NAME")
+read_db $::env(IMAGE_DB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/names" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Instances/StdCells/*" visible true
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  gui::set_display_controls "Layers/$layer" visible true
+}
+gui::set_display_controls "Nets/Signal" visible true
+gui::set_display_controls "Nets/Clock" visible true
+
+set file [open $::env(ECO_REPORT)]
+set marked 0
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^  added (\S+)$} $line -> name]} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco image: $name is not in the database" }
+    gui::highlight_inst $name 0
+    incr marked
+  }
+}
+close $file
+if {$marked == 0} { error "eco image: no added cell in $::env(ECO_REPORT)" }
+puts "eco image: $marked cells marked"
+
+save_image -width 960 -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+  $::env(IMAGE_FILE)

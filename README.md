@@ -66,6 +66,16 @@ runs/routed.png (release-1.0).
     make signoff     # all of the above from a clean checkout, then the own checks
     make layout-units # the picture above, from the final database
 
+Release 1.1 is a functional ECO on the final database of release 1.0
+(eco/): the RTL, bench, model and document changes are eco/threshold1.patch,
+which make applies to a copy in build/eco1/source, and the ECO has its own
+sign-off configuration, signoff/barite_srch_eco1.toml.
+
+    make eco1          # patched copy, its synthesis, the cone comparison and the edit of release 1.0's database, routed, with final report and GDS
+    make eco1-signoff-run # the ECO's sign-off run (RECORD=1 and RELEASE=1 as above)
+    make signoff-eco1  # release 1.0 to its ECO, release 1.0's sign-off run, then the ECO, its sign-off run, views and own checks
+    make eco1-layout-image # runs/eco1_routed.png, the ECO's cells marked
+
 The test command is `make ci`, which `.ci/run` calls. It needs the installed
 tools: the `signoff` command (the project's sign-off), Yosys, OpenROAD,
 OpenSTA, Verilator, Icarus Verilog, KLayout and OpenROAD-flow-scripts with its
