@@ -109,9 +109,11 @@ ECO_THREADS = 8
 ECO_ORFS = $(call orfs_in,$(ECO_BUILD),$(ECO_THREADS))
 
 # Detailed routing can stop on a pin of a held net that it finds without
-# access point (DRT-1231): on this placement at the SE pin of
-# u_regs/pass_start1[8], 10 minutes into the first pass, with no new cell
-# near it. flow/eco_tries.sh then runs the stage again with that net
+# access point (DRT-1231). On this placement it stopped at the SE pin of
+# u_regs/pass_start1[8], 10 minutes into the first pass, until the held
+# copies lost the cut that caused it (run record "Held pin without access
+# point in the routed ECO"). Should it stop
+# on another pin, flow/eco_tries.sh runs the stage again with that net
 # released as well (ECO_RELEASE), at most three tries.
 ECO_RELEASE = $(ECO_BUILD)/release_pins.txt
 

@@ -33,10 +33,30 @@ proc wire_signature {wire} {
 # Point properties and mask colours are left out, since the copy only lives
 # for the detailed route. Rects are read from the raw wire, because the
 # decoder's getRect takes output arguments that Tcl cannot pass.
+# Where one of the router's tiles ended, it can leave a wire cut square
+# (extension 0) on a gcell line, with the next piece starting at the same
+# point. Read back, that cut counts as a pin connection, and an ECO tile
+# that ends on the same line takes the pin into its net without an access
+# point inside the tile, which stops the route with DRT-1231 (run record
+# "Held pin without access point in the routed ECO"). The copy gives such a
+# cut the default extension, which lies within the next piece, so the shape
+# stays as it was. ECO_KEEP_CUTS=1 keeps the cuts, as the ECO of release 1.0
+# did.
 proc fixed_copy {wire} {
-  global eco_decoder eco_encoder
+  global eco_decoder eco_encoder eco_gcell_lines
+  if {![info exists eco_gcell_lines]} {
+    set grid [[$wire getBlock] getGCellGrid]
+    set eco_gcell_lines {}
+    foreach x [$grid getGridX] { dict set eco_gcell_lines "x $x" 1 }
+    foreach y [$grid getGridY] { dict set eco_gcell_lines "y $y" 1 }
+  }
+  set keep_cuts [expr {[info exists ::env(ECO_KEEP_CUTS)] && $::env(ECO_KEEP_CUTS) == 1}]
   $eco_decoder begin $wire
   set items {}
+  set layer ""
+  set places {}
+  set last {}
+  set seen {}
   set op [$eco_decoder next]
   while {$op != $odb::dbWireDecoder_END_DECODE} {
     switch $op {
@@ -65,8 +85,22 @@ proc fixed_copy {wire} {
       }
       default { error "eco: wire opcode $op on [[$wire getNet] getName] is not handled" }
     }
+    # points counted by layer
     if {$op <= 3} {
+      set layer [[$eco_decoder getLayer] getName]
+      if {$op > 0 && [dict exists $places [lindex $item 1]]} {
+        dict incr seen "$layer [dict get $places [lindex $item 1]]"
+      }
       set item [list [lindex $item 0] [lrange $item 1 end] {}]
+    } elseif {$op <= 5} {
+      set last [lrange $item 2 3]
+      dict set places [lindex $item 1] $last
+      dict incr seen "$layer $last"
+      set item [list point [lindex $item 1] [lrange $item 2 end] "$layer $last"]
+    } elseif {$op <= 7} {
+      dict set places [lindex $item 1] $last
+      set bottom [[[lindex $item 2] getBottomLayer] getName]
+      set layer [expr {$layer eq $bottom ? [[[lindex $item 2] getTopLayer] getName] : $bottom}]
     }
     lappend items $item
     set op [$eco_decoder next]
@@ -88,7 +122,15 @@ proc fixed_copy {wire} {
         lassign $first junction layer
         $eco_encoder newPathVirtualWire [dict get $junctions $junction] $layer FIXED {*}$second
       }
-      point { dict set junctions $first [$eco_encoder addPoint {*}[lrange $item 2 end]] }
+      point {
+        lassign $item kind first coordinates place
+        lassign $coordinates x y extension
+        if {$extension eq "0" && [dict get $seen $place] > 1 && !$keep_cuts
+            && ([dict exists $eco_gcell_lines "x $x"] || [dict exists $eco_gcell_lines "y $y"])} {
+          set coordinates [lrange $coordinates 0 1]
+        }
+        dict set junctions $first [$eco_encoder addPoint {*}$coordinates]
+      }
       via { dict set junctions $first [$eco_encoder addVia $second] }
       techvia { dict set junctions $first [$eco_encoder addTechVia $second] }
       rect { $eco_encoder addRect {*}[lrange $item 1 4] }
@@ -197,11 +239,11 @@ proc eco_route {drc_report {tile 21} args} {
   # step_dr takes the tile size, offset, maze passes, costs of violations,
   # markers and fixed shapes, decay, rip-up mode (3 incremental, 0 only near
   # violations) and whether guides are followed.
-  # Pin access can stop on a pin of an untouched net (DRT-1231) when the
-  # held wires leave it no access point: on trial D's placement, 10 minutes
-  # into the ECO, at the SE pin of u_regs/pass_start1[8] (its scan enable
-  # net held). That net then loses its wire too, gets its guides back and
-  # is routed again, and the router starts over, at most four times.
+  # Should pin access stop on a pin of an untouched net (DRT-1231), that net
+  # loses its wire too, gets its guides back and is routed again, and the
+  # router starts over, at most four times. A stop inside a pass is not
+  # caught here but by flow/eco_tries.sh. The stop at the SE pin of
+  # u_regs/pass_start1[8] came from a cut in its held wire (fixed_copy).
   set released 0
   while 1 {
     utl::teeStringBegin

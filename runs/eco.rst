@@ -194,3 +194,7 @@ along the guides that the routed database keeps for it
 (``flow/eco_route.tcl``). A stop on any other error, or again on a released
 pin, fails the stage. The third attempt in rebuild2 started with the pin
 already in the list.
+
+The stop came from a cut in net9515's held wire on an edge of the ECO's
+tiles, and the ECO now copies such cuts with the default extension
+(:doc:`drt_access`).
