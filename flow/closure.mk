@@ -112,16 +112,20 @@ ECO_ORFS = $(call orfs_in,$(ECO_BUILD),$(ECO_THREADS))
 
 # Detailed routing can stop on a pin of a held net that it finds without
 # access point (DRT-1231): on this placement at the SE pin of
-# u_regs/pass_start1[8], 10 minutes into the first pass, with no new cell
-# near it. flow/eco_tries.sh then runs the stage again with that net
-# released as well (ECO_RELEASE), at most three tries.
+# u_regs/pass_start1[8], 10 minutes into the first pass, where the held
+# copy of net9515 ends in a cut on a tile edge (run record "Held pin
+# without access point in the routed ECO"). This stage keeps the cuts
+# (ECO_KEEP_CUTS=1), so that it still gives release 1.0's database, and
+# flow/eco_tries.sh runs it again with that net released as well
+# (ECO_RELEASE), at most three tries. The functional ECOs in eco/ drop
+# such cuts.
 ECO_RELEASE = $(ECO_BUILD)/release_pins.txt
 
 eco: gds
 	@mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/logs
 	$(call closure_stage,eco,$(CLOSURE_STAMPS)/gds $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_route.tcl eco_tries.sh),,\
 		bash $(FLOW_ROOT)/flow/eco_tries.sh $(ECO_RELEASE) $(ECO_BUILD)/logs/eco.log \
-		$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl ECO_RELEASE=$(ECO_RELEASE) \
+		$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl ECO_RELEASE=$(ECO_RELEASE) ECO_KEEP_CUTS=1 \
 		RUN_LOG_NAME_STEM=eco ECO_DB=$(CLOSURE_RESULTS)/6_final.odb ECO_SDC=$(CLOSURE_RESULTS)/6_final.sdc \
 		ECO_SPEF=$(CLOSURE_RESULTS)/6_final.spef do-6_report do-gds)
 
