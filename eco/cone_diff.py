@@ -751,6 +751,43 @@ class Plan:
         return self.refs[root]
 
 
+def check_plan(start, new, document, simulation, new_ends):
+    """Endpoints whose cone, as the plan builds it from the start netlist's
+    nets and its own cells, differs in simulation from the new netlist's."""
+    nets = {}
+    for register in document["registers"]:
+        nets[register["net"]] = simulation.leaf_value(("reg", register["name"], "QN"))
+
+    def value(ref):
+        if "net" in ref:
+            if ref["net"] not in nets:
+                fail(f"plan net {ref['net']} is read before it is driven")
+            return nets[ref["net"]]
+        if "inst" in ref:
+            cell = start.flat.cells.get(ref["inst"])
+            if cell is None or ref["pin"] not in cell[1]:
+                fail(f"plan reads {ref['inst']}/{ref['pin']}, which the start netlist lacks")
+            return simulation.values(start, cell[1][ref["pin"]])
+        if "port" in ref:
+            return simulation.leaf_value(("port", ref["port"]))
+        return simulation.leaf_value(("const", ref["const"]))
+
+    for cell in document["cells"]:
+        master = cell["master"]
+        inputs = {pin: value(ref) for pin, ref in cell["pins"].items()
+                  if pin_direction(start.directions, master, pin) == "INPUT"}
+        for pin, ref in cell["pins"].items():
+            if pin_direction(start.directions, master, pin) == "OUTPUT":
+                function = simulation.functions[re.sub(r"_ASAP7_75t_(R|L|SL)$", "_ASAP7_75t_L", master)][pin]
+                nets[ref["net"]] = eval(function, {}, {"v": inputs}) & simulation.mask
+    wrong = []
+    for endpoint in document["endpoints"]:
+        key = (endpoint["inst"], endpoint["pin"])
+        if value(endpoint["net"]) != simulation.values(new, new_ends[key]):
+            wrong.append(key)
+    return wrong
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="synthesized netlist of the routed database")
@@ -760,6 +797,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--database-netlist", required=True, help="Verilog netlist of the routed database")
     parser.add_argument("--plan", required=True, help="JSON plan for the database edit")
+    parser.add_argument("--check-plan", action="store_true", help="check the given plan instead of writing one")
     parser.add_argument("--prefix", default="eco1_", help="prefix of new cell and net names")
     parser.add_argument("--changed-modules", required=True, help="RTL modules that the patch changes, by commas")
     arguments = parser.parse_args()
@@ -809,6 +847,15 @@ def main():
     missing = sorted({key[0] for key in start_ends if key[0] != "port" and key[0] not in instances})
     if missing:
         print(f"note: {len(missing)} registers of the start netlist are not in the database: {' '.join(missing)}")
+    if arguments.check_plan:
+        with open(arguments.plan) as handle:
+            document = json.load(handle)
+        wrong = check_plan(start, new, document, simulation, new_ends)
+        for key in wrong:
+            print(f"FAIL plan: {key[0]}/{key[1]} differs from the new netlist")
+        print(f"plan check: {len(document['endpoints']) - len(wrong)} of {len(document['endpoints'])} endpoints "
+              f"equal the new netlist in {simulation.width} patterns")
+        sys.exit(1 if wrong else 0)
     plan = Plan(start, new, instances, arguments.prefix)
     endpoints = []
     clocks = []
@@ -835,6 +882,11 @@ def main():
         json.dump(document, handle, indent=1)
     print(f"plan: {len(plan.registers)} registers and {len(plan.cells)} cells added, "
           f"{len(endpoints)} endpoints reconnected, {plan.reused} nets of the database reused")
+    wrong = check_plan(start, new, document, simulation, new_ends)
+    print(f"plan check: {len(endpoints) - len(wrong)} of {len(endpoints)} endpoints equal the new netlist "
+          f"in {simulation.width} patterns")
+    if wrong:
+        fail(f"{len(wrong)} endpoints of the plan differ from the new netlist, such as {wrong[0][0]}/{wrong[0][1]}")
 
     with open(arguments.report, "w") as handle:
         for label, keys in (("added", added), ("removed", removed), ("changed", changed), ("function", functional)):

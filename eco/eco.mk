@@ -30,7 +30,7 @@ define eco1_stage
 	fi
 endef
 
-.PHONY: eco1-source eco1-synth eco1-plan eco1 eco1-bench eco1-signoff-run eco1-clock-report eco1-vt-share \
+.PHONY: eco1-source eco1-ci-function eco1-synth eco1-plan eco1-plan-check-fail eco1 eco1-bench eco1-signoff-run eco1-clock-report eco1-vt-share \
 	eco1-scan-enable eco1-scan-shift eco1-pulse-count-netlist eco1-reset-x eco1-layout-image signoff-eco1
 
 # The copy is made again only when the patch or a copied file changes. Its
@@ -44,6 +44,10 @@ eco1-source:
 		cd $(FLOW_ROOT) && cp -r --parents $$(git ls-files $(ECO1_COPIED)) $(ECO1_SOURCE)/ && \
 		patch -d $(ECO1_SOURCE) -p1 --no-backup-if-mismatch < $(ECO1_PATCH) && \
 		python3 $(FLOW_ROOT)/eco/design_json.py $(ECO1_SOURCE)/design.json build/eco1/source $(ECO1_BUILD)/design.json)
+
+# function checks of the patched RTL and bench, as CI runs them
+eco1-ci-function: eco1-source
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,mutants,coverage -j $(CORES) --out $(BUILD)/signoff/eco1_ci_function
 
 # the patched RTL, synthesized with the settings of release 1.0
 ECO1_SYNTH_ORFS = $(MAKE) --no-print-directory -C $(ECO1_SOURCE) -f $(FLOW_HOME)/Makefile \
@@ -70,6 +74,19 @@ eco1-plan: eco1-synth eco
 			--new $(ECO1_BUILD)/synth/results/1_2_yosys.v --database-netlist $(ECO_RESULTS)/6_final.v \
 			--changed-modules $(ECO1_MODULES) --report $(ECO1_BUILD)/cones.txt --plan $(ECO1_BUILD)/plan.json \
 			> $(ECO1_LOGS)/plan.log 2>&1; status=$$?; cat $(ECO1_LOGS)/plan.log; exit $$status ))
+
+# The plan's own check must fail on a copy with its first AND2 turned into
+# an OR2.
+eco1-plan-check-fail: eco1-plan
+	python3 -c "import json, sys; plan = json.load(open(sys.argv[1])); \
+		cell = next(c for c in plan['cells'] if c['master'].startswith('AND2x2')); \
+		cell['master'] = cell['master'].replace('AND2x2', 'OR2x2'); json.dump(plan, open(sys.argv[2], 'w'))" \
+		$(ECO1_BUILD)/plan.json $(ECO1_BUILD)/case_plan.json
+	! python3 $(FLOW_ROOT)/eco/cone_diff.py --start $(CLOSURE_RESULTS)/1_2_yosys.v \
+		--new $(ECO1_BUILD)/synth/results/1_2_yosys.v --database-netlist $(ECO_RESULTS)/6_final.v \
+		--changed-modules $(ECO1_MODULES) --report $(ECO1_BUILD)/case_cones.txt --plan $(ECO1_BUILD)/case_plan.json \
+		--check-plan > $(ECO1_BUILD)/case_plan.log 2>&1
+	grep '^FAIL plan:' $(ECO1_BUILD)/case_plan.log
 
 # The edit, placement, hold and routing, then the final report and GDS of
 # the ECO's database in build/eco1.
