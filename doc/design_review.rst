@@ -194,3 +194,81 @@ Second review
        front is free-running, and the core side stores only words taken
        after a capture command.
      - ``test=reset_cap``, ``test=reset_core``, passed
+
+Third review
+------------
+
+THRESHOLD1, a peak threshold of its own for channel 1 (release 1.1), was
+reviewed against the requirements, the patched interface specification and
+plan, and the integration notes, without the RTL, bench or scripts. Results
+are those of the ECO's database in build/eco1 (runs/eco1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - Channel 0's threshold alone changes only by a THRESHOLD write, which
+       also sets channel 1's, and a THRESHOLD1 write that puts channel 1's
+       back. With channel 1 at 20,000 and channel 0 lowered to 800, a scan
+       of channel 1 that starts between the two writes uses 800 and can
+       send up to 256 noise records.
+     - medium
+     - None in the design, since a THRESHOLD write must set both thresholds
+       so that release 1.0 firmware is unchanged. The interface
+       specification states the window and its outcome, and asks that
+       thresholds change while no pass with a scan is queued or running.
+     - ``test=limits``: thresholds changed while a scan is held apply to the
+       queued pass, passed on the RTL. A scan of channel 1 that starts
+       between the two writes is not tested.
+   * - 19
+     - Channel 1 can start its scan a few core cycles after channel 0, so a
+       THRESHOLD write that lands between the two starts gives the channels
+       different values in one pass.
+     - low
+     - None in the design. The interface specification states that such a
+       write applies to channel 1 in that pass and to channel 0 from the
+       next.
+     - not tested: no port shows the scan start, so the bench cannot place
+       a write between the two starts
+   * - 20
+     - THRESHOLD at 0x1234 and THRESHOLD1 at 0xBE34, then a THRESHOLD write
+       of 0x55AA with wstrb 0001: "the same value" reads as 0x12AA for
+       THRESHOLD1, "byte for byte" as 0xBEAA.
+     - low
+     - Each strobed byte goes into both registers, and each keeps its own
+       unstrobed bytes (0x12AA and 0xBEAA), as the specification now states
+       with this example.
+     - ``test=registers``: 40 strobed writes to THRESHOLD and THRESHOLD1
+       with both read back, passed; an RTL that copies unstrobed bytes
+       fails it
+   * - 21
+     - The checkout's interface specification still gives one threshold and
+       DECERR above 0x054. Firmware written from it expects DECERR at 0x058.
+     - medium
+     - The frozen design keeps its documents, so release 1.1's specification
+       is the patched copy. The README and the integration notes give
+       THRESHOLD1, the DECERR rule of release 1.1 and where its
+       specification is.
+     - ``test=registers`` on the patched RTL (0x058 OKAY, 0x05C and above
+       DECERR), passed
+   * - 22
+     - With 16 new flops the cfg chain is 346 flops long, so a 330-cycle
+       load from the integration notes misses 16 bits, and a core chain
+       would gain a cfg-to-core shift path.
+     - medium
+     - The new flops join the cfg chain only, and the integration notes
+       give release 1.1's chain lengths and scan-enable count.
+     - ``make eco1-scan-shift`` on the ECO's final netlist
+   * - 23
+     - The plan still says that no RTL change was made since eb22503 and
+       that this commit is release 1.0.
+     - low
+     - The plan lists THRESHOLD1 under RTL freeze with its reason and
+       describes the ECO in a section of its own.
+     - the ECO's sign-off run

@@ -468,8 +468,12 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit eb22503. Later RTL changes need a reason from a
-report, a review finding or a failing test, and are listed here. None has
-been made: release 1.0 carries the RTL of that commit.
+report, a review finding or a failing test, and are listed here. Release 1.0
+carries the RTL of that commit. The one change since is THRESHOLD1, a peak
+threshold of its own for channel 1, asked for because the two SIMs' carriers
+have different noise floors. It is made after layout freeze as an ECO
+(eco/threshold1.patch, section Release 1.1 below), so the RTL in rtl/ stays
+that of release 1.0.
 
 The final outline follows from the floorplan of that RTL. The netlist needs
 12,081 um2 of standard cells, 1,262 um2 more once every flop is a scan flop,
@@ -613,3 +617,41 @@ the routed ECO's first try, which stops on a held pin without access point
 the one invocation, which was a SIGNOFF ERROR from asking for the record
 and the release in one sign-off run, so that the record run followed on its
 build; and the weaknesses that the README lists.
+
+Release 1.1
+-----------
+
+Release 1.1 adds THRESHOLD1 (0x058) as a functional ECO on the final
+database of release 1.0. The RTL, bench, model and specification changes
+are eco/threshold1.patch. The patched interface specification is
+build/eco1/source/doc/interface.rst once ``make eco1-source`` has run. Make
+applies the patch to a copy of the project (build/eco1/source), synthesizes
+the copy with release 1.0's settings, and edits the routed database of
+release 1.0 as follows.
+
+- The two synthesized netlists are flattened with the database's names, and
+  every register input, clock gate, macro input and output port is compared
+  by the cone of logic in front of it (eco/cone_diff.py). A cone whose
+  structure differs but which meets no cell of a changed module and keeps
+  its leaves implements unchanged RTL, since synthesis orders its work by
+  name and restructures untouched modules. The rest are compared by random
+  simulation of 16,384 patterns and then proved by Yosys (``equiv_simple``),
+  and only those that differ or are not proved take a new cone.
+- A new cone reuses every net whose structure the start netlist has and
+  whose driver is still in the database. Synthesis buffers are left out. The
+  plan is checked by simulation against the new netlist before any edit.
+- New registers are scan flops on the cfg_clk leaf of the nearest register
+  of their clock, with its scan enable, and join the scan chain of that
+  register ahead of it. The new cells are placed at the mean of the cells
+  they connect to and legalized with every other cell locked. Gates left
+  without loads are removed.
+- Hold is repaired against release 1.0's extracted wires, and only the nets
+  whose pins changed are routed again, every other wire held
+  (flow/eco_route.tcl, without the cuts on tile edges that stopped release
+  1.0's ECO once).
+
+The ECO has its own sign-off configuration, signoff/barite_srch_eco1.toml,
+with the same locked limits, a ``[frozen]`` table whose start is release
+1.0's final database, and its own goals on the cells added, removed and
+moved and the nets routed again.
+

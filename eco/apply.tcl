@@ -320,6 +320,84 @@ foreach name [lsort $added] {
 }
 close $report
 
+# Held wires on M2 over a new cell leave its pins no access but through
+# them, and the router cannot move a held wire: the first routed trial kept
+# 41 shorts on M2 through every repair pass. Nets whose M2 wires or vias
+# cross a new cell's box are routed again along their guides (ECO_RELEASE).
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set margin [expr {$dbu / 10}]
+set boxes {}
+foreach name $added {
+  set box [[$block findInst $name] getBBox]
+  set x1 [expr {[$box xMin] - $margin}]
+  set x2 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMin] - $margin}]
+  set y2 [expr {[$box yMax] + $margin}]
+  for {set row [expr {$y1 / $row_height}]} {$row <= $y2 / $row_height} {incr row} {
+    dict lappend boxes $row [list $x1 $y1 $x2 $y2]
+  }
+}
+proc crosses {boxes row_height x1 y1 x2 y2} {
+  if {$x1 > $x2} { lassign [list $x2 $x1] x1 x2 }
+  if {$y1 > $y2} { lassign [list $y2 $y1] y1 y2 }
+  for {set row [expr {$y1 / $row_height}]} {$row <= $y2 / $row_height} {incr row} {
+    if {![dict exists $boxes $row]} continue
+    foreach box [dict get $boxes $row] {
+      lassign $box bx1 by1 bx2 by2
+      if {$x2 >= $bx1 && $x1 <= $bx2 && $y2 >= $by1 && $y1 <= $by2} { return 1 }
+    }
+  }
+  return 0
+}
+set decoder [odb::dbWireDecoder]
+set released {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] == 0} continue
+  $decoder begin $wire
+  set layer ""
+  set last {}
+  set hit 0
+  set op [$decoder next]
+  while {$op != $odb::dbWireDecoder_END_DECODE && !$hit} {
+    if {$op <= 3} {
+      set layer [[$decoder getLayer] getName]
+      set last {}
+    } elseif {$op == 4 || $op == 5} {
+      set point [lrange [expr {$op == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {$layer eq "M2"} {
+        if {$last ne {}} {
+          set hit [crosses $boxes $row_height {*}$last {*}$point]
+        } else {
+          set hit [crosses $boxes $row_height {*}$point {*}$point]
+        }
+      }
+      set last $point
+    } elseif {$op == 6 || $op == 7} {
+      set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+      set bottom [[$via getBottomLayer] getName]
+      if {$bottom in {M1 M2} && $last ne {}} {
+        set hit [crosses $boxes $row_height {*}$last {*}$last]
+      }
+      set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+    }
+    set op [$decoder next]
+  }
+  if {$hit} {
+    set iterm [lindex [$net getITerms] 0]
+    lappend released "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+set ::env(ECO_RELEASE) $::env(REPORTS_DIR)/eco1_release_pins.txt
+set file [open $::env(ECO_RELEASE) w]
+puts $file [join $released "\n"]
+close $file
+set report [open $::env(ECO_REPORT) a]
+puts $report "held nets routed again [llength $released]"
+close $report
+puts "eco: [llength $released] held nets cross the new cells on M2 and are routed again"
+
 eco_route $::env(REPORTS_DIR)/eco1_route_drc.rpt
 
 filler_placement $::env(FILL_CELLS)

@@ -1,17 +1,6 @@
 #!/usr/bin/env python3
-"""Functional patch of a routed database from two synthesized netlists.
-
-The start netlist is the one that the routed database was built from, the
-new one comes from the patched RTL. Both are flattened with the database's
-instance names. Every register, clock gate, macro and output port is an
-endpoint, and the logic in front of it is compared as a cone whose leaves
-are register outputs, input ports and constants. Endpoints whose cones
-differ in structure are compared again by function (Yosys, with the cell
-models of the kit). For each endpoint that really changed, the new cone is
-built from the new netlist, reusing every gate whose cone also exists in the
-start netlist and still exists in the database. The plan is written as JSON
-for eco/apply.tcl.
-"""
+"""Functional patch of a routed database: the cones of logic that the new
+synthesized netlist changes, as a JSON plan for eco/apply.tcl."""
 
 import argparse
 import gzip

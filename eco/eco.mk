@@ -15,7 +15,9 @@ ECO1_COPIED = rtl tb model doc tests constraints flow scripts design.json
 # modules whose RTL the patch changes, by file name
 ECO1_MODULES = $(shell sed -n 's|^+++ b/rtl/\(.*\)\.sv.*|\1|p' $(ECO1_PATCH) | paste -sd, -)
 
-# Same stamps as the flow's stages: the hash of the inputs decides.
+# Same stamps as the flow's stages: the hash of the inputs decides. A stage
+# hashes the files that the stage before it wrote, not its stamp, so that an
+# edit that leaves a stage's output as it was stops there.
 define eco1_stage
 	@mkdir -p $(ECO1_STAMPS) $(ECO1_LOGS)
 	@hash=$$( { cat $(2); } | sha256sum | cut -d' ' -f1 ); \
@@ -30,7 +32,7 @@ define eco1_stage
 	fi
 endef
 
-.PHONY: eco1-source eco1-ci-function eco1-synth eco1-plan eco1-plan-check-fail eco1 eco1-bench eco1-signoff-run eco1-clock-report eco1-vt-share \
+.PHONY: eco1-source eco1-frozen eco1-frozen-renew eco1-ci-function eco1-synth eco1-plan eco1-plan-check-fail eco1 eco1-bench eco1-signoff-run eco1-clock-report eco1-vt-share \
 	eco1-scan-enable eco1-scan-shift eco1-pulse-count-netlist eco1-reset-x eco1-layout-image signoff-eco1
 
 # The copy is made again only when the patch or a copied file changes. Its
@@ -69,7 +71,7 @@ eco1-synth: eco1-source
 
 # what the new netlist changes, as a plan for the routed database
 eco1-plan: eco1-synth eco
-	$(call eco1_stage,plan,$(ECO1_STAMPS)/synth $(CLOSURE_STAMPS)/eco $(FLOW_ROOT)/eco/cone_diff.py,\
+	$(call eco1_stage,plan,$(ECO1_BUILD)/synth/results/1_2_yosys.v $(CLOSURE_STAMPS)/eco $(FLOW_ROOT)/eco/cone_diff.py,\
 		( python3 $(FLOW_ROOT)/eco/cone_diff.py --start $(CLOSURE_RESULTS)/1_2_yosys.v \
 			--new $(ECO1_BUILD)/synth/results/1_2_yosys.v --database-netlist $(ECO_RESULTS)/6_final.v \
 			--changed-modules $(ECO1_MODULES) --report $(ECO1_BUILD)/cones.txt --plan $(ECO1_BUILD)/plan.json \
@@ -91,13 +93,23 @@ eco1-plan-check-fail: eco1-plan
 # The edit, placement, hold and routing, then the final report and GDS of
 # the ECO's database in build/eco1.
 ECO1_ORFS = $(call orfs_in,$(ECO1_BUILD),$(ECO1_THREADS))
-ECO1_INPUTS = $(ECO1_STAMPS)/plan $(FLOW_ROOT)/eco/apply.tcl $(addprefix $(FLOW_ROOT)/flow/,eco_route.tcl fastroute.tcl finish.tcl)
+ECO1_INPUTS = $(ECO1_BUILD)/plan.json $(CLOSURE_STAMPS)/eco $(FLOW_ROOT)/eco/apply.tcl $(addprefix $(FLOW_ROOT)/flow/,eco_route.tcl fastroute.tcl finish.tcl)
 
 eco1: eco1-plan
 	$(call eco1_stage,route,$(ECO1_INPUTS),\
 		$(ECO1_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/apply.tcl RUN_LOG_NAME_STEM=eco1 \
 			ECO_DB=$(ECO_RESULTS)/6_final.odb ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
 			ECO_PLAN=$(ECO1_BUILD)/plan.json ECO_REPORT=$(ECO1_BUILD)/eco1.txt do-6_report do-gds)
+
+# The [frozen] table of the ECO's sign-off configuration, from its report.
+# The committed file must match the build's; eco1-frozen-renew copies it.
+eco1-frozen: eco1
+	python3 $(FLOW_ROOT)/eco/frozen_except.py $(ECO1_BUILD)/eco1.txt build/eco/results/6_final.odb $(ECO1_BUILD)/frozen.toml
+	@diff -q $(FLOW_ROOT)/signoff/barite_srch_eco1_frozen.toml $(ECO1_BUILD)/frozen.toml && \
+		echo "signoff/barite_srch_eco1_frozen.toml matches the ECO's report"
+
+eco1-frozen-renew: eco1-frozen
+	cp $(ECO1_BUILD)/frozen.toml $(FLOW_ROOT)/signoff/barite_srch_eco1_frozen.toml
 
 # own checks on the ECO's database and the patched RTL
 eco1-clock-report: eco1

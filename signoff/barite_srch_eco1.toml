@@ -1,4 +1,4 @@
-include = "signoff/barite_srch.limits.toml"
+include = ["signoff/barite_srch.limits.toml", "signoff/barite_srch_eco1_frozen.toml"]
 design = "build/eco1/design.json"
 patience = 4
 
@@ -13,13 +13,9 @@ odb = "build/eco1/results/6_final.odb"
 gds = "build/eco1/results/6_final.gds"
 
 # Only the ECO's cells and the nets whose pins changed differ from release
-# 1.0. The except list is the ECO's own record of removed cells and of the
-# new registers on the clock tree (build/eco1/eco1.txt).
-[frozen]
-start = "build/eco/results/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the cells that the ECO removes are gates left dead by the new cones, and the new THRESHOLD1 registers are new sinks of a cfg_clk leaf"
+# 1.0. The [frozen] table, whose except list names the cells that the ECO
+# removed and its new registers on the clock tree, is generated from the
+# ECO's report (make eco1-frozen).
 
 # targets of the ECO
 [[goal]]
