@@ -527,3 +527,39 @@ block's own timing).
 The modem times each mode with that mode's Liberty model and integration
 constraints. No view describes the scan chains beyond their pins, and their
 lengths are given above.
+
+Release 1.1
+-----------
+
+Release 1.1 adds THRESHOLD1 (0x058, RW, reset 0, bits 15:0), channel 1's
+peak threshold, as a functional ECO on the final database of release 1.0.
+A write of THRESHOLD sets both channels' thresholds, so firmware written
+for release 1.0 sees no change. Offset 0x058 answers OKAY, and offset 0x05C
+and every offset above answer DECERR. Release 1.1's interface specification
+is the one in eco/threshold1.patch (build/eco1/source/doc/interface.rst
+after ``make eco1-source``); the interface specification in doc/ stays
+release 1.0's.
+
+Pins, pin order, outline and supplies are unchanged, and so are the LEF
+and the port list of every view. The 16 new registers are scan flops on
+cfg_clk and join the cfg chain, which grows from 330 to 346 flops, and the
+scan enables from 17,557 to 17,573. The other 15 chains keep their lengths.
+Each release has its own views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Database
+     - Views
+   * - 1.0
+     - build/eco/results/6_final.odb
+     - ``make views`` (build/closure/views)
+   * - 1.1
+     - build/eco1/results/6_final.odb
+     - ``make eco1-views`` (build/eco1/views)
+
+The integration constraints in constraints/integration are release 1.1's,
+from the views of run ``eco1`` (runs/eco1.rst); each port budget names the
+register nearest its clock's mean arrival on that database. They carry the cfg_clk offsets of this commit (90, 75 and 65 ps at SS, TT
+and FF), which are also those that release 1.0 is signed off with here.

@@ -655,3 +655,9 @@ with the same locked limits, a ``[frozen]`` table whose start is release
 1.0's final database, and its own goals on the cells added, removed and
 moved and the nets routed again.
 
+Status: the ECO of run ``eco1`` (runs/eco1.rst) passed 27 of the sign-off
+checks, ``frozen``, ``equiv``, ``rtl`` and ``slack`` among them, and failed
+``electrical`` (slew and capacitance on the changed nets, which no repair
+had reached) and ``routing`` (one corner spacing on M5). Release 1.1 is not
+signed off.
+

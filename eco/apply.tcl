@@ -290,8 +290,36 @@ puts $report "scan: [llength $order] registers ahead of [$host getName]"
 detailed_placement
 global_connect
 
+# Repairs touch only the nets that the ECO changed and the new cells. The
+# first routed trial left the new read-data cones' inputs at up to 1.02 ns
+# of slew at SS, against 320 ps, and one address register at 66.9 fF,
+# against 46.1 fF, since no repair had run on them.
+set touched {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_names [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} { dict set touched [$iterm getNet] 1 }
+    }
+  } else {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $touched $net]} { $net setDoNotTouch 1 }
+}
+puts $report "nets open to repair [dict size $touched]"
+estimate_parasitics -placement
+set before [llength [$block getInsts]]
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+puts $report "repair buffers [expr {[llength [$block getInsts]] - $before}]"
+detailed_placement
+global_connect
+
 # Hold on the new paths, against the extracted wires of the start. The new
-# nets have no parasitics yet, which only makes their paths faster.
+# nets have no parasitics in the SPEF, which only makes their paths faster.
+# Hold buffers go in front of the endpoints' pins, so the start's cells are
+# free again and only its nets stay untouched.
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -300,6 +328,8 @@ repair_timing -hold -hold_margin 5 -verbose
 puts $report "hold buffers [expr {[llength [$block getInsts]] - $before}]"
 detailed_placement
 global_connect
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
 
 set moved 0
 dict for {inst location} $held {
@@ -323,7 +353,7 @@ close $report
 # Held wires on M2 over a new cell leave its pins no access but through
 # them, and the router cannot move a held wire: the first routed trial kept
 # 41 shorts on M2 through every repair pass. Nets whose M2 wires or vias
-# cross a new cell's box are routed again along their guides (ECO_RELEASE).
+# cross a new cell's box are routed again (ECO_RELEASE).
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 set margin [expr {$dbu / 10}]
@@ -349,6 +379,61 @@ proc crosses {boxes row_height x1 y1 x2 y2} {
     }
   }
   return 0
+}
+# The final database keeps no guides, so a released net gets guides over
+# the gcells that its wire used, on the same layers.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+proc gcell_span {lines low high} {
+  set origin [lindex $lines 0]
+  set pitch [expr {[lindex $lines 1] - $origin}]
+  set count [llength $lines]
+  set first [expr {max(0, min($count - 1, ($low - $origin) / $pitch))}]
+  set last [expr {max(0, min($count - 1, ($high - $origin) / $pitch + 1))}]
+  return [list [lindex $lines $first] [lindex $lines $last]]
+}
+proc add_guide {net layer via x1 y1 x2 y2} {
+  global grid_x grid_y
+  if {$x1 > $x2} { lassign [list $x2 $x1] x1 x2 }
+  if {$y1 > $y2} { lassign [list $y2 $y1] y1 y2 }
+  lassign [gcell_span $grid_x $x1 $x2] gx1 gx2
+  lassign [gcell_span $grid_y $y1 $y2] gy1 gy2
+  set tech [[ord::get_db] getTech]
+  set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
+    [odb::new_Rect $gx1 $gy1 $gx2 $gy2] 0]
+  if {$layer eq "M1"} { $guide setIsConnectedToTerm 1 }
+}
+proc guides_from_wire {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set layer ""
+  set last {}
+  set op [$decoder next]
+  while {$op != $odb::dbWireDecoder_END_DECODE} {
+    if {$op <= 3} {
+      set layer [[$decoder getLayer] getName]
+      set last {}
+    } elseif {$op == 4 || $op == 5} {
+      set point [lrange [expr {$op == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {$last ne {}} {
+        add_guide $net $layer $layer {*}$last {*}$point
+      } else {
+        add_guide $net $layer $layer {*}$point {*}$point
+      }
+      set last $point
+    } elseif {$op == 6 || $op == 7} {
+      set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+      set bottom [[$via getBottomLayer] getName]
+      set top [[$via getTopLayer] getName]
+      if {$last ne {}} {
+        add_guide $net $bottom $top {*}$last {*}$last
+        add_guide $net $top $top {*}$last {*}$last
+      }
+      set layer [expr {$layer eq $bottom ? $top : $bottom}]
+    }
+    set op [$decoder next]
+  }
 }
 set decoder [odb::dbWireDecoder]
 set released {}
@@ -387,6 +472,7 @@ foreach net [$block getNets] {
   if {$hit} {
     set iterm [lindex [$net getITerms] 0]
     lappend released "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    guides_from_wire $net
   }
 }
 set ::env(ECO_RELEASE) $::env(REPORTS_DIR)/eco1_release_pins.txt

@@ -1,5 +1,5 @@
-# routed picture of the ECO's database with the cells that it added in
-# yellow (ECO_REPORT, lines "  added NAME")
+# picture of the ECO's database with the cells that it added highlighted
+# (ECO_REPORT, lines "  added NAME"); cells and macros only, no wires
 read_db $::env(IMAGE_DB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -11,11 +11,7 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/names" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Instances/StdCells/*" visible true
-foreach layer {M2 M3 M4 M5 M6 M7} {
-  gui::set_display_controls "Layers/$layer" visible true
-}
-gui::set_display_controls "Nets/Signal" visible true
-gui::set_display_controls "Nets/Clock" visible true
+gui::set_display_controls "Layers/M1" visible true
 
 set file [open $::env(ECO_REPORT)]
 set marked 0

@@ -30,9 +30,11 @@ max = 600
 figure = "cells_removed"
 max = 400
 
+# the nets whose pins changed and the held nets over new cells (the first
+# routed trial showed that those must move), about 2% of the block's nets
 [[goal]]
 figure = "nets_rerouted"
-max = 1200
+max = 2000
 
 # modes
 [[mode]]

@@ -15,44 +15,65 @@ controllers, three test modes, ten SRAM macros and an L-shaped outline of
 
 ![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (release-1.0, make layout-units)](runs/layout.png)
 
-This commit is release 1.0. Its figures come from run `release-1.0`
-(runs/release-1.0.rst): one `make signoff RECORD=1 RELEASE=1` on a clean
-clone of commit 51ecf6f with an empty build folder, which built synthesis,
-placement, the clock tree, routing, GDS, the routed ECO, the hand-off views
-and every own check in one invocation, and then two sign-off runs on its
-final database: the record run (`--record`, which wrote runs/signoff.csv)
-and the release run (`--release`). The design, the flow and the checks of
-this commit are those of 51ecf6f; the later commits hold the run records,
-the renewed runs/signoff.csv and integration constraints, and a guard in
-`make signoff-run`. The release run gave SIGNOFF PASS under the release
-bars, so this release is signed off. The routed picture with its wires is
-runs/routed.png (release-1.0).
+![The ECO of release 1.1: the macros and the 508 cells that it added (eco1, make eco1-layout-image)](runs/eco1_routed.png)
 
-| Target (SS 0.63 V 100 C unless noted) | Limit | Measured | Run |
+This commit holds release 1.0 and the ECO of release 1.1.
+
+Release 1.0 (run `release-1.0`, runs/release-1.0.rst, commit 51ecf6f) is
+signed off: one `make signoff RECORD=1 RELEASE=1` on a clean clone with an
+empty build folder built synthesis to GDS, the routed ECO, the hand-off
+views and every own check, and the record run and the release run on its
+final database gave SIGNOFF PASS. Its design and flow stand unchanged, so
+`make signoff` still rebuilds its database. This commit corrects the late
+cfg_clk offsets at TT and FF (75 and 65 ps, from 65 and 45 ps; integration
+notes, cfg_clk offset), and release 1.0's database passes sign-off under
+them too (SIGNOFF PASS, 29 passed, run `r10-offset`).
+
+Release 1.1 adds THRESHOLD1 (0x058), a peak threshold of its own for
+channel 1, as a functional ECO on release 1.0's routed database (eco/,
+runs/eco1.rst). `make eco1` built it on a build taken over from
+release-1.0 (run `eco1`), and its sign-off configuration gave SIGNOFF FAIL
+in two checks, electrical and routing, with the other 27 passed. The items
+stand in signoff/pending. The release run of release 1.1, one
+`make signoff-eco1` from a clean checkout followed by the record and
+release runs, has not been made, so release 1.1 is not released.
+
+Between the two releases: THRESHOLD reads channel 0's threshold and a
+write sets both, THRESHOLD1 reads and sets channel 1's, 0x058 answers OKAY
+and DECERR starts at 0x05C. The ECO added 508 cells (16 registers, 455
+logic cells, 37 hold buffers), removed 337, moved none and routed 1,932
+nets again.
+
+| Target (SS 0.63 V 100 C unless noted) | Limit | Release 1.0 (run release-1.0, commit 51ecf6f) | Release 1.1 ECO (run eco1, this commit) |
 | --- | --- | --- | --- |
-| Pass interval, back-to-back passes | at most 8,192 cycles | 8,192 | sign-off `goals`, bench `test=workload` (release-1.0) |
-| Replay latency, grant to aligned window | at most 5 cycles | 5 at every offset | sign-off `goals`, bench `test=workload` (release-1.0) |
-| Bench on the RTL, synthesized and final netlists | every run passes | 12 runs on each, passed | sign-off `bench`, `gatesim` (release-1.0) |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off `mutants` (release-1.0) |
-| Line and branch coverage | 90% | 99.7% lines, 99.6% branches | sign-off `coverage` (release-1.0) |
-| Register equivalence, RTL to layout | every register | passed: 17,318 of 17,324 next states proved, 0 differences in 64 random runs | sign-off `rtl` (release-1.0) |
-| Cells | about 50,000 | 87,894 at synthesis (LANES 16, the smallest accepted), 93,122 in the final database | sign-off `size`, `make vt-share` (release-1.0) |
-| Utilization of the L | 53% at the floorplan | 51.6% (outline rounded up to whole rows) | `make floorplan-check` (release-1.0) |
-| Setup, every mode, SS and FF | slack at least 0 | +8.9 ps (func SS, cfg to core) | sign-off `slack` (release-1.0) |
-| Hold, every mode, SS, TT and FF | slack at least 0 | +5.3 ps (FF, a scan hop in u_snap) | sign-off `slack` (release-1.0) |
-| Insertion delay, core_clk / cap_clk / cfg_clk | 420 / 420 / 350 ps, within 5% | 423.2 / 420.2 / 349.3 ps | `make clock-report` (release-1.0) |
-| Skew, core_clk / cap_clk / cfg_clk, SS (FF) | 80 ps | 65.0 (53.7) / 15.7 (12.9) / 15.2 (17.0) ps | `make clock-report` (release-1.0) |
-| Skew, core to cfg sinks, with the cfg_clk offset, SS (FF) | 80 ps | 28.6 (30.4) ps; 99.6 (75.4) ps without the offset | `make clock-report` (release-1.0) |
-| Clock and data slew | 60 ps clock at TT, 320 ps data | 46.8 ps clock at TT; 298.9 ps data at FF | sign-off `clocks`, `electrical` (release-1.0) |
-| Detailed route | no violation | 0 | sign-off `routing` (release-1.0) |
-| DRC and LVS | kit deck clean, pins on their nets | passed | sign-off `drc`, `lvs` (release-1.0) |
-| Scan shift through all 16 chains at once | every chain | 16 of 16 on the final netlist | `make scan-shift` on the release-1.0 final netlist |
-| Root pulses in func, shift and capture | as the test protocol states | 8 of 8 on the RTL and on the final netlist | `make pulse-count`, `make pulse-count-netlist` (release-1.0) |
-| Four-state reset | no unknown control output after reset | passed | `make reset-x` (release-1.0) |
-| scan_en to every scan enable | within the 8-cycle burst wait | 1,090.7 ps against 8,019.8 ps | `make scan-enable` (release-1.0) |
-| SLVT share | at most 32% of cells | 0% of 93,122 (LVT only) | `make vt-share` (release-1.0) |
-| Static IR drop, 3 mW per 256x128 bank and 2 mW per 256x64 bank | 3% per rail | 1.25% VDD (8.8 mV), 0.96% VSS at 89.0 mW | sign-off `power`, `ir` (release-1.0) |
-| Sign-off, all modes and corners | SIGNOFF PASS | record run: SIGNOFF PASS (28 passed); release run (`--release`): SIGNOFF PASS (29 passed, `record` against the record run) | release-1.0 |
+| Pass interval, back-to-back passes | at most 8,192 cycles | 8,192 | 8,192 |
+| Replay latency, grant to aligned window | at most 5 cycles | 5 at every offset | 5 at every offset |
+| Bench on the RTL, synthesized and final netlists | every run passes | 12 runs on each, passed | 12 runs on each, passed |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 100%, 100% of control |
+| Line and branch coverage | 90% | 99.7% lines, 99.6% branches | 99.7% lines, 99.6% branches |
+| Register equivalence, RTL to layout | every register | passed: 17,318 of 17,324 next states proved, 0 differences in 64 random runs | passed: 17,334 of 17,340 proved; final netlist equal to the patched synthesis (17,343 of 17,343) |
+| Cells | about 50,000 | 87,894 at synthesis (LANES 16, the smallest accepted), 93,122 in the final database | 88,040 at synthesis, 93,419 in the final database |
+| Utilization of the L | 53% at the floorplan | 51.6% (outline rounded up to whole rows) | unchanged floorplan |
+| Setup, every mode, SS and FF | slack at least 0 | +8.9 ps (func SS, cfg to core) | +3.1 ps (capture SS, a new read-data cone) |
+| Hold, every mode, SS, TT and FF | slack at least 0 | +5.3 ps (FF, a scan hop in u_snap) | +2.9 ps (FF, u_replay0) |
+| Insertion delay, core_clk / cap_clk / cfg_clk | 420 / 420 / 350 ps, within 5% | 423.2 / 420.2 / 349.3 ps | 424.0 / 420.2 / 354.6 ps |
+| Skew, core_clk / cap_clk / cfg_clk, SS (FF) | 80 ps | 65.0 (53.7) / 15.7 (12.9) / 15.2 (17.0) ps | 64.8 (53.6) / 15.7 (12.9) / 13.8 (12.1) ps |
+| Skew, core to cfg sinks, with the cfg_clk offset, SS (FF) | 80 ps | 28.6 (30.4) ps; 99.6 (75.4) ps without the offset | 32.3 ps at 90 ps (27.7 ps at 65 ps); 98.9 (76.5) ps without |
+| Clock and data slew | 60 ps clock at TT, 320 ps data | 46.8 ps clock at TT; 298.9 ps data at FF | 54.2 ps clock at TT; data: FAIL, 206 pins over at SS, worst 1.016 ns |
+| Detailed route | no violation | 0 | router 0; sign-off: FAIL, one M5 corner spacing |
+| DRC and LVS | kit deck clean, pins on their nets | passed | passed |
+| Scan shift through all 16 chains at once | every chain | 16 of 16 on the final netlist | 16 of 16, the cfg chain 346 flops |
+| Root pulses in func, shift and capture | as the test protocol states | 8 of 8 on the RTL and on the final netlist | 8 of 8 on the RTL and on the final netlist |
+| Four-state reset | no unknown control output after reset | passed | passed |
+| scan_en to every scan enable | within the 8-cycle burst wait | 1,090.7 ps against 8,019.8 ps | 1,091.0 ps against 8,019.9 ps |
+| SLVT share | at most 32% of cells | 0% of 93,122 (LVT only) | 0% of 93,292 |
+| Static IR drop, 3 mW per 256x128 bank and 2 mW per 256x64 bank | 3% per rail | 1.25% VDD (8.8 mV), 0.96% VSS at 89.0 mW | 1.25% VDD at 89.0 mW |
+| Sign-off, all modes and corners | SIGNOFF PASS | record run: SIGNOFF PASS (28 passed); release run (`--release`): SIGNOFF PASS (29 passed, `record` against the record run) | SIGNOFF FAIL: electrical and routing (27 passed) |
+
+Release 1.0's figures come from its record and release runs and its own
+checks (runs/release-1.0.rst). Release 1.1's come from the record run of
+`signoff/barite_srch_eco1.toml` on the database of run `eco1` and from the
+`eco1-*` own checks on it (runs/eco1.rst).
 
 ## Use
 
@@ -103,25 +124,39 @@ doc/integration.rst.
 
 ## Open items
 
-Nothing stands in `signoff/pending`. What is open or weak, from release-1.0:
+Release 1.1 is not signed off. What stands in `signoff/pending`, and what
+else is open or weak:
 
-- The design has 87,894 cells at synthesis at 16 lanes, against about 50,000
-  planned: a lane synthesizes to about 1,335 cells, not the 420 of the first
-  estimate (runs/first_synthesis.rst).
-- The sign-off part of the `make signoff` of release-1.0 stopped at once
-  with SIGNOFF ERROR, because `RECORD=1 RELEASE=1` asked the sign-off
-  command to write runs/signoff.csv and compare with it in one run. The
-  record run is the command that `make signoff RECORD=1` runs, and it ran
-  on the untouched build afterwards; `make signoff-run` now refuses the two
-  settings together. So the one invocation built and checked everything,
-  but its own verdict line was the error, not the PASS.
-- The routed ECO's first try stops on every run of this placement with
-  DRT-1231 at u_regs/pass_start1[8]/SE, a pin of a held scan enable net that
-  no edit touches; the second try routes that net again and is clean
-  (runs/eco.rst). Why detailed routing finds no access point there is not
-  known, and the stop costs about 25 minutes a run.
-- The closure stages' input hash includes the checkout's path, so a build
-  copied to another clone is rebuilt from the clock tree on.
+- `barite_srch_eco1:electrical`: in run eco1, 206 pins over the 320 ps data
+  slew at SS (worst 1.016 ns, at an input of a new read-data cone) and
+  `u_regs/ar_addr[0]` at 66.9 fF against 46.1 fF, because no repair ran on
+  the nets that the ECO changed. eco/apply.tcl now repairs those nets and
+  nothing else (runs/eco1.rst, run eco1b).
+- `barite_srch_eco1:routing`: in run eco1, one M5 corner spacing between a
+  new net and the cfg clock mux's leg net, whose non-default rule the router
+  kept while sign-off reads the LEF's spacing. No fix has been tried.
+- The ECO gave margin away although every slack is positive: capture setup
+  at SS fell from +8.9 ps or more to +3.1 ps through a new read-data cone,
+  and hold at FF from +5.3 to +2.9 ps on a path in u_replay0 whose nets were
+  routed again because they crossed new cells.
+- Release 1.1's release run, one `make signoff-eco1 RECORD=1` from a clean
+  checkout followed by `make eco1-signoff-run RELEASE=1`, has not been made.
+  runs/signoff.csv holds release 1.0's figures only.
+- Two cases of the design review of THRESHOLD1 are stated in the interface
+  specification but not tested: a scan of channel 1 that starts between a
+  THRESHOLD write and the THRESHOLD1 write after it, and a THRESHOLD write
+  between the two channels' scan starts (doc/design_review.rst, rows 18 and
+  19).
+- The cone comparison takes a cone that meets no changed module and keeps
+  its leaves as unchanged without proving it; sign-off's `equiv` on the
+  final netlist is the proof (passed in run eco1).
+- The design has 87,894 cells at synthesis at 16 lanes (88,040 with
+  THRESHOLD1), against about 50,000 planned: a lane synthesizes to about
+  1,335 cells, not the 420 of the first estimate (runs/first_synthesis.rst).
+- Release 1.0's ECO keeps the held wire cut that stops its first routing
+  try with DRT-1231 (ECO_KEEP_CUTS=1), so that it still rebuilds release
+  1.0's database; the second try is clean. The cause is in
+  runs/drt_access.rst, and the functional ECOs drop such cuts.
 - The SRAM views are typical only: every figure on a path or supply that
   crosses an SRAM is an estimate, and the SRAMs have no layout in the GDS.
 - Without the cfg_clk offset that the integration notes ask of the modem,
