@@ -1,11 +1,13 @@
 THRESHOLD1 as a functional ECO on release 1.0's routed database
 ================================================================
 
-Run ``eco1``: ``make eco1`` at commit b783122 with the routing fixes below, on
-the build of run ``release-1.0`` (the same files, taken over with the stage
-stamps renewed for the content-only hash), then the ECO's sign-off run and
-its own checks. Threads: 8 for the synthesis and the routed ECO, 10 for the
-sign-off run.
+Run ``eco1``: ``make eco1`` with eco/apply.tcl as at commit b783122 plus
+the guides for released nets (below), on the build of run ``release-1.0``
+(the same files, taken over with the stage stamps renewed for the
+content-only hash), then the ECO's sign-off run and its own checks. Commit
+e997ceb holds that script together with the repair of the changed nets,
+which this run did not have. Threads: 8 for the synthesis and the routed
+ECO, 10 for the sign-off run.
 
 Cone comparison
 ---------------
@@ -237,5 +239,10 @@ Repair of the touched nets
 dont-touch, except the nets that the ECO changed, and runs
 ``repair_design`` with the flow's 20% margins before hold repair, so that
 only the new cells and the changed nets are repaired. Its run (``eco1b``)
-had not finished when this record was written; its figures are not known.
+repaired 2 slew and 1 capacitance violations with 7 buffers, among 796
+nets open to repair, and then took the same 37 hold buffers. Its held nets
+over new cells were 851, among them clock leaf nets such as
+``clknet_leaf_118_core_root_regs``: releasing clock nets is a likely cause
+of the TT clock slew rising from 46.8 to 54.2 ps in run eco1, and keeping
+them held is the next thing to try. ECO1B_TAIL
 

@@ -117,6 +117,7 @@ doc/integration.rst.
 | `tests/` | vectors, pulse-count and reset simulations, bad inputs for the own checks |
 | `constraints/` | SDC by mode (`func`, `shift`, `capture`) |
 | `flow/` | flow settings and scripts by stage |
+| `eco/` | release 1.1: the patch, the cone comparison, the database edit and its make targets |
 | `scripts/` | own checks: floorplan, clock report, SLVT share, scan shift, scan_en delay, pulse count, reset |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | plan, interface specification, integration notes, design review |
