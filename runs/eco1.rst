@@ -244,5 +244,23 @@ nets open to repair, and then took the same 37 hold buffers. Its held nets
 over new cells were 851, among them clock leaf nets such as
 ``clknet_leaf_118_core_root_regs``: releasing clock nets is a likely cause
 of the TT clock slew rising from 46.8 to 54.2 ps in run eco1, and keeping
-them held is the next thing to try. ECO1B_TAIL
+them held is the next thing to try. It routed clean (0 violations, held wires equal, 40.8 minutes) and
+added 515 cells. A sign-off run of the changed checks only (``--only
+electrical,slack,frozen,goals``, build/signoff/eco1b; the locked goals on
+bench and area figures read as errors there, since those checks did not
+run) gave:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 104 s
+   fail slew/func/SS: 115 pins over; worst eco1_cell_349/B 0.4245 ns (at most 0.32)
+   PASS  slack        66 of 66 items passed, 294 s
+   figures: cells_added=515 cells_removed=337 cells_moved=0 nets_rerouted=1949
+
+The capacitance miss is gone and the worst slew fell from 1.016 to
+0.425 ns, but 115 pins remain over at SS: repair judged the changed nets
+on placement estimates, and the routed wires are longer. Setup is +1.7 ps
+at func SS (``u_regs/cmd_code[1]`` path, +8.9 ps in release 1.0), +10.3 ps at
+capture SS, and hold +3.5 ps at FF on the same u_replay0 path. The run did
+not reach routing, DRC, equivalence or the bench.
 

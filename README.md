@@ -132,7 +132,9 @@ else is open or weak:
   slew at SS (worst 1.016 ns, at an input of a new read-data cone) and
   `u_regs/ar_addr[0]` at 66.9 fF against 46.1 fF, because no repair ran on
   the nets that the ECO changed. eco/apply.tcl now repairs those nets and
-  nothing else (runs/eco1.rst, run eco1b).
+  nothing else: in run eco1b the capacitance miss is gone and 115 pins
+  remain over, worst 0.425 ns, since the repair judged placement estimates
+  (runs/eco1.rst). Setup at func SS fell to +1.7 ps in that run.
 - `barite_srch_eco1:routing`: in run eco1, one M5 corner spacing between a
   new net and the cfg clock mux's leg net, whose non-default rule the router
   kept while sign-off reads the LEF's spacing. No fix has been tried.
