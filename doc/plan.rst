@@ -640,24 +640,40 @@ release 1.0 as follows.
 - A new cone reuses every net whose structure the start netlist has and
   whose driver is still in the database. Synthesis buffers are left out. The
   plan is checked by simulation against the new netlist before any edit.
-- New registers are scan flops on the cfg_clk leaf of the nearest register
-  of their clock, with its scan enable, and join the scan chain of that
-  register ahead of it. The new cells are placed at the mean of the cells
-  they connect to and legalized with every other cell locked. Gates left
-  without loads are removed.
-- Hold is repaired against release 1.0's extracted wires, and only the nets
-  whose pins changed are routed again, every other wire held
-  (flow/eco_route.tcl, without the cuts on tile edges that stopped release
-  1.0's ECO once).
+- A database net that feeds three or more new cells feeds them through a
+  new buffer beside its driver (25 such nets, ``u_regs/ar_addr[0]`` with 53
+  new loads the largest), so that the database's own loads keep their
+  timing and the new loads form a net that repair may split.
+- New registers are scan flops on a cfg_clk leaf, with its scan enable, and
+  join the scan chain of a register on that leaf ahead of it. A leaf whose
+  registers launch a path within 150 ps of setup slack under the flow's
+  constraints takes no new sink, since new sinks make a leaf later: this
+  keeps them off the leaf of ``u_regs/cmd_code[1]``, which launches release
+  1.0's worst setup path. Among the other leaves, the one whose buffer is
+  nearest takes the new register, beside the register of that leaf nearest
+  to it.
+- The new cells are placed at the mean of the cells they connect to and
+  legalized with every other cell locked, and with hard placement
+  blockages over every clock net's M2 wires and V1 and V2 cuts, so that no
+  clock wire has to be routed again. Gates left without loads are removed.
+- Repair of slew and capacitance, then of setup with a 20 ps margin, then
+  of hold with a 5 ps margin, all with the flow's wire model, reach only
+  the nets that the ECO changed and the new cells; a database cell that a
+  repair resizes gets its master back (none did). Only the nets whose pins
+  changed, and the signal nets whose held M2 wires cross a new cell, are
+  routed again, every other wire held (flow/eco_route.tcl, without the
+  cuts on tile edges that stopped release 1.0's ECO once).
 
 The ECO has its own sign-off configuration, signoff/barite_srch_eco1.toml,
 with the same locked limits, a ``[frozen]`` table whose start is release
 1.0's final database, and its own goals on the cells added, removed and
 moved and the nets routed again.
 
-Status: the ECO of run ``eco1`` (runs/eco1.rst) passed 27 of the sign-off
-checks, ``frozen``, ``equiv``, ``rtl`` and ``slack`` among them, and failed
-``electrical`` (slew and capacitance on the changed nets, which no repair
-had reached) and ``routing`` (one corner spacing on M5). Release 1.1 is not
-signed off.
+Status: run ``eco1`` (runs/eco1.rst) failed ``electrical`` (no repair on
+the changed nets) and ``routing`` (one M5 corner spacing); run ``eco1c``
+(runs/eco1c.rst), with the wire model, held clock wires and fanout buffers,
+failed ``clocks`` (71.0 ps of clock slew on a stretched leaf); run
+``eco1d`` (runs/eco1d.rst), with the leaf rule above, passes every check of
+the ECO's configuration. Release 1.1 is not released until the release run
+from a clean checkout has been made.
 

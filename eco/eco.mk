@@ -93,7 +93,7 @@ eco1-plan-check-fail: eco1-plan
 # The edit, placement, hold and routing, then the final report and GDS of
 # the ECO's database in build/eco1.
 ECO1_ORFS = $(call orfs_in,$(ECO1_BUILD),$(ECO1_THREADS))
-ECO1_INPUTS = $(ECO1_BUILD)/plan.json $(CLOSURE_STAMPS)/eco $(FLOW_ROOT)/eco/apply.tcl $(addprefix $(FLOW_ROOT)/flow/,eco_route.tcl fastroute.tcl finish.tcl)
+ECO1_INPUTS = $(ECO1_BUILD)/plan.json $(CLOSURE_STAMPS)/eco $(FLOW_ROOT)/eco/apply.tcl $(addprefix $(FLOW_ROOT)/flow/,eco_route.tcl fastroute.tcl finish.tcl wire_rc.tcl)
 
 eco1: eco1-plan
 	$(call eco1_stage,route,$(ECO1_INPUTS),\

@@ -118,12 +118,16 @@ ECO_ORFS = $(call orfs_in,$(ECO_BUILD),$(ECO_THREADS))
 # (ECO_KEEP_CUTS=1), so that it still gives release 1.0's database, and
 # flow/eco_tries.sh runs it again with that net released as well
 # (ECO_RELEASE), at most three tries. The functional ECOs in eco/ drop
-# such cuts.
+# such cuts. A try is a new run of the whole script with the pins found
+# so far, so an empty build starts with flow/eco_release_pins.txt, the pin
+# that release 1.0's first try stopped on: its first try is then release
+# 1.0's second, and the 25 minutes of the stopped try are saved.
 ECO_RELEASE = $(ECO_BUILD)/release_pins.txt
 
 eco: gds
 	@mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/logs
-	$(call closure_stage,eco,$(CLOSURE_STAMPS)/gds $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_route.tcl eco_tries.sh),,\
+	@[ -f $(ECO_RELEASE) ] || cp $(FLOW_ROOT)/flow/eco_release_pins.txt $(ECO_RELEASE)
+	$(call closure_stage,eco,$(CLOSURE_STAMPS)/gds $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_route.tcl eco_tries.sh eco_release_pins.txt),,\
 		bash $(FLOW_ROOT)/flow/eco_tries.sh $(ECO_RELEASE) $(ECO_BUILD)/logs/eco.log \
 		$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl ECO_RELEASE=$(ECO_RELEASE) ECO_KEEP_CUTS=1 \
 		RUN_LOG_NAME_STEM=eco ECO_DB=$(CLOSURE_RESULTS)/6_final.odb ECO_SDC=$(CLOSURE_RESULTS)/6_final.sdc \

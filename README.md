@@ -15,7 +15,7 @@ controllers, three test modes, ten SRAM macros and an L-shaped outline of
 
 ![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (release-1.0, make layout-units)](runs/layout.png)
 
-![The ECO of release 1.1: the macros and the 508 cells that it added (eco1, make eco1-layout-image)](runs/eco1_routed.png)
+![The ECO of release 1.1: the macros and the 531 cells that it added (eco1d, make eco1-layout-image)](runs/eco1_routed.png)
 
 This commit holds release 1.0 and the ECO of release 1.1.
 
@@ -31,20 +31,23 @@ them too (SIGNOFF PASS, 29 passed, run `r10-offset`).
 
 Release 1.1 adds THRESHOLD1 (0x058), a peak threshold of its own for
 channel 1, as a functional ECO on release 1.0's routed database (eco/,
-runs/eco1.rst). `make eco1` built it on a build taken over from
-release-1.0 (run `eco1`), and its sign-off configuration gave SIGNOFF FAIL
-in two checks, electrical and routing, with the other 27 passed. The items
-stand in signoff/pending. The release run of release 1.1, one
-`make signoff-eco1` from a clean checkout followed by the record and
-release runs, has not been made, so release 1.1 is not released.
+runs/eco1.rst, runs/eco1c.rst, runs/eco1d.rst). The ECO of this commit,
+built on a build taken over from release-1.0 (run `eco1d`), passed every
+check of its sign-off configuration in a run without `--record` but
+`record`, which had no rows of the ECO, and two pending rows that no longer
+failed and are now removed. The release run of release 1.1, one `make
+signoff-eco1 RECORD=1` from a clean checkout with an empty build folder
+followed by `make eco1-signoff-run RELEASE=1`, has not been made, so
+release 1.1 is not released.
 
 Between the two releases: THRESHOLD reads channel 0's threshold and a
 write sets both, THRESHOLD1 reads and sets channel 1's, 0x058 answers OKAY
-and DECERR starts at 0x05C. The ECO added 508 cells (16 registers, 455
-logic cells, 37 hold buffers), removed 337, moved none and routed 1,932
+and DECERR starts at 0x05C. The ECO added 531 cells (16 registers, 454
+logic cells, 25 fanout buffers beside database drivers, 13 repair and 22
+hold buffers, 1 tie), removed 337, moved and resized none, and routed 1,876
 nets again.
 
-| Target (SS 0.63 V 100 C unless noted) | Limit | Release 1.0 (run release-1.0, commit 51ecf6f) | Release 1.1 ECO (run eco1, this commit) |
+| Target (SS 0.63 V 100 C unless noted) | Limit | Release 1.0 (run release-1.0, commit 51ecf6f) | Release 1.1 ECO (run eco1d, this commit) |
 | --- | --- | --- | --- |
 | Pass interval, back-to-back passes | at most 8,192 cycles | 8,192 | 8,192 |
 | Replay latency, grant to aligned window | at most 5 cycles | 5 at every offset | 5 at every offset |
@@ -52,28 +55,28 @@ nets again.
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 100%, 100% of control |
 | Line and branch coverage | 90% | 99.7% lines, 99.6% branches | 99.7% lines, 99.6% branches |
 | Register equivalence, RTL to layout | every register | passed: 17,318 of 17,324 next states proved, 0 differences in 64 random runs | passed: 17,334 of 17,340 proved; final netlist equal to the patched synthesis (17,343 of 17,343) |
-| Cells | about 50,000 | 87,894 at synthesis (LANES 16, the smallest accepted), 93,122 in the final database | 88,040 at synthesis, 93,419 in the final database |
+| Cells | about 50,000 | 87,894 at synthesis (LANES 16, the smallest accepted), 93,122 in the final database | 88,040 at synthesis, 93,442 in the final database |
 | Utilization of the L | 53% at the floorplan | 51.6% (outline rounded up to whole rows) | unchanged floorplan |
-| Setup, every mode, SS and FF | slack at least 0 | +8.9 ps (func SS, cfg to core) | +3.1 ps (capture SS, a new read-data cone) |
-| Hold, every mode, SS, TT and FF | slack at least 0 | +5.3 ps (FF, a scan hop in u_snap) | +2.9 ps (FF, u_replay0) |
-| Insertion delay, core_clk / cap_clk / cfg_clk | 420 / 420 / 350 ps, within 5% | 423.2 / 420.2 / 349.3 ps | 424.0 / 420.2 / 354.6 ps |
-| Skew, core_clk / cap_clk / cfg_clk, SS (FF) | 80 ps | 65.0 (53.7) / 15.7 (12.9) / 15.2 (17.0) ps | 64.8 (53.6) / 15.7 (12.9) / 13.8 (12.1) ps |
-| Skew, core to cfg sinks, with the cfg_clk offset, SS (FF) | 80 ps | 28.6 (30.4) ps; 99.6 (75.4) ps without the offset | 32.3 ps at 90 ps (27.7 ps at 65 ps); 98.9 (76.5) ps without |
-| Clock and data slew | 60 ps clock at TT, 320 ps data | 46.8 ps clock at TT; 298.9 ps data at FF | 54.2 ps clock at TT; data: FAIL, 206 pins over at SS, worst 1.016 ns |
-| Detailed route | no violation | 0 | router 0; sign-off: FAIL, one M5 corner spacing |
+| Setup, every mode, SS and FF | slack at least 0 | +8.9 ps (func SS, cfg to core) | +10.8 ps (func SS, the same cfg-to-core path) |
+| Hold, every mode, SS, TT and FF | slack at least 0 | +5.3 ps (FF, a scan hop in u_snap) | +3.7 ps (FF, u_replay0, 1.6 ps given away: open items) |
+| Insertion delay, core_clk / cap_clk / cfg_clk | 420 / 420 / 350 ps, within 5% | 423.2 / 420.2 / 349.3 ps | 423.5 / 420.2 / 351.9 ps |
+| Skew, core_clk / cap_clk / cfg_clk, SS (FF) | 80 ps | 65.0 (53.7) / 15.7 (12.9) / 15.2 (17.0) ps | 64.7 (53.5) / 15.7 (12.9) / 16.6 (17.5) ps |
+| Skew, core to cfg sinks, with the cfg_clk offset, SS (FF) | 80 ps | 28.6 (30.4) ps; 99.6 (75.4) ps without the offset | 33.8 ps at 90 ps (26.7 ps at 65 ps); 97.9 (75.4) ps without |
+| Clock and data slew | 60 ps clock at TT, 320 ps data | 46.8 ps clock at TT; 298.9 ps data at FF | 47.8 ps clock at TT; 301.9 ps data at SS |
+| Detailed route | no violation | 0 | 0 |
 | DRC and LVS | kit deck clean, pins on their nets | passed | passed |
 | Scan shift through all 16 chains at once | every chain | 16 of 16 on the final netlist | 16 of 16, the cfg chain 346 flops |
 | Root pulses in func, shift and capture | as the test protocol states | 8 of 8 on the RTL and on the final netlist | 8 of 8 on the RTL and on the final netlist |
 | Four-state reset | no unknown control output after reset | passed | passed |
-| scan_en to every scan enable | within the 8-cycle burst wait | 1,090.7 ps against 8,019.8 ps | 1,091.0 ps against 8,019.9 ps |
-| SLVT share | at most 32% of cells | 0% of 93,122 (LVT only) | 0% of 93,292 |
+| scan_en to every scan enable | within the 8-cycle burst wait | 1,090.7 ps against 8,019.8 ps | 1,089.8 ps against 8,018.8 ps |
+| SLVT share | at most 32% of cells | 0% of 93,122 (LVT only) | 0% of 93,315 |
 | Static IR drop, 3 mW per 256x128 bank and 2 mW per 256x64 bank | 3% per rail | 1.25% VDD (8.8 mV), 0.96% VSS at 89.0 mW | 1.25% VDD at 89.0 mW |
-| Sign-off, all modes and corners | SIGNOFF PASS | record run: SIGNOFF PASS (28 passed); release run (`--release`): SIGNOFF PASS (29 passed, `record` against the record run) | SIGNOFF FAIL: electrical and routing (27 passed) |
+| Sign-off, all modes and corners | SIGNOFF PASS | record run: SIGNOFF PASS (28 passed); release run (`--release`): SIGNOFF PASS (29 passed, `record` against the record run) | run on eco1d without `--record`: every check passed but `record` (no rows) and two stale pending rows; release run from a clean checkout: not made |
 
 Release 1.0's figures come from its record and release runs and its own
-checks (runs/release-1.0.rst). Release 1.1's come from the record run of
-`signoff/barite_srch_eco1.toml` on the database of run `eco1` and from the
-`eco1-*` own checks on it (runs/eco1.rst).
+checks (runs/release-1.0.rst). Release 1.1's come from the sign-off runs
+of `signoff/barite_srch_eco1.toml` on the database of run `eco1d` and from
+the `eco1-*` own checks on it (runs/eco1d.rst).
 
 ## Use
 
@@ -125,26 +128,27 @@ doc/integration.rst.
 
 ## Open items
 
-Release 1.1 is not signed off. What stands in `signoff/pending`, and what
-else is open or weak:
+Release 1.1 is not released. signoff/pending is empty; what is open or
+weak:
 
-- `barite_srch_eco1:electrical`: in run eco1, 206 pins over the 320 ps data
-  slew at SS (worst 1.016 ns, at an input of a new read-data cone) and
-  `u_regs/ar_addr[0]` at 66.9 fF against 46.1 fF, because no repair ran on
-  the nets that the ECO changed. eco/apply.tcl now repairs those nets and
-  nothing else: in run eco1b the capacitance miss is gone and 115 pins
-  remain over, worst 0.425 ns, since the repair judged placement estimates
-  (runs/eco1.rst). Setup at func SS fell to +1.7 ps in that run.
-- `barite_srch_eco1:routing`: in run eco1, one M5 corner spacing between a
-  new net and the cfg clock mux's leg net, whose non-default rule the router
-  kept while sign-off reads the LEF's spacing. No fix has been tried.
-- The ECO gave margin away although every slack is positive: capture setup
-  at SS fell from +8.9 ps or more to +3.1 ps through a new read-data cone,
-  and hold at FF from +5.3 to +2.9 ps on a path in u_replay0 whose nets were
-  routed again because they crossed new cells.
 - Release 1.1's release run, one `make signoff-eco1 RECORD=1` from a clean
-  checkout followed by `make eco1-signoff-run RELEASE=1`, has not been made.
-  runs/signoff.csv holds release 1.0's figures only.
+  checkout with an empty build folder (release 1.0's database, the ECO and
+  the ECO's sign-off) followed by `make eco1-signoff-run RELEASE=1`, has
+  not been made. Built from empty, release 1.0's database took 3.5 hours
+  in run release-1.0, 25 minutes of it a first ECO try that stopped on a
+  held pin; an empty build's ECO now starts with that pin released
+  (flow/eco_release_pins.txt), which should make its first try release
+  1.0's second, but no run has used it yet. The ECO took 22 to 42 minutes
+  and each sign-off run of it 35 to 40 minutes at 12 to 14 threads.
+- The ECO gave 1.6 ps of hold margin away at FF (+5.3 to +3.7 ps) on
+  `u_replay0/pass_freq[8]` to `u_replay0/phase_step[8]`, a path that it
+  does not touch: two held core_clk trunk nets read 2.2 and 2.5 fF more in
+  the extraction, from new wires routed beside them, and the capture clock
+  arrives 2.8 ps later (runs/eco1d.rst). Setup gained 1.9 ps (+10.8 ps).
+- The ECO's repairs judge the new nets on the flow's wire model and
+  placement estimates; the routed result is judged only by sign-off. In run
+  eco1c an estimate-based choice of clock leaf left 71.0 ps of clock slew
+  (runs/eco1c.rst), which the leaf rule of eco1d removed.
 - Two cases of the design review of THRESHOLD1 are stated in the interface
   specification but not tested: a scan of channel 1 that starts between a
   THRESHOLD write and the THRESHOLD1 write after it, and a THRESHOLD write
@@ -152,7 +156,7 @@ else is open or weak:
   19).
 - The cone comparison takes a cone that meets no changed module and keeps
   its leaves as unchanged without proving it; sign-off's `equiv` on the
-  final netlist is the proof (passed in run eco1).
+  final netlist is the proof (passed in runs eco1, eco1c and eco1d).
 - The design has 87,894 cells at synthesis at 16 lanes (88,040 with
   THRESHOLD1), against about 50,000 planned: a lane synthesizes to about
   1,335 cells, not the 420 of the first estimate (runs/first_synthesis.rst).
