@@ -167,6 +167,8 @@ eco1-signoff-run: eco1
 # own sign-off run goes beside the ECO's routing, at 6 threads against its
 # 8, and the ECO's sign-off run beside its views and own checks. Every part
 # runs even after one has failed, and only SIGNOFF PASS counts as a pass.
+# RECORD and RELEASE apply to the ECO's run only: release 1.0's run is
+# given them empty, since make hands command-line settings down to it.
 ECO1_PARTS = $(BUILD)/signoff/eco1_parts
 ECO1_OWN_CHECKS = eco1-views eco1-clock-report eco1-vt-share eco1-scan-enable eco1-scan-shift \
 	eco1-pulse-count-netlist eco1-reset-x eco1-pulse-count
@@ -183,7 +185,7 @@ signoff-eco1:
 	wait $$synth_pid || failed+=(eco1-synth); cat $(ECO1_PARTS)/eco1-synth.log; \
 	if [ $$routed -eq 1 ]; then \
 		echo "signoff-eco1: release 1.0 sign-off run beside the ECO"; \
-		( $(call signoff_verdict,signoff-run CLOSURE_THREADS=6,$(ECO1_PARTS)/signoff-run.log) > /dev/null; \
+		( $(call signoff_verdict,signoff-run RECORD= RELEASE= CLOSURE_THREADS=6,$(ECO1_PARTS)/signoff-run.log) > /dev/null; \
 			echo $$? > $(ECO1_PARTS)/signoff-run.status ) & \
 		$(MAKE) --no-print-directory eco1 || { routed=0; failed+=(eco1); }; \
 	fi; \

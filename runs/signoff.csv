@@ -16,3 +16,20 @@ barite_srch,setup_slack_ns,0.008948
 barite_srch,synth_cells,87894
 barite_srch,timed_endpoints,126288
 barite_srch,wire_length_um,645342
+barite_srch_eco1,bench_pass_interval_cycles,8192
+barite_srch_eco1,bench_passes_start_ns,73121
+barite_srch_eco1,bench_replay_latency_cycles,5
+barite_srch_eco1,bench_workload_end_ns,123232
+barite_srch_eco1,cell_area_um2,14298
+barite_srch_eco1,core_area_um2,59610.6
+barite_srch_eco1,die_area_um2,59880.1
+barite_srch_eco1,excepted_endpoints,10171
+barite_srch_eco1,exceptions,25
+barite_srch_eco1,hold_slack_ns,0.003651
+barite_srch_eco1,max_delays_ns,6
+barite_srch_eco1,period_ns,1
+barite_srch_eco1,power_mw,89.012
+barite_srch_eco1,setup_slack_ns,0.010807
+barite_srch_eco1,synth_cells,88040
+barite_srch_eco1,timed_endpoints,126400
+barite_srch_eco1,wire_length_um,654488
