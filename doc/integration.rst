@@ -560,6 +560,7 @@ Each release has its own views:
      - ``make eco1-views`` (build/eco1/views)
 
 The integration constraints in constraints/integration are release 1.1's,
-from the views of run ``eco1d`` (runs/eco1d.rst); each port budget names the
+from the views of run ``eco1d`` (runs/eco1d.rst), which the views of the
+release run ``release-1.1`` equal (runs/release-1.1.rst); each port budget names the
 register nearest its clock's mean arrival on that database. They carry the cfg_clk offsets of this commit (90, 75 and 65 ps at SS, TT
 and FF), which are also those that release 1.0 is signed off with here.

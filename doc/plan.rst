@@ -674,6 +674,7 @@ the changed nets) and ``routing`` (one M5 corner spacing); run ``eco1c``
 (runs/eco1c.rst), with the wire model, held clock wires and fanout buffers,
 failed ``clocks`` (71.0 ps of clock slew on a stretched leaf); run
 ``eco1d`` (runs/eco1d.rst), with the leaf rule above, passes every check of
-the ECO's configuration. Release 1.1 is not released until the release run
-from a clean checkout has been made.
+the ECO's configuration. Run ``release-1.1`` (runs/release-1.1.rst), one
+``make signoff-eco1 RECORD=1`` from a clean checkout and then the release
+run, repeats eco1d's figures and releases release 1.1.
 

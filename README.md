@@ -15,9 +15,9 @@ controllers, three test modes, ten SRAM macros and an L-shaped outline of
 
 ![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (release-1.0, make layout-units)](runs/layout.png)
 
-![The ECO of release 1.1: the macros and the 531 cells that it added (eco1d, make eco1-layout-image)](runs/eco1_routed.png)
+![The ECO of release 1.1: the macros and the 531 cells that it added (release-1.1, make eco1-layout-image; the same picture as eco1d's)](runs/eco1_routed.png)
 
-This commit holds release 1.0 and the ECO of release 1.1.
+This commit holds release 1.0 and release 1.1.
 
 Release 1.0 (run `release-1.0`, runs/release-1.0.rst, commit 51ecf6f) is
 signed off: one `make signoff RECORD=1 RELEASE=1` on a clean clone with an
@@ -30,15 +30,17 @@ notes, cfg_clk offset), and release 1.0's database passes sign-off under
 them too (SIGNOFF PASS, 29 passed, run `r10-offset`).
 
 Release 1.1 adds THRESHOLD1 (0x058), a peak threshold of its own for
-channel 1, as a functional ECO on release 1.0's routed database (eco/,
-runs/eco1.rst, runs/eco1c.rst, runs/eco1d.rst). The ECO of this commit,
-built on a build taken over from release-1.0 (run `eco1d`), passed every
-check of its sign-off configuration in a run without `--record` but
-`record`, which had no rows of the ECO, and two pending rows that no longer
-failed and are now removed. The release run of release 1.1, one `make
-signoff-eco1 RECORD=1` from a clean checkout with an empty build folder
-followed by `make eco1-signoff-run RELEASE=1`, has not been made, so
-release 1.1 is not released.
+channel 1, as a functional ECO on release 1.0's routed database (eco/).
+Release 1.1 (run `release-1.1`, runs/release-1.1.rst, commit 8a1d3a1) is
+signed off: one `make signoff-eco1 RECORD=1` on a clean clone with an empty
+build folder built release 1.0's database, ran release 1.0's sign-off run
+(SIGNOFF PASS, 28 passed), built the ECO, its views and own checks, and ran
+the ECO's record run (SIGNOFF PASS, 29 passed) in 4 h 36 min; then `make
+eco1-signoff-run RELEASE=1`, in a run of its own on the same build at commit
+6633ff9 (runs/signoff.csv from the record run), gave SIGNOFF PASS (30 passed, `record` against the record
+run). The ECO's tries before it are runs eco1, eco1b, eco1c and eco1d
+(runs/eco1.rst, runs/eco1c.rst, runs/eco1d.rst); release-1.1 repeats
+eco1d's figures.
 
 Between the two releases: THRESHOLD reads channel 0's threshold and a
 write sets both, THRESHOLD1 reads and sets channel 1's, 0x058 answers OKAY
@@ -47,7 +49,7 @@ logic cells, 25 fanout buffers beside database drivers, 13 repair and 22
 hold buffers, 1 tie), removed 337, moved and resized none, and routed 1,876
 nets again.
 
-| Target (SS 0.63 V 100 C unless noted) | Limit | Release 1.0 (run release-1.0, commit 51ecf6f) | Release 1.1 ECO (run eco1d, this commit) |
+| Target (SS 0.63 V 100 C unless noted) | Limit | Release 1.0 (run release-1.0, commit 51ecf6f) | Release 1.1 (run release-1.1, commit 8a1d3a1) |
 | --- | --- | --- | --- |
 | Pass interval, back-to-back passes | at most 8,192 cycles | 8,192 | 8,192 |
 | Replay latency, grant to aligned window | at most 5 cycles | 5 at every offset | 5 at every offset |
@@ -71,12 +73,21 @@ nets again.
 | scan_en to every scan enable | within the 8-cycle burst wait | 1,090.7 ps against 8,019.8 ps | 1,089.8 ps against 8,018.8 ps |
 | SLVT share | at most 32% of cells | 0% of 93,122 (LVT only) | 0% of 93,315 |
 | Static IR drop, 3 mW per 256x128 bank and 2 mW per 256x64 bank | 3% per rail | 1.25% VDD (8.8 mV), 0.96% VSS at 89.0 mW | 1.25% VDD at 89.0 mW |
-| Sign-off, all modes and corners | SIGNOFF PASS | record run: SIGNOFF PASS (28 passed); release run (`--release`): SIGNOFF PASS (29 passed, `record` against the record run) | run on eco1d without `--record`: every check passed but `record` (no rows) and two stale pending rows; release run from a clean checkout: not made |
+| Sign-off, all modes and corners | SIGNOFF PASS | record run: SIGNOFF PASS (28 passed); release run (`--release`): SIGNOFF PASS (29 passed, `record` against the record run) | record run: SIGNOFF PASS (29 passed); release run (`--release`): SIGNOFF PASS (30 passed, `record` against the record run) |
 
 Release 1.0's figures come from its record and release runs and its own
-checks (runs/release-1.0.rst). Release 1.1's come from the sign-off runs
-of `signoff/barite_srch_eco1.toml` on the database of run `eco1d` and from
-the `eco1-*` own checks on it (runs/eco1d.rst).
+checks (runs/release-1.0.rst). Release 1.1's come from the record and release
+runs of `signoff/barite_srch_eco1.toml` and the `eco1-*` own checks of run
+release-1.1 (runs/release-1.1.rst), which equal run eco1d's.
+
+Views for an integrator: release 1.0's are those of `make views`
+(build/closure/views, from build/eco/results/6_final.odb), release 1.1's
+those of `make eco1-views` (build/eco1/views, from
+build/eco1/results/6_final.odb); each holds GDS, LEF, Liberty per mode and
+corner, netlist, SPEF and integration constraints. constraints/integration
+holds release 1.1's integration constraints. The two releases have the same
+pins, outline and clocks; release 1.1's Liberty and netlist differ by the
+ECO's cells (integration notes, Release 1.1).
 
 ## Use
 
@@ -128,18 +139,14 @@ doc/integration.rst.
 
 ## Open items
 
-Release 1.1 is not released. signoff/pending is empty; what is open or
-weak:
+signoff/pending is empty: both releases pass every check of their
+configurations. What is open or weak:
 
-- Release 1.1's release run, one `make signoff-eco1 RECORD=1` from a clean
-  checkout with an empty build folder (release 1.0's database, the ECO and
-  the ECO's sign-off) followed by `make eco1-signoff-run RELEASE=1`, has
-  not been made. Built from empty, release 1.0's database took 3.5 hours
-  in run release-1.0, 25 minutes of it a first ECO try that stopped on a
-  held pin; an empty build's ECO now starts with that pin released
-  (flow/eco_release_pins.txt), which should make its first try release
-  1.0's second, but no run has used it yet. The ECO took 22 to 42 minutes
-  and each sign-off run of it 35 to 40 minutes at 12 to 14 threads.
+- In the release-1.1 invocation, release 1.0's sign-off run got the
+  invocation's `RECORD=1` from make and ran with `--record`; it wrote the
+  committed release-1.0 figures unchanged, so runs/signoff.csv did not
+  change, but it made no record comparison. Commit 6633ff9 gives that run
+  `RECORD=` and `RELEASE=`; no run has used the mended line yet.
 - The ECO gave 1.6 ps of hold margin away at FF (+5.3 to +3.7 ps) on
   `u_replay0/pass_freq[8]` to `u_replay0/phase_step[8]`, a path that it
   does not touch: two held core_clk trunk nets read 2.2 and 2.5 fF more in
@@ -156,13 +163,16 @@ weak:
   19).
 - The cone comparison takes a cone that meets no changed module and keeps
   its leaves as unchanged without proving it; sign-off's `equiv` on the
-  final netlist is the proof (passed in runs eco1, eco1c and eco1d).
+  final netlist is the proof (passed in runs eco1, eco1c, eco1d and
+  release-1.1).
 - The design has 87,894 cells at synthesis at 16 lanes (88,040 with
   THRESHOLD1), against about 50,000 planned: a lane synthesizes to about
   1,335 cells, not the 420 of the first estimate (runs/first_synthesis.rst).
-- Release 1.0's ECO keeps the held wire cut that stops its first routing
-  try with DRT-1231 (ECO_KEEP_CUTS=1), so that it still rebuilds release
-  1.0's database; the second try is clean. The cause is in
+- Release 1.0's ECO keeps the held wire cut that stops a routing try with
+  DRT-1231 (ECO_KEEP_CUTS=1), so that it still rebuilds release 1.0's
+  database. An empty build now starts with that pin's net released
+  (flow/eco_release_pins.txt) and routed clean in one try in run
+  release-1.1 (2,335 s against 3,991 s for two tries). The cause is in
   runs/drt_access.rst, and the functional ECOs drop such cuts.
 - The SRAM views are typical only: every figure on a path or supply that
   crosses an SRAM is an estimate, and the SRAMs have no layout in the GDS.
