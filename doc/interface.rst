@@ -211,7 +211,7 @@ Registers
      - THRESHOLD
      - RW
      - 0
-     - 15:0 peak threshold
+     - 15:0 channel 0 peak threshold; a write sets both channels' thresholds
    * - 0x038
      - REF_INDEX
      - RW
@@ -255,6 +255,29 @@ Registers
      - RO
      - 0
      - the same for channel 1
+   * - 0x058
+     - THRESHOLD1
+     - RW
+     - 0
+     - 15:0 channel 1 peak threshold; a write sets channel 1's alone
+
+A write of THRESHOLD puts each strobed byte of bits 15:0 into both THRESHOLD
+and THRESHOLD1, and each register keeps its own unstrobed bytes. With
+THRESHOLD at 0x1234 and THRESHOLD1 at 0xBE34, a write of 0x55AA with wstrb
+0001 leaves 0x12AA and 0xBEAA. Firmware that writes only THRESHOLD therefore
+gives both channels one threshold. To give the channels different
+thresholds, write THRESHOLD first and THRESHOLD1 after it.
+
+The peak scan of each channel compares every energy with that channel's
+threshold, taken when its scan starts (plan, Peak scan). A threshold written
+while a pass is queued, or running but not yet scanning, applies to that
+pass's scan, and one written during a scan applies from the next scan on.
+Channel 1 can start its scan a few core cycles after channel 0, so a write that
+lands between the two starts applies to channel 1 in that pass and to
+channel 0 from the next. A scan of channel 1 that starts between a THRESHOLD
+write and the THRESHOLD1 write after it uses the THRESHOLD value. To avoid
+both, change thresholds while no pass with a scan is queued or running
+(STATUS bit 4 clear and bits 6:5 zero).
 
 Commands
 ~~~~~~~~
@@ -300,7 +323,7 @@ Further rules where requests meet:
 
 - Address bits 1:0 are ignored. Writes to read-only registers are ignored and
   respond OKAY. Reads of COMMAND and REF_DATA return 0 with OKAY. Offset
-  0x01C and every offset above 0x054 respond DECERR.
+  0x01C and every offset above 0x058 respond DECERR.
 - Unstrobed bytes of REF_DATA are written as 0. A PASS_CTRL write merges the
   strobed bytes with the stored value and pushes in every case.
 - A read command and a write command accepted in the same cycle reach the

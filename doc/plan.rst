@@ -265,7 +265,10 @@ of 48 lanes takes 96 cycles of a segment's 512.
 Peak scan. A pass with the scan flag scans its region after its last drain:
 words {h, k} for h = base .. base + LANES - 1 and k = 0 .. 3 in address order,
 and each bin in ascending order. Every energy strictly greater than the
-threshold leaves as one record. The threshold is taken when the scan starts.
+threshold of its channel (THRESHOLD for channel 0, THRESHOLD1 for channel 1)
+leaves as one record. Each channel takes its threshold when its scan starts,
+so a threshold written while a pass is queued, or running but not yet
+scanning, applies to that pass's scan.
 A record is held until the result stream accepts it. The scan is the tail of
 its pass: the next pass starts only after the last record of every enabled
 channel has been taken into the result stream's output register, so no scan

@@ -207,6 +207,49 @@ class Pcs:
         return records
 
 
+# peak thresholds
+
+THRESHOLD_BITS = 16
+
+
+class Thresholds:
+    """THRESHOLD and THRESHOLD1, the peak thresholds of channels 0 and 1. A
+    THRESHOLD write sets the strobed bytes of both, so firmware that writes
+    only THRESHOLD gives both channels one threshold."""
+
+    def __init__(self):
+        self.values = [0, 0]
+
+    def _write(self, channels, data, strobe):
+        for n in range(THRESHOLD_BITS // 8):
+            if strobe >> n & 1:
+                mask = 0xFF << (8 * n)
+                for channel in channels:
+                    self.values[channel] = self.values[channel] & ~mask | data & mask
+
+    def write_threshold(self, data, strobe=0xF):
+        self._write((0, 1), data, strobe)
+
+    def write_threshold1(self, data, strobe=0xF):
+        self._write((1,), data, strobe)
+
+    def pair(self):
+        return tuple(self.values)
+
+
+def pass_thresholds(thresholds, count):
+    """One (channel 0, channel 1) pair for each of count passes, from one pair
+    for all of them or a list of pairs, each the values its scan takes."""
+    if len(thresholds) == 2 and all(isinstance(value, int) for value in thresholds):
+        thresholds = [tuple(thresholds)] * count
+    if len(thresholds) != count:
+        raise ValueError(f"{len(thresholds)} threshold pairs for {count} passes")
+    for pair in thresholds:
+        if len(pair) != 2 or not all(0 <= value <= ENERGY_MAX for value in pair):
+            raise ValueError(f"threshold pair {pair} out of range")
+    return [tuple(pair) for pair in thresholds]
+
+
 # pass descriptors
 
 @dataclass(frozen=True)
@@ -259,13 +302,14 @@ class PassResult:
     records: list = field(default_factory=lambda: [[], []])
 
 
-def run_passes(samples, chips, passes, threshold, stores=None):
+def run_passes(samples, chips, passes, thresholds, stores=None):
     """Runs passes over the snapshot samples. chips[channel][lane] holds (r_i, r_q).
+    thresholds gives (THRESHOLD, THRESHOLD1) for every pass, or one pair for each.
     Each result's pcs entry is the channel's 256 PCS words after that pass."""
     lanes = len(chips[0])
     stores = stores or (Pcs(), Pcs())
     results = []
-    for desc in passes:
+    for desc, threshold in zip(passes, pass_thresholds(thresholds, len(passes))):
         if desc.base + lanes > HYPOTHESES:
             raise ValueError(f"pass tag {desc.tag}: base {desc.base} + {lanes} lanes exceeds {HYPOTHESES}")
         result = PassResult()
@@ -279,7 +323,8 @@ def run_passes(samples, chips, passes, threshold, stores=None):
             result.dumps[channel] = dumps
             result.pcs[channel] = stores[channel].words()
             if desc.scan:
-                result.records[channel] = stores[channel].scan(desc.base, lanes, threshold, channel, desc.tag)
+                result.records[channel] = stores[channel].scan(desc.base, lanes, threshold[channel], channel,
+                                                               desc.tag)
         results.append(result)
     return results
 
@@ -313,7 +358,9 @@ def load_cases(directory):
     sets = {}
     for name in ("workload", "offsets"):
         passes = [Pass.from_descriptor(value) for value in read_hex(directory / f"{name}_passes.hex")]
-        sets[name] = (passes, read_hex(directory / f"{name}_threshold.hex")[0])
+        # each case set gives both channels one threshold, as THRESHOLD alone does
+        threshold = read_hex(directory / f"{name}_threshold.hex")[0]
+        sets[name] = (passes, (threshold, threshold))
     return dfe, chips, sets
 
 
@@ -325,8 +372,8 @@ def dump(cases, out):
     write_hex(out / "capture.hex", words, 32, header)
     samples = snapshot_samples(words[:SNAP_WORDS])
 
-    for name, (passes, threshold) in sets.items():
-        results = run_passes(samples, chips, passes, threshold)
+    for name, (passes, thresholds) in sets.items():
+        results = run_passes(samples, chips, passes, thresholds)
         for number, (desc, result) in enumerate(zip(passes, results)):
             for channel in (0, 1):
                 if result.decimated[channel] is None:

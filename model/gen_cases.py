@@ -169,7 +169,7 @@ def build(lanes):
     files = {}
     sets = {}
     for name, passes in (("workload", workload_passes(CARRIER_FREQ)), ("offsets", offsets_passes(CARRIER_FREQ, lanes))):
-        results = model.run_passes(samples, chips, passes, threshold=model.ENERGY_MAX)
+        results = model.run_passes(samples, chips, passes, thresholds=(model.ENERGY_MAX, model.ENERGY_MAX))
         scanned = [(desc, result) for desc, result in zip(passes, results) if desc.scan]
         regions = [region for desc, result in scanned for region in region_energies(result, desc, lanes)]
         if name == "workload":

@@ -96,6 +96,50 @@ def test_pcs_accumulate_and_scan():
     assert fields == {"energy": 18, "bin": 2, "hypothesis": 8, "channel": 1, "tag": 0xA5, "stamp": 3}
 
 
+def test_threshold_registers():
+    thresholds = model.Thresholds()
+    thresholds.write_threshold(0xABCD1234)
+    assert thresholds.pair() == (0x1234, 0x1234)
+    thresholds.write_threshold1(0x0000BEEF, strobe=0b0010)
+    assert thresholds.pair() == (0x1234, 0xBE34)
+    # byte for byte: the unstrobed byte of THRESHOLD1 keeps its own value
+    thresholds.write_threshold(0x000055AA, strobe=0b0001)
+    assert thresholds.pair() == (0x12AA, 0xBEAA)
+    thresholds.write_threshold(0xFFFF0000, strobe=0b1100)
+    assert thresholds.pair() == (0x12AA, 0xBEAA)
+    thresholds.write_threshold1(0x00007FFF)
+    assert thresholds.pair() == (0x12AA, 0x7FFF)
+
+
+def test_scan_per_channel_threshold():
+    # channel 0 sees twice the energy of channel 1 in every bin
+    samples = [(8, 0)] * model.SNAP_SAMPLES
+    chips = [[([1] * model.CHIPS, [1] * model.CHIPS)], [([1] * 64 + [-1] * 64, [1] * model.CHIPS)]]
+    decimated = model.replay(samples, 0, 0)
+    energies = [model.energy(*model.correlate(decimated, chips[channel])[0][0], 8) for channel in (0, 1)]
+    assert energies == [6272, 3136]
+    desc = model.Pass(start=(0, 0), freq=(0, 0), overwrite=True, scan=True, shift=8, base=5, tag=0x33)
+    middle = (energies[0] + energies[1]) // 2
+    counts = []
+    for thresholds in ((energies[1] - 1, middle), (middle, energies[1] - 1), (energies[0], energies[0])):
+        result = model.run_passes(samples, chips, [desc], thresholds)[0]
+        counts.append([len(result.records[channel]) for channel in (0, 1)])
+        for channel in (0, 1):
+            for value in result.records[channel]:
+                fields = model.record_fields(value)
+                assert fields["channel"] == channel and fields["energy"] > thresholds[channel]
+    assert counts == [[model.BINS, 0], [model.BINS, model.BINS], [0, 0]]
+
+    # each pass's scan takes its own pair
+    results = model.run_passes(samples, chips, [desc, desc], [(middle, middle), (0, 0)])
+    assert [len(result.records[1]) for result in results] == [0, model.BINS]
+    try:
+        model.run_passes(samples, chips, [desc, desc], [(0, 0)])
+        raise AssertionError("one threshold pair for two passes was accepted")
+    except ValueError:
+        pass
+
+
 def test_pass_descriptor():
     desc = model.Pass(start=(16383, 5), freq=(0xDEADBEEF, 1), enable=2, overwrite=True,
                       shift=31, base=32, tag=0x81)

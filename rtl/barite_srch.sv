@@ -227,6 +227,7 @@ module barite_srch #(
   logic         pass_overwrite;
   logic         pass_scan;
   logic [15:0]  pass_threshold;
+  logic [15:0]  pass_threshold1;
   logic [7:0]   pass_tag;
   logic [28:0]  pass_stamp;
   logic [1:0]   pass_done;
@@ -249,6 +250,7 @@ module barite_srch #(
   logic [31:0]  core_pass_stamp;
   logic [31:0]  core_latency [2];
   logic [31:0]  threshold_cfg;
+  logic [31:0]  threshold1_cfg;
 
   srch_sched #(.LANES(LANES)) u_sched (
     .clk             (core_root),
@@ -267,6 +269,7 @@ module barite_srch #(
     .pass_stamp_out  (core_pass_stamp),
     .latency         (core_latency),
     .threshold_in    (threshold_cfg[15:0]),
+    .threshold1_in   (threshold1_cfg[15:0]),
     .cap_start       (cap_start),
     .capturing       (capturing),
     .snap_valid      (snap_valid),
@@ -285,6 +288,7 @@ module barite_srch #(
     .pass_overwrite  (pass_overwrite),
     .pass_scan       (pass_scan),
     .pass_threshold  (pass_threshold),
+    .pass_threshold1 (pass_threshold1),
     .pass_tag        (pass_tag),
     .pass_stamp      (pass_stamp),
     .pass_done       (pass_done),
@@ -329,7 +333,8 @@ module barite_srch #(
     .core_cycle   (core_cycle),
     .pass_stamp   (core_pass_stamp),
     .latency      (core_latency),
-    .threshold    (threshold_cfg)
+    .threshold    (threshold_cfg),
+    .threshold1   (threshold1_cfg)
   );
 
   // replay channels
@@ -459,7 +464,7 @@ module barite_srch #(
     .shift       (pass_shift),
     .overwrite   (pass_overwrite),
     .scan        (pass_scan),
-    .threshold   (pass_threshold),
+    .threshold   (pass_threshold1),
     .tag         (pass_tag),
     .stamp       (pass_stamp),
     .pass_done   (pass_done[1]),

@@ -39,7 +39,8 @@ module srch_regs #(
   input  logic [31:0]  core_cycle,
   input  logic [31:0]  pass_stamp,
   input  logic [31:0]  latency [2],
-  output logic [31:0]  threshold
+  output logic [31:0]  threshold,
+  output logic [31:0]  threshold1
 );
 
   localparam logic [2:0] CMD_CAPTURE = 3'd0;
@@ -72,6 +73,7 @@ module srch_regs #(
   localparam logic [9:0] ADDR_PASS_STAMP  = 10'h013;
   localparam logic [9:0] ADDR_LATENCY0    = 10'h014;
   localparam logic [9:0] ADDR_LATENCY1    = 10'h015;
+  localparam logic [9:0] ADDR_THRESHOLD1  = 10'h016;
 
   localparam logic [31:0] ID_VALUE     = 32'h5352_4348;
   localparam logic [31:0] CONFIG_VALUE = {20'd0, 4'd2, 8'(LANES)};
@@ -179,7 +181,7 @@ module srch_regs #(
       ADDR_ID, ADDR_CONFIG, ADDR_STATUS, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE, ADDR_ERROR,
       ADDR_PASS_START0, ADDR_PASS_FREQ0, ADDR_PASS_START1, ADDR_PASS_FREQ1,
       ADDR_THRESHOLD, ADDR_REF_INDEX, ADDR_SNAP_INDEX, ADDR_SNAP_DATA,
-      ADDR_CYCLE, ADDR_PASS_STAMP, ADDR_LATENCY0, ADDR_LATENCY1: ;
+      ADDR_CYCLE, ADDR_PASS_STAMP, ADDR_LATENCY0, ADDR_LATENCY1, ADDR_THRESHOLD1: ;
       ADDR_COMMAND: begin
         write_cmd  = w_strb[0] && w_data[0];
       end
@@ -207,7 +209,7 @@ module srch_regs #(
   logic read_known;
   logic read_snap;
 
-  assign read_known = ar_addr <= ADDR_LATENCY1 && ar_addr != 10'h007;
+  assign read_known = ar_addr <= ADDR_THRESHOLD1 && ar_addr != 10'h007;
   assign read_snap  = ar_addr == ADDR_SNAP_DATA;
 
   logic read_immediate;
@@ -287,6 +289,7 @@ module srch_regs #(
   logic [31:0] pass_freq1;
   logic [23:0] pass_ctrl;
   logic [15:0] threshold_value;
+  logic [15:0] threshold1_value;
   logic        snap_index_written;
 
   always_ff @(posedge clk) begin
@@ -313,6 +316,7 @@ module srch_regs #(
       pass_start1     <= 14'd0;
       pass_freq1      <= 32'd0;
       threshold_value <= 16'd0;
+      threshold1_value <= 16'd0;
     end else if (write_reg) begin
       case (aw_addr)
         ADDR_IRQ_ENABLE:  irq_enable      <= (irq_enable & ~byte_mask[3:0]) | (w_data[3:0] & byte_mask[3:0]);
@@ -320,7 +324,13 @@ module srch_regs #(
         ADDR_PASS_FREQ0:  pass_freq0      <= (pass_freq0 & ~byte_mask) | (w_data & byte_mask);
         ADDR_PASS_START1: pass_start1     <= (pass_start1 & ~byte_mask[13:0]) | (w_data[13:0] & byte_mask[13:0]);
         ADDR_PASS_FREQ1:  pass_freq1      <= (pass_freq1 & ~byte_mask) | (w_data & byte_mask);
-        ADDR_THRESHOLD:   threshold_value <= (threshold_value & ~byte_mask[15:0]) | (w_data[15:0] & byte_mask[15:0]);
+        // a write of THRESHOLD sets both channels' thresholds, so that
+        // firmware that knows only THRESHOLD sets one value for both
+        ADDR_THRESHOLD: begin
+          threshold_value  <= (threshold_value & ~byte_mask[15:0]) | (w_data[15:0] & byte_mask[15:0]);
+          threshold1_value <= (threshold1_value & ~byte_mask[15:0]) | (w_data[15:0] & byte_mask[15:0]);
+        end
+        ADDR_THRESHOLD1:  threshold1_value <= (threshold1_value & ~byte_mask[15:0]) | (w_data[15:0] & byte_mask[15:0]);
         default: ;
       endcase
     end
@@ -472,6 +482,7 @@ module srch_regs #(
       ADDR_PASS_STAMP:  read_value = pass_stamp;
       ADDR_LATENCY0:    read_value = latency[0];
       ADDR_LATENCY1:    read_value = latency[1];
+      ADDR_THRESHOLD1:  read_value = {16'd0, threshold1_value};
       default:          read_value = 32'd0;
     endcase
   end
@@ -548,7 +559,8 @@ module srch_regs #(
     end
   end
 
-  assign threshold = {16'd0, threshold_value};
+  assign threshold  = {16'd0, threshold_value};
+  assign threshold1 = {16'd0, threshold1_value};
 
   // checks
   always @(posedge clk) begin

@@ -20,6 +20,7 @@ module srch_sched #(
   output logic [31:0]  pass_stamp_out,
   output logic [31:0]  latency [2],
   input  logic [15:0]  threshold_in,
+  input  logic [15:0]  threshold1_in,
 
   output logic         cap_start,
   input  logic         capturing,
@@ -40,6 +41,7 @@ module srch_sched #(
   output logic         pass_overwrite,
   output logic         pass_scan,
   output logic [15:0]  pass_threshold,
+  output logic [15:0]  pass_threshold1,
   output logic [7:0]   pass_tag,
   output logic [28:0]  pass_stamp,
   input  logic [1:0]   pass_done,
@@ -368,7 +370,8 @@ module srch_sched #(
     end
   end
 
-  assign pass_threshold = threshold_in;
+  assign pass_threshold  = threshold_in;
+  assign pass_threshold1 = threshold1_in;
 
   // pass start stamp
   // channel 0's first grant ends the cycle after the pulse

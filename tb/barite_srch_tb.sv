@@ -24,6 +24,8 @@ module barite_srch_tb;
   localparam logic [11:0] ADDR_PASS_STAMP = 12'h04C;
   localparam logic [11:0] ADDR_LATENCY0   = 12'h050;
   localparam logic [11:0] ADDR_LATENCY1   = 12'h054;
+  localparam logic [11:0] ADDR_THRESHOLD1 = 12'h058;
+  localparam logic [11:0] ADDR_LAST       = ADDR_THRESHOLD1;
 
   localparam logic [31:0] ID_VALUE       = 32'h5352_4348;
   localparam logic [31:0] PASS_CTRL_MASK = 32'h00FF_FDFF;
@@ -935,8 +937,10 @@ module barite_srch_tb;
     end while (run_stamp.size() < count);
   endtask
 
-  // expected records of one pass, with its tag, base, enables and stamp
-  task automatic expect_pass(input int set, input int pass, input logic [127:0] desc, input logic [31:0] stamp);
+  // expected records of one pass, with its tag, base, enables and stamp; a channel's records at or below
+  // its floor are left out, which gives the records of a threshold above the vector set's
+  task automatic expect_pass(input int set, input int pass, input logic [127:0] desc, input logic [31:0] stamp,
+                             input int floor0 = -1, input int floor1 = -1);
     logic [31:0] counts = pass_counts(set, pass);
     logic [31:0] ctrl = desc[127:96];
     int          first = record_first[set][pass];
@@ -951,7 +955,7 @@ module barite_srch_tb;
         record[25:20] = 6'(int'(record[25:20]) + hyp_shift);
         record[34:27] = ctrl[23:16];
         record[63:35] = stamp[28:0];
-        if (ctrl[channel])
+        if (ctrl[channel] && int'(record[15:0]) > (channel == 0 ? floor0 : floor1))
           expected_records[channel].push_back(record);
       end
       if (channel == 0)
@@ -1033,6 +1037,7 @@ module barite_srch_tb;
     int worst;
     int interval = 0;
     prepare_passes(0);
+    rd_expect(ADDR_THRESHOLD1, workload_threshold[0]);
     wr(ADDR_IRQ_ENABLE, 32'hF);
     $display("FIGURE passes_start_ns %0d", longint'($realtime));
     run_measure = 1;
@@ -1058,7 +1063,83 @@ module barite_srch_tb;
 
     // the offsets set follows on the same snapshot and references
     wr(ADDR_THRESHOLD, offsets_threshold[0]);
+    rd_expect(ADDR_THRESHOLD1, offsets_threshold[0]);
     test_offsets();
+    test_split_thresholds();
+  endtask
+
+  // The first pass of the offsets set overwrites, so it repeats with other thresholds. The higher
+  // one is a record energy that leaves records of both channels on both sides, and thresholds at or
+  // above the set's threshold leave a subset of the set's records.
+  task automatic test_split_thresholds();
+    logic [31:0]  counts = pass_counts(1, 0);
+    int           first = record_first[1][0];
+    int           total = int'(counts[15:0]) + int'(counts[31:16]);
+    int           low = int'(offsets_threshold[0]);
+    int           high = -1;
+    int           best = 0;
+    int           above [2];
+    int           between [2];
+    int           spread;
+    logic [127:0] desc;
+    logic [63:0]  record;
+    logic [31:0]  data;
+
+    for (int candidate = 0; candidate < total; candidate++) begin
+      int threshold = int'(record_at(1, first + candidate)[15:0]);
+      above = '{0, 0};
+      between = '{0, 0};
+      for (int i = 0; i < total; i++) begin
+        record = record_at(1, first + i);
+        if (int'(record[15:0]) > threshold)
+          above[record[26]]++;
+        else
+          between[record[26]]++;
+      end
+      spread = above[0] < above[1] ? above[0] : above[1];
+      spread = between[0] < spread ? between[0] : spread;
+      spread = between[1] < spread ? between[1] : spread;
+      if (spread > best) begin
+        best = spread;
+        high = threshold;
+      end
+    end
+    if (best == 0)
+      fail("no record energy splits the records of both channels");
+    $display("note: split thresholds %0d and %0d, at least %0d records of each channel on each side", low, high,
+             best);
+    run_measure = 0;
+
+    // channel 0 high, channel 1 low, both written before the push
+    wr(ADDR_THRESHOLD, high);
+    wr(ADDR_THRESHOLD1, low);
+    rd_expect(ADDR_THRESHOLD, high);
+    rd_expect(ADDR_THRESHOLD1, low);
+    desc = with_ctrl(pass_desc(1, 0), -1, -1, 8'hC0);
+    run_clear();
+    run_sync_stamp();
+    run_add(1, 0, desc);
+    run_until_idle(4 * PASS_CYCLES);
+    expect_pass(1, 0, desc, run_stamp[0], high, low);
+    check_records("channel 0 above the channel 1 threshold");
+
+    // channel 0 low, channel 1 high, written while the pass runs ahead of its scan
+    desc = with_ctrl(pass_desc(1, 0), -1, -1, 8'hC1);
+    run_clear();
+    run_sync_stamp();
+    run_add(1, 0, desc);
+    run_until_started(1, 4 * PASS_CYCLES);
+    wr(ADDR_THRESHOLD, low);
+    wr(ADDR_THRESHOLD1, high);
+    rd(ADDR_CYCLE, data);
+    if (data - run_stamp[0] > PASS_CYCLES / 2)
+      fail($sformatf("thresholds written %0d cycles into the pass", data - run_stamp[0]));
+    run_until_idle(4 * PASS_CYCLES);
+    rd_expect(ADDR_THRESHOLD, low);
+    rd_expect(ADDR_THRESHOLD1, high);
+    expect_pass(1, 0, desc, run_stamp[0], low, high);
+    check_records("channel 1 above the channel 0 threshold");
+    rd_expect(ADDR_ERROR, 0);
   endtask
 
   // every window start offset on both channels, 7 followed by 0
@@ -1091,7 +1172,7 @@ module barite_srch_tb;
   } rw_field_t;
 
   task automatic test_registers();
-    rw_field_t   fields [8];
+    rw_field_t   fields [9];
     logic [31:0] data;
     logic [31:0] value;
     logic [31:0] expected;
@@ -1106,8 +1187,9 @@ module barite_srch_tb;
     fields[3] = '{ADDR_START1,     32'h0000_3FFF};
     fields[4] = '{ADDR_FREQ1,      32'hFFFF_FFFF};
     fields[5] = '{ADDR_THRESHOLD,  32'h0000_FFFF};
-    fields[6] = '{ADDR_REF_INDEX,  32'h0000_03FF};
-    fields[7] = '{ADDR_SNAP_INDEX, 32'h0000_1FFF};
+    fields[6] = '{ADDR_THRESHOLD1, 32'h0000_FFFF};
+    fields[7] = '{ADDR_REF_INDEX,  32'h0000_03FF};
+    fields[8] = '{ADDR_SNAP_INDEX, 32'h0000_1FFF};
 
     // reset values
     rd_expect(ADDR_STATUS, 0, 32'hFF);
@@ -1133,13 +1215,13 @@ module barite_srch_tb;
 
     // every address
     for (int addr = 0; addr < 4096; addr += 4) begin
-      mapped = addr <= 12'h054 && addr != 12'h01C;
+      mapped = addr <= ADDR_LAST && addr != 12'h01C;
       axi_read(12'(addr), data, resp);
       if (resp !== (mapped ? OKAY : DECERR))
         fail($sformatf("read of %03h answered %0d", addr, resp));
     end
     rd_expect(ADDR_SNAP_INDEX, 1);
-    for (int addr = 12'h058; addr < 4096; addr += 4) begin
+    for (int addr = ADDR_LAST + 4; addr < 4096; addr += 4) begin
       axi_write(12'(addr), 32'hFFFF_FFFF, 4'hF, resp);
       if (resp !== DECERR)
         fail($sformatf("write to unmapped %03h answered %0d", addr, resp));
@@ -1184,7 +1266,7 @@ module barite_srch_tb;
     end
 
     // read and write accepted in the same cycle
-    for (int i = 1; i < 6; i++) begin
+    for (int i = 1; i < 7; i++) begin
       expected = $urandom & fields[i].mask;
       value = $urandom;
       wr(fields[i].addr, expected);
@@ -1200,6 +1282,8 @@ module barite_srch_tb;
       rd_expect(fields[i].addr, value & fields[i].mask);
       wr(fields[i].addr, 0);
     end
+
+    threshold_registers();
 
     // a refused push changes no register and sets its flags
     expect_errors(0, 0, "before the refused push");
@@ -1272,6 +1356,60 @@ module barite_srch_tb;
     bready_mode = 0;
     rready_mode = 0;
     expect_errors(0, 0, "after the streams");
+  endtask
+
+  // THRESHOLD writes set both thresholds, THRESHOLD1 writes channel 1's alone
+  task automatic threshold_pair_expect(input logic [15:0] expected [2], input string when);
+    logic [31:0] data;
+    rd(ADDR_THRESHOLD, data);
+    if (data !== {16'h0, expected[0]})
+      fail($sformatf("THRESHOLD reads %08h %s, expected %04h", data, when, expected[0]));
+    rd(ADDR_THRESHOLD1, data);
+    if (data !== {16'h0, expected[1]})
+      fail($sformatf("THRESHOLD1 reads %08h %s, expected %04h", data, when, expected[1]));
+  endtask
+
+  task automatic threshold_registers();
+    logic [15:0] expected [2] = '{16'h0, 16'h0};
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [3:0]  strobe;
+    logic [1:0]  resp;
+    bit          second;
+    string       name;
+
+    threshold_pair_expect(expected, "before the strobed writes");
+    for (int n = 0; n < 40; n++) begin
+      second = n < 8 ? n % 2 : $urandom_range(0, 1);
+      name = "THRESHOLD";
+      if (second)
+        name = "THRESHOLD1";
+      value = $urandom;
+      strobe = n < 8 ? 4'(1 << (n / 2)) : 4'($urandom);
+      axi_write(second ? ADDR_THRESHOLD1 : ADDR_THRESHOLD, value, strobe, resp);
+      expect_value("threshold write response", resp, OKAY);
+      for (int b = 0; b < 2; b++)
+        if (strobe[b]) begin
+          expected[1][8*b +: 8] = value[8*b +: 8];
+          if (!second)
+            expected[0][8*b +: 8] = value[8*b +: 8];
+        end
+      threshold_pair_expect(expected, $sformatf("after writing %08h to %s with strobes %04b", value, name, strobe));
+    end
+
+    // the offset above THRESHOLD1 has no register
+    wr(ADDR_THRESHOLD, 32'h0000_1234);
+    wr(ADDR_THRESHOLD1, 32'h0000_ABCD);
+    expected = '{16'h1234, 16'hABCD};
+    write_resp(ADDR_LAST + 4, 32'h0000_5A5A, DECERR);
+    axi_write(ADDR_LAST + 4, 32'h0000_C3C3, 4'h3, resp);
+    expect_value("strobed write above THRESHOLD1", resp, DECERR);
+    axi_read(ADDR_LAST + 4, data, resp);
+    expect_value("read above THRESHOLD1", resp, DECERR);
+    threshold_pair_expect(expected, "after the accesses above THRESHOLD1");
+    wr(ADDR_THRESHOLD, 0);
+    expected = '{16'h0, 16'h0};
+    threshold_pair_expect(expected, "after a THRESHOLD write of 0");
   endtask
 
   // writes and reads issued without a gap, so that responses follow each other closely
@@ -1375,6 +1513,7 @@ module barite_srch_tb;
           (r_log[i][33:32] == OKAY && r_log[i][31:0] !== read_expected[i][31:0]))
         fail($sformatf("read %0d of the stream gave %09h, expected %09h", i, r_log[i], read_expected[i]));
     rd_expect(ADDR_THRESHOLD, threshold & 32'hFFFF);
+    rd_expect(ADDR_THRESHOLD1, threshold & 32'hFFFF);
   endtask
 
   // core reset in the middle of a pass
@@ -1495,6 +1634,7 @@ module barite_srch_tb;
     // the threshold again in the first cycle after the reset, before the scan takes it
     write_resp(ADDR_THRESHOLD, offsets_threshold[0], OKAY, 1);
     expect_errors(0, 0, "after the cfg reset");
+    rd_expect(ADDR_THRESHOLD1, offsets_threshold[0]);
     foreach (cfg_reset_addrs[i])
       rd_expect(cfg_reset_addrs[i], 0);
     rd(ADDR_STATUS, data);
@@ -1519,6 +1659,14 @@ module barite_srch_tb;
     expect_errors(0, 0, "long after the passes");
     if (records_seen.size() != 0)
       fail("records after the passes");
+
+    // both thresholds cleared by the cfg reset alone
+    wr(ADDR_THRESHOLD1, 32'h0000_4321);
+    cfg_step();
+    reset_pulse(0, 0, 1);
+    cfg_wait(4);
+    rd_expect(ADDR_THRESHOLD, 0);
+    rd_expect(ADDR_THRESHOLD1, 0);
   endtask
 
   // random traffic on every port, stopped by a reset of everything
@@ -1531,7 +1679,7 @@ module barite_srch_tb;
     logic [11:0] addr;
     traffic_running++;
     while (!traffic_stop) begin
-      addr = $urandom_range(0, 3) == 0 ? 12'($urandom) & 12'hFFC : 12'(4 * $urandom_range(0, 21));
+      addr = $urandom_range(0, 3) == 0 ? 12'($urandom) & 12'hFFC : 12'(4 * $urandom_range(0, ADDR_LAST / 4));
       if ($urandom_range(0, 1))
         axi_write(addr, $urandom_range(0, 3) == 0 ? $urandom : $urandom_range(0, 3), 4'($urandom), resp);
       else
@@ -1577,6 +1725,7 @@ module barite_srch_tb;
     foreach (cfg_reset_addrs[i])
       rd_expect(cfg_reset_addrs[i], 0);
     rd_expect(ADDR_THRESHOLD, 0);
+    rd_expect(ADDR_THRESHOLD1, 0);
     rd_expect(ADDR_PASS_STAMP, 0);
     rd_expect(ADDR_LATENCY0, 0);
     rd_expect(ADDR_LATENCY1, 0);
@@ -2165,16 +2314,10 @@ module barite_srch_tb;
     return {ctrl, 32'h0, 16'd1029, 32'h0, 16'd0};
   endfunction
 
-  task automatic limit_pass(input int tag, input int shift, input bit overwrite, input int threshold,
-                            input int stored_shift);
-    logic [127:0] desc = limit_desc(tag, shift, overwrite);
-    logic [63:0]  record;
-    int           energy;
-    wr(ADDR_THRESHOLD, threshold);
-    run_clear();
-    run_sync_stamp();
-    run_add(0, 0, desc);
-    run_until_idle(6 * PASS_CYCLES);
+  task automatic limit_expect(input int tag, input int shift, input bit overwrite, input int threshold0,
+                              input int threshold1, input int stored_shift, input logic [31:0] stamp);
+    logic [63:0] record;
+    int          energy;
     for (int channel = 0; channel < 2; channel++)
       for (int lane = 0; lane < lanes; lane++)
         for (int bin = 0; bin < 16; bin++) begin
@@ -2183,12 +2326,107 @@ module barite_srch_tb;
             energy += limit_energy(channel, lane, stored_shift);
           if (energy > 65535)
             energy = 65535;
-          if (energy > threshold) begin
-            record = {run_stamp[0][28:0], 8'(tag), 1'(channel), 6'(lane), 4'(bin), 16'(energy)};
+          if (energy > (channel == 0 ? threshold0 : threshold1)) begin
+            record = {stamp[28:0], 8'(tag), 1'(channel), 6'(lane), 4'(bin), 16'(energy)};
             expected_records[channel].push_back(record);
           end
         end
+  endtask
+
+  // THRESHOLD alone, which sets both channels' thresholds
+  task automatic limit_pass(input int tag, input int shift, input bit overwrite, input int threshold,
+                            input int stored_shift);
+    logic [127:0] desc = limit_desc(tag, shift, overwrite);
+    wr(ADDR_THRESHOLD, threshold);
+    rd_expect(ADDR_THRESHOLD1, threshold);
+    run_clear();
+    run_sync_stamp();
+    run_add(0, 0, desc);
+    run_until_idle(6 * PASS_CYCLES);
+    limit_expect(tag, shift, overwrite, threshold, threshold, stored_shift, run_stamp[0]);
     check_records($sformatf("pass %02h on the constant snapshot", tag));
+  endtask
+
+  // two lane energies of an overwrite pass that leave lanes of both channels below, between and above
+  task automatic limit_split(input int shift, output int low, output int high);
+    int energies [$];
+    int count [3];
+    int spread;
+    int best = 0;
+    for (int channel = 0; channel < 2; channel++)
+      for (int lane = 0; lane < lanes; lane++)
+        energies.push_back(limit_energy(channel, lane, shift));
+    foreach (energies[i])
+      foreach (energies[j])
+        if (energies[j] > energies[i]) begin
+          spread = lanes;
+          for (int channel = 0; channel < 2; channel++) begin
+            count = '{0, 0, 0};
+            for (int lane = 0; lane < lanes; lane++) begin
+              int energy = energies[channel * lanes + lane];
+              count[energy <= energies[i] ? 0 : energy <= energies[j] ? 1 : 2]++;
+            end
+            for (int k = 0; k < 3; k++)
+              if (count[k] < spread)
+                spread = count[k];
+          end
+          if (spread > best) begin
+            best = spread;
+            low = energies[i];
+            high = energies[j];
+          end
+        end
+    if (best == 0)
+      fail("no pair of lane energies splits the lanes of both channels");
+    $display("note: split thresholds %0d and %0d, at least %0d lanes of each channel in each band", low, high, best);
+  endtask
+
+  // Pass 63 scans with channel 0 high and channel 1 low. Its scan is held by res_ready low while
+  // pass 64 waits in the queue, and the thresholds written then, the other way round, must reach
+  // pass 64 and not the scan already running.
+  task automatic limit_threshold_swap();
+    logic [127:0] desc [2];
+    logic [31:0]  status;
+    int           low;
+    int           high;
+    int           waited = 0;
+
+    desc[0] = limit_desc(8'h63, 9, 1);
+    desc[1] = limit_desc(8'h64, 9, 1);
+    limit_split(9, low, high);
+    wr(ADDR_THRESHOLD, high);
+    wr(ADDR_THRESHOLD1, low);
+    res_ready_mode = 2;
+    run_clear();
+    run_sync_stamp();
+    for (int i = 0; i < 2; i++) begin
+      push_pass(desc[i], OKAY);
+      run_add(0, 0, desc[i]);
+      run_pushed++;
+    end
+
+    // the channels run two cycles apart, so both scans have started well after the first record
+    while (!res_valid) begin
+      if (++waited > 4 * PASS_CYCLES)
+        fail("no record from pass 63");
+      core_wait(1);
+    end
+    core_wait(1000);
+    run_poll();
+    if (run_stamp.size() != 1 || run_status[6:4] != 3'b011)
+      fail($sformatf("pass 64 not queued behind the held scan, STATUS %08h", run_status));
+    wr(ADDR_THRESHOLD, low);
+    wr(ADDR_THRESHOLD1, high);
+    rd_expect(ADDR_THRESHOLD, low);
+    rd_expect(ADDR_THRESHOLD1, high);
+    rd(ADDR_STATUS, status);
+    if (status[6:4] != 3'b011 || !res_valid)
+      fail($sformatf("the scan of pass 63 ended before the thresholds changed, STATUS %08h", status));
+    res_ready_mode = 0;
+    run_until_idle(4 * PASS_CYCLES);
+    limit_expect(8'h63, 9, 1, high, low, 0, run_stamp[0]);
+    limit_expect(8'h64, 9, 1, low, high, 0, run_stamp[1]);
+    check_records("thresholds swapped during a held scan");
   endtask
 
   task automatic test_limits();
@@ -2242,6 +2480,7 @@ module barite_srch_tb;
     run_measure = 0;
     limit_pass(8'h61, 9, 1, 0, 0);
     limit_pass(8'h62, 10, 0, 49200, 9);
+    limit_threshold_swap();
     rd_expect(ADDR_ERROR, 0);
   endtask
 
