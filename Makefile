@@ -35,7 +35,6 @@ ci-function:
 -include flow/closure.mk
 -include flow/views.mk
 -include flow/image.mk
--include eco/eco.mk
 
 ci:
 	bash scripts/ci.sh

@@ -57,7 +57,6 @@ function_group() {
   step pulse_count make pulse-count
   step reset_x make reset-x
   step signoff_function make ci-function CORES="$function_threads"
-  step eco1_function make eco1-ci-function CORES="$function_threads"
 }
 
 # The checks of a stage run beside the next stage. They read the copy that
