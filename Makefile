@@ -35,6 +35,7 @@ ci-function:
 -include flow/closure.mk
 -include flow/views.mk
 -include flow/image.mk
+-include flow/power.mk
 
 ci:
 	bash scripts/ci.sh
