@@ -223,10 +223,9 @@ Correlator
 ~~~~~~~~~~
 
 Each lane holds one hypothesis: a 128-chip complex sign reference, chip c
-having r_I[c] and r_Q[c] in {+1, -1} (a stored 1 is -1). The reference is a
-circular register that advances one chip per decimated sample. Decimated
-sample m of a pass belongs to segment b = m >> 7 and meets chip c = m mod 128.
-Each lane accumulates
+having r_I[c] and r_Q[c] in {+1, -1} (a stored 1 is -1). Decimated sample m
+of a pass belongs to segment b = m >> 7 and meets chip c = m mod 128. Each
+lane accumulates
 
 .. code-block:: text
 
@@ -237,12 +236,55 @@ in 18 bits (the product of the sample with the conjugate reference). At the
 end of a segment every lane copies its accumulator pair into its dump
 register and restarts.
 
-The accumulators and the dump registers of a channel each sit behind one
-clock gate, and every 32-chip word of a lane's reference behind its own, so a
-reference write needs no hold path through the ring. The dump registers form
-a shift chain that the energy unit drains. References are
-written only while the channel is idle, at rotation 0, which is where a ring
-stands after every complete pass.
+The reference stands still, and a working register of 16 complex chips
+carries the chips of the coming samples. The working register shifts by one
+chip with every decimated sample. When m is a multiple of 16 it is loaded
+instead with chips 16k to 16k + 15 of both rails, where k = (m mod 128) >> 4.
+Bit 0 of each rail drives the product. The load and k are decoded once per
+channel from its sample index, which restarts at 0 with the first decimated
+sample of every pass, so the chip of a sample follows from m alone and no
+state is carried over from an earlier pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register (per lane)
+     - Bits
+     - Clock gate
+     - Loads
+   * - reference words 0 to 7
+     - 8 x 32
+     - one per word
+     - a REF_DATA write of that word
+   * - working chips
+     - 2 x 16
+     - one per channel
+     - every decimated sample
+   * - accumulators
+     - 2 x 19 (two 9-bit halves and a carry)
+     - one per channel
+     - every decimated sample, and once more at the segment end
+   * - dump register
+     - 2 x 18
+     - one per channel
+     - the segment end and every drain step
+
+The gate of a reference word opens only for a write of that word, so a write
+needs no hold path and the reference sees no clock edge during a pass. These
+gates are the exception to the rule in Clocks and modes that a gate is forced
+open during its domain's reset. The words have no reset, and an open gate
+would load the write data register over them, so a core reset leaves every
+reference as it was written. The core reset still clears references valid
+(Barite-SRCH interface, section Resets), and writing word 7 of the last lane
+sets it again over the kept words.
+
+The dump registers form a shift chain that the energy unit drains.
+
+References are written only while the channel is idle, because the scheduler
+refuses a write to a channel with a pass queued or running. A write that
+reached a lane during a pass would take effect for each 16-chip group of its
+word at the next load of that group. A pass cut short by a core reset leaves
+nothing to realign, since the next pass starts at chip 0.
 
 Energy unit and partial-correlation store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

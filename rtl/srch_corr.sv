@@ -32,6 +32,13 @@ module srch_corr #(
     if (dec_valid)
       position <= index + 11'd1;
 
+  // lane chip pointer, taken from the index so that every pass starts at chip 0
+  logic       chip_load;
+  logic [2:0] chip_group;
+
+  assign chip_load = index[3:0] == 4'd0;
+  assign chip_group = index[6:4];
+
   // broadcast register, zero between samples so that the flush step adds nothing
   logic [10:0] sample_i;
   logic [10:0] sample_q;
@@ -113,6 +120,7 @@ module srch_corr #(
   // lane clocks
   logic acc_clk;
   logic dump_clk;
+  logic chip_clk;
 
   srch_clock_gate u_acc_gate (
     .clk     (clk),
@@ -120,6 +128,14 @@ module srch_corr #(
     .test_en (scan_en),
     .rst_n   (rst_n),
     .gclk    (acc_clk)
+  );
+
+  srch_clock_gate u_chip_gate (
+    .clk     (clk),
+    .en      (dec_valid),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (chip_clk)
   );
 
   srch_clock_gate u_dump_gate (
@@ -140,11 +156,12 @@ module srch_corr #(
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     srch_corr_lane u_lane (
       .clk          (clk),
-      .rst_n        (rst_n),
       .scan_en      (scan_en),
       .acc_clk      (acc_clk),
       .dump_clk     (dump_clk),
-      .advance      (bcast_valid),
+      .chip_clk     (chip_clk),
+      .chip_load    (chip_load),
+      .chip_group   (chip_group),
       .restart      (bcast_restart),
       .flush        (flush),
       .sample_sum   (bcast_sum),

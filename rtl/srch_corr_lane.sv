@@ -1,10 +1,11 @@
 module srch_corr_lane (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        acc_clk,
   input  logic        dump_clk,
-  input  logic        advance,
+  input  logic        chip_clk,
+  input  logic        chip_load,
+  input  logic [2:0]  chip_group,
   input  logic        restart,
   input  logic        flush,
   input  logic [10:0] sample_sum,
@@ -19,30 +20,41 @@ module srch_corr_lane (
   output logic [17:0] dump_q
 );
 
-  // reference ring, chip of the current sample in bit 0 of each rail
-  logic [255:0] ring;
-  logic [255:0] rotated;
+  // standing reference, I chips in the low half
+  logic [255:0] reference;
 
-  assign rotated = {ring[128], ring[255:129], ring[0], ring[127:1]};
-
-  // one gate per 32-chip word, so a write needs no hold path in the ring
+  // the word gates take no reset: the words have none to reach, and a gate
+  // held open through a core reset would load ref_data over the reference
   for (genvar w = 0; w < 8; w++) begin : g_word
     logic        word_clk;
     logic [31:0] chips;
 
     srch_clock_gate u_ref_gate (
       .clk     (clk),
-      .en      (advance | (ref_write & ref_word_hot[w])),
+      .en      (ref_write & ref_word_hot[w]),
       .test_en (scan_en),
-      .rst_n   (rst_n),
+      .rst_n   (1'b1),
       .gclk    (word_clk)
     );
 
     always_ff @(posedge word_clk)
-      chips <= ref_write ? ref_data : rotated[32*w +: 32];
+      chips <= ref_data;
 
-    assign ring[32*w +: 32] = chips;
+    assign reference[32*w +: 32] = chips;
   end
+
+  // working chips, chip of the current sample in bit 0 of each rail
+  logic [15:0] working_i;
+  logic [15:0] working_q;
+
+  always_ff @(posedge chip_clk)
+    if (chip_load) begin
+      working_i <= reference[16*chip_group +: 16];
+      working_q <= reference[128 + 16*chip_group +: 16];
+    end else begin
+      working_i <= working_i >> 1;
+      working_q <= working_q >> 1;
+    end
 
   // product with the conjugate chip, the flush step adds zero
   logic        chip_i;
@@ -55,8 +67,8 @@ module srch_corr_lane (
   logic [11:0] term_i;
   logic [11:0] term_q;
 
-  assign chip_i = ring[0];
-  assign chip_q = ring[128];
+  assign chip_i = working_i[0];
+  assign chip_q = working_q[0];
   assign chips_differ = chip_i ^ chip_q;
   assign pick_i = chips_differ ? sample_diff : sample_sum;
   assign pick_q = chips_differ ? sample_sum : sample_diff;
