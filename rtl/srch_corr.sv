@@ -32,12 +32,10 @@ module srch_corr #(
     if (dec_valid)
       position <= index + 11'd1;
 
-  // lane chip pointer, taken from the index so that every pass starts at chip 0
-  logic       chip_load;
-  logic [2:0] chip_group;
+  // chip of each sample, from the index so that every pass starts at chip 0
+  logic [6:0] chip_index;
 
-  assign chip_load = index[3:0] == 4'd0;
-  assign chip_group = index[6:4];
+  assign chip_index = index[6:0];
 
   // broadcast register, zero between samples so that the flush step adds nothing
   logic [10:0] sample_i;
@@ -160,8 +158,7 @@ module srch_corr #(
       .acc_clk      (acc_clk),
       .dump_clk     (dump_clk),
       .chip_clk     (chip_clk),
-      .chip_load    (chip_load),
-      .chip_group   (chip_group),
+      .chip_index   (chip_index),
       .restart      (bcast_restart),
       .flush        (flush),
       .sample_sum   (bcast_sum),

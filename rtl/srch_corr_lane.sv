@@ -4,8 +4,7 @@ module srch_corr_lane (
   input  logic        acc_clk,
   input  logic        dump_clk,
   input  logic        chip_clk,
-  input  logic        chip_load,
-  input  logic [2:0]  chip_group,
+  input  logic [6:0]  chip_index,
   input  logic        restart,
   input  logic        flush,
   input  logic [10:0] sample_sum,
@@ -43,22 +42,16 @@ module srch_corr_lane (
     assign reference[32*w +: 32] = chips;
   end
 
-  // working chips, chip of the current sample in bit 0 of each rail
-  logic [15:0] working_i;
-  logic [15:0] working_q;
+  // chips of the coming sample, read from the standing reference
+  logic chip_i;
+  logic chip_q;
 
-  always_ff @(posedge chip_clk)
-    if (chip_load) begin
-      working_i <= reference[16*chip_group +: 16];
-      working_q <= reference[128 + 16*chip_group +: 16];
-    end else begin
-      working_i <= working_i >> 1;
-      working_q <= working_q >> 1;
-    end
+  always_ff @(posedge chip_clk) begin
+    chip_i <= reference[chip_index];
+    chip_q <= reference[128 + chip_index];
+  end
 
   // product with the conjugate chip, the flush step adds zero
-  logic        chip_i;
-  logic        chip_q;
   logic        chips_differ;
   logic [10:0] pick_i;
   logic [10:0] pick_q;
@@ -67,8 +60,6 @@ module srch_corr_lane (
   logic [11:0] term_i;
   logic [11:0] term_q;
 
-  assign chip_i = working_i[0];
-  assign chip_q = working_q[0];
   assign chips_differ = chip_i ^ chip_q;
   assign pick_i = chips_differ ? sample_diff : sample_sum;
   assign pick_q = chips_differ ? sample_sum : sample_diff;
