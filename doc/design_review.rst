@@ -85,7 +85,11 @@ First review
        reference write during a pass lands at a rotated position.
      - medium
      - The 8,192-cycle interval applies to passes that share references.
-       Reference writes to a busy channel are refused and flagged.
+       Reference writes to a busy channel are refused and flagged. In
+       release 2.0 the reference stands still and a 16-chip working register
+       reloads from it every 16 samples, so no write can land rotated. The
+       refusal stays, because a write during a pass would change the chips
+       of the rest of that pass.
      - ``test=workload`` (interval), ``test=refused`` (refused write),
        passed
    * - 8
@@ -95,7 +99,12 @@ First review
      - medium
      - A core reset clears references valid, and passes are refused until the
        references are loaded again. Every clock gate is forced open while its
-       domain's reset is asserted.
+       domain's reset is asserted. In release 2.0 nothing rotates, and the
+       reference word gates are the exception to that rule, because the
+       words have no reset and an open gate would load the write register
+       over them. A core reset keeps the references as written and still
+       clears references valid, so the mutant that ``test=reset_refs``
+       caught in release 1.0 is now the design (row 26).
      - ``test=reset_core`` and ``make reset-x`` (four-state reset
        simulation), passed. ``test=reset_refs`` catches the mutant that
        leaves a reference word's clock gate closed during the core reset
@@ -272,3 +281,75 @@ are those of the ECO's database in build/eco1 (runs/eco1.rst).
      - The plan lists THRESHOLD1 under RTL freeze with its reason and
        describes the ECO in a section of its own.
      - the ECO's sign-off run
+
+Fourth review
+-------------
+
+Two power changes of release 2.0 were reviewed against the requirements
+and the plan: the standing reference with its working register in the
+correlator lanes, and a clock gate in front of every SRAM macro, worked
+through the tree stage and its repair as they stand. Results are those of
+this review's runs on the changed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - The pin that the tree stage holds back is now on the bank gate's
+       output. The tree builder keeps the gate's CLK pin, like every clock
+       gate, on its tree of gates (3 to 4 levels where the register tree
+       has 6 to 7), with no sink behind it. The repair after the tree then
+       finds no register leaf under the gate and hangs all ten banks
+       straight back on their gates ("which has no register tree"), so no
+       bank gets its buffer at the depth of its own registers. Bank 5's
+       pin then arrives one ICGx5 after a gate-tree leaf (61 ps at SS and
+       33 ps at FF into the 25 fF pin and 5 fF of wire), which is about the
+       two levels of a gated tree (a branch and a leaf took 48 and 68 ps at
+       SS in the clock branch record) ahead of its row, we and ce
+       registers, or later if the tree builder's balancing pads a gate
+       without sinks. The flow neither sets nor measures this arrival, and
+       the bank inputs hold 50 ps at every corner and gave release 1.0's
+       worst hold (-0.05 ps at FF on bank[5] addr_in[3]).
+     - high
+     - The tree stage holds back the gate's CLK pin instead of the macro's,
+       since each bank gate drives only its macro. The repair after the
+       tree puts the gate where ``sram_clkbuf_N`` goes now, just outside
+       the macro at the pin and fed from the net that feeds the nearest
+       register leaf. The gate then stands in for the leaf buffer (61 ps
+       against 68 ps for a full leaf at SS), and ce still has the whole
+       cycle less one leaf for the gate's enable setup of about 50 ps.
+     - not tested, since no flow ran in this review. Hold at FF on the bank
+       inputs (sign-off ``slack``) and clock slew at the macro pins
+       (sign-off ``clocks``) cover the fix. ``make clock-report`` counts
+       registers only and does not see a bank's arrival.
+   * - 25
+     - The plan forces every clock gate open during its domain's reset and
+       names the reference word gates as the only exception. The ten bank
+       gates take no reset (rst_n tied high), and the plan names neither
+       them nor their place in the tree.
+     - low
+     - The plan lists the bank gates in Clocks and modes as a second
+       exception, because nothing behind them is reset and the SRAM
+       contents are not reset, and gives their place in the tree (row 24).
+     - ``make reset-x`` with the bank gates closed in reset, passed; the
+       12 runs of ``make bench``, passed
+   * - 26
+     - The plan's Verification section still says that the last mutant
+       caught removed the core reset from a reference word's gate enable,
+       and that ``test=reset_refs`` holds for any rotation of the ring.
+       Release 2.0 builds that change in on purpose and has no ring.
+     - low
+     - The section says that ``test=reset_refs`` checks the references kept
+       through a core reset, and that the reverse change, word gates held
+       open during the reset, fails it because each open gate loads the
+       write register over its word.
+     - ``test=reset_refs``, passed. A copy of the RTL in the build folder
+       with the word gates open during the core reset fails it (channel 0
+       record 0 energy 0x8868 where 0xD522 is expected) and still passes
+       ``test=reset_core``.

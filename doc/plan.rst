@@ -236,14 +236,15 @@ in 18 bits (the product of the sample with the conjugate reference). At the
 end of a segment every lane copies its accumulator pair into its dump
 register and restarts.
 
-The reference stands still, and a working register of 16 complex chips
-carries the chips of the coming samples. The working register shifts by one
-chip with every decimated sample. When m is a multiple of 16 it is loaded
-instead with chips 16k to 16k + 15 of both rails, where k = (m mod 128) >> 4.
-Bit 0 of each rail drives the product. The load and k are decoded once per
-channel from its sample index, which restarts at 0 with the first decimated
-sample of every pass, so the chip of a sample follows from m alone and no
-state is carried over from an earlier pass.
+The reference stands still. With every decimated sample m, a chip register
+per rail loads chip m mod 128 of its rail from the reference through a
+128-to-1 multiplexer, on the same edge that loads the broadcast register, so
+the chip register drives the product while the sample is accumulated. The
+chip index is the channel's sample index, decoded once per channel, which
+restarts at 0 with the first decimated sample of every pass, so the chip of
+a sample follows from m alone and no state is carried over from an earlier
+pass. Only the two chip registers of a lane are clocked per sample, and the
+multiplexer's inputs stand still.
 
 .. list-table::
    :header-rows: 1
@@ -256,8 +257,8 @@ state is carried over from an earlier pass.
      - 8 x 32
      - one per word
      - a REF_DATA write of that word
-   * - working chips
-     - 2 x 16
+   * - chip registers
+     - 2 x 1
      - one per channel
      - every decimated sample
    * - accumulators
@@ -271,7 +272,7 @@ state is carried over from an earlier pass.
 
 The gate of a reference word opens only for a write of that word, so a write
 needs no hold path and the reference sees no clock edge during a pass. These
-gates are the exception to the rule in Clocks and modes that a gate is forced
+gates are an exception to the rule in Clocks and modes that a gate is forced
 open during its domain's reset. The words have no reset, and an open gate
 would load the write data register over them, so a core reset leaves every
 reference as it was written. The core reset still clears references valid
@@ -282,8 +283,8 @@ The dump registers form a shift chain that the energy unit drains.
 
 References are written only while the channel is idle, because the scheduler
 refuses a write to a channel with a pass queued or running. A write that
-reached a lane during a pass would take effect for each 16-chip group of its
-word at the next load of that group. A pass cut short by a core reset leaves
+reached a lane during a pass would take effect from the next sample that
+reads one of its chips. A pass cut short by a core reset leaves
 nothing to realign, since the next pass starts at chip 0.
 
 Energy unit and partial-correlation store
@@ -433,6 +434,15 @@ Clock gates are ICG cells behind the ``srch_clock_gate`` wrapper, with the
 test enable on scan_en. Each is forced open while its domain's reset is
 asserted, so synchronous resets reach the gated flops. At most one gate lies
 in series below a root.
+
+Two kinds of gate are not forced open in reset. The reference word gates of
+the correlator lanes stay closed, so that a core reset keeps the references
+(Correlator). Every SRAM macro has a bank gate of its own, enabled by the
+bank's ce, because the macro draws its clock-pin energy on every edge
+whether it is selected or not. Nothing behind a bank gate is reset. The
+flow builds the register tree without the bank gates and then feeds each
+gate from the net that feeds the register leaf nearest its macro, so that
+the bank is clocked at the depth of its own registers.
 
 Resets
 ------
@@ -598,15 +608,13 @@ this changes nothing but the run time. The plusarg ``+nominal_captures`` runs
 the other captures at the nominal period.
 
 The mutant run (sign-off command, ``--only bench,mutants``) catches 30 of 30
-drawn mutants and 20 of 20 in control logic. The last to be caught removed
-the core reset from a reference word's clock-gate enable, so that word keeps
-its contents through a core reset while the rest of its ring rotates.
-``test=reset_refs`` shows this at the ports. It loads every reference word,
-resets the core, captures a constant DFE sample, rewrites only the last word
-of each channel (which sets references valid again) and checks the energy of
-every record of one pass. With a constant capture and a frequency offset of
-zero, each lane's energy depends only on how many +1 and -1 chips its rails
-hold, so the check holds for any rotation that the reset leaves.
+drawn mutants and 20 of 20 in control logic. ``test=reset_refs`` checks the
+references kept through a core reset at the ports. It loads every reference
+word, resets the core, captures a constant DFE sample, rewrites only the
+last word of each channel (which sets references valid again) and checks the
+energy of every record of one pass. Word gates held open during the reset
+fail it, because each open gate loads the write data register over its
+word.
 
 Own scripts cover what the sign-off command does not: ``make pulse-count``
 counts root pulses of both clock controllers and the cfg mux in every mode

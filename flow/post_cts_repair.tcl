@@ -6,8 +6,9 @@ source [file join [file dirname [info script]] clock_leaves.tcl]
 # at TT (rebuild1, limit 60 ps). Each bank instead takes a buffer of its own
 # at its clock pin, driven by the net that feeds the leaf nearest the pin, so
 # the bank sits at the same depth as the registers of that leaf. No two
-# banks share a feeding leaf. A net that drives only banks got no tree, so
-# the banks go back onto it as they were.
+# banks share a feeding leaf. A bank behind its own clock gate keeps the
+# gate, which takes the buffer's place and depth. A net that drives only
+# banks got no tree, so the banks go back onto it as they were.
 proc leaf_nets {net} {
   set buffers {}
   set flops 0
@@ -38,9 +39,16 @@ set bank_buffer_cell [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set taken {}
 set bank_index 0
 foreach entry $::sram_clock_pins {
-  lassign $entry inst_name net_name
+  lassign $entry inst_name gate_name net_name
   set inst [$block findInst $inst_name]
   set pin [$inst findITerm clk]
+  set gate ""
+  if {$gate_name ne ""} {
+    set gate [$block findInst $gate_name]
+    set held [$gate findITerm CLK]
+  } else {
+    set held $pin
+  }
   set net [$block findNet $net_name]
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -58,8 +66,8 @@ foreach entry $::sram_clock_pins {
     }
   }
   if {$best eq ""} {
-    $pin connect $net
-    puts "post_cts_repair: $inst_name/clk on $net_name, which has no register tree"
+    $held connect $net
+    puts "post_cts_repair: [$held getInst] clock pin on $net_name, which has no register tree"
     continue
   }
   lappend taken [$best getName]
@@ -74,6 +82,15 @@ foreach entry $::sram_clock_pins {
   if {$pin_x >= [$macro_box xMax] - $step} { set x [expr {[$macro_box xMax] + $step}] }
   if {$pin_y <= [$macro_box yMin] + $step} { set y [expr {[$macro_box yMin] - $step}] }
   if {$pin_y >= [$macro_box yMax] - $step} { set y [expr {[$macro_box yMax] + $step}] }
+  # a bank gate takes the buffer's place and depth
+  if {$gate ne ""} {
+    $held connect $feed
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts [format "post_cts_repair: %s/clk behind %s, fed from %s (leaf %s, %.1f um from the pin)" \
+      $inst_name $gate_name [$feed getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    continue
+  }
   set buffer [odb::dbInst_create $block $bank_buffer_cell sram_clkbuf_$bank_index]
   set branch [odb::dbNet_create $block sram_clknet_$bank_index]
   $branch setSigType CLOCK

@@ -112,3 +112,14 @@ from = ["u_sched.*", "u_snap.*"]
 to = ["u_regs.*"]
 modes = ["capture"]
 reason = "in capture the cfg domain takes its one scan_clk pulse after the core burst has ended, so the core state it samples is still"
+
+# release 2.0: power at the workload and cell area against release 1.1
+# (89.0 mW and 14,298 um2, run release-1.1), at the same function, outline
+# and pins
+[[goal]]
+figure = "power_mw"
+max = 83.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 14298
