@@ -86,8 +86,8 @@ First review
      - medium
      - The 8,192-cycle interval applies to passes that share references.
        Reference writes to a busy channel are refused and flagged. In
-       release 2.0 the reference stands still and a 16-chip working register
-       reloads from it every 16 samples, so no write can land rotated. The
+       release 2.0 the reference stands still and a chip register per rail
+       reads each sample's chip from it, so no write can land rotated. The
        refusal stays, because a write during a pass would change the chips
        of the rest of that pass.
      - ``test=workload`` (interval), ``test=refused`` (refused write),
@@ -286,10 +286,10 @@ Fourth review
 -------------
 
 Two power changes of release 2.0 were reviewed against the requirements
-and the plan: the standing reference with its working register in the
-correlator lanes, and a clock gate in front of every SRAM macro, worked
-through the tree stage and its repair as they stand. Results are those of
-this review's runs on the changed RTL.
+and the plan: the standing reference in the correlator lanes, read by a
+chip register per rail through a 128-to-1 multiplexer, and a clock gate in
+front of every SRAM macro, worked through the tree stage and its repair as
+they stand. Results are those of this review's runs on the changed RTL.
 
 .. list-table::
    :header-rows: 1
@@ -353,3 +353,37 @@ this review's runs on the changed RTL.
        with the word gates open during the core reset fails it (channel 0
        record 0 energy 0x8868 where 0xD522 is expected) and still passes
        ``test=reset_core``.
+   * - 27
+     - The chip registers load in the same cycle as the sample index that
+       selects their chip. position, or dec_first from replay channel 0
+       through the index select, drives the selects of the 32 multiplexers
+       spread over the channel's lanes, and each multiplexer is seven levels
+       deep, all within one 1 ns cycle at SS. u_corr0 was synthesized alone
+       (Yosys and ABC, LVT SS) and placed at a density of 0.50 in the
+       94.5 x 113.4 um region that channel 0's lanes fill in release 1.1,
+       with the flow's wire model, ``repair_design`` and ``repair_timing``,
+       ideal clocks, 30 ps uncertainty and 5% derate. position[3] then
+       reaches lane 3's chip_i at -16.9 ps: 98 ps in the register, 649 ps
+       of buffer chains and predecode across the region and 222 ps in the
+       last five multiplexer levels. 11 more of the 32 chip registers are
+       within +30 ps, and dec_first from the region's north-east corner
+       meets by +0.3 ps. The block adds 5% on the clock paths that the chip
+       gate's branch does not share with position and with replay 0's
+       decimator (about 25 ps for 250 ps on each side), and dec_first
+       starts in the north strip, outside that region. The same path is
+       timed in capture.
+     - high
+     - Each lane takes its chip index from a 7-bit register of its own on
+       chip_clk, which loads the index of the next sample (index + 1,
+       modulo 128, computed once per channel). The multiplexers' selects
+       then start and end inside one lane. The first sample of a pass reads
+       chip 0 through a last 2-to-1 select on dec_first, so the copy needs
+       no reset and a pass cut short leaves nothing behind. dec_first keeps
+       one select level and its fan-out to the lanes' 64 chip registers.
+       The 224 new registers are clocked once per sample, about 0.07 mW at
+       their clock pins at the workload.
+     - not tested, since the testbench runs without delays and no flow ran
+       in this review. Setup at SS in func and capture (sign-off ``slack``)
+       covers the fix. ``test=workload`` (back-to-back passes) and
+       ``test=reset_core`` and ``test=reset_refs`` (a pass after a core
+       reset mid-pass) cover its function, and passed on the present RTL.

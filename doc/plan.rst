@@ -239,12 +239,13 @@ register and restarts.
 The reference stands still. With every decimated sample m, a chip register
 per rail loads chip m mod 128 of its rail from the reference through a
 128-to-1 multiplexer, on the same edge that loads the broadcast register, so
-the chip register drives the product while the sample is accumulated. The
-chip index is the channel's sample index, decoded once per channel, which
-restarts at 0 with the first decimated sample of every pass, so the chip of
-a sample follows from m alone and no state is carried over from an earlier
-pass. Only the two chip registers of a lane are clocked per sample, and the
-multiplexer's inputs stand still.
+the chip register drives the product while the sample is accumulated. Each
+lane holds a copy of the chip index for its multiplexers, loaded with
+(m + 1) mod 128 at sample m, so the selects start from a register inside the
+lane. The first sample of a pass reads chip 0 whatever the copy holds, so
+the chip of a sample follows from m alone and no state is carried over from
+an earlier pass. Only the chip registers and the index copy of a lane are
+clocked per sample, and the multiplexers' inputs stand still.
 
 .. list-table::
    :header-rows: 1
@@ -259,6 +260,10 @@ multiplexer's inputs stand still.
      - a REF_DATA write of that word
    * - chip registers
      - 2 x 1
+     - one per channel
+     - every decimated sample
+   * - chip index copy
+     - 7
      - one per channel
      - every decimated sample
    * - accumulators

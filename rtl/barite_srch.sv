@@ -167,6 +167,7 @@ module barite_srch #(
   srch_cap_fifo u_fifo (
     .wr_clk   (cap_root),
     .wr_rst_n (fifo_cap_rst_n),
+    .scan_en  (scan_en),
     .wr_data  ({front_gap, front_word}),
     .wr_valid (front_valid),
     .wr_full  (fifo_full),
@@ -198,6 +199,7 @@ module barite_srch #(
     .clk             (core_root),
     .rst_n           (core_rst_sync_n),
     .fifo_rst_n      (fifo_core_rst_n),
+    .scan_en         (scan_en),
     .slot_phase      (slot_phase),
     .fifo_data       (fifo_rd_data),
     .fifo_valid      (fifo_rd_valid),
@@ -256,6 +258,7 @@ module barite_srch #(
     .clk             (core_root),
     .rst_n           (core_rst_sync_n),
     .link_rst_n      (link_core_rst_n),
+    .scan_en         (scan_en),
     .slot_phase      (slot_phase),
     .cmd_toggle      (cmd_toggle),
     .cmd_code        (cmd_code),
@@ -304,6 +307,7 @@ module barite_srch #(
     .clk          (cfg_root),
     .rst_n        (cfg_rst_sync_n),
     .link_rst_n   (link_cfg_rst_n),
+    .scan_en      (scan_en),
     .axi_awaddr   (axi_awaddr),
     .axi_awvalid  (axi_awvalid),
     .axi_awready  (axi_awready),
@@ -356,6 +360,7 @@ module barite_srch #(
   srch_replay #(.CHANNEL(0)) u_replay0 (
     .clk        (core_root),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .slot_phase (slot_phase),
     .pass_start (pass_start[0]),
     .win_start  (pass_win_start[0]),
@@ -375,6 +380,7 @@ module barite_srch #(
   srch_replay #(.CHANNEL(1)) u_replay1 (
     .clk        (core_root),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .slot_phase (slot_phase),
     .pass_start (pass_start[1]),
     .win_start  (pass_win_start[1]),
@@ -434,6 +440,7 @@ module barite_srch #(
   srch_pcs #(.LANES(LANES), .CHANNEL(0)) u_pcs0 (
     .clk         (core_root),
     .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
     .drain_valid (drain_valid[0]),
     .drain_lane  (drain_lane[0]),
     .drain_bin   (drain_bin[0]),
@@ -455,6 +462,7 @@ module barite_srch #(
   srch_pcs #(.LANES(LANES), .CHANNEL(1)) u_pcs1 (
     .clk         (core_root),
     .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
     .drain_valid (drain_valid[1]),
     .drain_lane  (drain_lane[1]),
     .drain_bin   (drain_bin[1]),

@@ -1,6 +1,7 @@
 module srch_cap_fifo (
   input  logic         wr_clk,
   input  logic         wr_rst_n,
+  input  logic         scan_en,
   input  logic [128:0] wr_data,
   input  logic         wr_valid,
   output logic         wr_full,
@@ -11,9 +12,10 @@ module srch_cap_fifo (
   input  logic         rd_pop
 );
 
-  logic [128:0] entry [8];
-  logic [3:0]   wr_gray;
-  logic [3:0]   rd_gray;
+  // packed, because yosys turns an unpacked array written on eight gated clocks into a memory
+  logic [7:0][128:0] entry;
+  logic [3:0]        wr_gray;
+  logic [3:0]        rd_gray;
 
   // write pointer
   logic [3:0] wr_bin;
@@ -43,9 +45,20 @@ module srch_cap_fifo (
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (push) begin
-      entry[wr_bin[2:0]] <= wr_data;
+  // one gate per entry
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    logic entry_clk;
+
+    srch_clock_gate u_entry_gate (
+      .clk     (wr_clk),
+      .en      (push && wr_bin[2:0] == 3'(e)),
+      .test_en (scan_en),
+      .rst_n   (wr_rst_n),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[e] <= wr_data;
     end
   end
 

@@ -32,10 +32,10 @@ module srch_corr #(
     if (dec_valid)
       position <= index + 11'd1;
 
-  // chip of each sample, from the index so that every pass starts at chip 0
-  logic [6:0] chip_index;
+  // chip of the sample after this one, copied into every lane
+  logic [6:0] chip_next;
 
-  assign chip_index = index[6:0];
+  assign chip_next = index[6:0] + 7'd1;
 
   // broadcast register, zero between samples so that the flush step adds nothing
   logic [10:0] sample_i;
@@ -158,7 +158,8 @@ module srch_corr #(
       .acc_clk      (acc_clk),
       .dump_clk     (dump_clk),
       .chip_clk     (chip_clk),
-      .chip_index   (chip_index),
+      .chip_first   (dec_first),
+      .chip_next    (chip_next),
       .restart      (bcast_restart),
       .flush        (flush),
       .sample_sum   (bcast_sum),

@@ -4,7 +4,8 @@ module srch_corr_lane (
   input  logic        acc_clk,
   input  logic        dump_clk,
   input  logic        chip_clk,
-  input  logic [6:0]  chip_index,
+  input  logic        chip_first,
+  input  logic [6:0]  chip_next,
   input  logic        restart,
   input  logic        flush,
   input  logic [10:0] sample_sum,
@@ -43,12 +44,17 @@ module srch_corr_lane (
   end
 
   // chips of the coming sample, read from the standing reference
-  logic chip_i;
-  logic chip_q;
+  // The lane keeps its own copy of the chip index, loaded a sample ahead, so
+  // that the index reaches the 128-to-1 multiplexers from a register inside
+  // the lane. The first sample of a pass reads chip 0 whatever the copy holds.
+  logic [6:0] chip_index;
+  logic       chip_i;
+  logic       chip_q;
 
   always_ff @(posedge chip_clk) begin
-    chip_i <= reference[chip_index];
-    chip_q <= reference[128 + chip_index];
+    chip_index <= chip_next;
+    chip_i <= chip_first ? reference[0] : reference[chip_index];
+    chip_q <= chip_first ? reference[128] : reference[128 + chip_index];
   end
 
   // product with the conjugate chip, the flush step adds zero

@@ -4,6 +4,7 @@ module srch_pcs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        drain_valid,
   input  logic [5:0]  drain_lane,
@@ -38,13 +39,22 @@ module srch_pcs #(
     else
       item_valid <= drain_valid;
 
-  always_ff @(posedge clk)
-    if (drain_valid) begin
-      item_lane <= drain_lane;
-      item_bin <= drain_bin;
-      item_i <= drain_i;
-      item_q <= drain_q;
-    end
+  logic item_clk;
+
+  srch_clock_gate u_item_gate (
+    .clk     (clk),
+    .en      (drain_valid),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (item_clk)
+  );
+
+  always_ff @(posedge item_clk) begin
+    item_lane <= drain_lane;
+    item_bin <= drain_bin;
+    item_i <= drain_i;
+    item_q <= drain_q;
+  end
 
   // pass parameters, taken with the first item of a pass
   logic [5:0]  pass_base;
@@ -54,15 +64,24 @@ module srch_pcs #(
   logic [7:0]  pass_tag;
   logic [28:0] pass_stamp;
 
-  always_ff @(posedge clk)
-    if (drain_valid && drain_lane == 6'd0 && drain_bin == 4'd0) begin
-      pass_base <= hyp_base;
-      pass_shift <= shift;
-      pass_overwrite <= overwrite;
-      pass_scan <= scan;
-      pass_tag <= tag;
-      pass_stamp <= stamp;
-    end
+  logic pass_clk;
+
+  srch_clock_gate u_pass_gate (
+    .clk     (clk),
+    .en      (drain_valid && drain_lane == 6'd0 && drain_bin == 4'd0),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    pass_base <= hyp_base;
+    pass_shift <= shift;
+    pass_overwrite <= overwrite;
+    pass_scan <= scan;
+    pass_tag <= tag;
+    pass_stamp <= stamp;
+  end
 
   // item pipeline, stage k is valid k cycles after the item register
   logic [6:2] rmw_valid;
@@ -84,17 +103,35 @@ module srch_pcs #(
 
   assign item_hyp = pass_base + item_lane;
 
-  always_ff @(posedge clk) begin
-    if (rmw_valid[2]) begin
-      read_address <= {item_hyp, item_bin[3:2]};
-      read_field <= item_bin[1:0];
-      read_last <= item_lane == 6'(LANES - 1) && item_bin == 4'd15;
-    end
-    if (rmw_valid[4]) begin
-      write_address <= read_address;
-      write_field <= read_field;
-      write_last <= read_last;
-    end
+  logic read_clk;
+  logic write_clk;
+
+  srch_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (rmw_valid[2]),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (read_clk)
+  );
+
+  srch_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (rmw_valid[4]),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_address <= {item_hyp, item_bin[3:2]};
+    read_field <= item_bin[1:0];
+    read_last <= item_lane == 6'(LANES - 1) && item_bin == 4'd15;
+  end
+
+  always_ff @(posedge write_clk) begin
+    write_address <= read_address;
+    write_field <= read_field;
+    write_last <= read_last;
   end
 
   // squarer operand, I then Q, as one's complement and sign
@@ -216,20 +253,30 @@ module srch_pcs #(
   logic [63:0] word;
 
   srch_sram_256x64 bank (
-    .clk   (clk),
-    .ce    (bank_ce),
-    .we    (bank_we),
-    .addr  (bank_address),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce),
+    .we      (bank_we),
+    .addr    (bank_address),
+    .wdata   (bank_wdata),
+    .rdata   (bank_rdata)
   );
 
   always_ff @(posedge clk)
     bank_read_done <= bank_ce && !bank_we;
 
-  always_ff @(posedge clk)
-    if (bank_read_done)
-      word <= bank_rdata;
+  logic word_clk;
+
+  srch_clock_gate u_word_gate (
+    .clk     (clk),
+    .en      (bank_read_done),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk)
+    word <= bank_rdata;
 
   // saturating add into the addressed field, an overwrite adds to zero
   logic [15:0] field_old;
@@ -301,12 +348,36 @@ module srch_pcs #(
           scan_state <= SCAN_IDLE;
       endcase
 
-  always_ff @(posedge clk)
+  logic scan_step;
+  logic start_clk;
+  logic step_clk;
+
+  assign scan_step = scan_state == SCAN_EMIT && scan_hits == 4'd0 && scan_left != 8'd0;
+
+  srch_clock_gate u_start_gate (
+    .clk     (clk),
+    .en      (scan_start),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (start_clk)
+  );
+
+  srch_clock_gate u_step_gate (
+    .clk     (clk),
+    .en      (scan_start || scan_step),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (step_clk)
+  );
+
+  always_ff @(posedge start_clk)
+    scan_threshold <= threshold;
+
+  always_ff @(posedge step_clk)
     if (scan_start) begin
       scan_address <= {pass_base, 2'd0};
       scan_left <= 8'(4 * LANES - 1);
-      scan_threshold <= threshold;
-    end else if (scan_state == SCAN_EMIT && scan_hits == 4'd0 && scan_left != 8'd0) begin
+    end else begin
       scan_address <= scan_address + 8'd1;
       scan_left <= scan_left - 8'd1;
     end
@@ -353,12 +424,21 @@ module srch_pcs #(
   logic [3:0]  rec_bin;
   logic [5:0]  rec_hyp;
 
-  always_ff @(posedge clk)
-    if (scan_emit) begin
-      rec_energy <= word[16*scan_pick +: 16];
-      rec_bin <= {scan_address[1:0], scan_pick};
-      rec_hyp <= scan_address[7:2];
-    end
+  logic record_clk;
+
+  srch_clock_gate u_record_gate (
+    .clk     (clk),
+    .en      (scan_emit),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    rec_energy <= word[16*scan_pick +: 16];
+    rec_bin <= {scan_address[1:0], scan_pick};
+    rec_hyp <= scan_address[7:2];
+  end
 
   assign rec_data = {pass_stamp, pass_tag, 1'(CHANNEL), rec_hyp, rec_bin, rec_energy};
 

@@ -4,6 +4,7 @@ module srch_regs #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         link_rst_n,
+  input  logic         scan_en,
 
   // verilator lint_off UNUSEDSIGNAL
   input  logic [11:0]  axi_awaddr,
@@ -273,10 +274,18 @@ module srch_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_queue) begin
-      write_cmd_code <= write_code;
-    end
+  logic queue_clk;
+
+  srch_clock_gate u_queue_gate (
+    .clk     (clk),
+    .en      (write_queue),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    write_cmd_code <= write_code;
   end
 
   // registers
@@ -292,13 +301,11 @@ module srch_regs #(
   logic [15:0] threshold1_value;
   logic        snap_index_written;
 
-  always_ff @(posedge clk) begin
-    if (write_queue) begin
-      if (write_code == CMD_PASS) begin
-        cmd_word <= {8'd0, ((pass_ctrl & ~byte_mask[23:0]) | (w_data[23:0] & byte_mask[23:0])) & CTRL_FIELDS};
-      end else begin
-        cmd_word <= w_data & byte_mask;
-      end
+  always_ff @(posedge queue_clk) begin
+    if (write_code == CMD_PASS) begin
+      cmd_word <= {8'd0, ((pass_ctrl & ~byte_mask[23:0]) | (w_data[23:0] & byte_mask[23:0])) & CTRL_FIELDS};
+    end else begin
+      cmd_word <= w_data & byte_mask;
     end
   end
 
@@ -308,7 +315,18 @@ module srch_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // register file, written only by AXI
+  logic write_clk;
+
+  srch_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (write_reg),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (!rst_n) begin
       irq_enable      <= 4'd0;
       pass_start0     <= 14'd0;
@@ -317,7 +335,7 @@ module srch_regs #(
       pass_freq1      <= 32'd0;
       threshold_value <= 16'd0;
       threshold1_value <= 16'd0;
-    end else if (write_reg) begin
+    end else begin
       case (aw_addr)
         ADDR_IRQ_ENABLE:  irq_enable      <= (irq_enable & ~byte_mask[3:0]) | (w_data[3:0] & byte_mask[3:0]);
         ADDR_PASS_START0: pass_start0     <= (pass_start0 & ~byte_mask[13:0]) | (w_data[13:0] & byte_mask[13:0]);
@@ -336,10 +354,20 @@ module srch_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic ctrl_clk;
+
+  srch_clock_gate u_ctrl_gate (
+    .clk     (clk),
+    .en      (write_done && ack_ok && cmd_code == CMD_PASS),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (ctrl_clk)
+  );
+
+  always_ff @(posedge ctrl_clk) begin
     if (!rst_n) begin
       pass_ctrl <= 24'd0;
-    end else if (write_done && ack_ok && cmd_code == CMD_PASS) begin
+    end else begin
       pass_ctrl <= cmd_word[23:0];
     end
   end
@@ -553,10 +581,18 @@ module srch_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_respond) begin
-      axi_rdata <= read_data;
-    end
+  logic respond_clk;
+
+  srch_clock_gate u_respond_gate (
+    .clk     (clk),
+    .en      (read_respond),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (respond_clk)
+  );
+
+  always_ff @(posedge respond_clk) begin
+    axi_rdata <= read_data;
   end
 
   assign threshold  = {16'd0, threshold_value};

@@ -3,6 +3,7 @@ module srch_replay #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [1:0]   slot_phase,
   input  logic         pass_start,
   input  logic [13:0]  win_start,
@@ -114,13 +115,35 @@ module srch_replay #(
       rd_req <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  logic pass_clk;
+  logic count_clk;
+
+  srch_clock_gate u_pass_gate (
+    .clk     (clk),
+    .en      (pass_start),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (pass_clk)
+  );
+
+  srch_clock_gate u_count_gate (
+    .clk     (clk),
+    .en      (pass_start || grant),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    pass_offset <= win_start[2:0];
+    pass_freq <= nco_freq;
+  end
+
+  always_ff @(posedge count_clk) begin
     if (pass_start) begin
-      pass_offset <= win_start[2:0];
-      pass_freq <= nco_freq;
       rd_addr <= win_start[13:3];
       word_count <= 11'd0;
-    end else if (grant) begin
+    end else begin
       rd_addr <= rd_addr + 11'd1;
       word_count <= word_count + 11'd1;
     end
@@ -157,11 +180,20 @@ module srch_replay #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot == 2'd3) begin
-      word_first <= grant_first;
-      word_last <= grant_last;
-    end
+  // one gate for every register taken in the last slot of a word
+  logic slot3_clk;
+
+  srch_clock_gate u_slot3_gate (
+    .clk     (clk),
+    .en      (slot == 2'd3),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (slot3_clk)
+  );
+
+  always_ff @(posedge slot3_clk) begin
+    word_first <= grant_first;
+    word_last <= grant_last;
   end
 
   // aligner stage 1
@@ -189,8 +221,8 @@ module srch_replay #(
   assign pick = word_first ? packed_slot[1:0] : slot;
   assign packing = word_valid && word_first && !packed_slot[2];
 
-  always_ff @(posedge clk) begin
-    if (slot == 2'd3 && grant_valid && grant_first)
+  always_ff @(posedge slot3_clk) begin
+    if (grant_valid && grant_first)
       offset <= pass_offset;
   end
 
@@ -212,14 +244,22 @@ module srch_replay #(
       stage_window <= pick_window(offset[0], pick, {rd_data, last_sample});
   end
 
-  always_ff @(posedge clk) begin
-    if (slot == 2'd3)
-      last_sample <= rd_data[127:112];
+  always_ff @(posedge slot3_clk) begin
+    last_sample <= rd_data[127:112];
   end
 
-  always_ff @(posedge clk) begin
-    if (opening)
-      kept <= rd_data[111:0];
+  logic kept_clk;
+
+  srch_clock_gate u_kept_gate (
+    .clk     (clk),
+    .en      (opening),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (kept_clk)
+  );
+
+  always_ff @(posedge kept_clk) begin
+    kept <= rd_data[111:0];
   end
 
   assign lat_window = stage_first;
@@ -230,12 +270,20 @@ module srch_replay #(
   logic [2:0]   tail_offset;
   logic [2:0]   tail_skip;
 
-  always_ff @(posedge clk) begin
-    if (closing) begin
-      tail_kept <= kept;
-      tail_last <= rd_data[127:112];
-      tail_offset <= offset;
-    end
+  logic tail_clk;
+
+  srch_clock_gate u_tail_gate (
+    .clk     (clk),
+    .en      (closing),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail_kept <= kept;
+    tail_last <= rd_data[127:112];
+    tail_offset <= offset;
   end
 
   assign tail_skip = {1'b0, tail_offset[2:1]} + {2'd0, tail_offset[0]};
@@ -316,11 +364,18 @@ module srch_replay #(
   logic [1:0]  phase_carry;
 
   // a zero step between passes stops the accumulators and the mixer
-  always_ff @(posedge clk) begin
-    if (start_line[0])
-      phase_step <= pass_freq[30:0];
-    else if (!mixer_valid && start_line[2:1] == 2'd0)
-      phase_step <= 31'd0;
+  logic step_clk;
+
+  srch_clock_gate u_step_gate (
+    .clk     (clk),
+    .en      (start_line[0] || (!mixer_valid && start_line[2:1] == 2'd0)),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    phase_step <= start_line[0] ? pass_freq[30:0] : 31'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -465,11 +520,19 @@ module srch_replay #(
     dec_first <= mixed_valid && position == 2'd3 && opening_group;
   end
 
-  always_ff @(posedge clk) begin
-    if (mixed_valid && position == 2'd3) begin
-      dec_i <= {total_i[11], total_i[11:3]};
-      dec_q <= {total_q[11], total_q[11:3]};
-    end
+  logic dec_clk;
+
+  srch_clock_gate u_dec_gate (
+    .clk     (clk),
+    .en      (mixed_valid && position == 2'd3),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (dec_clk)
+  );
+
+  always_ff @(posedge dec_clk) begin
+    dec_i <= {total_i[11], total_i[11:3]};
+    dec_q <= {total_q[11], total_q[11:3]};
   end
 
   // checks: one window per cycle into the mixer, 5-cycle replay latency

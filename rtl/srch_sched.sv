@@ -4,6 +4,7 @@ module srch_sched #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         link_rst_n,
+  input  logic         scan_en,
   input  logic [1:0]   slot_phase,
 
   input  logic         cmd_toggle,
@@ -203,9 +204,20 @@ module srch_sched #(
     if (cmd_fresh) begin
       ack_ok <= cmd_ok;
     end
-    if (dbg_ack) begin
-      ack_data <= dbg_data;
-    end
+  end
+
+  logic ack_clk;
+
+  srch_clock_gate u_ack_gate (
+    .clk     (clk),
+    .en      (dbg_ack),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (ack_clk)
+  );
+
+  always_ff @(posedge ack_clk) begin
+    ack_data <= dbg_data;
   end
 
   // capture start
@@ -238,10 +250,18 @@ module srch_sched #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (snap_take) begin
-      dbg_index <= cmd_payload[12:0];
-    end
+  logic index_clk;
+
+  srch_clock_gate u_index_gate (
+    .clk     (clk),
+    .en      (snap_take),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    dbg_index <= cmd_payload[12:0];
   end
 
   // reference writes
@@ -254,12 +274,20 @@ module srch_sched #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ref_take) begin
-      ref_lane <= cmd_ref_lane;
-      ref_word <= cmd_ref_index[2:0];
-      ref_data <= cmd_payload[31:0];
-    end
+  logic ref_clk;
+
+  srch_clock_gate u_ref_gate (
+    .clk     (clk),
+    .en      (ref_take),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (ref_clk)
+  );
+
+  always_ff @(posedge ref_clk) begin
+    ref_lane <= cmd_ref_lane;
+    ref_word <= cmd_ref_index[2:0];
+    ref_data <= cmd_payload[31:0];
   end
 
   always_ff @(posedge clk) begin
@@ -336,13 +364,31 @@ module srch_sched #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push && !queue_write) begin
-      queue_entry0 <= cmd_descriptor;
-    end
-    if (push && queue_write) begin
-      queue_entry1 <= cmd_descriptor;
-    end
+  logic entry0_clk;
+  logic entry1_clk;
+
+  srch_clock_gate u_entry0_gate (
+    .clk     (clk),
+    .en      (push && !queue_write),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (entry0_clk)
+  );
+
+  srch_clock_gate u_entry1_gate (
+    .clk     (clk),
+    .en      (push && queue_write),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (entry1_clk)
+  );
+
+  always_ff @(posedge entry0_clk) begin
+    queue_entry0 <= cmd_descriptor;
+  end
+
+  always_ff @(posedge entry1_clk) begin
+    queue_entry1 <= cmd_descriptor;
   end
 
   // pass parameters
@@ -356,18 +402,26 @@ module srch_sched #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_go) begin
-      pass_win_start[0] <= queue_head.start0;
-      pass_win_start[1] <= queue_head.start1;
-      pass_nco_freq[0]  <= queue_head.freq0;
-      pass_nco_freq[1]  <= queue_head.freq1;
-      pass_hyp_base     <= queue_head.hyp_base;
-      pass_shift        <= queue_head.shift;
-      pass_overwrite    <= queue_head.overwrite;
-      pass_scan         <= queue_head.scan;
-      pass_tag          <= queue_head.tag;
-    end
+  logic start_clk;
+
+  srch_clock_gate u_start_gate (
+    .clk     (clk),
+    .en      (start_go),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    pass_win_start[0] <= queue_head.start0;
+    pass_win_start[1] <= queue_head.start1;
+    pass_nco_freq[0]  <= queue_head.freq0;
+    pass_nco_freq[1]  <= queue_head.freq1;
+    pass_hyp_base     <= queue_head.hyp_base;
+    pass_shift        <= queue_head.shift;
+    pass_overwrite    <= queue_head.overwrite;
+    pass_scan         <= queue_head.scan;
+    pass_tag          <= queue_head.tag;
   end
 
   assign pass_threshold  = threshold_in;
@@ -376,11 +430,20 @@ module srch_sched #(
   // pass start stamp
   // channel 0's first grant ends the cycle after the pulse
   logic [31:0] stamp;
+  logic        stamp_clk;
 
-  always_ff @(posedge clk) begin
+  srch_clock_gate u_stamp_gate (
+    .clk     (clk),
+    .en      (pass_start != 2'b00),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (stamp_clk)
+  );
+
+  always_ff @(posedge stamp_clk) begin
     if (!rst_n) begin
       stamp <= '0;
-    end else if (pass_start != 2'b00) begin
+    end else begin
       stamp <= cycle + 32'd1;
     end
   end
@@ -484,16 +547,38 @@ module srch_sched #(
 
   // latency stamps
   for (genvar c = 0; c < 2; c++) begin : g_latency
-    always_ff @(posedge clk) begin
+    logic grant_clk;
+    logic window_clk;
+
+    srch_clock_gate u_grant_gate (
+      .clk     (clk),
+      .en      (lat_grant[c]),
+      .test_en (scan_en),
+      .rst_n   (rst_n),
+      .gclk    (grant_clk)
+    );
+
+    srch_clock_gate u_window_gate (
+      .clk     (clk),
+      .en      (lat_window[c]),
+      .test_en (scan_en),
+      .rst_n   (rst_n),
+      .gclk    (window_clk)
+    );
+
+    always_ff @(posedge grant_clk) begin
       if (!rst_n) begin
-        latency[c] <= '0;
+        latency[c][15:0] <= '0;
       end else begin
-        if (lat_grant[c]) begin
-          latency[c][15:0] <= cycle[15:0];
-        end
-        if (lat_window[c]) begin
-          latency[c][31:16] <= cycle[15:0];
-        end
+        latency[c][15:0] <= cycle[15:0];
+      end
+    end
+
+    always_ff @(posedge window_clk) begin
+      if (!rst_n) begin
+        latency[c][31:16] <= '0;
+      end else begin
+        latency[c][31:16] <= cycle[15:0];
       end
     end
   end

@@ -2,6 +2,7 @@ module srch_snap_store (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         fifo_rst_n,
+  input  logic         scan_en,
   output logic [1:0]   slot_phase,
   input  logic [128:0] fifo_data,
   input  logic         fifo_valid,
@@ -66,11 +67,18 @@ module srch_snap_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cap_start)
-      capture_word <= 11'd0;
-    else if (capture_write)
-      capture_word <= capture_word + 11'd1;
+  logic word_clk;
+
+  srch_clock_gate u_word_gate (
+    .clk     (clk),
+    .en      (cap_start || capture_write),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    capture_word <= cap_start ? 11'd0 : capture_word + 11'd1;
   end
 
   // request of the current slot
@@ -118,9 +126,9 @@ module srch_snap_store (
   end
 
   // banks with their own address and enable registers
-  logic [127:0] write_data [2];
-  logic [127:0] bank_rdata [8];
-  logic [7:0]   bank_read;
+  logic [1:0][127:0] write_data;
+  logic [127:0]      bank_rdata [8];
+  logic [7:0]        bank_read;
 
   for (genvar b = 0; b < 8; b++) begin : bank
     logic       select;
@@ -146,24 +154,35 @@ module srch_snap_store (
     end
 
     srch_sram_256x128 u_sram (
-      .clk   (clk),
-      .ce    (ce),
-      .we    (we),
-      .addr  (row),
-      .wdata (write_data[b / 4]),
-      .rdata (bank_rdata[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (ce),
+      .we      (we),
+      .addr    (row),
+      .wdata   (write_data[b / 4]),
+      .rdata   (bank_rdata[b])
     );
   end
 
   // arm registers, one write-data and one read register per arm
-  logic [127:0] arm_data [2];
+  // both arrays are packed, because yosys turns an unpacked array written on two gated clocks into a memory
+  logic [1:0][127:0] arm_data;
 
   for (genvar a = 0; a < 2; a++) begin : arm
     logic [127:0] bank_select;
+    logic         write_clk;
+    logic         read_clk;
 
-    always_ff @(posedge clk) begin
-      if (capture_write && capture_word[2] == a)
-        write_data[a] <= fifo_data[127:0];
+    srch_clock_gate u_write_gate (
+      .clk     (clk),
+      .en      (capture_write && capture_word[2] == a),
+      .test_en (scan_en),
+      .rst_n   (rst_n),
+      .gclk    (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      write_data[a] <= fifo_data[127:0];
     end
 
     always_comb begin
@@ -174,9 +193,16 @@ module srch_snap_store (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (bank_read[4 * a +: 4] != 4'd0)
-        arm_data[a] <= bank_select;
+    srch_clock_gate u_read_gate (
+      .clk     (clk),
+      .en      (bank_read[4 * a +: 4] != 4'd0),
+      .test_en (scan_en),
+      .rst_n   (rst_n),
+      .gclk    (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      arm_data[a] <= bank_select;
     end
   end
 
@@ -185,10 +211,19 @@ module srch_snap_store (
 
   assign read_word = arm_of_read[2] ? arm_data[1] : arm_data[0];
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
-      if (owner[2][c])
-        rd_data[c] <= read_word;
+  for (genvar c = 0; c < 2; c++) begin : channel
+    logic data_clk;
+
+    srch_clock_gate u_data_gate (
+      .clk     (clk),
+      .en      (owner[2][c]),
+      .test_en (scan_en),
+      .rst_n   (rst_n),
+      .gclk    (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      rd_data[c] <= read_word;
     end
   end
 
@@ -197,15 +232,23 @@ module srch_snap_store (
     dbg_ack <= owner[2][2];
   end
 
-  always_ff @(posedge clk) begin
-    if (owner[2][2]) begin
-      case (dbg_index[1:0])
-        2'd0: dbg_data <= read_word[31:0];
-        2'd1: dbg_data <= read_word[63:32];
-        2'd2: dbg_data <= read_word[95:64];
-        default: dbg_data <= read_word[127:96];
-      endcase
-    end
+  logic debug_clk;
+
+  srch_clock_gate u_debug_gate (
+    .clk     (clk),
+    .en      (owner[2][2]),
+    .test_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (debug_clk)
+  );
+
+  always_ff @(posedge debug_clk) begin
+    case (dbg_index[1:0])
+      2'd0: dbg_data <= read_word[31:0];
+      2'd1: dbg_data <= read_word[63:32];
+      2'd2: dbg_data <= read_word[95:64];
+      default: dbg_data <= read_word[127:96];
+    endcase
   end
 
   // every read reaches exactly one bank
