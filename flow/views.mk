@@ -4,6 +4,7 @@ VIEWS_DB ?= $(FINAL_RESULTS)/6_final.odb
 VIEWS_SPEF = $(basename $(VIEWS_DB)).spef
 VIEWS_GDS = $(basename $(VIEWS_DB)).gds
 CLOSURE_VIEWS = $(CLOSURE_BUILD)/views
+VIEWS_SHOWN = $(patsubst $(FLOW_ROOT)/%,%,$(CLOSURE_VIEWS))
 VIEWS_MODES = func shift capture
 VIEWS_PORTS = dfe_i[0] res_data[0] axi_wdata[0] axi_rdata[0] scan_in[0] scan_out[0] scan_en
 VIEWS_LEF_BLOAT = 10
@@ -24,8 +25,8 @@ views-only: views-liberty views-abstract views-sdc views-lef-check views-compare
 	cp $(VIEWS_SPEF) $(CLOSURE_VIEWS)/barite_srch.spef
 	cp $(VIEWS_GDS) $(CLOSURE_VIEWS)/barite_srch.gds
 	@if ( $(call views_sdc_committed,$(FLOW_ROOT)/constraints/integration) ) > /dev/null; then \
-		echo "views: constraints/integration matches $(CLOSURE_VIEWS)"; \
-	else echo "views: constraints/integration differs from $(CLOSURE_VIEWS); make views-sdc-renew copies the new files"; fi
+		echo "views: constraints/integration matches $(VIEWS_SHOWN)"; \
+	else echo "views: constraints/integration differs from $(VIEWS_SHOWN); make views-sdc-renew copies the new files"; fi
 
 # One session for each mode and corner. With both corners loaded the fast
 # model takes the slow delays. Each session has a time limit, so that a
@@ -83,12 +84,12 @@ views-sdc-fail:
 # that the views were built from, so every new database gives new names:
 # `make views` says whether the copies match and does not fail on it.
 views_sdc_committed = for mode in $(VIEWS_MODES); do \
-		diff -q $(1)/barite_srch_$$mode.sdc $(CLOSURE_VIEWS)/barite_srch_$$mode.sdc || exit 1; \
+		cmp -s $(1)/barite_srch_$$mode.sdc $(CLOSURE_VIEWS)/barite_srch_$$mode.sdc || { echo "barite_srch_$$mode.sdc differs"; exit 1; }; \
 	done
 
 views-sdc-committed:
 	@$(call views_sdc_committed,$(FLOW_ROOT)/constraints/integration)
-	@echo "constraints/integration matches $(CLOSURE_VIEWS)"
+	@echo "constraints/integration matches $(VIEWS_SHOWN)"
 
 views-sdc-renew:
 	@for mode in $(VIEWS_MODES); do \

@@ -270,7 +270,7 @@ Each ran in the invocation beside the ECO's sign-off run
    pulse count: 8 passed, 0 failed
    RESET_X PASS
    pulse count: 8 passed, 0 failed
-   views: constraints/integration matches /work/release/build/eco1/views
+   views: constraints/integration matches build/eco1/views
 
 In order: ``make eco1-clock-report``, ``eco1-scan-enable``,
 ``eco1-vt-share``, ``eco1-scan-shift`` (all 16 chains at once, the cfg
