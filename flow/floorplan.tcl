@@ -22,11 +22,12 @@ foreach inst [$block getInsts] {
 set scan_area [expr {$flop_count * 0.0729}]
 set tap_area [expr {0.003 * ($cell_area + $scan_area)}]
 set used_area [expr {$cell_area + $scan_area + $tap_area + $macro_area}]
-set l_area [expr {$used_area / $::env(FLOORPLAN_UTILIZATION)}]
 
-# The height is a multiple of 2.7 um (10 rows) and the width 1.5 times that,
-# so the notch edges fall on rows and sites.
-set height [expr {2.7 * ceil(sqrt($l_area / (1.5 * 0.84)) / 2.7)}]
+# The outline was fixed at RTL freeze from release 1.0's synthesized area
+# (74 rows of 2.7 um, the width 1.5 times that, so the notch edges fall on
+# rows and sites). It stays so for later releases, whose macros, pins and
+# tracks keep release 1.0's places, whatever their own area would give.
+set height 199.80
 set width [expr {1.5 * $height}]
 set notch_x [expr {0.6 * $width}]
 set notch_y [expr {0.6 * $height}]
