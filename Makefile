@@ -1,7 +1,7 @@
 # barite_srch: RTL to GDS
 #
 # make ci        what CI runs on every landing
-# make signoff   full rebuild to GDS and the hand-off views, then the sign-off command and the own checks
+# make signoff   full rebuild to GDS and the hand-off views, the own checks, then the record and the release sign-off runs
 
 SHELL := /bin/bash
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -33,6 +33,7 @@ ci-function:
 -include tb/tb.mk
 -include flow/flow.mk
 -include flow/closure.mk
+-include flow/vt.mk
 -include flow/views.mk
 -include flow/image.mk
 -include flow/power.mk
@@ -51,47 +52,58 @@ ci-flow: flow-check flow-check-fail place
 
 check-floorplan: floorplan-check floorplan-check-fail
 
-# Full rebuild: GDS, the ECO, then side by side the whole sign-off run (10
-# threads) and, one after another, the views and the own checks (1 to 4
-# threads). Every part runs even after one has failed, each part's output
-# goes to build/signoff/parts/PART.log and is printed once all have ended,
-# and the closing line names each part that failed. A part that needs the
-# routed database is counted as failed, not run, when the flow to GDS or the
-# ECO fails (each of them would otherwise start the ECO again, side by side).
-# The sign-off run exits 0 for SIGNOFF OPEN and PARTIAL, so its verdict line
-# is read and only SIGNOFF PASS counts as a pass.
-SIGNOFF_LOG = $(BUILD)/signoff/full.log
+# Full rebuild and release: GDS, the ECO and the threshold-voltage stage,
+# then side by side the record sign-off run (10 threads) and, one after
+# another, the views and the own checks (1 to 4 threads), and last the
+# release sign-off run on its own, held to the figures that the record run
+# has just written to runs/signoff.csv. Every part runs even after one has
+# failed, each part's output goes to build/signoff/parts/PART.log and is
+# printed once all have ended, and the closing line names each part that
+# failed. A part that needs the final database is counted as failed, not
+# run, when the flow to GDS or a stage after it fails (each of them would
+# otherwise start that stage again, side by side). The sign-off run exits 0
+# for SIGNOFF OPEN and PARTIAL, so its verdict line is read and only SIGNOFF
+# PASS counts as a pass.
 SIGNOFF_PARTS = $(BUILD)/signoff/parts
-OWN_CHECKS = pulse-count reset-x floorplan-check clock-report vt-share scan-enable scan-shift pulse-count-netlist
-ROUTED_PARTS = eco views signoff-run clock-report vt-share scan-enable scan-shift pulse-count-netlist
+OWN_CHECKS = pulse-count reset-x floorplan-check clock-report vt-share scan-enable scan-shift pulse-count-netlist leakage
+FINAL_NETLIST = $(patsubst $(FLOW_ROOT)/%,%,$(FINAL_RESULTS))/6_final.v
+FINAL_PARTS = views signoff-record signoff-release clock-report vt-share scan-enable scan-shift pulse-count-netlist leakage
 
 signoff:
-	@failed=(); routed=1; rm -rf $(SIGNOFF_PARTS); mkdir -p $(SIGNOFF_PARTS) $(dir $(SIGNOFF_LOG)); \
-	$(MAKE) gds || { routed=0; failed+=(gds); }; \
+	@failed=(); final=1; rm -rf $(SIGNOFF_PARTS); mkdir -p $(SIGNOFF_PARTS); \
 	part_run() { \
-		if [ $$routed -eq 0 ] && [[ " $(ROUTED_PARTS) " == *" $$1 "* ]]; then \
-			echo "$$1: not run, the flow to GDS failed"; return 1; \
-		elif [ $$eco_ok -eq 0 ] && [[ " $(ROUTED_PARTS) " == *" $$1 "* ]]; then \
-			echo "$$1: not run, the ECO failed"; return 1; \
-		elif [ $$1 = signoff-run ]; then \
-			$(MAKE) --no-print-directory signoff-run 2>&1 | tee $(SIGNOFF_LOG); \
+		if [ $$final -eq 0 ] && [[ " $(FINAL_PARTS) " == *" $$1 "* ]]; then \
+			echo "$$1: not run, the flow to the final database failed"; return 1; \
+		elif [ $$1 = signoff-record ] || [ $$1 = signoff-release ]; then \
+			local settings="RECORD=1 RELEASE="; [ $$1 = signoff-release ] && settings="RECORD= RELEASE=1 SIGNOFF_OUT=$(BUILD)/signoff/release"; \
+			$(MAKE) --no-print-directory signoff-run $$settings 2>&1 | tee $(SIGNOFF_PARTS)/$$1.run; \
 			status=$${PIPESTATUS[0]}; \
-			verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -n 1); \
+			verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_PARTS)/$$1.run | tail -n 1); \
 			[ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]]; \
+		elif [ $$1 = scan-shift ] || [ $$1 = pulse-count-netlist ]; then \
+			$(MAKE) --no-print-directory $$1 NETLIST=$(FINAL_NETLIST); \
 		else \
 			$(MAKE) --no-print-directory $$1; \
 		fi; \
 	}; \
-	echo "signoff: eco"; eco_ok=1; \
-	part_run eco > $(SIGNOFF_PARTS)/eco.log 2>&1 || { failed+=(eco); eco_ok=0; }; \
-	cat $(SIGNOFF_PARTS)/eco.log; \
-	echo "signoff: signoff-run, then side by side views $(OWN_CHECKS)"; \
-	( part_run signoff-run > $(SIGNOFF_PARTS)/signoff-run.log 2>&1; echo $$? > $(SIGNOFF_PARTS)/signoff-run.status ) & \
+	for stage in gds eco vt; do \
+		echo "signoff: $$stage"; \
+		if [ $$final -eq 1 ]; then \
+			part_run $$stage > $(SIGNOFF_PARTS)/$$stage.log 2>&1 || { failed+=($$stage); final=0; }; \
+			cat $(SIGNOFF_PARTS)/$$stage.log; \
+		else \
+			echo "$$stage: not run, an earlier stage failed"; failed+=($$stage); \
+		fi; \
+	done; \
+	echo "signoff: signoff-record, then side by side views $(OWN_CHECKS)"; \
+	( part_run signoff-record > $(SIGNOFF_PARTS)/signoff-record.log 2>&1; echo $$? > $(SIGNOFF_PARTS)/signoff-record.status ) & \
 	for part in views $(OWN_CHECKS); do \
 		part_run $$part > $(SIGNOFF_PARTS)/$$part.log 2>&1; echo $$? > $(SIGNOFF_PARTS)/$$part.status; \
 	done; \
 	wait; \
-	for part in signoff-run views $(OWN_CHECKS); do \
+	echo "signoff: signoff-release"; \
+	part_run signoff-release > $(SIGNOFF_PARTS)/signoff-release.log 2>&1; echo $$? > $(SIGNOFF_PARTS)/signoff-release.status; \
+	for part in signoff-record views $(OWN_CHECKS) signoff-release; do \
 		echo "signoff: $$part"; cat $(SIGNOFF_PARTS)/$$part.log; \
 		[ "$$(cat $(SIGNOFF_PARTS)/$$part.status 2>/dev/null)" = 0 ] || failed+=($$part); \
 	done; \

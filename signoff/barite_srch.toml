@@ -5,10 +5,11 @@ patience = 4
 # cfg_clk and core_clk are timed together as a synchronous pair
 related_clocks = [["cfg_clk", "core_clk"]]
 
-# the final database is the ECO's (build/eco); -D final=closure judges the
-# database of the gds stage instead
+# the final database is the threshold-voltage stage's (build/vt); -D
+# final=eco judges the ECO's database before it, -D final=closure that of
+# the gds stage
 [vars]
-final = "eco"
+final = "vt"
 
 [files]
 synth = "build/closure/results/1_2_yosys.v"

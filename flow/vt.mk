@@ -1,0 +1,35 @@
+# Threshold voltage by slack on the ECO's routed database. Cells whose
+# setup slack allows it take the RVT twin of their LVT master, which has the
+# same footprint and pins, so no wire changes. The final report and GDS are
+# then written again in build/vt. The stage reads LVT and RVT Liberty, LEF
+# and GDS (ASAP7_USE_VT on its own command line), while flow/config.mk keeps
+# LVT alone for the stages before it, whose results it leaves unchanged.
+VT_BUILD = $(FLOW_ROOT)/build/vt
+VT_RESULTS = $(VT_BUILD)/results
+VT_FLAVORS = LVT RVT
+VT_THREADS = 4
+VT_ORFS = $(call orfs_in,$(VT_BUILD),$(VT_THREADS)) ASAP7_USE_VT="$(VT_FLAVORS)"
+
+# Setup is kept this far above zero at SS in every mode (ps), and hold at
+# this margin or where it was before (flow/vt_swap.tcl, runs/vt_swap.rst).
+VT_SETUP_MARGIN = 10
+VT_HOLD_MARGIN = 5
+
+VT_INPUTS = $(addprefix $(ECO_RESULTS)/,6_final.odb 6_final.spef 6_1_fill.sdc) \
+	$(addprefix $(FLOW_ROOT)/flow/,vt.mk vt_swap.tcl finish.tcl) \
+	$(addprefix $(FLOW_ROOT)/constraints/,func.sdc shift.sdc capture.sdc common.sdc cfg_offset.sdc crossings.sdc)
+
+.PHONY: vt vt-only
+
+vt: eco
+	@$(MAKE) --no-print-directory vt-only
+
+# The swap reads the ECO's results in place and writes 6_1_fill.odb in
+# build/vt, from which the final report writes 6_final.odb, its SPEF and the
+# netlist, and the GDS merge writes 6_final.gds with the RVT cells' layout.
+vt-only:
+	@mkdir -p $(VT_RESULTS) $(VT_BUILD)/logs
+	$(call closure_stage,vt,$(VT_INPUTS),,\
+		$(VT_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=vt_swap \
+		VT_DB=$(ECO_RESULTS)/6_final.odb VT_SPEF=$(ECO_RESULTS)/6_final.spef VT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
+		VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) do-6_report do-gds)

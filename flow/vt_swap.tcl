@@ -1,0 +1,303 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+
+# Liberty of both corners, every flavour, each file read once
+set liberty {}
+set read {}
+foreach corner $::env(CORNERS) {
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    if {![dict exists $read $file]} {
+      read_liberty $file
+      dict set read $file 1
+    }
+    dict lappend liberty $corner $file
+  }
+}
+
+read_db $::env(VT_DB)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set libraries [lmap library [$db getLibs] { $library getName }]
+foreach lef $::env(ADDITIONAL_LEFS) {
+  if {[file rootname [file tail $lef]] ni $libraries} {
+    read_lef -library $lef
+  }
+}
+set_thread_count $::env(NUM_CORES)
+read_spef -name routed $::env(VT_SPEF)
+
+# Sign-off's modes, one copy for each corner, because cfg_offset.sdc takes
+# the corner's cfg_clk latency from SIGNOFF_ROLE. Each copy picks its port
+# reference registers afresh, so the helper's record of them is cleared.
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+set ::clock_tree_built 1
+set scenes {}
+foreach mode {func shift capture} {
+  foreach corner $::env(CORNERS) {
+    set scene ${mode}_$corner
+    set_mode $scene
+    define_scene $scene -mode $scene -liberty [dict get $liberty $corner] -spef routed
+    set ::env(SIGNOFF_ROLE) $corner
+    if {[namespace exists ::clock_arrival]} {
+      set ::clock_arrival::referenced {}
+    }
+    source constraints/$mode.sdc
+    set_operating_conditions -analysis_type on_chip_variation
+    foreach clock [all_clocks] {
+      if {![$clock is_virtual]} { set_propagated_clock $clock }
+    }
+    lappend scenes $scene
+  }
+}
+set setup_margin $::env(VT_SETUP_MARGIN)
+set hold_margin $::env(VT_HOLD_MARGIN)
+
+proc flavor_counts {} {
+  set counts {L 0 R 0 SL 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavor]} {
+      dict incr counts $flavor
+    }
+  }
+  return $counts
+}
+
+# standard cells only: the design's leakage less the macros'
+proc leakage_mw {scene} {
+  set power [sta::design_power [sta::find_scene $scene]]
+  return [expr {([lindex $power 2] - [lindex $power 18]) * 1e3}]
+}
+
+proc worst_slacks {} {
+  set worst {}
+  foreach scene $::scenes {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
+    dict set worst $scene [list $setup $hold]
+  }
+  return $worst
+}
+
+proc report_state {label} {
+  set counts [flavor_counts]
+  puts [format "vt: %s LVT %d RVT %d SLVT %d" $label [dict get $counts L] [dict get $counts R] [dict get $counts SL]]
+  foreach corner $::env(CORNERS) {
+    puts [format "vt: %s leakage %s %.4f mW" $label $corner [leakage_mw func_$corner]]
+  }
+  dict for {scene slacks} [worst_slacks] {
+    puts [format "vt: %s %s setup %.2f ps hold %.2f ps" $label $scene {*}$slacks]
+  }
+}
+
+# clock network: every cell that a clock reaches before a register
+set clock_cells {}
+set seen {}
+set queue {}
+foreach scene $scenes {
+  set_mode $scene
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set name [get_full_name $source]
+      set term [$block findBTerm $name]
+      if {$term eq "NULL"} { set term [$block findITerm $name] }
+      lappend queue [$term getNet]
+    }
+  }
+}
+while {[llength $queue]} {
+  set net [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} continue
+    dict set clock_cells [$inst getName] 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+    }
+  }
+}
+
+# Candidates: LVT cells with an RVT twin, off the clock network
+# In the kit's RVT FF Liberty, XOR2, XNOR2 and HAxp5 have arcs that the SS
+# library does not (STA-1111), so in one session their FF delay is the SS
+# one and their hold looks larger than it is. They are swapped only with
+# hold slack to spare for a later flop on the same path.
+set twins {}
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
+  if {[regexp {^(TAPCELL|FILLER|DECAP|TIE)} $base]} continue
+  if {[dict exists $clock_cells [$inst getName]] || [$inst isDoNotTouch]} continue
+  if {![dict exists $twins $base]} {
+    set twin [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_R] 0]
+    set own [lindex [get_lib_cells -quiet */$master] 0]
+    if {$twin eq "" || [$db findMaster ${base}_ASAP7_75t_R] eq "NULL"} {
+      dict set twins $base {}
+    } else {
+      dict set twins $base [list $own $twin]
+    }
+  }
+  if {[llength [dict get $twins $base]]} {
+    lappend candidates [$inst getName]
+  }
+}
+set pins {}
+foreach name $candidates {
+  dict set pins $name [get_pins -of_objects [get_cells $name]]
+}
+puts "vt: [dict size $clock_cells] clock network cells kept, [llength $candidates] candidates"
+
+proc instance_slacks {name} {
+  set setup 1e30
+  set hold 1e30
+  foreach pin [dict get $::pins $name] {
+    set value [get_property $pin slack_max]
+    if {[string is double -strict $value] && $value < $setup} { set setup $value }
+    set value [get_property $pin slack_min]
+    if {[string is double -strict $value] && $value < $hold} { set hold $value }
+  }
+  return [list $setup $hold]
+}
+
+proc swap {name flavor} {
+  regexp {^(.*)_ASAP7_75t_[LR]$} [[[[ord::get_db_block] findInst $name] getMaster] getName] -> base
+  replace_cell [get_cells $name] [lindex [dict get $::twins $base] [expr {$flavor eq "R"}]]
+}
+
+set before [worst_slacks]
+report_state before
+
+# A swap stands if the cell keeps the setup margin and its hold slack stays
+# above the hold margin or where it was before.
+proc keeps {name hold_before} {
+  lassign [instance_slacks $name] setup hold
+  if {$setup < $::setup_margin} { return 0 }
+  set floor [expr {min($::hold_margin, $hold_before)}]
+  if {[regexp {^(XOR2|XNOR2|HAxp5)} [[[[ord::get_db_block] findInst $name] getMaster] getName]]} {
+    set floor [expr {$floor + 10.0}]
+  }
+  return [expr {$hold >= $floor}]
+}
+
+# Passes from the largest slack down, in smaller batches as slack shrinks.
+# A swap that fails is undone and tried again in a later pass, with the
+# slack it has then, except in the last pass.
+set passes [list 200 20000 100 5000 60 2000 40 1000 25 400 $setup_margin 100]
+set last_size 100
+set swapped {}
+set refused {}
+foreach {floor size} $passes {
+  set start_time [clock seconds]
+  set ranked {}
+  foreach name $candidates {
+    if {[dict exists $swapped $name] || [dict exists $refused $name]} continue
+    lassign [instance_slacks $name] setup hold
+    if {$setup >= $floor && $setup >= $setup_margin} { lappend ranked [list $name $setup $hold] }
+  }
+  set ranked [lsort -real -decreasing -index 1 $ranked]
+  set kept 0
+  set undone 0
+  for {set start 0} {$start < [llength $ranked]} {incr start $size} {
+    set batch [lrange $ranked $start [expr {$start + $size - 1}]]
+    foreach entry $batch { swap [lindex $entry 0] R }
+    set standing $batch
+    while {1} {
+      set failed {}
+      set held {}
+      foreach entry $standing {
+        lassign $entry name setup hold
+        if {[keeps $name $hold]} { lappend held $entry } else { lappend failed $name }
+      }
+      if {![llength $failed]} break
+      foreach name $failed {
+        swap $name L
+        incr undone
+        if {$size == $last_size} { dict set refused $name 1 }
+      }
+      set standing $held
+    }
+    foreach entry $standing { dict set swapped [lindex $entry 0] 1 }
+    incr kept [llength $standing]
+    puts [format "vt:   %d of %d, %d kept, %d s" [expr {min($start + $size, [llength $ranked])}] \
+      [llength $ranked] $kept [expr {[clock seconds] - $start_time}]]
+  }
+  puts [format "vt: pass from %s ps in batches of %d: %d tried, %d kept, %d undone, %d s" \
+    $floor $size [llength $ranked] $kept $undone [expr {[clock seconds] - $start_time}]]
+}
+
+# Final check, timed afresh
+# The passes judge each swap by incremental timing. Here every scene is timed
+# again from the start and held to its worst slack before the swap, or to the
+# margin where that was higher. Flops give their clock pins a little less
+# load in RVT, which moves the clock of their neighbours on the same leaf, and
+# such paths pass through no swapped cell. Swapped cells on a setup path below
+# the limit are undone, and a swapped register that ends a hold path below it.
+proc instance_of {pin} {
+  set name [get_full_name $pin]
+  return [string range $name 0 [expr {[string last / $name] - 1}]]
+}
+
+proc failing {scene side limit} {
+  return [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max [expr {$limit - 0.001}]]
+}
+
+set undone 0
+for {set round 1} {$round <= 5} {incr round} {
+  sta::delays_invalid
+  set failures {}
+  set undo {}
+  foreach scene $scenes {
+    lassign [dict get $before $scene] setup_before hold_before
+    set setup_limit [expr {min($setup_before, $setup_margin)}]
+    set hold_limit [expr {min($hold_before, $hold_margin)}]
+    set ends [failing $scene max $setup_limit]
+    if {[llength $ends]} {
+      lappend failures "$scene setup [llength $ends] endpoints"
+      report_checks -path_delay max -scenes $scene -format full_clock_expanded -digits 2
+    }
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set inst [instance_of $pin]
+        if {[dict exists $swapped $inst]} { dict set undo $inst 1 }
+      }
+    }
+    set ends [failing $scene min $hold_limit]
+    if {[llength $ends]} {
+      lappend failures "$scene hold [llength $ends] endpoints"
+      report_checks -path_delay min -scenes $scene -format full_clock_expanded -digits 2
+    }
+    foreach end $ends {
+      set inst [instance_of [$end pin]]
+      if {[dict exists $swapped $inst]} { dict set undo $inst 1 }
+    }
+  }
+  if {![llength $failures]} break
+  puts "vt: check $round: [join $failures {, }]; [dict size $undo] swaps undone"
+  if {![dict size $undo]} break
+  dict for {inst unused} $undo {
+    swap $inst L
+    dict unset swapped $inst
+    incr undone
+  }
+}
+report_state after
+if {[llength $failures]} {
+  error "vt: below the limits after the swap: [join $failures {, }]"
+}
+puts "vt: $undone swaps undone by the final check"
+
+set report [open $::env(REPORTS_DIR)/vt_swap.txt w]
+foreach inst [lsort [dict keys $swapped]] {
+  puts $report "$inst [[[$block findInst $inst] getMaster] getName]"
+}
+close $report
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(VT_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
