@@ -736,3 +736,52 @@ the ECO's configuration. Run ``release-1.1`` (runs/release-1.1.rst), one
 ``make signoff-eco1 RECORD=1`` from a clean checkout and then the release
 run, repeats eco1d's figures and releases release 1.1.
 
+
+The patch, its make targets and the ECO's configuration are those of
+commit d0c67fc. Release 2.0 carries THRESHOLD1 in its own RTL, bench, model
+and specification, and keeps the cone comparison and the database edit in
+eco/ for a later ECO.
+
+Release 2.0
+-----------
+
+Release 2.0 lowers the block's power at the workload at release 1.1's
+function, outline, pins and floorplan. It is a new implementation on
+release 1.0's floorplan, not an ECO. Its budget is the specification's
+workload power of at most 83.0 mW at TT (sign-off ``power_mw``, 89.0 mW in
+release 1.1), a cell area of at most 14,298 um2 (``cell_area_um2``, release
+1.1's), and standard-cell leakage at TT at least 40% below release 1.1's
+117.8 uW (``make leakage``). Every other target of release 1.1 stands.
+
+The power record of release 1.1 (runs/power_release-1.1.rst) decided the
+changes, in the order of the power that each cause drew at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause in release 1.1
+     - Power
+     - Change
+   * - SRAM clock pins, charged by the macros' Liberty on every edge
+     - 26.9 mW (typical views, an estimate)
+     - a bank gate on each macro's ce (Clocks and modes)
+   * - reference rings, 8,192 registers loaded on every sample
+     - 9.3 mW with their multiplexers, gates and trees
+     - a standing reference read through chip registers (Correlator)
+   * - enable registers held through feedback multiplexers
+     - 3.9 mW at their clock pins
+     - 61 clock gates over 3,795 registers (runs/enable_gating.rst)
+   * - standard-cell leakage, LVT only
+     - 0.12 mW at TT, 1.16 mW at SS
+     - RVT wherever setup at SS allows after routing
+
+The threshold-voltage stage (``make vt``, flow/vt_swap.tcl) runs on the
+ECO's routed database. An LVT cell off the clock network takes its RVT twin,
+which has the same footprint and pins, so no wire moves. Setup is judged in
+every mode at SS with the specification's uncertainty and 5% on-chip
+variation, and a swap stands only while setup keeps its margin and hold at
+FF does not fall below its margin or its value before the swap. Clock
+buffers, clock gates and the clock controllers' cells stay LVT, because the
+tree's insertion and skew have targets. Registers may change, judged on the
+paths they launch and capture. The final report and GDS are then written
+again, and this stage's database is the final one.

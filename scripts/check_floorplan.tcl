@@ -358,11 +358,18 @@ foreach inst $cells {
   }
 }
 
-# first stages: scan flops fed from a flop of another domain
+# first stages: scan flops fed from a flop of an unrelated domain
+# cfg_clk and core_clk are timed together as a synchronous pair, so a core
+# flop loaded straight from a cfg register (u_pcs1/scan_threshold) is no
+# synchronizer stage.
+proc timing_group {domain} {
+  expr {$domain eq "cfg_root" ? "core_root" : $domain}
+}
+
 set first_stages {}
 dict for {inst domain} $scan_flops {
   foreach next [reached [[$inst findITerm QN] getNet] D] {
-    if {[dict get $scan_flops $next] ne $domain} { dict set first_stages $next 1 }
+    if {[timing_group [dict get $scan_flops $next]] ne [timing_group $domain]} { dict set first_stages $next 1 }
   }
 }
 
