@@ -134,9 +134,10 @@ eco: gds
 		RUN_LOG_NAME_STEM=eco ECO_DB=$(CLOSURE_RESULTS)/6_final.odb ECO_SDC=$(CLOSURE_RESULTS)/6_final.sdc \
 		ECO_SPEF=$(CLOSURE_RESULTS)/6_final.spef do-6_report do-gds)
 
-# insertion and skew per clock, mode and corner: on the ECO's database with
-# its parasitics once routed, else on the tree's
-CLOCK_REPORT = $(CLOSURE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_report.tcl NUM_CORES=1
+# insertion and skew per clock, mode and corner: on the final database with
+# its parasitics once routed, else on the tree's. The checks that read the
+# final database read the Liberty of both flavours that it holds.
+CLOCK_REPORT = $(CLOSURE_ORFS) ASAP7_USE_VT="$(VT_FLAVORS)" run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_report.tcl NUM_CORES=1
 CLOCK_MODES = func capture
 CLOCK_FINAL = $(wildcard $(FINAL_RESULTS)/6_final.odb)
 CLOCK_STAGE = $(if $(CLOCK_FINAL),final,cts)
@@ -153,7 +154,7 @@ clock-report-fail: cts
 	! $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_case CLOCK_MODE=func \
 		CLOCK_DB=$(CLOSURE_RESULTS)/4_cts.odb CLOCK_LIMITS=$(FLOW_ROOT)/tests/cases/tight_clock_limits.tcl
 
-VT_SHARE = $(CLOSURE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/vt_share.tcl NUM_CORES=1
+VT_SHARE = $(CLOSURE_ORFS) ASAP7_USE_VT="$(VT_FLAVORS)" run RUN_SCRIPT=$(FLOW_ROOT)/scripts/vt_share.tcl NUM_CORES=1
 
 vt-share: cts
 	$(VT_SHARE) RUN_LOG_NAME_STEM=vt_share \
@@ -167,7 +168,7 @@ vt-share-fail: cts
 	! $(VT_SHARE) RUN_LOG_NAME_STEM=vt_share_case VT_DB=$(CLOSURE_BUILD)/cases/slvt_swap.odb
 
 # scan_en against the controllers' burst wait, on the final database once routed
-SCAN_ENABLE = $(CLOSURE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/scan_enable_delay.tcl NUM_CORES=1
+SCAN_ENABLE = $(CLOSURE_ORFS) ASAP7_USE_VT="$(VT_FLAVORS)" run RUN_SCRIPT=$(FLOW_ROOT)/scripts/scan_enable_delay.tcl NUM_CORES=1
 SCAN_ENABLE_DB = $(lastword $(wildcard $(CLOSURE_RESULTS)/4_cts.odb $(FINAL_RESULTS)/6_final.odb))
 SCAN_ENABLE_SPEF = $(if $(findstring 6_final,$(SCAN_ENABLE_DB)),$(FINAL_RESULTS)/6_final.spef)
 

@@ -9,7 +9,7 @@ VIEWS_MODES = func shift capture
 VIEWS_PORTS = dfe_i[0] res_data[0] axi_wdata[0] axi_rdata[0] scan_in[0] scan_out[0] scan_en
 VIEWS_LEF_BLOAT = 10
 
-VIEWS_ORFS = $(CLOSURE_ORFS) NUM_CORES=1 VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_DIR=$(CLOSURE_VIEWS)
+VIEWS_ORFS = $(CLOSURE_ORFS) ASAP7_USE_VT="$(VT_FLAVORS)" NUM_CORES=1 VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_DIR=$(CLOSURE_VIEWS)
 VIEWS_LOG = $(CLOSURE_LOGS)
 
 # The SDC reads SIGNOFF_ROLE for the cfg_clk source latency of the corner.
