@@ -536,9 +536,8 @@ peak threshold, as a functional ECO on the final database of release 1.0.
 A write of THRESHOLD sets both channels' thresholds, so firmware written
 for release 1.0 sees no change. Offset 0x058 answers OKAY, and offset 0x05C
 and every offset above answer DECERR. Release 1.1's interface specification
-is the one in eco/threshold1.patch (build/eco1/source/doc/interface.rst
-after ``make eco1-source``); the interface specification in doc/ stays
-release 1.0's.
+is the one in doc/ from release 2.0 on, and the patch eco/threshold1.patch
+of commit d0c67fc before that.
 
 Pins, pin order, outline and supplies are unchanged, and so are the LEF
 and the port list of every view. The 16 new registers are scan flops on
@@ -554,13 +553,37 @@ Each release has its own views:
      - Views
    * - 1.0
      - build/eco/results/6_final.odb
-     - ``make views`` (build/closure/views)
+     - ``make views`` at commit 51ecf6f (build/closure/views)
    * - 1.1
      - build/eco1/results/6_final.odb
-     - ``make eco1-views`` (build/eco1/views)
+     - ``make eco1-views`` at commit d0c67fc (build/eco1/views)
+   * - 2.0
+     - build/vt/results/6_final.odb
+     - ``make views`` at its release commit (build/closure/views)
 
 The integration constraints in constraints/integration are release 1.1's,
 from the views of run ``eco1d`` (runs/eco1d.rst), which the views of the
 release run ``release-1.1`` equal (runs/release-1.1.rst); each port budget names the
 register nearest its clock's mean arrival on that database. They carry the cfg_clk offsets of this commit (90, 75 and 65 ps at SS, TT
 and FF), which are also those that release 1.0 is signed off with here.
+
+Release 2.0
+-----------
+
+Release 2.0 lowers the block's power at release 1.1's function. Its
+registers, ports, pins, outline, clocks, supplies and port budgets are
+those of release 1.1, and firmware sees no change. The SRAM macros are now
+clocked only in cycles that access them, through a clock gate of their
+own, so the macro power at the workload falls with the access rate (an
+estimate, since the SRAM views are typical only). Standard cells are LVT
+and RVT: the flow's last stage gives a cell its RVT twin wherever setup
+allows, which cuts leakage, above all at SS, where it is about ten times
+that at TT.
+
+The scan chains keep their number and ends, but their lengths change with
+the registers that release 2.0 adds (the lanes' chip registers and chip
+index copies) and removes. The chains' lengths, the power, leakage and IR
+drop figures and the views of release 2.0 are stated here once it is
+released; until then every measured figure in these notes is release 1.0's
+or release 1.1's, and release 2.0's build figures are in its run records
+(runs/r20b.rst).

@@ -21,15 +21,20 @@ VT_INPUTS = $(addprefix $(ECO_RESULTS)/,6_final.odb 6_final.spef 6_1_fill.sdc) \
 
 .PHONY: vt vt-only
 
-vt: eco
-	@$(MAKE) --no-print-directory vt-only
-
 # The swap reads the ECO's results in place and writes 6_1_fill.odb in
 # build/vt, from which the final report writes 6_final.odb, its SPEF and the
 # netlist, and the GDS merge writes 6_final.gds with the RVT cells' layout.
-vt-only:
+# vt-only is the same stage without the flow before it.
+define vt_stage
 	@mkdir -p $(VT_RESULTS) $(VT_BUILD)/logs
 	$(call closure_stage,vt,$(VT_INPUTS),,\
 		$(VT_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=vt_swap \
 		VT_DB=$(ECO_RESULTS)/6_final.odb VT_SPEF=$(ECO_RESULTS)/6_final.spef VT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 		VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) do-6_report do-gds)
+endef
+
+vt: eco
+	$(vt_stage)
+
+vt-only:
+	$(vt_stage)

@@ -28,7 +28,7 @@ read_spef -name routed $::env(VT_SPEF)
 
 # Sign-off's modes, one copy for each corner, because cfg_offset.sdc takes
 # the corner's cfg_clk latency from SIGNOFF_ROLE. Each copy picks its port
-# reference registers afresh, so the helper's record of them is cleared.
+# reference registers afresh, so sdc.tcl's record of them is cleared.
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 set ::clock_tree_built 1
@@ -148,8 +148,12 @@ foreach inst [$block getInsts] {
   }
 }
 set pins {}
+set driven {}
 foreach name $candidates {
-  dict set pins $name [get_pins -of_objects [get_cells $name]]
+  set cell [get_cells $name]
+  dict set pins $name [get_pins -of_objects $cell]
+  set nets [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  dict set driven $name [expr {[llength $nets] ? [get_pins -of_objects $nets] : {}}]
 }
 puts "vt: [dict size $clock_cells] clock network cells kept, [llength $candidates] candidates"
 
@@ -165,6 +169,18 @@ proc instance_slacks {name} {
   return [list $setup $hold]
 }
 
+# RVT drives less current, so the edges that a swapped cell drives are held
+# to 300 ps at SS against the kit's 320 ps, as the ECO holds data pins.
+set slew_limit 300.0
+
+proc slow_edge {name} {
+  foreach pin [dict get $::driven $name] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $::slew_limit} { return 1 }
+  }
+  return 0
+}
+
 proc swap {name flavor} {
   regexp {^(.*)_ASAP7_75t_[LR]$} [[[[ord::get_db_block] findInst $name] getMaster] getName] -> base
   replace_cell [get_cells $name] [lindex [dict get $::twins $base] [expr {$flavor eq "R"}]]
@@ -173,11 +189,11 @@ proc swap {name flavor} {
 set before [worst_slacks]
 report_state before
 
-# A swap stands if the cell keeps the setup margin and its hold slack stays
-# above the hold margin or where it was before.
+# A swap stands if the cell keeps the setup margin, its hold slack stays
+# above the hold margin or where it was before, and its edges stay fast.
 proc keeps {name hold_before} {
   lassign [instance_slacks $name] setup hold
-  if {$setup < $::setup_margin} { return 0 }
+  if {$setup < $::setup_margin || [slow_edge $name]} { return 0 }
   set floor [expr {min($::hold_margin, $hold_before)}]
   if {[regexp {^(XOR2|XNOR2|HAxp5)} [[[[ord::get_db_block] findInst $name] getMaster] getName]]} {
     set floor [expr {$floor + 10.0}]
@@ -237,7 +253,8 @@ foreach {floor size} $passes {
 # margin where that was higher. Flops give their clock pins a little less
 # load in RVT, which moves the clock of their neighbours on the same leaf, and
 # such paths pass through no swapped cell. Swapped cells on a setup path below
-# the limit are undone, and a swapped register that ends a hold path below it.
+# the limit are undone, a swapped register that ends a hold path below it,
+# and a swapped cell that drives a slow edge.
 proc instance_of {pin} {
   set name [get_full_name $pin]
   return [string range $name 0 [expr {[string last / $name] - 1}]]
@@ -278,6 +295,14 @@ for {set round 1} {$round <= 5} {incr round} {
       if {[dict exists $swapped $inst]} { dict set undo $inst 1 }
     }
   }
+  set slow 0
+  dict for {inst unused} $swapped {
+    if {[slow_edge $inst]} {
+      dict set undo $inst 1
+      incr slow
+    }
+  }
+  if {$slow} { lappend failures "$slow cells with slow edges" }
   if {![llength $failures]} break
   puts "vt: check $round: [join $failures {, }]; [dict size $undo] swaps undone"
   if {![dict size $undo]} break
