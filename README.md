@@ -15,79 +15,69 @@ controllers, three test modes, ten SRAM macros and an L-shaped outline of
 
 ![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (release-1.0, make layout-units)](runs/layout.png)
 
-![The ECO of release 1.1: the macros and the 531 cells that it added (release-1.1, make eco1-layout-image; the same picture as eco1d's)](runs/eco1_routed.png)
+This commit holds the design of release 2.0, which recovers power at
+release 1.1's function, outline, pins and floorplan. Release 2.0 is not yet
+released: its latest build (run `r20b`, runs/r20b.rst) is the
+latest result, and its figures stand below beside release 1.1's. The
+release itself is one `make signoff` from a clean checkout with an empty
+build folder, which builds release 2.0 and runs the record and the release
+sign-off runs on it.
 
-This commit holds release 1.0 and release 1.1.
+## Releases
 
-Release 1.0 (run `release-1.0`, runs/release-1.0.rst, commit 51ecf6f) is
-signed off: one `make signoff RECORD=1 RELEASE=1` on a clean clone with an
-empty build folder built synthesis to GDS, the routed ECO, the hand-off
-views and every own check, and the record run and the release run on its
-final database gave SIGNOFF PASS. Its design and flow stand unchanged, so
-`make signoff` still rebuilds its database. This commit corrects the late
-cfg_clk offsets at TT and FF (75 and 65 ps, from 65 and 45 ps; integration
-notes, cfg_clk offset), and release 1.0's database passes sign-off under
-them too (SIGNOFF PASS, 29 passed, run `r10-offset`).
-
-Release 1.1 adds THRESHOLD1 (0x058), a peak threshold of its own for
-channel 1, as a functional ECO on release 1.0's routed database (eco/).
-Release 1.1 (run `release-1.1`, runs/release-1.1.rst, commit 8a1d3a1) is
-signed off: one `make signoff-eco1 RECORD=1` on a clean clone with an empty
-build folder built release 1.0's database, ran release 1.0's sign-off run
-(SIGNOFF PASS, 28 passed), built the ECO, its views and own checks, and ran
-the ECO's record run (SIGNOFF PASS, 29 passed) in 4 h 36 min; then `make
-eco1-signoff-run RELEASE=1`, in a run of its own on the same build at commit
-6633ff9 (runs/signoff.csv from the record run), gave SIGNOFF PASS (30 passed, `record` against the record
-run). The ECO's tries before it are runs eco1, eco1b, eco1c and eco1d
-(runs/eco1.rst, runs/eco1c.rst, runs/eco1d.rst); release-1.1 repeats
-eco1d's figures.
-
-Between the two releases: THRESHOLD reads channel 0's threshold and a
-write sets both, THRESHOLD1 reads and sets channel 1's, 0x058 answers OKAY
-and DECERR starts at 0x05C. The ECO added 531 cells (16 registers, 454
-logic cells, 25 fanout buffers beside database drivers, 13 repair and 22
-hold buffers, 1 tie), removed 337, moved and resized none, and routed 1,876
-nets again.
-
-| Target (SS 0.63 V 100 C unless noted) | Limit | Release 1.0 (run release-1.0, commit 51ecf6f) | Release 1.1 (run release-1.1, commit 8a1d3a1) |
+| Release | Commit | Run | What it is |
 | --- | --- | --- | --- |
-| Pass interval, back-to-back passes | at most 8,192 cycles | 8,192 | 8,192 |
-| Replay latency, grant to aligned window | at most 5 cycles | 5 at every offset | 5 at every offset |
-| Bench on the RTL, synthesized and final netlists | every run passes | 12 runs on each, passed | 12 runs on each, passed |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 100%, 100% of control |
-| Line and branch coverage | 90% | 99.7% lines, 99.6% branches | 99.7% lines, 99.6% branches |
-| Register equivalence, RTL to layout | every register | passed: 17,318 of 17,324 next states proved, 0 differences in 64 random runs | passed: 17,334 of 17,340 proved; final netlist equal to the patched synthesis (17,343 of 17,343) |
-| Cells | about 50,000 | 87,894 at synthesis (LANES 16, the smallest accepted), 93,122 in the final database | 88,040 at synthesis, 93,442 in the final database |
-| Utilization of the L | 53% at the floorplan | 51.6% (outline rounded up to whole rows) | unchanged floorplan |
-| Setup, every mode, SS and FF | slack at least 0 | +8.9 ps (func SS, cfg to core) | +10.8 ps (func SS, the same cfg-to-core path) |
-| Hold, every mode, SS, TT and FF | slack at least 0 | +5.3 ps (FF, a scan hop in u_snap) | +3.7 ps (FF, u_replay0, 1.6 ps given away: open items) |
-| Insertion delay, core_clk / cap_clk / cfg_clk | 420 / 420 / 350 ps, within 5% | 423.2 / 420.2 / 349.3 ps | 423.5 / 420.2 / 351.9 ps |
-| Skew, core_clk / cap_clk / cfg_clk, SS (FF) | 80 ps | 65.0 (53.7) / 15.7 (12.9) / 15.2 (17.0) ps | 64.7 (53.5) / 15.7 (12.9) / 16.6 (17.5) ps |
-| Skew, core to cfg sinks, with the cfg_clk offset, SS (FF) | 80 ps | 28.6 (30.4) ps; 99.6 (75.4) ps without the offset | 33.8 ps at 90 ps (26.7 ps at 65 ps); 97.9 (75.4) ps without |
-| Clock and data slew | 60 ps clock at TT, 320 ps data | 46.8 ps clock at TT; 298.9 ps data at FF | 47.8 ps clock at TT; 301.9 ps data at SS |
+| 1.0 | 51ecf6f | release-1.0 (runs/release-1.0.rst) | the block, signed off |
+| 1.1 | 8a1d3a1 (records at d0c67fc) | release-1.1 (runs/release-1.1.rst) | THRESHOLD1 (0x058) as a functional ECO on release 1.0's routed database, signed off |
+| 2.0 | this commit | r20b (runs/r20b.rst), not released | power recovery at release 1.1's function: RTL changes and a new implementation on release 1.0's floorplan |
+
+Releases 1.0 and 1.1 are rebuilt from a clean checkout of d0c67fc with an
+empty build folder. `make signoff-eco1 RECORD=1` builds release 1.0 to its
+final database and runs its sign-off run beside the ECO (which compares
+release 1.0's figures with its committed record), then builds release 1.1's
+ECO, its views and own checks and its record run; `make eco1-signoff-run
+RELEASE=1` then gives release 1.1's release run. Release 1.0 alone is
+`make signoff RECORD=1`, then `make signoff-run RELEASE=1`, at the same
+commit or at 51ecf6f. A clean `make signoff-eco1` of d0c67fc on another
+machine reproduced both releases in 4 h 4 min, release 1.0's sign-off run
+with its record comparison (29 passed) among them, so the open item on that
+run's record comparison is closed.
+
+### Release 2.0 against release 1.1
+
+Release 2.0 follows the power record of release 1.1 (run
+power_release-1.1, runs/power_release-1.1.rst), largest cause first:
+
+| Cause in release 1.1 (workload, TT) | Release 1.1 | Change in release 2.0 |
+| --- | --- | --- |
+| SRAM clock pins, charged on every edge by the macros' Liberty | 26.9 mW (estimate, typical views) | a clock gate on each bank's ce, open in about 6% of the cycles; the flow hangs each gate where the bank buffer went |
+| Reference rings of the 32 lanes, rotating on every sample | 9.3 mW | the reference stands still; two chip registers per lane read the chip through a 128-to-1 multiplexer, with the lane's own copy of the chip index |
+| Enable registers held through a feedback multiplexer | 3.9 mW at their clock pins | 61 clock gates take 3,795 of them (runs/enable_gating.rst) |
+| Standard-cell leakage, all LVT | 117.8 uW at TT, 1,163.9 uW at SS | RVT wherever setup at SS allows after routing (the `vt` stage, flow/vt_swap.tcl) |
+
+Each change has its rows in the design review (doc/design_review.rst,
+fourth review, rows 24 to 27) and passed the bench on the RTL, coverage and
+the mutant run (`make ci-function`).
+
+| Target (SS 0.63 V 100 C unless noted) | Limit | Release 1.1 (run release-1.1, commit 8a1d3a1) | Release 2.0 build r20b (routed, before the ECO and the threshold-voltage stage) |
+| --- | --- | --- | --- |
+| Power at the workload, TT (`power_mw`) | at most 83.0 mW (release 2.0) | 89.0 mW | 51.7 mW: clock 5.1, sequential 5.5, combinational 9.9, macro 31.1 (estimate) |
+| Cell area (`cell_area_um2`) | at most 14,298 um2 (release 2.0) | 14,298 um2 | 14,714 um2 by script, not by sign-off (routed); over the limit |
+| Standard-cell leakage, TT (`make leakage`) | 40% below 117.8 uW (release 2.0) | 117.8 uW | not measured: no threshold-voltage stage on r20b; -78% on release 1.1's database (run vt_swap) |
+| Setup, every mode, SS and FF | slack at least 0 | +10.8 ps | +7.1 ps (capture SS) |
+| Hold, every mode, SS and FF | slack at least 0 | +3.7 ps | -5.2 ps at FF on 10 bank write-data inputs, before the ECO's hold repair |
+| Data slew | 320 ps | 301.9 ps | 336.2 ps on 2 pins, before the ECO's slew repair |
+| Clocks (sign-off `clocks`) | pass | passed | passed |
 | Detailed route | no violation | 0 | 0 |
-| DRC and LVS | kit deck clean, pins on their nets | passed | passed |
-| Scan shift through all 16 chains at once | every chain | 16 of 16 on the final netlist | 16 of 16, the cfg chain 346 flops |
-| Root pulses in func, shift and capture | as the test protocol states | 8 of 8 on the RTL and on the final netlist | 8 of 8 on the RTL and on the final netlist |
-| Four-state reset | no unknown control output after reset | passed | passed |
-| scan_en to every scan enable | within the 8-cycle burst wait | 1,090.7 ps against 8,019.8 ps | 1,089.8 ps against 8,018.8 ps |
-| SLVT share | at most 32% of cells | 0% of 93,122 (LVT only) | 0% of 93,315 |
-| Static IR drop, 3 mW per 256x128 bank and 2 mW per 256x64 bank | 3% per rail | 1.25% VDD (8.8 mV), 0.96% VSS at 89.0 mW | 1.25% VDD at 89.0 mW |
-| Sign-off, all modes and corners | SIGNOFF PASS | record run: SIGNOFF PASS (28 passed); release run (`--release`): SIGNOFF PASS (29 passed, `record` against the record run) | record run: SIGNOFF PASS (29 passed); release run (`--release`): SIGNOFF PASS (30 passed, `record` against the record run) |
+| Pass interval, replay latency | 8,192 and 5 cycles | 8,192 and 5 | 8,192 and 5 (bench on the RTL) |
+| Bench, coverage, mutants on the RTL | pass | passed | passed (12 runs; 30 of 30 and 20 of 20 mutants, one control survivor) |
+| Cells at synthesis | about 50,000 | 88,040 | 88,482 |
+| SIGNOFF | PASS | PASS (record and release runs) | not run as a whole; `--only timing,power` gave SIGNOFF FAIL (slack, electrical) |
 
-Release 1.0's figures come from its record and release runs and its own
-checks (runs/release-1.0.rst). Release 1.1's come from the record and release
-runs of `signoff/barite_srch_eco1.toml` and the `eco1-*` own checks of run
-release-1.1 (runs/release-1.1.rst), which equal run eco1d's.
-
-Views for an integrator: release 1.0's are those of `make views`
-(build/closure/views, from build/eco/results/6_final.odb), release 1.1's
-those of `make eco1-views` (build/eco1/views, from
-build/eco1/results/6_final.odb); each holds GDS, LEF, Liberty per mode and
-corner, netlist, SPEF and integration constraints. constraints/integration
-holds release 1.1's integration constraints. The two releases have the same
-pins, outline and clocks; release 1.1's Liberty and netlist differ by the
-ECO's cells (integration notes, Release 1.1).
+Release 2.0's build figures come from run r20b (runs/r20b.rst), made with
+the design of commit 820df12 and the floorplan of 6cf7f19. The threshold-
+voltage stage, its hold and slew margins and its figures on release 1.1's
+database are in runs/vt_swap.rst.
 
 ## Use
 
@@ -96,20 +86,13 @@ ECO's cells (integration notes, Release 1.1).
     make place       # synthesis, floorplan, placement (ORFS with this block's scripts)
     make route gds   # clock tree, routing, fill and GDS
     make eco         # pads, port buffers and hold on the routed database, final report and GDS again
+    make vt          # RVT where setup allows on the ECO's database, final report and GDS again (the final database)
     make views       # hand-off views: GDS, LEF, Liberty per mode and corner, netlists, SPEF, constraints
     make signoff-run # the whole sign-off run on the final design (RECORD=1 renews runs/signoff.csv; RELEASE=1, in a later run, applies the release bars)
-    make signoff     # all of the above from a clean checkout, then the own checks
+    make leakage     # standard-cell and macro leakage at TT, SS and FF, and the leakage target of release 2.0
+    make power-split # power by group, unit and clock gate from a sign-off run's per-instance power
+    make signoff     # all of the above from a clean checkout, the own checks, then the record run and the release run
     make layout-units # the picture above, from the final database
-
-Release 1.1 is a functional ECO on the final database of release 1.0
-(eco/): the RTL, bench, model and document changes are eco/threshold1.patch,
-which make applies to a copy in build/eco1/source, and the ECO has its own
-sign-off configuration, signoff/barite_srch_eco1.toml.
-
-    make eco1          # patched copy, its synthesis, the cone comparison and the edit of release 1.0's database, routed, with final report and GDS
-    make eco1-signoff-run # the ECO's sign-off run (RECORD=1 and RELEASE=1 as above)
-    make signoff-eco1  # release 1.0 to its ECO, release 1.0's sign-off run, then the ECO, its sign-off run, views and own checks
-    make eco1-layout-image # runs/eco1_routed.png, the ECO's cells marked
 
 The test command is `make ci`, which `.ci/run` calls. It needs the installed
 tools: the `signoff` command (the project's sign-off), Yosys, OpenROAD,
@@ -117,9 +100,20 @@ OpenSTA, Verilator, Icarus Verilog, KLayout and OpenROAD-flow-scripts with its
 ASAP7 platform (`FLOW_HOME`). Build results go to `build/`.
 
 Integration of the block into the modem (pins, clocks and the cfg_clk offset,
-port budgets by mode, test protocol, resets, supplies, the hand-off views
-that `make views` writes and the pulse-count simulation) is described in
-doc/integration.rst.
+port budgets by mode, test protocol, resets, supplies, power, the hand-off
+views that `make views` writes and the pulse-count simulation) is described
+in doc/integration.rst.
+
+Views for an integrator: each release's views come from its own commit.
+Release 1.0's are those of `make views` at 51ecf6f (build/closure/views,
+from build/eco/results/6_final.odb), release 1.1's those of `make
+eco1-views` at d0c67fc (build/eco1/views, from build/eco1/results), and
+release 2.0's will be those of `make views` at its release commit
+(build/closure/views, from the threshold-voltage stage's build/vt/results).
+Each holds GDS, LEF, Liberty per mode and corner, netlist, SPEF and
+integration constraints. constraints/integration still holds release 1.1's
+integration constraints, since release 2.0 has written no views yet. All
+releases have the same pins, outline and clocks.
 
 ## Layout of the repository
 
@@ -131,54 +125,57 @@ doc/integration.rst.
 | `tests/` | vectors, pulse-count and reset simulations, bad inputs for the own checks |
 | `constraints/` | SDC by mode (`func`, `shift`, `capture`) |
 | `flow/` | flow settings and scripts by stage |
-| `eco/` | release 1.1: the patch, the cone comparison, the database edit and its make targets |
-| `scripts/` | own checks: floorplan, clock report, SLVT share, scan shift, scan_en delay, pulse count, reset |
+| `eco/` | the cone comparison, the database edit and the frozen-table writer of release 1.1's functional ECO, for a later ECO (release 1.1's patch, make targets and sign-off configuration are at d0c67fc) |
+| `scripts/` | own checks: floorplan, clock report, SLVT share, scan shift, scan_en delay, pulse count, reset, leakage, power split |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | plan, interface specification, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
 
 ## Open items
 
-signoff/pending is empty: both releases pass every check of their
-configurations. What is open or weak:
+signoff/pending is empty. Release 2.0 has no sign-off run yet, so none of
+its checks has failed or passed under the sign-off command; what is open:
 
-- In the release-1.1 invocation, release 1.0's sign-off run got the
-  invocation's `RECORD=1` from make and ran with `--record`; it wrote the
-  committed release-1.0 figures unchanged, so runs/signoff.csv did not
-  change, but it made no record comparison. Commit 6633ff9 gives that run
-  `RECORD=` and `RELEASE=`; no run has used the mended line yet.
-- The ECO gave 1.6 ps of hold margin away at FF (+5.3 to +3.7 ps) on
-  `u_replay0/pass_freq[8]` to `u_replay0/phase_step[8]`, a path that it
-  does not touch: two held core_clk trunk nets read 2.2 and 2.5 fF more in
-  the extraction, from new wires routed beside them, and the capture clock
-  arrives 2.8 ps later (runs/eco1d.rst). Setup gained 1.9 ps (+10.8 ps).
-- The ECO's repairs judge the new nets on the flow's wire model and
-  placement estimates; the routed result is judged only by sign-off. In run
-  eco1c an estimate-based choice of clock leaf left 71.0 ps of clock slew
-  (runs/eco1c.rst), which the leaf rule of eco1d removed.
-- Two cases of the design review of THRESHOLD1 are stated in the interface
-  specification but not tested: a scan of channel 1 that starts between a
-  THRESHOLD write and the THRESHOLD1 write after it, and a THRESHOLD write
-  between the two channels' scan starts (doc/design_review.rst, rows 18 and
-  19).
-- The cone comparison takes a cone that meets no changed module and keeps
-  its leaves as unchanged without proving it; sign-off's `equiv` on the
-  final netlist is the proof (passed in runs eco1, eco1c, eco1d and
-  release-1.1).
-- The design has 87,894 cells at synthesis at 16 lanes (88,040 with
-  THRESHOLD1), against about 50,000 planned: a lane synthesizes to about
-  1,335 cells, not the 420 of the first estimate (runs/first_synthesis.rst).
-- Release 1.0's ECO keeps the held wire cut that stops a routing try with
-  DRT-1231 (ECO_KEEP_CUTS=1), so that it still rebuilds release 1.0's
-  database. An empty build now starts with that pin's net released
-  (flow/eco_release_pins.txt) and routed clean in one try in run
-  release-1.1 (2,335 s against 3,991 s for two tries). The cause is in
-  runs/drt_access.rst, and the functional ECOs drop such cuts.
-- The SRAM views are typical only: every figure on a path or supply that
-  crosses an SRAM is an estimate, and the SRAMs have no layout in the GDS.
+- Release 2.0 is not signed off. Its build r20b (runs/r20b.rst) was routed
+  clean, but its ECO and threshold-voltage stages were not run, and only
+  sign-off's timing and power groups judged it: 10 hold misses at FF
+  (-5.2 ps, bank write data) and 2 slow edges (336.2 ps), both of the kind
+  that the ECO stage repairs. The next step is one clean `make signoff`,
+  which runs every stage, both sign-off runs and the own checks.
+- Cell area is over release 1.1's 14,298 um2 by about 416 um2 at the
+  routed stage (14,714 um2 by script): the 74 new clock gates added 918
+  clock buffers and the hold repair 3,649 hold buffers (271 um2) against
+  release 1.1's build. Balancing the gated branches against the free ones,
+  or fewer, wider gates, are the candidates; no attempt has been made yet.
+- The threshold-voltage stage was run on release 1.1's database only (run
+  vt_swap, runs/vt_swap.rst), not yet on a database of release 2.0, so the
+  leakage target of release 2.0 is not yet measured.
+- The mutant run leaves one control mutant alive: `u_fifo.push` stuck at 1
+  in the enable of entry 6's clock gate (rtl/srch_cap_fifo.sv). It loads an
+  entry that no read can reach before the next push writes it again, so no
+  test can tell it apart; it is listed, not removed.
+- The saving of the SRAM bank gates rests on the macros' typical Liberty,
+  which charges the clock pin on every edge. It is an estimate, as is every
+  figure on a path or supply that crosses an SRAM, and the SRAMs have no
+  layout in the GDS.
+- The bench is release 1.1's and stays so for release 2.0. The reference
+  write during a pass that the design review describes (rows 24 and 27)
+  and the two THRESHOLD1 cases of rows 18 and 19 (a scan of channel 1 that
+  starts between a THRESHOLD write and the THRESHOLD1 write after it, and a
+  THRESHOLD write between the two channels' scan starts) are specified but
+  not tested.
+- The cone comparison of eco/ takes a cone that meets no changed module and
+  keeps its leaves as unchanged without proving it; sign-off's `equiv` on
+  the final netlist was the proof in release 1.1.
+- The design has 88,482 cells at synthesis at 16 lanes, against about
+  50,000 planned: a lane synthesizes to about 1,300 cells, not the 420 of
+  the first estimate (runs/first_synthesis.rst).
+- Release 1.1 gave 1.6 ps of hold margin away at FF in its ECO (+5.3 to
+  +3.7 ps, runs/eco1d.rst); release 2.0 is a new implementation and does
+  not carry it.
 - Without the cfg_clk offset that the integration notes ask of the modem,
-  core-to-cfg skew is 99.6 ps at SS; timing is met over the whole offset
-  range.
+  core-to-cfg skew was 99.6 ps at SS in release 1.0; timing is met over the
+  whole offset range there.
 - In a clone outside the project's workspace, sign-off's `lock` check has
   nothing to compare and reads N/A; the release runs were made where the
   locked limits are present, and `lock` passed.
