@@ -133,8 +133,10 @@ releases have the same pins, outline and clocks.
 
 ## Open items
 
-signoff/pending is empty. Release 2.0 has no sign-off run yet, so none of
-its checks has failed or passed under the sign-off command; what is open:
+signoff/pending is empty: release 2.0's final database (after the ECO and
+the threshold-voltage stage) has not been built yet, and the one sign-off
+run of release 2.0 (r20b, timing and power only) judged the routed
+database ahead of those stages. What is open:
 
 - Release 2.0 is not signed off. Its build r20b (runs/r20b.rst) was routed
   clean, but its ECO and threshold-voltage stages were not run, and only
