@@ -72,7 +72,7 @@ endef
 
 CLOSURE_SDC_FILES = $(FLOW_SDC_FILES) $(addprefix $(FLOW_ROOT)/constraints/,func.sdc shift.sdc capture.sdc)
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_CONFIG) $(CLOSURE_SDC_FILES) \
-	$(addprefix $(FLOW_ROOT)/flow/,cts_plan.tcl scan_en_tap.tcl post_cts_repair.tcl clock_leaves.tcl leaf_split.tcl scan_restitch.tcl wire_rc.tcl)
+	$(addprefix $(FLOW_ROOT)/flow/,cts_plan.tcl scan_en_tap.tcl post_cts_repair.tcl gated_trees.tcl clock_leaves.tcl leaf_split.tcl scan_restitch.tcl wire_rc.tcl)
 ROUTE_INPUTS = $(CLOSURE_STAMPS)/cts $(addprefix $(FLOW_ROOT)/flow/,route.tcl fastroute.tcl leaf_split.tcl)
 FINISH_INPUTS = $(CLOSURE_STAMPS)/route $(FLOW_ROOT)/flow/finish.tcl
 

@@ -205,7 +205,12 @@ dict for {name unused} $slow_leaves {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+# The delay cells serve here as after the tree (flow/post_cts_repair.tcl),
+# and only here: the dont-use list stands again for what follows.
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -verbose
+set_dont_use $delay_cells
 
 detailed_placement
 foreach inst $held {

@@ -175,6 +175,9 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] gated_trees.tcl]
+resize_gated_trees
+
 # crowded leaves split
 # A leaf of 40 sinks can leave its furthest registers with over 60 ps of
 # clock slew at TT once routed (rebuild1), and the routed slew ran 11% over
@@ -266,12 +269,23 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_restitch.tcl]
 
+# Hold repair may use the library's delay cells (HB1xp67 to HB4xp67), which
+# the platform's dont-use list bars with every *xp* cell: HB4xp67 gives
+# 28.6 ps at FF in 0.102 um2 against BUFx2's 11.0 ps in 0.073 um2, so about
+# half the area for the same delay (trial hb, against r20b's 9,210 BUFx2
+# hold buffers in 670 um2).
+# They are barred again once the repair is done, so that later stages and
+# repairs see the platform's list.
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+
 # Hold repair can stop at its buffer limit (RSZ-0060) on misses that no
 # buffer mends, such as the gating check of the controllers' scan legs. The
 # buffers that it placed are kept and the flow goes on.
 if {[catch {repair_timing_helper} message]} {
   puts "post_cts_repair: repair stopped: $message"
 }
+set_dont_use $delay_cells
 detailed_placement
 report_worst_slack -max
 report_worst_slack -min

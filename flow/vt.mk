@@ -38,3 +38,21 @@ vt: eco
 
 vt-only:
 	$(vt_stage)
+
+# The final check seen to fail: on the ECO's database, every candidate is
+# swapped to RVT unjudged and the check has one round (VT_CASE_SWAP_ALL in
+# flow/vt_swap.tcl), so the stage must stop with "below the limits". Its
+# results go to build/vt_case and are never used.
+VT_CASE_BUILD = $(FLOW_ROOT)/build/vt_case
+.PHONY: vt-fail
+vt-fail: eco
+	@mkdir -p $(VT_CASE_BUILD)/results $(VT_CASE_BUILD)/logs
+	@if $(call orfs_in,$(VT_CASE_BUILD),$(VT_THREADS)) ASAP7_USE_VT="$(VT_FLAVORS)" run \
+		RUN_SCRIPT=$(FLOW_ROOT)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=vt_case VT_CASE_SWAP_ALL=1 \
+		VT_DB=$(ECO_RESULTS)/6_final.odb VT_SPEF=$(ECO_RESULTS)/6_final.spef VT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
+		VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) > $(VT_CASE_BUILD)/logs/vt_case.out 2>&1; then \
+		echo "vt-fail: FAIL (the final check passed a database with every candidate swapped unjudged)"; exit 1; fi
+	@grep -h "^vt: case:\|^vt: check 1:" $(VT_CASE_BUILD)/logs/vt_case.out
+	@grep -q "vt: below the limits after the swap" $(VT_CASE_BUILD)/logs/vt_case.out || \
+		{ echo "vt-fail: FAIL (the stage stopped without the final check's message)"; exit 1; }
+	@echo "vt-fail: PASS (the final check stopped the stage)"

@@ -189,6 +189,16 @@ proc swap {name flavor} {
 set before [worst_slacks]
 report_state before
 
+# Failing case of the final check (make vt-fail): every candidate is swapped
+# unjudged and the final check gets one round, so that it must stop the
+# stage with the misses that the swaps make.
+set check_rounds 5
+if {[info exists ::env(VT_CASE_SWAP_ALL)] && $::env(VT_CASE_SWAP_ALL)} {
+  foreach name $candidates { swap $name R }
+  set check_rounds 1
+  puts "vt: case: [llength $candidates] candidates swapped unjudged"
+}
+
 # A swap stands if the cell keeps the setup margin, its hold slack stays
 # above the hold margin or where it was before, and its edges stay fast.
 proc keeps {name hold_before} {
@@ -205,8 +215,12 @@ proc keeps {name hold_before} {
 # A swap that fails is undone and tried again in a later pass, with the
 # slack it has then, except in the last pass.
 set passes [list 200 20000 100 5000 60 2000 40 1000 25 400 $setup_margin 100]
+if {$check_rounds == 1} { set passes {} }
 set last_size 100
 set swapped {}
+if {$check_rounds == 1} {
+  foreach name $candidates { dict set swapped $name 1 }
+}
 set refused {}
 foreach {floor size} $passes {
   set start_time [clock seconds]
@@ -266,7 +280,7 @@ proc failing {scene side limit} {
 }
 
 set undone 0
-for {set round 1} {$round <= 5} {incr round} {
+for {set round 1} {$round <= $check_rounds} {incr round} {
   sta::delays_invalid
   set failures {}
   set undo {}
