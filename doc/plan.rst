@@ -785,3 +785,27 @@ buffers, clock gates and the clock controllers' cells stay LVT, because the
 tree's insertion and skew have targets. Registers may change, judged on the
 paths they launch and capture. The final report and GDS are then written
 again, and this stage's database is the final one.
+
+Cell area
+^^^^^^^^^
+
+The new clock gates moved area into the clock tree and the hold repair, so
+that r20b's routed database held 14,714 um2 of standard cells against the
+limit of 14,298 um2 (runs/r20b.rst). Two changes to the tree stage take it
+back, neither of which touches the RTL, the constraints or a margin:
+
+- The tree builder has only the large buffers of the main tree's list
+  (BUFx8, BUFx12f, BUFx16f), and behind a gate that serves a few dozen
+  registers in one cluster it still builds a root and four leaves of
+  BUFx16f. ``flow/gated_trees.tcl`` gives each such tree the smallest buffer
+  whose sinks' clock arrival at SS stays within 4 ps of the tree as built
+  (296 trees, 462 to 176 um2 on r20b's placement).
+- Hold repair after the tree and in the ECO may use the library's delay
+  cells (HB1xp67 to HB4xp67), which the platform's dont-use list bars with
+  every ``*xp*`` cell. HB4xp67 gives about 1.9 times BUFx2's delay per um2
+  at FF, and hold repair picks the buffer with the most delay per area
+  (8,233 hold buffers in 601 um2 on r20b's placement, 2,547 in 370 um2).
+
+Together they gave 14,033 um2 after the tree on r20b's placement against
+14,550 um2 (run r20c, runs/r20c.rst), with setup +16.8 ps and hold +10.0 ps
+after the tree's repair under the flow's estimates.

@@ -169,18 +169,66 @@ typical views). The target of at most 83.0 mW is met on this database by
 31.3 mW; the ECO adds only pads and repair buffers, and the
 threshold-voltage stage lowers leakage and internal power.
 
+ECO and threshold-voltage stages
+--------------------------------
+
+In a later session the same build went on with ``make vt ECO_THREADS=6
+VT_THREADS=4`` (every earlier stage: ``inputs unchanged``). The ECO stage
+took 3,570 s and the threshold-voltage stage 2,570 s:
+
+.. code-block:: text
+
+   eco: 1 nets and 0 clock leaves with slow edges
+   eco: core_clk mean insertion 425.9 ps extracted, 0.0 ps added by its port buffer and 0 pads (target 420)
+   eco: cap_clk mean insertion 385.0 ps extracted, 25.3 ps added by its port buffer and 1 pads (target 420)
+   eco: cfg_clk mean insertion 340.4 ps extracted, 0.0 ps added by its port buffer and 0 pads (target 350)
+   [INFO RSZ-0032] Inserted 31 hold buffers.
+   eco: detailed routing left 0 violations
+   eco: 99298 held wires equal the routed database
+   vt: 3788 clock network cells kept, 95099 candidates
+   vt: before leakage slow 1.2402 mW
+   vt: before capture_slow setup 7.12 ps hold 18.85 ps
+   vt: before func_fast setup 295.54 ps hold 1.62 ps
+   vt: after LVT 138745 RVT 93717 SLVT 0
+   vt: after leakage slow 0.3675 mW
+   vt: after func_slow setup 10.06 ps hold 32.65 ps
+   vt: after func_fast setup 279.57 ps hold 8.58 ps
+   vt: after capture_slow setup 8.22 ps hold 32.65 ps
+   vt: 0 swaps undone by the final check
+
+(The LVT count holds the fill and tap cells.) The leakage script on the
+final database, ``scripts/leakage.tcl`` with ``LEAKAGE_ODB`` set to
+build/vt/results/6_final.odb:
+
+.. code-block:: text
+
+   corner     stdcell_uW     macro_uW     total_uW
+   TT              30.98      1289.00      1319.98
+   SS             365.65      1289.00      1654.65
+   FF              18.62      1289.00      1307.62
+   stdcell_leakage_cut_pct 73.7 min 40 PASS (TT 30.98 uW, release 1.1 117.78 uW)
+
+Its first try stopped with ``FAIL leakage: 2 Liberty files for SIMPLE RVT
+FF``: the kit holds two releases of that file (211120, which the platform's
+configuration and sign-off read, and 250407). The script now reads the
+releases that the platform names for each group. The final database holds
+14,717.7 um2 of standard cells by script, so the ECO and the threshold-
+voltage stage left r20b's area where routing put it. No sign-off run judged
+this final database: run r20c (runs/r20c.rst), with the area changes, took
+the machine's memory for its detailed routing.
+
 Not checked
 -----------
 
-- The ECO stage and the threshold-voltage stage were not run on this
-  build, so neither the hold and slew repairs nor the leakage target of
-  release 2.0 was judged on it; the threshold-voltage stage was run only on
-  release 1.1's database (runs/vt_swap.rst, -78% standard-cell leakage at
-  TT by sign-off).
+- No sign-off run judged the final database of the ECO and the
+  threshold-voltage stage; sign-off judged only the gds stage's database
+  (above), and the ECO's hold and slew repairs stand on the flow's own
+  extraction and timing.
 - Only sign-off's timing and power groups ran. Equivalence, crossings,
   gate-level simulation, layout, DRC, LVS, goals and record did not, and
   sign-off's ``cell_area_um2`` was not computed; the cell area above is
   read from the database by script (14,714.3 um2 of standard cells, over
   release 1.1's 14,298.0 um2).
-- No own check was run on this build's routed database (clock report,
-  scan shift, pulse count on the netlist, scan_en, leakage).
+- Of the own checks only the leakage script ran, on the final database;
+  the clock report, scan shift, pulse count on the netlist and scan_en were
+  not run on this build.

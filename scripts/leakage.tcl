@@ -59,8 +59,10 @@ puts "flavours [lsort [array names flavours]], macros [lsort [array names macros
 define_corners {*}$corners
 foreach corner $corners {
   foreach flavour [lsort [array names flavours]] {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      set files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]
+    # the releases of each group that the platform's config.mk names (the
+    # kit also holds a later SIMPLE RVT FF file, which the flow doesn't read)
+    foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      set files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${stamp}.lib*]
       if {[llength $files] != 1} {
         fail "[llength $files] Liberty files for $group $flavour $corner"
       }

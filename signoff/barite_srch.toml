@@ -11,6 +11,12 @@ related_clocks = [["cfg_clk", "core_clk"]]
 [vars]
 final = "vt"
 
+# Liberty and LEF by corner: with no [[corner]] entry, sign-off reads the
+# kit's SS, TT and FF Liberty and the LEF of each flavour that the database
+# uses, so the final database's RVT cells are timed with the RVT libraries
+# (the timing scripts of run vt_swap list the LVT and RVT files of each
+# corner). A [[corner]] entry would replace that choice, so none is given.
+
 [files]
 synth = "build/closure/results/1_2_yosys.v"
 odb = "build/$final/results/6_final.odb"
