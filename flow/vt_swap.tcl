@@ -288,25 +288,29 @@ for {set round 1} {$round <= $check_rounds} {incr round} {
     lassign [dict get $before $scene] setup_before hold_before
     set setup_limit [expr {min($setup_before, $setup_margin)}]
     set hold_limit [expr {min($hold_before, $hold_margin)}]
+    # The path ends are read before report_checks, which searches again and
+    # frees them (reading them after it crashed the failing case).
     set ends [failing $scene max $setup_limit]
-    if {[llength $ends]} {
-      lappend failures "$scene setup [llength $ends] endpoints"
-      report_checks -path_delay max -scenes $scene -format full_clock_expanded -digits 2
-    }
+    set count [llength $ends]
     foreach end $ends {
       foreach pin [[$end path] pins] {
         set inst [instance_of $pin]
         if {[dict exists $swapped $inst]} { dict set undo $inst 1 }
       }
     }
-    set ends [failing $scene min $hold_limit]
-    if {[llength $ends]} {
-      lappend failures "$scene hold [llength $ends] endpoints"
-      report_checks -path_delay min -scenes $scene -format full_clock_expanded -digits 2
+    if {$count} {
+      lappend failures "$scene setup $count endpoints"
+      report_checks -path_delay max -scenes $scene -format full_clock_expanded -digits 2
     }
+    set ends [failing $scene min $hold_limit]
+    set count [llength $ends]
     foreach end $ends {
       set inst [instance_of [$end pin]]
       if {[dict exists $swapped $inst]} { dict set undo $inst 1 }
+    }
+    if {$count} {
+      lappend failures "$scene hold $count endpoints"
+      report_checks -path_delay min -scenes $scene -format full_clock_expanded -digits 2
     }
   }
   set slow 0
