@@ -4,7 +4,9 @@ FLOW_BUILD = $(FLOW_ROOT)/build/flow
 FLOW_RESULTS = $(FLOW_BUILD)/results
 FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_STAMPS = $(FLOW_BUILD)/stamps
-FLOW_THREADS = 8
+# Placement's thread count: runs repeat exactly only at a fixed count, and
+# release 2.0's builds r20b and r20c were placed at 10.
+FLOW_THREADS = 10
 FLOW_CONFIG = $(FLOW_ROOT)/flow/config.mk
 FLOW_RTL = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 
