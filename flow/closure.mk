@@ -120,9 +120,11 @@ ECO_ORFS = $(call orfs_in,$(ECO_BUILD),$(ECO_THREADS))
 # flow/eco_tries.sh runs it again with that net released as well
 # (ECO_RELEASE), at most three tries. The functional ECOs in eco/ drop
 # such cuts. A try is a new run of the whole script with the pins found
-# so far, so an empty build starts with flow/eco_release_pins.txt, the pin
-# that release 1.0's first try stopped on: its first try is then release
-# 1.0's second, and the 25 minutes of the stopped try are saved.
+# so far, so an empty build starts with flow/eco_release_pins.txt: the pin
+# that release 1.0's first try stopped on, and the nets of the four M2
+# shorts that r20c's first try left (runs/r20c.rst), whose wires are then
+# routed again from the first try. A net or pin that a build does not have
+# is left out.
 ECO_RELEASE = $(ECO_BUILD)/release_pins.txt
 
 eco: gds

@@ -182,6 +182,20 @@ proc eco_route {drc_report {tile 21} args} {
     set file [open $::env(ECO_RELEASE)]
     foreach pin [split [string trim [read $file]] "\n"] {
       if {$pin eq ""} continue
+      # a net named in an earlier try's violation report (flow/eco_tries.sh)
+      if {[regexp {^net (.+)$} $pin -> net_name]} {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+          puts "eco: released net $net_name: no such net, left out"
+          continue
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        incr released_nets
+        puts "eco: $net_name released, routed again along its [llength [$net getGuides]] guides"
+        continue
+      }
       set slash [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
       if {$inst eq "NULL"} {
