@@ -198,6 +198,88 @@ dict for {name unused} $slow_leaves {
   puts "eco: $name up to $larger"
 }
 
+# late port registers take a clock buffer of their own
+# Sign-off holds each port register's clock arrival within 50 ps of its
+# clock's mean insertion (clocks, port_skew). u_pcs0/rec_valid stood +47.4 ps
+# after that mean at SS in r20b and +51.8 ps in r20c, on a leaf of 44 sinks. A port register more than ECO_PORT_SKEW_GUARD ps after the mean,
+# by the extracted wires at the slow corner, is moved to a buffer of its
+# own, fed from the net that feeds its leaf buffer and placed beside it, so
+# that it keeps the leaf's depth without the leaf's load. Port registers are
+# the registers that a data input reaches or that reach a data output
+# (scan, test, reset and clock pins left out).
+proc data_port {port} {
+  set name [get_full_name $port]
+  return [expr {![string match scan_* $name] && ![string match test_* $name] \
+    && ![string match *rst* $name] && ![string match *clk* $name]}]
+}
+set port_skew_guard 40.0
+if {[info exists ::env(ECO_PORT_SKEW_GUARD)]} { set port_skew_guard $::env(ECO_PORT_SKEW_GUARD) }
+set port_registers {}
+foreach port [all_inputs -no_clocks] {
+  if {![data_port $port]} continue
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL"} continue
+    set inst [$db_pin getInst]
+    if {![[$inst getMaster] isBlock]} { dict set port_registers [$inst getName] 1 }
+  }
+}
+foreach port [all_outputs] {
+  if {![data_port $port]} continue
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL"} continue
+    set inst [$db_pin getInst]
+    if {![[$inst getMaster] isBlock]} { dict set port_registers [$inst getName] 1 }
+  }
+}
+set late_buffer_cell [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set late 0
+foreach clock {core_clk cap_clk cfg_clk} {
+  if {![dict exists $measured $clock]} continue
+  set mean [mean_latency $measured $clock]
+  set arrivals {}
+  dict for {pin times} [dict get $measured $clock] {
+    set inst_name [[[sta::sta_to_db_pin $pin] getInst] getName]
+    if {![dict exists $port_registers $inst_name] || ![dict exists $times slow]} continue
+    lappend arrivals [list $inst_name [expr {[dict get $times slow] * 1e12}]]
+  }
+  foreach entry $arrivals {
+    lassign $entry inst_name arrival
+    if {$arrival - $mean <= $port_skew_guard} continue
+    set inst [$block findInst $inst_name]
+    set clock_pin ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_pin $iterm }
+    }
+    if {$clock_pin eq ""} {
+      puts "eco: port register $inst_name is $arrival ps late, but its clock pin is not found; left as it is"
+      continue
+    }
+    set leaf [[$clock_pin getNet] getFirstOutput]
+    if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+      puts "eco: port register $inst_name is late, but its clock net has no leaf buffer; left as it is"
+      continue
+    }
+    set feed [[[$leaf getInst] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $late_buffer_cell eco_port_clkbuf_$late]
+    set branch [odb::dbNet_create $block eco_port_clknet_$late]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $branch
+    $clock_pin disconnect
+    $clock_pin connect $branch
+    lassign [$inst getLocation] x y
+    place_at $buffer $x $y
+    puts [format "eco: port register %s %.1f ps after the %s mean of %.1f ps, moved from %s to eco_port_clkbuf_%d" \
+      $inst_name [expr {$arrival - $mean}] $clock $mean [[$leaf getInst] getName] $late]
+    incr late
+  }
+}
+puts "eco: [dict size $port_registers] port registers, $late took a clock buffer of their own (guard $port_skew_guard ps)"
+global_connect
+estimate_parasitics -placement
+
 # last hold misses, against the extracted wires
 # On the first routed run this extraction gave the same worst hold at the
 # banks' inputs as sign-off (-11.25 ps at FF). A margin of 20 ps took in
