@@ -586,4 +586,4 @@ index copies) and removes. The chains' lengths, the power, leakage and IR
 drop figures and the views of release 2.0 are stated here once it is
 released; until then every measured figure in these notes is release 1.0's
 or release 1.1's, and release 2.0's build figures are in its run records
-(runs/r20b.rst).
+(runs/r20b.rst, runs/r20c.rst).

@@ -808,4 +808,5 @@ back, neither of which touches the RTL, the constraints or a margin:
 
 Together they gave 14,033 um2 after the tree on r20b's placement against
 14,550 um2 (run r20c, runs/r20c.rst), with setup +16.8 ps and hold +10.0 ps
-after the tree's repair under the flow's estimates.
+after the tree's repair under the flow's estimates, and 14,166 um2 on the
+routed database by sign-off (``cell_area_um2``, limit 14,298).

@@ -77,3 +77,116 @@ at setup +6.4 ps and hold +10.0 ps under the flow's constraints.
 
 The limit is 14,298.0 um2; r20c stands 131.8 um2 under it after global
 routing.
+
+Detailed routing
+----------------
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 13:32:17, elapsed time = 01:27:09, memory = 30895.69 (MB), peak = 34699.92 (MB)
+   Design area 26921 um^2 45% utilization.
+   route: 7228 s
+
+Detailed routing ended with no violation at 10 threads (r20b: 1 h 42 min,
+beside a CI run; 27,469 um2 with the macros). The final report and the GDS
+followed (366 s and 15 s).
+
+ECO, first try
+--------------
+
+.. code-block:: text
+
+   eco: 0 nets and 0 clock leaves with slow edges
+   eco: core_clk mean insertion 431.6 ps extracted, 23.3 ps added by its port buffer and 0 pads (target 420)
+   eco: cap_clk mean insertion 388.7 ps extracted, 23.3 ps added by its port buffer and 0 pads (target 420)
+   eco: cfg_clk mean insertion 343.6 ps extracted, 23.3 ps added by its port buffer and 0 pads (target 350)
+   [INFO RSZ-0032] Inserted 18 hold buffers.
+   eco: 239 nets changed, 94248 wires held, 240 nets with 1657 guides to route
+   eco: detailed routing left 4 violations
+   Error: eco.tcl, 220 eco: detailed routing left 4 violations (.../build/eco/reports/eco_route_drc.rpt)
+   eco: try 1 failed, not on a pin without access point
+
+The four violations were M2 shorts, each between a new port net of the ECO
+and a held wire of the routed database: ``u_regs/_0648_`` and
+``axi_wdata_4__port``, ``u_regs/_1777_`` and ``axi_wstrb_3__port``,
+``u_regs/_1757_`` and ``axi_wstrb_0__port`` near the south edge's AXI pins,
+and ``u_fifo/net10043`` and ``dfe_q_11__port``. A held wire is fixed for the
+router, so the ECO's route could only go round it, and near these pins it
+found no way. The stage's retries (flow/eco_tries.sh) served only pins
+without access point, so the stage stopped after one try of 55 minutes.
+
+Fix (commit d8a8e92): a try that ends with violations puts each net of its
+violation report into the release list as ``net NAME``, and the next try
+destroys those nets' wires before routing, so that they are routed again
+from their guides with the ECO's nets; a try whose violations lie only on
+nets already released ends the stage. The eight nets above also start the
+release list of an empty build (flow/eco_release_pins.txt), so a build
+that repeats r20c's routing releases them in its first try. The retry's
+parsing was tried on the report of this try with a command that fails at
+once: it added the eight nets, and the second try, with the same report,
+stopped with ``eco: try 2 left violations on nets already released``.
+
+Sign-off on the routed database
+-------------------------------
+
+Beside the ECO, ``signoff run signoff/barite_srch.toml --only
+timing,power,placement,goals -D final=closure -j 4 --out
+build/signoff/r20c`` judged the gds stage's database, before the ECO:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 37 s
+   PASS  electrical   19 of 19 items passed, 709 s
+   FAIL  slack        63 of 66 items passed, 713 s
+           fail hold/func/FF: -0.006241 ns (at least 0), u_snap/write_data[10]$_DFF_P_/QN to u_snap/bank[3].u_sram/u_macro/wd_in[10]; 6 of 36779 endpoints miss, by 0.00988 ns in all
+   FAIL  clocks       25 of 27 items passed, 1289 s
+           fail port_skew/func/SS/core_clk: 0.051778 ns (at most 0.05), u_pcs0/rec_valid$_SDFF_PN0_/CLK at 0.4831, mean 0.4313; 1 of 68 port registers over
+           fail port_skew/capture/SS/core_clk: 0.051778 ns (at most 0.05), u_pcs0/rec_valid$_SDFF_PN0_/CLK at 0.4831, mean 0.4313; 1 of 68 port registers over
+   PASS  power        5 of 5 items passed, 1998 s
+   ERROR goals        4 of 6 items passed, 0 s
+   figures: die_area_um2=59880 core_area_um2=59611 cell_area_um2=14166 power_mw=51.582 period_ns=1 setup_slack_ns=0.02283 hold_slack_ns=-0.006241
+   SIGNOFF FAIL barite_srch (not signed off): 8 passed; failed: slack, clocks, goals; not run: ...
+
+The goals ``power_mw`` (51.6 mW, at most 83.0) and ``cell_area_um2``
+(14,166 um2, at most 14,298) passed; the two goals on the bench's pass
+interval and replay latency had no figure, since the bench was not run
+(``--only``). Power by the report's groups: clock 5.11, sequential 5.55,
+combinational 9.83, macro 31.09 mW (r20b: 5.13, 5.54, 9.91, 31.09), with
+1.42 mW of leakage, most of it in the macros.
+
+Worst path of each mode at SS and FF (``scripts/worst_paths.py``):
+
+.. code-block:: text
+
+   setup func SS: +28.4 ps, u_regs/cmd_code[1]$_SDFFCE_PN1P_ to u_sched/u_ref_gate/u_icg
+   hold func SS: +12.7 ps, u_corr0/g_lane[9].u_lane/chip_i$_DFF_P_ to u_corr0/g_lane[9].u_lane/g_word[7].chips[13]$_DFF_P_
+   setup func FF: +264.6 ps, res_ready to u_result/res_data[37]$_DFFE_PP_
+   hold func FF: -6.2 ps, u_snap/write_data[10]$_DFF_P_ to u_snap/bank[3].u_sram/u_macro
+   setup shift SS: +343.5 ps, core_rst_n to u_regs/axi_rdata[4]$_DFF_P_
+   hold shift SS: +12.7 ps, u_corr0/g_lane[9].u_lane/chip_i$_DFF_P_ to u_corr0/g_lane[9].u_lane/g_word[7].chips[13]$_DFF_P_
+   setup shift FF: +609.7 ps, cap_rst_n to u_snap/bank[6].we$_DFFE_PP_
+   hold shift FF: -6.2 ps, u_snap/write_data[10]$_DFF_P_ to u_snap/bank[3].u_sram/u_macro
+   setup capture SS: +22.8 ps, u_regs/cmd_code[1]$_SDFFCE_PN1P_ to u_sched/u_ref_gate/u_icg
+   hold capture SS: +12.7 ps, u_corr0/g_lane[9].u_lane/chip_i$_DFF_P_ to u_corr0/g_lane[9].u_lane/g_word[7].chips[13]$_DFF_P_
+   setup capture FF: +264.6 ps, res_ready to u_result/res_data[37]$_DFFE_PP_
+   hold capture FF: -6.2 ps, u_snap/write_data[10]$_DFF_P_ to u_snap/bank[3].u_sram/u_macro
+
+The hold misses are r20b's kind (bank write data at FF, before the ECO's
+hold repair). The clock miss is new: u_pcs0/rec_valid, a port register of
+the res interface, sits on a main-tree leaf of 44 sinks
+(``clknet_leaf_54_core_root_regs``) and its clock came 51.8 ps after
+core_clk's mean insertion at SS, over the 50 ps that sign-off allows a port
+register. In r20b the same register stood at +47.4 ps and passed. Neither
+the delay cells nor the gated trees touch that leaf; its sinks and wires
+came out of a placement that the smaller hold repair left different.
+
+Fix (commit f38891d, ECO stage): a port register whose clock arrives more
+than 40 ps after its clock's mean insertion, by the ECO's extraction at SS,
+takes a BUFx4f of its own fed from the net that feeds its leaf buffer, so it
+keeps the leaf's depth without the leaf's load. Port registers are found as
+the registers that a data input reaches or that reach a data output (scan,
+test, reset and clock pins left out). A dry run of that rule on r20c's
+routed database and extraction found core_clk's 68 port registers, as
+sign-off does, with u_pcs0/rec_valid latest at 483.1 ps, sign-off's
+figure.

@@ -17,10 +17,10 @@ controllers, three test modes, ten SRAM macros and an L-shaped outline of
 
 This commit holds the design of release 2.0, which recovers power at
 release 1.1's function, outline, pins and floorplan. Release 2.0 is not yet
-released: its latest build (run `r20b`, runs/r20b.rst) is the
-latest result, and its figures stand below beside release 1.1's. The
-release itself is one `make signoff` from a clean checkout with an empty
-build folder, which builds release 2.0 and runs the record and the release
+released: its latest build (run `r20c`, runs/r20c.rst) is the latest
+result, and its figures stand below beside release 1.1's. The release
+itself is one `make signoff` from a clean checkout with an empty build
+folder, which builds release 2.0 and runs the record and the release
 sign-off runs on it.
 
 ## Releases
@@ -29,7 +29,7 @@ sign-off runs on it.
 | --- | --- | --- | --- |
 | 1.0 | 51ecf6f | release-1.0 (runs/release-1.0.rst) | the block, signed off |
 | 1.1 | 8a1d3a1 (records at d0c67fc) | release-1.1 (runs/release-1.1.rst) | THRESHOLD1 (0x058) as a functional ECO on release 1.0's routed database, signed off |
-| 2.0 | this commit | r20b (runs/r20b.rst), not released | power recovery at release 1.1's function: RTL changes and a new implementation on release 1.0's floorplan |
+| 2.0 | this commit | r20c (runs/r20c.rst), not released | power recovery at release 1.1's function: RTL changes and a new implementation on release 1.0's floorplan |
 
 Releases 1.0 and 1.1 are rebuilt from a clean checkout of d0c67fc with an
 empty build folder. `make signoff-eco1 RECORD=1` builds release 1.0 to its
@@ -59,25 +59,34 @@ Each change has its rows in the design review (doc/design_review.rst,
 fourth review, rows 24 to 27) and passed the bench on the RTL, coverage and
 the mutant run (`make ci-function`).
 
-| Target (SS 0.63 V 100 C unless noted) | Limit | Release 1.1 (run release-1.1, commit 8a1d3a1) | Release 2.0 build r20b (routed, before the ECO and the threshold-voltage stage) |
+The new gates first cost area: r20b held 14,714 um2 of standard cells,
+over release 1.1's 14,298. Two changes to the tree stage, with no change to
+the RTL, the constraints or a margin, took r20c to 14,166 um2 by sign-off
+(doc/plan.rst, Cell area): hold repair may use the library's delay cells
+(HB1xp67 to HB4xp67, about twice BUFx2's delay per um2), and each small
+gated tree takes the smallest buffer that keeps its registers' clock within
+4 ps of the tree as built (flow/gated_trees.tcl).
+
+| Target (SS 0.63 V 100 C unless noted) | Limit | Release 1.1 (run release-1.1, commit 8a1d3a1) | Release 2.0 build r20c (routed, before the ECO and the threshold-voltage stage) |
 | --- | --- | --- | --- |
-| Power at the workload, TT (`power_mw`) | at most 83.0 mW (release 2.0) | 89.0 mW | 51.7 mW: clock 5.1, sequential 5.5, combinational 9.9, macro 31.1 (estimate) |
-| Cell area (`cell_area_um2`) | at most 14,298 um2 (release 2.0) | 14,298 um2 | 14,714 um2 by script, not by sign-off (routed); over the limit |
-| Standard-cell leakage, TT (`make leakage`) | 40% below 117.8 uW (release 2.0) | 117.8 uW | not measured: no threshold-voltage stage on r20b; -78% on release 1.1's database (run vt_swap) |
-| Setup, every mode, SS and FF | slack at least 0 | +10.8 ps | +7.1 ps (capture SS) |
-| Hold, every mode, SS and FF | slack at least 0 | +3.7 ps | -5.2 ps at FF on 10 bank write-data inputs, before the ECO's hold repair |
-| Data slew | 320 ps | 301.9 ps | 336.2 ps on 2 pins, before the ECO's slew repair |
-| Clocks (sign-off `clocks`) | pass | passed | passed |
+| Power at the workload, TT (`power_mw`) | at most 83.0 mW (release 2.0) | 89.0 mW | 51.6 mW: clock 5.1, sequential 5.5, combinational 9.8, macro 31.1 (estimate) |
+| Cell area (`cell_area_um2`) | at most 14,298 um2 (release 2.0) | 14,298 um2 | 14,166 um2 (r20b: 14,714 by script) |
+| Standard-cell leakage, TT (leakage script) | 40% below 117.8 uW (release 2.0) | 117.8 uW | not measured on r20c; r20b's final database after the threshold-voltage stage: 30.98 uW, -73.7% (SS 365.7, FF 18.6 uW) |
+| Setup, every mode, SS and FF | slack at least 0 | +10.8 ps | +22.8 ps (capture SS) |
+| Hold, every mode, SS and FF | slack at least 0 | +3.7 ps | -6.2 ps at FF on 6 bank write-data inputs, before the ECO's hold repair |
+| Data slew | 320 ps | 301.9 ps | passed (electrical 19 of 19) |
+| Clocks (sign-off `clocks`) | pass | passed | failed: port skew of u_pcs0/rec_valid 51.8 ps at SS (limit 50), which the ECO stage now repairs |
 | Detailed route | no violation | 0 | 0 |
 | Pass interval, replay latency | 8,192 and 5 cycles | 8,192 and 5 | 8,192 and 5 (bench on the RTL) |
 | Bench, coverage, mutants on the RTL | pass | passed | passed (12 runs; 30 of 30 and 20 of 20 mutants, one control survivor) |
 | Cells at synthesis | about 50,000 | 88,040 | 88,482 |
-| SIGNOFF | PASS | PASS (record and release runs) | not run as a whole; `--only timing,power` gave SIGNOFF FAIL (slack, electrical) |
+| SIGNOFF | PASS | PASS (record and release runs) | not run as a whole; `--only timing,power,placement,goals` gave SIGNOFF FAIL (slack, clocks; goals had no bench figures) |
 
-Release 2.0's build figures come from run r20b (runs/r20b.rst), made with
-the design of commit 820df12 and the floorplan of 6cf7f19. The threshold-
-voltage stage, its hold and slew margins and its figures on release 1.1's
-database are in runs/vt_swap.rst.
+Release 2.0's build figures come from run r20c (runs/r20c.rst): the design
+of commit 820df12, the floorplan of 6cf7f19 and the tree stage of a53b731,
+on r20b's synthesis and placement. The ECO stage of r20c has not yet
+finished (see Open items), and the threshold-voltage stage has run only on
+r20b's database (runs/r20b.rst) and on release 1.1's (runs/vt_swap.rst).
 
 ## Use
 
@@ -87,6 +96,7 @@ database are in runs/vt_swap.rst.
     make route gds   # clock tree, routing, fill and GDS
     make eco         # pads, port buffers and hold on the routed database, final report and GDS again
     make vt          # RVT where setup allows on the ECO's database, final report and GDS again (the final database)
+    make vt-fail     # the threshold-voltage stage's final check on a database with every candidate swapped unjudged: must stop the stage
     make views       # hand-off views: GDS, LEF, Liberty per mode and corner, netlists, SPEF, constraints
     make signoff-run # the whole sign-off run on the final design (RECORD=1 renews runs/signoff.csv; RELEASE=1, in a later run, applies the release bars)
     make leakage     # standard-cell and macro leakage at TT, SS and FF, and the leakage target of release 2.0
@@ -133,25 +143,26 @@ releases have the same pins, outline and clocks.
 
 ## Open items
 
-signoff/pending is empty: release 2.0's final database (after the ECO and
-the threshold-voltage stage) has not been built yet, and the one sign-off
-run of release 2.0 (r20b, timing and power only) judged the routed
-database ahead of those stages. What is open:
+signoff/pending is empty: release 2.0 has no final database yet that a
+whole sign-off run has judged. What is open:
 
-- Release 2.0 is not signed off. Its build r20b (runs/r20b.rst) was routed
-  clean, but its ECO and threshold-voltage stages were not run, and only
-  sign-off's timing and power groups judged it: 10 hold misses at FF
-  (-5.2 ps, bank write data) and 2 slow edges (336.2 ps), both of the kind
-  that the ECO stage repairs. The next step is one clean `make signoff`,
-  which runs every stage, both sign-off runs and the own checks.
-- Cell area is over release 1.1's 14,298 um2 by about 416 um2 at the
-  routed stage (14,714 um2 by script): the 74 new clock gates added 918
-  clock buffers and the hold repair 3,649 hold buffers (271 um2) against
-  release 1.1's build. Balancing the gated branches against the free ones,
-  or fewer, wider gates, are the candidates; no attempt has been made yet.
-- The threshold-voltage stage was run on release 1.1's database only (run
-  vt_swap, runs/vt_swap.rst), not yet on a database of release 2.0, so the
-  leakage target of release 2.0 is not yet measured.
+- Release 2.0 is not signed off. Build r20c (runs/r20c.rst) was routed
+  clean and meets the power and cell-area targets by sign-off on its routed
+  database, which failed hold at FF (-6.2 ps, bank write data, of the kind
+  the ECO stage repairs) and the port skew of u_pcs0/rec_valid (51.8 ps
+  against 50). The ECO's first try on r20c ended with four M2 shorts
+  between new port nets and held wires; the stage now routes such nets
+  again in a next try, and a second try routed clean (0 violations) but
+  then stopped on a script that was edited while it ran. Its third try,
+  with the port-skew repair of the ECO stage (commit f38891d), was still
+  running when this commit was made. The threshold-voltage stage, the
+  sign-off runs, the views and the own checks have not run on r20c. The
+  next step is one clean `make signoff`.
+- The port-skew repair of the ECO stage has not yet been judged by
+  sign-off: its dry run found the right register and figures, but no
+  sign-off run has seen its result.
+- The leakage target is met on r20b's final database (-73.7% at TT), not
+  yet measured on a database with r20c's tree.
 - The mutant run leaves one control mutant alive: `u_fifo.push` stuck at 1
   in the enable of entry 6's clock gate (rtl/srch_cap_fifo.sv). It loads an
   entry that no read can reach before the next push writes it again, so no
