@@ -127,6 +127,26 @@ parsing was tried on the report of this try with a command that fails at
 once: it added the eight nets, and the second try, with the same report,
 stopped with ``eco: try 2 left violations on nets already released``.
 
+ECO, second and third tries
+---------------------------
+
+The second try started with the eight nets in the release list:
+
+.. code-block:: text
+
+   eco: u_fifo/net10043 released, routed again along its 213 guides
+   eco: u_regs/_0648_ released, routed again along its 9 guides
+   eco: 239 nets changed, 94244 wires held, 244 nets with 1904 guides to route
+   eco: detailed routing left 0 violations
+   eco: 94244 held wires equal the routed database
+   Error: eco.tcl, 226 can't read "::env(ECO_PORT_SKEW_GUARD)": no such variable
+
+It routed clean, and then stopped on a line of the port-skew repair below,
+which had been written into flow/eco.tcl while the try ran: OpenROAD reads
+its script as it goes, so the try went on in the edited file from its old
+position. Its database was not written. The third try, with the finished
+script (commit f38891d), started at once.
+
 Sign-off on the routed database
 -------------------------------
 
