@@ -209,4 +209,36 @@ the registers that a data input reaches or that reach a data output (scan,
 test, reset and clock pins left out). A dry run of that rule on r20c's
 routed database and extraction found core_clk's 68 port registers, as
 sign-off does, with u_pcs0/rec_valid latest at 483.1 ps, sign-off's
-figure.
+figure. With the mean of all core_clk registers, as sign-off takes it
+(431.6 ps by the ECO's extraction, 431.3 ps by sign-off), the dry run moved
+only u_pcs0/rec_valid (+51.5 ps); the next latest port registers were
+u_result/res_data[57] and [59] at +39.2 ps, under the 40 ps guard. The
+earliest port register stood 31.1 ps before the mean. The third try of the
+ECO:
+
+.. code-block:: text
+
+   eco: port register u_pcs0/rec_valid$_SDFF_PN0_ 51.5 ps after the core_clk mean of 431.6 ps, moved from clkbuf_leaf_54_core_root_regs to eco_port_clkbuf_0
+   eco: 194 port registers, 1 took a clock buffer of their own (guard 40.0 ps)
+   [INFO RSZ-0046] Found 24 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 20 hold buffers.
+   eco: 245 nets changed, 94241 wires held, 250 nets with 2310 guides to route
+
+Not checked
+-----------
+
+- The ECO's third try had not ended when this record was written; the
+  threshold-voltage stage, sign-off on the final database, the views and
+  the own checks did not run on r20c. Whether the port-skew repair brings
+  u_pcs0/rec_valid under sign-off's 50 ps is not yet known.
+- Sign-off judged the routed database with ``--only
+  timing,power,placement,goals``: function, equivalence, crossings,
+  routing, DRC, LVS, IR drop and record did not run on r20c.
+- The leakage target was not measured on r20c (r20b's final database:
+  -73.7% at TT).
+- The flow's own timing in the ECO and threshold-voltage stages reads the
+  routed SPEF, in which a cloned gate's names carry an unescaped slash
+  (``clone_1_u_pcs1/u_item_gate/u_icg``), so STA finds neither that
+  instance nor its nets (STA-1648, STA-1650) and times them without
+  parasitics. Sign-off extracts its own and is not affected; the flow's
+  figures on that gate's registers are estimates.
