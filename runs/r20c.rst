@@ -223,13 +223,21 @@ ECO:
    [INFO RSZ-0046] Found 24 endpoints with hold violations.
    [INFO RSZ-0032] Inserted 20 hold buffers.
    eco: 245 nets changed, 94241 wires held, 250 nets with 2310 guides to route
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: detailed routing left 0 violations
+   eco: 94241 held wires equal the routed database
+
+The third try routed clean, with every held wire equal to the routed
+database. Its final report, GDS and the threshold-voltage stage were still
+to run when this record was written.
 
 Not checked
 -----------
 
-- The ECO's third try had not ended when this record was written; the
-  threshold-voltage stage, sign-off on the final database, the views and
-  the own checks did not run on r20c. Whether the port-skew repair brings
+- The ECO's third try routed clean, but its final report and GDS had not
+  ended when this record was written; the threshold-voltage stage,
+  sign-off on the final database, the views and the own checks did not
+  run on r20c. Whether the port-skew repair brings
   u_pcs0/rec_valid under sign-off's 50 ps is not yet known.
 - Sign-off judged the routed database with ``--only
   timing,power,placement,goals``: function, equivalence, crossings,

@@ -154,8 +154,9 @@ whole sign-off run has judged. What is open:
   between new port nets and held wires; the stage now routes such nets
   again in a next try, and a second try routed clean (0 violations) but
   then stopped on a script that was edited while it ran. Its third try,
-  with the port-skew repair of the ECO stage (commit f38891d), was still
-  running when this commit was made. The threshold-voltage stage, the
+  with the port-skew repair of the ECO stage (commit f38891d), routed
+  clean (0 violations, every held wire equal); its final report and GDS
+  were still running when this commit was made. The threshold-voltage stage, the
   sign-off runs, the views and the own checks have not run on r20c. The
   next step is one clean `make signoff`.
 - The port-skew repair of the ECO stage has not yet been judged by
