@@ -231,19 +231,102 @@ The third try routed clean, with every held wire equal to the routed
 database. Its final report, GDS and the threshold-voltage stage were still
 to run when this record was written.
 
+Final database: threshold-voltage stage and sign-off
+----------------------------------------------------
+
+The third try's final report and GDS ended; the session that started them
+then ended before the ECO stage wrote its stamp, so the next session ran
+``make vt-only`` on the third try's results (43 min, 4 threads):
+
+.. code-block:: text
+
+   vt: 3787 clock network cells kept, 90226 candidates
+   vt: before leakage slow 1.1112 mW
+   vt: before func_slow setup 4.71 ps hold 23.16 ps
+   vt: before func_fast setup 263.51 ps hold -0.18 ps
+   vt: pass from 200 ps in batches of 20000: 82443 tried, 81239 kept, 1204 undone, 444 s
+   vt: pass from 10 ps in batches of 100: 1872 tried, 341 kept, 1531 undone, 345 s
+   vt: after LVT 140306 RVT 88597 SLVT 0
+   vt: after leakage slow 0.2838 mW
+   vt: after func_slow setup 4.85 ps hold 33.44 ps
+   vt: after func_fast setup 262.26 ps hold 8.09 ps
+   vt: after capture_slow setup 4.56 ps hold 33.44 ps
+   vt: 0 swaps undone by the final check
+
+(the stage's own timing, both corners in one session; capture_fast and the
+shift lines left out). ``make leakage`` on build/vt/results/6_final.odb:
+
+.. code-block:: text
+
+   corner     stdcell_uW     macro_uW     total_uW
+   TT              23.75      1289.00      1312.75
+   SS             281.96      1289.00      1570.96
+   FF              14.98      1289.00      1303.98
+   stdcell_leakage_cut_pct 79.8 min 40 PASS (TT 23.75 uW, release 1.1 117.78 uW)
+
+``signoff run signoff/barite_srch.toml --only
+timing,clocks,power,placement,goals -j 4 --out build/signoff/r20c_vt`` on
+the final database (38 min, beside the next build's routing):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 30 s
+   PASS  parasitics   3 of 3 items passed, 701 s
+   PASS  electrical   19 of 19 items passed, 702 s
+   PASS  slack        66 of 66 items passed, 705 s
+   PASS  corners      14 of 14 items passed, 705 s
+   PASS  exceptions   3 of 3 items passed, 1498 s
+   PASS  constrained  26 of 26 items passed, 1500 s
+   PASS  clocks       27 of 27 items passed, 1500 s
+   PASS  sdc          32 of 32 items passed, 1500 s
+   ERROR goals        4 of 6 items passed, 0 s
+   figures: die_area_um2=59880 core_area_um2=59611 cell_area_um2=14179 power_mw=50.316 period_ns=1 setup_slack_ns=0.003488 hold_slack_ns=0.007732 timed_endpoints=1.2871e+05 exceptions=25 excepted_endpoints=4071 max_delays_ns=6
+   SIGNOFF FAIL barite_srch (not signed off): 10 passed; failed: goals; not run: lock, design, bench, ...
+
+``goals`` failed only on the two bench figures, which ``--only`` leaves
+unmeasured, as on the routed database; ``power_mw`` (50.3 mW) and
+``cell_area_um2`` (14,179 um2) passed. The port-skew repair worked: core_clk's
+latest port register at SS is now u_result/res_data[57] at 42.2 ps after
+the mean (``0 of 68 port registers over``), and u_pcs0/rec_valid, the
+latest at TT, stands 39.3 ps after it. Clock slew at TT was 58.6 ps against
+60. Power by the report's groups: clock 5.10, sequential 5.25,
+combinational 8.87, macro 31.09 mW, leakage 1.32 mW.
+
+Worst path of each mode at SS and FF (``scripts/worst_paths.py
+build/signoff/r20c_vt``):
+
+.. code-block:: text
+
+   setup func SS: +3.5 ps, res_ready to u_result/res_data[37]$_DFFE_PP_
+   hold func SS: +33.4 ps, u_sched/ref_we[1]$_SDFF_PN0_ to u_snap/cap_reset_abort$_SDFF_PP0_
+   setup func FF: +251.3 ps, res_ready to u_result/res_data[33]$_DFFE_PP_
+   hold func FF: +7.7 ps, u_result/res_data[33]$_DFFE_PP_ to u_result/res_data[51]$_DFFE_PP_
+   setup shift SS: +155.8 ps, cap_rst_n to u_snap/bank[6].row[7]$_DFFE_PP_
+   hold shift SS: +33.4 ps, u_sched/ref_we[1]$_SDFF_PN0_ to u_snap/cap_reset_abort$_SDFF_PP0_
+   setup shift FF: +542.6 ps, cap_rst_n to u_snap/bank[6].row[7]$_DFFE_PP_
+   hold shift FF: +7.7 ps, u_result/res_data[33]$_DFFE_PP_ to u_result/res_data[51]$_DFFE_PP_
+   setup capture SS: +3.5 ps, res_ready to u_result/res_data[37]$_DFFE_PP_
+   hold capture SS: +33.4 ps, u_sched/ref_we[1]$_SDFF_PN0_ to u_snap/cap_reset_abort$_SDFF_PP0_
+   setup capture FF: +251.3 ps, res_ready to u_result/res_data[33]$_DFFE_PP_
+   hold capture FF: +7.7 ps, u_result/res_data[33]$_DFFE_PP_ to u_result/res_data[51]$_DFFE_PP_
+
+Setup at SS fell from +22.8 ps on the routed database to +3.5 ps. The
+worst path now runs from the input res_ready through three HB4xp67 hold
+buffers (hold12321 and hold12322 from the tree stage, hold13015 from the
+ECO) to u_result's output registers: the input's budget at FF asks for hold
+delay that the same path then pays at SS. The threshold-voltage stage swaps a
+cell only where the worst path through it keeps 10 ps of setup at SS, and
+its final check holds setup at that margin or where it stood before, so
+the paths that the ECO left under 10 ps kept their LVT cells (4.7 ps
+before the stage, 4.9 ps after it by its own timing).
+
 Not checked
 -----------
 
-- The ECO's third try routed clean, but its final report and GDS had not
-  ended when this record was written; the threshold-voltage stage,
-  sign-off on the final database, the views and the own checks did not
-  run on r20c. Whether the port-skew repair brings
-  u_pcs0/rec_valid under sign-off's 50 ps is not yet known.
-- Sign-off judged the routed database with ``--only
-  timing,power,placement,goals``: function, equivalence, crossings,
-  routing, DRC, LVS, IR drop and record did not run on r20c.
-- The leakage target was not measured on r20c (r20b's final database:
-  -73.7% at TT).
+- Sign-off judged the final database with ``--only
+  timing,clocks,power,placement,goals``: function, equivalence, crossings,
+  routing, DRC, LVS, IR drop and record did not run on r20c, nor did the
+  views or the own checks other than the leakage script.
 - The flow's own timing in the ECO and threshold-voltage stages reads the
   routed SPEF, in which a cloned gate's names carry an unescaped slash
   (``clone_1_u_pcs1/u_item_gate/u_icg``), so STA finds neither that
