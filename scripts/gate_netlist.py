@@ -193,9 +193,33 @@ class Netlist:
 
 # cell models
 
+# The kit's models are its RVT cells. A flop's model is renamed with this
+# suffix, so that a wrapper with a delayed output can take the cell's own
+# name in either flavour: the final database holds RVT flops too.
+KIT_FLOP = "__kit"
+
+
+def is_flop_master(master):
+    return master.startswith(("DFF", "SDF"))
+
+
 def write_models(netlist, library, out, flop_delay):
     masters = sorted({master for master, _pins in netlist.insts.values()})
-    lines = [f'`include "{path}"' for path in stdcell_files()]
+    renamed = {kit_model(master) for master in masters
+               if SUFFIX.search(master) and is_flop_master(master) and kit_model(master) in library}
+    lines = []
+    for path in stdcell_files():
+        with open(path) as handle:
+            text = handle.read()
+        defined = set(re.findall(r"^\s*module\s+(\w+)", text, re.M))
+        if defined & renamed:
+            text = re.sub(r"^(\s*module\s+)(\w+)",
+                          lambda match: match.group(1) + match.group(2)
+                          + (KIT_FLOP if match.group(2) in renamed else ""),
+                          text, flags=re.M)
+            lines += [f"// {os.path.basename(path)}, flop models renamed with {KIT_FLOP}", text]
+        else:
+            lines.append(f'`include "{path}"')
     lines += ["", "`timescale 1ns/1ps", ""]
     missing = []
     for master in masters:
@@ -205,14 +229,13 @@ def write_models(netlist, library, out, flop_delay):
         if model not in library:
             missing.append(master)
             continue
-        if master == model:
-            if master.startswith(("DFF", "SDF")):
-                missing.append(f"{master} with a delayed output")
-            continue
-        order, direction = library[model]
         # Flops give their outputs a short delay, so that a zero-delay clock
         # tree of any depth has settled before a flop output changes.
-        delayed = master.startswith(("DFF", "SDF"))
+        delayed = is_flop_master(master)
+        if master == model and not delayed:
+            continue
+        order, direction = library[model]
+        instance_model = model + KIT_FLOP if delayed else model
         lines.append(f"module {master} ({', '.join(order)});")
         for port in order:
             lines.append(f"  {direction.get(port, 'input')} {port};")
@@ -224,7 +247,7 @@ def write_models(netlist, library, out, flop_delay):
                 connections.append(f".{port}({port}_cell)")
             else:
                 connections.append(f".{port}({port})")
-        lines.append(f"  {model} u_cell ({', '.join(connections)});")
+        lines.append(f"  {instance_model} u_cell ({', '.join(connections)});")
         lines.append("endmodule")
         lines.append("")
     if missing:
