@@ -14,6 +14,11 @@ CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-distance_between_buffers 100 -branching_point_buffers_distance 80 \
 	-sink_clustering_size 40 -sink_clustering_max_diameter 80
 
+# 1 splits late branches of core_clk's tree and pads early clock gates after
+# the tree (flow/branch_split.tcl); off, since run r20d's global route left
+# setup at -29.0 ps (runs/r20d.rst).
+CTS_SKEW_REPAIR = 0
+
 # Clock tree, routing and final report hooks of this stage of the flow.
 # Timing is repaired after the tree and again at global route, with the
 # global route's parasitics. Repair after the tree alone left the routed
@@ -28,6 +33,7 @@ CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # stopped at the buffer limit (RSZ-0060), 10 ps found 9,800 and stayed
 # within it.
 CLOSURE_HOOKS = \
+	CTS_SKEW_REPAIR=$(CTS_SKEW_REPAIR) \
 	PRE_CTS_TCL=$(FLOW_ROOT)/flow/cts_plan.tcl \
 	POST_CTS_TCL=$(FLOW_ROOT)/flow/post_cts_repair.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/route.tcl \
@@ -72,7 +78,7 @@ endef
 
 CLOSURE_SDC_FILES = $(FLOW_SDC_FILES) $(addprefix $(FLOW_ROOT)/constraints/,func.sdc shift.sdc capture.sdc)
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_CONFIG) $(CLOSURE_SDC_FILES) \
-	$(addprefix $(FLOW_ROOT)/flow/,cts_plan.tcl scan_en_tap.tcl post_cts_repair.tcl gated_trees.tcl clock_leaves.tcl leaf_split.tcl scan_restitch.tcl wire_rc.tcl)
+	$(addprefix $(FLOW_ROOT)/flow/,cts_plan.tcl scan_en_tap.tcl post_cts_repair.tcl gated_trees.tcl clock_leaves.tcl leaf_split.tcl branch_split.tcl scan_restitch.tcl wire_rc.tcl)
 ROUTE_INPUTS = $(CLOSURE_STAMPS)/cts $(addprefix $(FLOW_ROOT)/flow/,route.tcl fastroute.tcl leaf_split.tcl)
 FINISH_INPUTS = $(CLOSURE_STAMPS)/route $(FLOW_ROOT)/flow/finish.tcl
 

@@ -92,6 +92,19 @@ set roots {
   cap_clk u_cap_occ/u_root_or/Y 420
   cfg_clk u_cfg_cmux/u_root_or/Y 350
 }
+# The clock's own arrival at a pin, at the slow corner (ps). A root
+# buffer's output also carries data arrivals: each root gate takes the
+# shift clock's leg through logic that scan_en drives, so the pin's largest
+# arrival (arrival_max_rise) follows that data path wherever it is later
+# than the clock. In r20c scan_en took a port buffer here, and every root
+# seemed 23.3 ps later (a BUFx4's delay), so cap_clk, 31 ps short of its
+# target by the extracted mean, took no pad (clock report on r20c's final
+# database: 388.4 ps against 420).
+proc clock_arrival_ps {pin clock} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $times $clock slow] * 1e12}]
+}
 set before {}
 foreach {clock root target} $roots {
   set driver [$block findITerm $root]
@@ -100,7 +113,7 @@ foreach {clock root target} $roots {
     if {[$load getInst] ne [$driver getInst]} { set reference [$load getInst] }
   }
   set reference_pin [get_pins [$reference getName]/[[[$reference getFirstOutput] getMTerm] getName]]
-  dict set before $clock [list $reference_pin [get_property $reference_pin arrival_max_rise]]
+  dict set before $clock [list $reference_pin [clock_arrival_ps $reference_pin $clock]]
 }
 
 foreach bterm [$block getBTerms] {
@@ -145,7 +158,7 @@ foreach {clock root target} $roots {
   set driver [$block findITerm $root]
   lassign [[$driver getInst] getLocation] x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  set added [expr {[get_property $reference_pin arrival_max_rise] - $start}]
+  set added [expr {[clock_arrival_ps $reference_pin $clock] - $start}]
   # A pad is added only while the shortfall is over half a pad's delay. The
   # first step is taken as 25 ps, what one BUFx4 pad added at cfg_clk's root
   # in rebuild2. Starting from the port buffer's own delay (0 ps there) let
@@ -158,7 +171,7 @@ foreach {clock root target} $roots {
     insert_buffer -buffer_cell $pad_cell -net [get_nets $net_name] -location $location \
       -buffer_name ${clock}_eco_pad_$count -net_name ${clock}_eco_pad_net_$count
     estimate_parasitics -placement
-    set now [expr {[get_property $reference_pin arrival_max_rise] - $start}]
+    set now [expr {[clock_arrival_ps $reference_pin $clock] - $start}]
     set step [expr {$now - $added}]
     set added $now
     incr count
