@@ -11,8 +11,14 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_verilog $::env(VIEWS_NETLIST)
 link_design $::env(DESIGN_NAME)
 
-puts "views: reading $::env(VIEWS_SDC)"
+# paths are printed relative to the project, so that records quote them so
+proc project_path {path} {
+  set root "[pwd]/"
+  if {[string first $root $path] == 0} { return [string range $path [string length $root] end] }
+  return $path
+}
+puts "views: reading [project_path $::env(VIEWS_SDC)]"
 read_sdc $::env(VIEWS_SDC)
-puts "views: read $::env(VIEWS_SDC) with [llength [all_clocks]] clocks"
+puts "views: read [project_path $::env(VIEWS_SDC)] with [llength [all_clocks]] clocks"
 
 report_checks -path_delay min_max -group_path_count 1 -format end
