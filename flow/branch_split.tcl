@@ -15,18 +15,27 @@
 # round measures again, and a branch is split at most once a round. A
 # copy loads the net above the branch, so a later round can find the
 # branch's remaining leaves later than before.
-proc branch_leaf_arrivals {clock} {
-  # latest register clock arrival at the slow corner under each leaf buffer (ps)
+proc register_arrivals {clock} {
+  # clock pin and arrival at the slow corner (ps) of each register of the
+  # clock, the clock controllers' own registers left out
   set measured [::clock_arrival::latencies [::clock_arrival::macros]]
-  set total 0.0
-  set count 0
-  set leaves {}
-  if {![dict exists $measured $clock]} { return [list 0 {}] }
+  set arrivals {}
+  if {![dict exists $measured $clock]} { return $arrivals }
   dict for {pin times} [dict get $measured $clock] {
     set name [sta::get_full_name $pin]
     if {[string match u_c*_occ/* $name] || [string match u_cfg_cmux/* $name]} continue
     if {![dict exists $times slow]} continue
-    set arrival [expr {[dict get $times slow] * 1e12}]
+    lappend arrivals $pin [expr {[dict get $times slow] * 1e12}]
+  }
+  return $arrivals
+}
+
+proc branch_leaf_arrivals {clock} {
+  # latest register clock arrival at the slow corner under each leaf buffer (ps)
+  set total 0.0
+  set count 0
+  set leaves {}
+  foreach {pin arrival} [register_arrivals $clock] {
     set total [expr {$total + $arrival}]
     incr count
     set net [[sta::sta_to_db_pin $pin] getNet]
@@ -156,16 +165,12 @@ proc clock_gate_of {iterm} {
 proc pad_early_gates {clock guard pad_cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set measured [::clock_arrival::latencies [::clock_arrival::macros]]
-  if {![dict exists $measured $clock]} { return 0 }
+  set arrivals [register_arrivals $clock]
+  if {![llength $arrivals]} { return 0 }
   set total 0.0
   set count 0
   set gates {}
-  dict for {pin times} [dict get $measured $clock] {
-    set name [sta::get_full_name $pin]
-    if {[string match u_c*_occ/* $name] || [string match u_cfg_cmux/* $name]} continue
-    if {![dict exists $times slow]} continue
-    set arrival [expr {[dict get $times slow] * 1e12}]
+  foreach {pin arrival} $arrivals {
     set total [expr {$total + $arrival}]
     incr count
     set gate [clock_gate_of [sta::sta_to_db_pin $pin]]
