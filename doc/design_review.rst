@@ -387,3 +387,39 @@ they stand. Results are those of this review's runs on the changed RTL.
        covers the fix. ``test=workload`` (back-to-back passes) and
        ``test=reset_core`` and ``test=reset_refs`` (a pass after a core
        reset mid-pass) cover its function, and passed on the present RTL.
+
+Release 2.0's build
+-------------------
+
+One fault was found after the fourth review, by the own clock report on
+release 2.0's final database, and not by a review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - core_clk's registers spread over 108.2 ps at SS and 86.3 ps at FF
+       (80 ps allowed), and cap_clk's mean insertion is 388.4 ps (420 ps
+       +-5%), in runs r20c and release-2.0. One branch buffer of the
+       register tree drove 23 leaves over 100 x 80 um, whose western
+       leaves came 51 to 61 ps after the mean, while the trees behind
+       u_corr0's accumulator, dump and chip gates and u_snap's read arm 1
+       came up to 47.5 ps before it. The ECO pads each clock root by the
+       extracted mean but read the root's arrival through the shift leg's
+       scan_en data path, which a new port buffer on scan_en made 23.3 ps
+       later, so cap_clk took no pad.
+     - high
+     - The ECO reads each root's arrival for its own clock. After the
+       tree, late branches are split and early gates padded
+       (flow/branch_split.tcl, ``CTS_SKEW_REPAIR=1``): 63.8 ps at SS under
+       the tree's estimates (run r20d), but global routing then left
+       setup at -29.0 ps on u_sched's gate enables, so the switch is off
+       and the fault is open.
+     - ``make clock-report``, failed in the release run; a dry run of the
+       ECO's first part gives cap_clk one pad (23.9 ps). Not yet built.

@@ -559,12 +559,14 @@ Each release has its own views:
      - ``make eco1-views`` at commit d0c67fc (build/eco1/views)
    * - 2.0
      - build/vt/results/6_final.odb
-     - ``make views`` at its release commit (build/closure/views)
+     - ``make views`` at commit 39db5db or 6c8af72 (build/closure/views,
+       run release-2.0)
 
-The integration constraints in constraints/integration are release 1.1's,
-from the views of run ``eco1d`` (runs/eco1d.rst), which the views of the
-release run ``release-1.1`` equal (runs/release-1.1.rst); each port budget names the
-register nearest its clock's mean arrival on that database. They carry the cfg_clk offsets of this commit (90, 75 and 65 ps at SS, TT
+The integration constraints of release 1.1 come from the views of run
+``eco1d`` (runs/eco1d.rst), which the views of the release run
+``release-1.1`` equal (runs/release-1.1.rst); each port budget names the
+register nearest its clock's mean arrival on that database. From release
+2.0 on, constraints/integration holds release 2.0's (section Release 2.0). They carry the cfg_clk offsets of this commit (90, 75 and 65 ps at SS, TT
 and FF), which are also those that release 1.0 is signed off with here.
 
 Release 2.0
@@ -580,10 +582,39 @@ and RVT: the flow's last stage gives a cell its RVT twin wherever setup
 allows, which cuts leakage, above all at SS, where it is about ten times
 that at TT.
 
-The scan chains keep their number and ends, but their lengths change with
-the registers that release 2.0 adds (the lanes' chip registers and chip
-index copies) and removes. The chains' lengths, the power, leakage and IR
-drop figures and the views of release 2.0 are stated here once it is
-released; until then every measured figure in these notes is release 1.0's
-or release 1.1's, and release 2.0's build figures are in its run records
-(runs/r20b.rst, runs/r20c.rst).
+The figures below are from the record run of run ``release-2.0``
+(runs/release-2.0.rst), on the final database of build/vt/results, and
+from its own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release 2.0)
+     - Value
+   * - Power at the workload (func, TT, sign-off ``power_mw``)
+     - 50.32 mW (release 1.1: 89.0), of which 31.09 mW in the SRAMs
+       (estimate) and 5.10 mW in the clock network
+   * - Leakage (sign-off ``power``, TT)
+     - 1.32 mW, most of it the SRAMs' typical figure
+   * - Standard-cell leakage (``make leakage``)
+     - 23.75 uW at TT, 281.96 uW at SS, 14.98 uW at FF
+       (release 1.1: 117.8 uW at TT, 1,163.9 uW at SS)
+   * - Static IR drop, VDD and VSS
+     - 0.55% VDD (3.82 mV), 0.55% VSS (3.86 mV)
+   * - Scan chains
+     - 16, as before: 13 of 1,200 to 1,205 flops on core_clk, 2 of 816
+       to 820 on cap_clk, 1 of 346 on cfg_clk (``make floorplan-check``)
+   * - Scan enables, latest after the pin
+     - 17,935 scan enables, the latest 1,489.6 ps after the pin, against 8,032.4 ps of wait (``make scan-enable``)
+
+The clock insertion that the modem's tree is balanced to differs from
+release 1.1's, and release 2.0 misses two of the specification's clock
+targets (``make clock-report``, SS): cap_clk's mean insertion is 388.4 ps
+against 420 ps +-5%, and core_clk's registers spread over 108.2 ps (383.8
+to 492.0 ps, mean 431.3) against the 80 ps allowed within a domain; cfg_clk
+is at 343.4 ps. Sign-off's port-register skew and every setup and hold
+check pass with these trees, and the Liberty views carry the block's own
+insertion, so a top that is balanced to the views sees the release as it
+is. The integration constraints in constraints/integration are release
+2.0's, from this run's views (``make views-sdc-renew``); release 1.1's are
+at commit d0c67fc.

@@ -810,3 +810,44 @@ Together they gave 14,033 um2 after the tree on r20b's placement against
 14,550 um2 (run r20c, runs/r20c.rst), with setup +16.8 ps and hold +10.0 ps
 after the tree's repair under the flow's estimates, and 14,166 um2 on the
 routed database by sign-off (``cell_area_um2``, limit 14,298).
+
+Power budget and where it goes
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The budget is the specification's 83.0 mW at the workload (func, TT,
+``test=workload``), of which the SRAM macros take what their Liberty and
+the specification's macro power give and the standard cells the rest.
+The record run of release 2.0 (run ``release-2.0``, runs/release-2.0.rst)
+measured, by the power report's groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (sign-off ``power``, TT)
+     - Release 1.1
+     - Release 2.0
+   * - Clock network
+     - 10.0 mW
+     - 5.10 mW
+   * - Sequential
+     - 13.2 mW
+     - 5.25 mW
+   * - Combinational
+     - 9.4 mW
+     - 8.87 mW
+   * - Macros (estimate, typical views)
+     - 56.3 mW
+     - 31.09 mW
+   * - Total (``power_mw``)
+     - 89.0 mW
+     - 50.32 mW
+   * - of which leakage
+     - 1.4 mW
+     - 1.32 mW
+
+The standard cells fell from 32.6 to 19.22 mW and the macros from 56.3 to
+31.09 mW, the latter through the bank gates, an estimate on the macros'
+typical views. Standard-cell leakage at TT fell from 117.8 to 23.75 uW
+by the project's leakage script (``make leakage``; SS 281.96 uW, FF
+14.98 uW), since 88,597 of the 94,013 cells are RVT; the macros' 1,289
+uW of leakage is their typical view's figure at every corner.

@@ -13,15 +13,33 @@ The block is one flat macro, `barite_srch`, in ASAP7: three clock domains
 controllers, three test modes, ten SRAM macros and an L-shaped outline of
 299.7 x 199.8 um less a northeast notch of 40%.
 
-![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (release-1.0, make layout-units)](runs/layout.png)
+![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (release-2.0, make layout-units)](runs/layout.png)
 
-This commit holds the design of release 2.0, which recovers power at
-release 1.1's function, outline, pins and floorplan. Release 2.0 is not yet
-released: its latest build (run `r20c`, runs/r20c.rst) is the latest
-result, and its figures stand below beside release 1.1's. The release
-itself is one `make signoff` from a clean checkout with an empty build
-folder, which builds release 2.0 and runs the record and the release
-sign-off runs on it.
+This commit holds release 2.0, which recovers power at release 1.1's
+function, outline, pins and floorplan, and the record of its release run.
+Run `release-2.0` (runs/release-2.0.rst) is one `make signoff` on a clean
+clone of commit 39db5db with an empty build folder: it built release 2.0
+from synthesis to its final database, then ran the sign-off record run
+(`--record`), the views and the own checks, and the release run
+(`--release`). The record run gave SIGNOFF PASS (28 passed) and the release run, held to the release bars and to the record it had just written, SIGNOFF PASS (29 passed, `record` among them). The own clock report failed: core_clk's skew
+is 108.2 ps at SS and 86.3 ps at FF against the specification's 80 ps, and
+cap_clk's mean insertion 388.4 ps at SS against 420 ps +-5%. The scan
+shift and the pulse count on the final netlist stopped before simulating,
+since the gate models wrapped only LVT flops and this netlist is the first
+with RVT flops; with the models corrected after the run
+(scripts/gate_netlist.py), both passed on the run's final netlist (16 of
+16 chains, 8 of 8 pulse runs). So `make signoff` ended with `failed:
+clock-report scan-shift pulse-count-netlist`, and release 2.0 is not
+released. Its power, leakage and area targets are met.
+
+The causes and a first fix are in run `r20d` (runs/r20d.rst): one branch
+buffer of the register tree drove 23 leaves over 100 x 80 um, and the ECO
+read the clock roots' arrival through a scan_en data path, so cap_clk took
+no pad. The ECO's measure is corrected in the commits after the release
+records; the tree fix (`CTS_SKEW_REPAIR=1`) brings the skew to 63.8 ps at
+the tree stage but left setup at -29.0 ps at global route, so it is off.
+The next step is that tree fix with its setup loss mended, then one clean
+`make signoff` at the new commit.
 
 ## Releases
 
@@ -29,19 +47,25 @@ sign-off runs on it.
 | --- | --- | --- | --- |
 | 1.0 | 51ecf6f | release-1.0 (runs/release-1.0.rst) | the block, signed off |
 | 1.1 | 8a1d3a1 (records at d0c67fc) | release-1.1 (runs/release-1.1.rst) | THRESHOLD1 (0x058) as a functional ECO on release 1.0's routed database, signed off |
-| 2.0 | this commit | r20c (runs/r20c.rst), not released | power recovery at release 1.1's function: RTL changes and a new implementation on release 1.0's floorplan |
+| 2.0 | 39db5db (records at 6c8af72) | release-2.0 (runs/release-2.0.rst) | power recovery at release 1.1's function: RTL changes and a new implementation on release 1.0's floorplan; record and release runs SIGNOFF PASS (29 passed), own clock report failed, not released |
 
-Releases 1.0 and 1.1 are rebuilt from a clean checkout of d0c67fc with an
-empty build folder. `make signoff-eco1 RECORD=1` builds release 1.0 to its
-final database and runs its sign-off run beside the ECO (which compares
-release 1.0's figures with its committed record), then builds release 1.1's
-ECO, its views and own checks and its record run; `make eco1-signoff-run
-RELEASE=1` then gives release 1.1's release run. Release 1.0 alone is
-`make signoff RECORD=1`, then `make signoff-run RELEASE=1`, at the same
-commit or at 51ecf6f. A clean `make signoff-eco1` of d0c67fc on another
-machine reproduced both releases in 4 h 4 min, release 1.0's sign-off run
-with its record comparison (29 passed) among them, so the open item on that
-run's record comparison is closed.
+Release 2.0's run is rebuilt from a clean checkout of 6c8af72 with an empty
+build folder by `make signoff` (about 7 hours at the pinned thread counts
+on 15 cores); 6c8af72 differs from 39db5db only in records, documents, the
+layout picture and the integration constraints, which no stage reads, and
+in runs/signoff.csv, the record that its release run compares with. The
+commits after 6c8af72 change the flow (see Open items), so a clean `make
+signoff` of this commit builds a different database. Releases 1.0 and 1.1 are rebuilt from a clean checkout
+of d0c67fc with an empty build folder. `make signoff-eco1 RECORD=1` builds
+release 1.0 to its final database and runs its sign-off run beside the ECO
+(which compares release 1.0's figures with its committed record), then
+builds release 1.1's ECO, its views and own checks and its record run;
+`make eco1-signoff-run RELEASE=1` then gives release 1.1's release run.
+Release 1.0 alone is `make signoff RECORD=1`, then `make signoff-run
+RELEASE=1`, at the same commit or at 51ecf6f. A clean `make signoff-eco1`
+of d0c67fc on another machine reproduced both releases in 4 h 4 min,
+release 1.0's sign-off run with its record comparison (29 passed) among
+them, so the open item on that run's record comparison is closed.
 
 ### Release 2.0 against release 1.1
 
@@ -61,32 +85,28 @@ the mutant run (`make ci-function`).
 
 The new gates first cost area: r20b held 14,714 um2 of standard cells,
 over release 1.1's 14,298. Two changes to the tree stage, with no change to
-the RTL, the constraints or a margin, took r20c to 14,166 um2 by sign-off
+the RTL, the constraints or a margin, took the area under the limit
 (doc/plan.rst, Cell area): hold repair may use the library's delay cells
 (HB1xp67 to HB4xp67, about twice BUFx2's delay per um2), and each small
 gated tree takes the smallest buffer that keeps its registers' clock within
 4 ps of the tree as built (flow/gated_trees.tcl).
 
-| Target (SS 0.63 V 100 C unless noted) | Limit | Release 1.1 (run release-1.1, commit 8a1d3a1) | Release 2.0 build r20c (routed, before the ECO and the threshold-voltage stage) |
+| Target (SS 0.63 V 100 C unless noted) | Limit | Release 1.1 (run release-1.1, commit 8a1d3a1) | Release 2.0 (run release-2.0, commit 39db5db) |
 | --- | --- | --- | --- |
-| Power at the workload, TT (`power_mw`) | at most 83.0 mW (release 2.0) | 89.0 mW | 51.6 mW: clock 5.1, sequential 5.5, combinational 9.8, macro 31.1 (estimate) |
-| Cell area (`cell_area_um2`) | at most 14,298 um2 (release 2.0) | 14,298 um2 | 14,166 um2 (r20b: 14,714 by script) |
-| Standard-cell leakage, TT (leakage script) | 40% below 117.8 uW (release 2.0) | 117.8 uW | not measured on r20c; r20b's final database after the threshold-voltage stage: 30.98 uW, -73.7% (SS 365.7, FF 18.6 uW) |
-| Setup, every mode, SS and FF | slack at least 0 | +10.8 ps | +22.8 ps (capture SS) |
-| Hold, every mode, SS and FF | slack at least 0 | +3.7 ps | -6.2 ps at FF on 6 bank write-data inputs, before the ECO's hold repair |
-| Data slew | 320 ps | 301.9 ps | passed (electrical 19 of 19) |
-| Clocks (sign-off `clocks`) | pass | passed | failed: port skew of u_pcs0/rec_valid 51.8 ps at SS (limit 50), which the ECO stage now repairs |
-| Detailed route | no violation | 0 | 0 |
-| Pass interval, replay latency | 8,192 and 5 cycles | 8,192 and 5 | 8,192 and 5 (bench on the RTL) |
-| Bench, coverage, mutants on the RTL | pass | passed | passed (12 runs; 30 of 30 and 20 of 20 mutants, one control survivor) |
-| Cells at synthesis | about 50,000 | 88,040 | 88,482 |
-| SIGNOFF | PASS | PASS (record and release runs) | not run as a whole; `--only timing,power,placement,goals` gave SIGNOFF FAIL (slack, clocks; goals had no bench figures) |
-
-Release 2.0's build figures come from run r20c (runs/r20c.rst): the design
-of commit 820df12, the floorplan of 6cf7f19 and the tree stage of a53b731,
-on r20b's synthesis and placement. The ECO stage of r20c has not yet
-finished (see Open items), and the threshold-voltage stage has run only on
-r20b's database (runs/r20b.rst) and on release 1.1's (runs/vt_swap.rst).
+| Power at the workload, TT (`power_mw`) | at most 83.0 mW (release 2.0) | 89.0 mW | 50.3 mW: clock 5.10, sequential 5.25, combinational 8.87, macro 31.09 (estimate); leakage 1.32 of it |
+| Cell area (`cell_area_um2`) | at most 14,298 um2 (release 2.0) | 14,298 um2 | 14,179 um2 |
+| Standard-cell leakage, TT (`make leakage`) | 40% below 117.8 uW (release 2.0) | 117.8 uW | 23.75 uW, -79.8% (SS 281.96, FF 14.98 uW) |
+| Setup, every mode, SS and FF | slack at least 0 | +10.8 ps | +3.5 ps (func and capture SS, res_ready to u_result/res_data[37]) |
+| Hold, every mode, SS and FF | slack at least 0 | +3.7 ps | +7.7 ps (FF, u_result/res_data[33] to u_result/res_data[51]) |
+| Clock insertion and skew (`make clock-report`) | 420, 420, 350 ps +-5%; skew 80 ps | passed (core_clk skew 64.7 ps) | failed: core_clk skew 108.2 ps at SS, 86.3 ps at FF; cap_clk insertion 388.4 ps; cfg_clk 343.4 ps and core_clk 431.3 ps within |
+| Clocks (sign-off `clocks`: port skew, slew) | pass | passed | passed (27 of 27; core_clk's latest port register 42.2 ps after the mean, clock slew 58.6 ps at TT) |
+| IR drop (sign-off `ir`) | 3% a rail for the whole path | 1.25% VDD, 0.96% VSS (release 1.0) | 0.55% VDD (3.82 mV), 0.55% VSS (3.86 mV) |
+| SLVT share | at most 32% | 0% | 0% (88,597 RVT and 5,416 LVT of 94,013 cells) |
+| Detailed route, DRC, LVS | no violation | passed | passed (ECO 0 violations; `drc`, `lvs`) |
+| Pass interval, replay latency | 8,192 and 5 cycles | 8,192 and 5 | 8,192 and 5 (sign-off `bench`, goals) |
+| Scan shift, pulse count, reset, scan_en | pass | passed | passed after a fix: scan shift (16 of 16 chains) and pulse count (8 of 8) on the final netlist failed in the run, with no gate model for RVT flops, and passed on the same netlist with the corrected models (runs/release-2.0.rst); pulse count and reset on the RTL passed; latest scan enable 1,489.6 ps of 8,032.4 ps |
+| Cells at synthesis | about 50,000 | 88,040 | 88,472 |
+| SIGNOFF | PASS | PASS (record and release runs) | record run SIGNOFF PASS (28 passed), release run SIGNOFF PASS (29 passed) |
 
 ## Use
 
@@ -121,9 +141,11 @@ eco1-views` at d0c67fc (build/eco1/views, from build/eco1/results), and
 release 2.0's will be those of `make views` at its release commit
 (build/closure/views, from the threshold-voltage stage's build/vt/results).
 Each holds GDS, LEF, Liberty per mode and corner, netlist, SPEF and
-integration constraints. constraints/integration still holds release 1.1's
-integration constraints, since release 2.0 has written no views yet. All
-releases have the same pins, outline and clocks.
+integration constraints. constraints/integration holds release 2.0's
+integration constraints, from the views of run release-2.0 (release 1.1's
+are at d0c67fc). All releases have the same pins, outline and clock
+ports; release 2.0's clock insertion differs (doc/integration.rst, Release
+2.0).
 
 ## Layout of the repository
 
@@ -143,27 +165,29 @@ releases have the same pins, outline and clocks.
 
 ## Open items
 
-signoff/pending is empty: release 2.0 has no final database yet that a
-whole sign-off run has judged. What is open:
+signoff/pending is empty: the record and release runs of release 2.0
+judged its final database, and nothing that sign-off measures is open.
+What is open:
 
-- Release 2.0 is not signed off. Build r20c (runs/r20c.rst) was routed
-  clean and meets the power and cell-area targets by sign-off on its routed
-  database, which failed hold at FF (-6.2 ps, bank write data, of the kind
-  the ECO stage repairs) and the port skew of u_pcs0/rec_valid (51.8 ps
-  against 50). The ECO's first try on r20c ended with four M2 shorts
-  between new port nets and held wires; the stage now routes such nets
-  again in a next try, and a second try routed clean (0 violations) but
-  then stopped on a script that was edited while it ran. Its third try,
-  with the port-skew repair of the ECO stage (commit f38891d), routed
-  clean (0 violations, every held wire equal); its final report and GDS
-  were still running when this commit was made. The threshold-voltage stage, the
-  sign-off runs, the views and the own checks have not run on r20c. The
-  next step is one clean `make signoff`.
-- The port-skew repair of the ECO stage has not yet been judged by
-  sign-off: its dry run found the right register and figures, but no
-  sign-off run has seen its result.
-- The leakage target is met on r20b's final database (-73.7% at TT), not
-  yet measured on a database with r20c's tree.
+- Release 2.0 is not released. Its own clock report fails the
+  specification's skew within a domain (core_clk 108.2 ps at SS and 86.3
+  ps at FF, limit 80) and cap_clk's insertion (388.4 ps against 420 ps
+  +-5%); runs/release-2.0.rst and runs/r20d.rst give the causes. The
+  ECO's root measure is corrected (a dry run gives cap_clk one 23.9 ps
+  pad), but no build with it has been routed. The tree fix
+  (`CTS_SKEW_REPAIR=1`, flow/branch_split.tcl) took the skew to 63.8 ps at
+  SS under the tree stage's estimates and left setup at -29.0 ps at global
+  route on u_sched's clock-gate enables, whose cause was not found; it is
+  off. This is design review row 28.
+- Scan shift and the pulse count on the final netlist failed in the
+  release run for want of RVT flop models, and passed on the same netlist
+  with the corrected scripts/gate_netlist.py, outside the run; the next
+  clean `make signoff` runs them in place.
+- A release run from a clean checkout takes about 7 hours on this
+  machine at the pinned thread counts (release-2.0: 22:03 to 05:11);
+  global and detailed routing (2 h 20 min at 10 threads), the ECO (1 h 4
+  min), the threshold-voltage stage (49 min) and the two sign-off runs
+  are most of it.
 - The mutant run leaves one control mutant alive: `u_fifo.push` stuck at 1
   in the enable of entry 6's clock gate (rtl/srch_cap_fifo.sv). It loads an
   entry that no read can reach before the next push writes it again, so no
@@ -181,7 +205,7 @@ whole sign-off run has judged. What is open:
 - The cone comparison of eco/ takes a cone that meets no changed module and
   keeps its leaves as unchanged without proving it; sign-off's `equiv` on
   the final netlist was the proof in release 1.1.
-- The design has 88,482 cells at synthesis at 16 lanes, against about
+- The design has 88,472 cells at synthesis (release-2.0) at 16 lanes, against about
   50,000 planned: a lane synthesizes to about 1,300 cells, not the 420 of
   the first estimate (runs/first_synthesis.rst).
 - Release 1.1 gave 1.6 ps of hold margin away at FF in its ECO (+5.3 to
