@@ -3,6 +3,7 @@
   "files": [
     "rtl/srch_sync.sv",
     "rtl/srch_reset_sync.sv",
+    "rtl/srch_reset_edge.sv",
     "rtl/srch_clock_gate.sv",
     "rtl/srch_clock_mux.sv",
     "rtl/srch_occ.sv",

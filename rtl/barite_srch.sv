@@ -79,32 +79,56 @@ module barite_srch #(
   );
 
   // reset synchronizers
-  logic core_rst_sync_n;
-  logic cap_rst_sync_n;
-  logic cfg_rst_sync_n;
-  logic fifo_core_rst_n;
-  logic fifo_cap_rst_n;
-  logic link_core_rst_n;
-  logic link_cfg_rst_n;
-  logic fifo_pins_n;
-  logic link_pins_n;
+  // Every domain takes each reset pin that acts on it through a copy of its
+  // own (srch_reset_edge), so all of its flops see that reset fall and rise at
+  // one edge of its clock. The cfg domain alone takes its own pin through an
+  // asynchronous clear (srch_reset_sync), since the AXI slave must go quiet
+  // from the first cfg_clk edge of the cfg reset (interface specification,
+  // Resets); it reads no other domain's reset but the link. The cfg/core link
+  // reset is one core-clock signal that both sides read, so the two ends of
+  // each toggle pair enter and leave it one core cycle apart at most.
+  logic core_rst_sync_n;     // core domain: core_rst_n
+  logic cap_rst_core_n;      // core domain: cap_rst_n
+  logic cfg_rst_core_n;      // core domain: cfg_rst_n
+  logic cap_rst_sync_n;      // cap domain: cap_rst_n
+  logic core_rst_cap_n;      // cap domain: core_rst_n
+  logic cfg_rst_sync_n;      // cfg domain: cfg_rst_n
+  logic link_rst_n;          // core clock: core_rst_n and cfg_rst_n
+  logic fifo_wr_rst_n;       // cap domain: core_rst_n and cap_rst_n
 
-  // the FIFO and the cfg/core link each reset as one unit
-  assign fifo_pins_n = core_rst_n & cap_rst_n;
-  assign link_pins_n = core_rst_n & cfg_rst_n;
-
-  srch_reset_sync u_core_rst (
+  srch_reset_edge u_core_rst (
     .clk       (core_root),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_rst_sync_n)
   );
 
-  srch_reset_sync u_cap_rst (
+  srch_reset_edge u_cap_core_rst (
+    .clk       (core_root),
+    .rst_n_in  (cap_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (cap_rst_core_n)
+  );
+
+  srch_reset_edge u_cfg_core_rst (
+    .clk       (core_root),
+    .rst_n_in  (cfg_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (cfg_rst_core_n)
+  );
+
+  srch_reset_edge u_cap_rst (
     .clk       (cap_root),
     .rst_n_in  (cap_rst_n),
     .test_mode (test_mode),
     .rst_n_out (cap_rst_sync_n)
+  );
+
+  srch_reset_edge u_core_cap_rst (
+    .clk       (cap_root),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_cap_n)
   );
 
   srch_reset_sync u_cfg_rst (
@@ -114,33 +138,8 @@ module barite_srch #(
     .rst_n_out (cfg_rst_sync_n)
   );
 
-  srch_reset_sync u_fifo_core_rst (
-    .clk       (core_root),
-    .rst_n_in  (fifo_pins_n),
-    .test_mode (test_mode),
-    .rst_n_out (fifo_core_rst_n)
-  );
-
-  srch_reset_sync u_fifo_cap_rst (
-    .clk       (cap_root),
-    .rst_n_in  (fifo_pins_n),
-    .test_mode (test_mode),
-    .rst_n_out (fifo_cap_rst_n)
-  );
-
-  srch_reset_sync u_link_core_rst (
-    .clk       (core_root),
-    .rst_n_in  (link_pins_n),
-    .test_mode (test_mode),
-    .rst_n_out (link_core_rst_n)
-  );
-
-  srch_reset_sync u_link_cfg_rst (
-    .clk       (cfg_root),
-    .rst_n_in  (link_pins_n),
-    .test_mode (test_mode),
-    .rst_n_out (link_cfg_rst_n)
-  );
+  assign link_rst_n    = core_rst_sync_n & cfg_rst_core_n;
+  assign fifo_wr_rst_n = cap_rst_sync_n & core_rst_cap_n;
 
   // capture front and FIFO
   logic [127:0] front_word;
@@ -165,17 +164,18 @@ module barite_srch #(
   );
 
   srch_cap_fifo u_fifo (
-    .wr_clk   (cap_root),
-    .wr_rst_n (fifo_cap_rst_n),
-    .scan_en  (scan_en),
-    .wr_data  ({front_gap, front_word}),
-    .wr_valid (front_valid),
-    .wr_full  (fifo_full),
-    .rd_clk   (core_root),
-    .rd_rst_n (fifo_core_rst_n),
-    .rd_data  (fifo_rd_data),
-    .rd_valid (fifo_rd_valid),
-    .rd_pop   (fifo_rd_pop)
+    .wr_clk       (cap_root),
+    .wr_rst_n     (fifo_wr_rst_n),
+    .wr_ptr_rst_n (core_rst_cap_n),
+    .scan_en      (scan_en),
+    .wr_data      ({front_gap, front_word}),
+    .wr_valid     (front_valid),
+    .wr_full      (fifo_full),
+    .rd_clk       (core_root),
+    .rd_rst_n     (core_rst_sync_n),
+    .rd_data      (fifo_rd_data),
+    .rd_valid     (fifo_rd_valid),
+    .rd_pop       (fifo_rd_pop)
   );
 
   // snapshot store
@@ -198,7 +198,7 @@ module barite_srch #(
   srch_snap_store u_snap (
     .clk             (core_root),
     .rst_n           (core_rst_sync_n),
-    .fifo_rst_n      (fifo_core_rst_n),
+    .cap_rst_n       (cap_rst_core_n),
     .scan_en         (scan_en),
     .slot_phase      (slot_phase),
     .fifo_data       (fifo_rd_data),
@@ -257,7 +257,7 @@ module barite_srch #(
   srch_sched #(.LANES(LANES)) u_sched (
     .clk             (core_root),
     .rst_n           (core_rst_sync_n),
-    .link_rst_n      (link_core_rst_n),
+    .link_rst_n      (link_rst_n),
     .scan_en         (scan_en),
     .slot_phase      (slot_phase),
     .cmd_toggle      (cmd_toggle),
@@ -306,7 +306,7 @@ module barite_srch #(
   srch_regs #(.LANES(LANES)) u_regs (
     .clk          (cfg_root),
     .rst_n        (cfg_rst_sync_n),
-    .link_rst_n   (link_cfg_rst_n),
+    .link_rst_n   (link_rst_n),
     .scan_en      (scan_en),
     .axi_awaddr   (axi_awaddr),
     .axi_awvalid  (axi_awvalid),

@@ -1,6 +1,7 @@
 module srch_cap_fifo (
   input  logic         wr_clk,
   input  logic         wr_rst_n,
+  input  logic         wr_ptr_rst_n,
   input  logic         scan_en,
   input  logic [128:0] wr_data,
   input  logic         wr_valid,
@@ -23,20 +24,27 @@ module srch_cap_fifo (
   logic [3:0] rd_gray_wr;
   logic       push;
 
+  // The pointers reset with the core side only. A cap reset alone stops the
+  // writes and leaves both pointers running, so the core side never sees the
+  // write pointer jump; it drains and discards the words that the FIFO holds.
+  // A core reset clears the read side at once and the write side once
+  // core_rst_n has passed into the cap clock; the read side stays in reset
+  // longer than that (integration notes, Resets).
   srch_sync #(.WIDTH(4)) u_rd_gray_sync (
     .clk   (wr_clk),
-    .rst_n (wr_rst_n),
+    .rst_n (wr_ptr_rst_n),
     .d     (rd_gray),
     .q     (rd_gray_wr)
   );
 
-  // held full through the write-side reset, so the front drops and marks words
+  // held full through either reset on the write side, so the front drops and
+  // marks words
   assign wr_full = !wr_rst_n || wr_gray == {~rd_gray_wr[3:2], rd_gray_wr[1:0]};
   assign push = wr_valid && !wr_full;
   assign wr_bin_next = wr_bin + 1'b1;
 
   always_ff @(posedge wr_clk) begin
-    if (!wr_rst_n) begin
+    if (!wr_ptr_rst_n) begin
       wr_bin <= 4'd0;
       wr_gray <= 4'd0;
     end else if (push) begin
@@ -53,7 +61,7 @@ module srch_cap_fifo (
       .clk     (wr_clk),
       .en      (push && wr_bin[2:0] == 3'(e)),
       .test_en (scan_en),
-      .rst_n   (wr_rst_n),
+      .rst_n   (wr_ptr_rst_n),
       .gclk    (entry_clk)
     );
 

@@ -1,7 +1,7 @@
 module srch_snap_store (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         fifo_rst_n,
+  input  logic         cap_rst_n,
   input  logic         scan_en,
   output logic [1:0]   slot_phase,
   input  logic [128:0] fifo_data,
@@ -52,7 +52,7 @@ module srch_snap_store (
       if (cap_start) begin
         capturing <= 1'b1;
         snap_valid <= 1'b0;
-      end else if (capturing && !fifo_rst_n) begin
+      end else if (capturing && !cap_rst_n) begin
         capturing <= 1'b0;
         cap_reset_abort <= 1'b1;
       // a gap on word 0 lies before the capture, as after a core reset
