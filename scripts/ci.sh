@@ -56,6 +56,8 @@ function_group() {
   step vectors make check-vectors
   step pulse_count make pulse-count
   step reset_x make reset-x
+  step reset_split make reset-split RESET_SPLIT_JOBS="$function_threads"
+  step reset_split_fail make reset-split-fail RESET_SPLIT_JOBS="$function_threads"
   step signoff_function make ci-function CORES="$function_threads"
 }
 
