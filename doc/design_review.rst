@@ -70,8 +70,9 @@ First review
      - cap_rst_n alone mid-capture leaves the read pointer ahead of the write
        pointer, so the core side sees 11 words in an 8-word FIFO.
      - medium
-     - The FIFO resets as one unit: both sides are held in reset while
-       either pin is low.
+     - The FIFO's pointers reset with the core side only. A cap reset alone
+       stops the writes and leaves both pointers running, and the core side
+       drains and discards the words that the FIFO still holds.
      - ``test=reset_cap``, ``test=reset_sweep``, passed
    * - 6
      - A one-cycle cfg strobe is seen on two core edges, and a one-cycle core
@@ -115,7 +116,9 @@ First review
        pass's drain, so energies are lost.
      - medium
      - A scan is the tail of its pass, and the next pass starts only after
-       its last record is accepted.
+       every enabled channel's scan has read its region and put its last
+       record into the result stream's output register, where that record
+       can still wait for res_ready.
      - ``test=crossing`` (res_ready low during a scan with a pass queued),
        passed
    * - 10

@@ -347,10 +347,11 @@ Resets
 Each of core_rst_n, cap_rst_n and cfg_rst_n is active low. It may be asserted
 at any time, asynchronously, and must stay low for at least 64 ns with
 every functional clock running, because the clock gates are forced open
-during reset and the synchronous resets need clock edges, and the capture
-FIFO passes each side's reset into the other side's clock. The 64 ns cover the
-two-stage release synchronizer, the clock gate latency and the pipeline
-flush of the slowest domain (31 cap_clk cycles). The resets may be asserted
+during reset and the synchronous resets need clock edges, and each domain
+takes every reset that it reads through a two-stage synchronizer on its own
+clock, for the assertion as well as the release. The 64 ns cover those
+synchronizers, the clock gate latency and the pipeline flush of the slowest
+domain (31 cap_clk cycles). The resets may be asserted
 and released in any order, and each may be asserted alone. The effect of
 each reset alone is given in the interface specification. In test mode the
 synchronizers pass their pin through.
@@ -415,7 +416,10 @@ cap_clk and 1 of 330 on cfg_clk (``make floorplan-check``, release 1.0).
 at once on the final netlist of release 1.0, and every chain's output
 followed its traced length and polarity. Scan flops of this kit have an
 inverting output, so a chain may invert its data.
-Reset synchronizers and controller state are not scanned.
+The clock controllers' state and reset synchronizers, and the cfg domain's
+synchronizer of cfg_rst_n, clear asynchronously and are not scanned. The
+other reset synchronizers are scan flops, and each first stage is followed in
+its chain by its own second stage.
 
 Pulse-count simulation
 ----------------------

@@ -15,7 +15,7 @@ Parameters
      - Value
      - Meaning
    * - ``LANES``
-     - 32 (16 to 48 accepted)
+     - 16 (16 to 48 accepted)
      - correlator lanes per channel, hypotheses per channel per pass
 
 Ports
@@ -127,9 +127,17 @@ write response or read data is held until axi_bready or axi_rready is high.
 
 Writes follow axi_wstrb byte by byte. Reads return 0 in unused bits.
 Responses are OKAY (0), SLVERR (2) for a refused command, and DECERR (3) for
-an address with no register. A refused write changes no register. A read and
-a write accepted in the same cycle are independent, and the read returns the
-value before the write.
+an address with no register. A refused write changes no register. An access
+that is not a command (Commands) responds at the first cfg_clk edge after
+its handshake.
+
+A read and a write accepted in the same cycle are independent. A read returns
+the value after every write accepted before it, and before any write accepted
+with it or later. The changes that a command makes to PASS_CTRL, REF_INDEX and
+SNAP_INDEX count as a write accepted one cfg_clk cycle before its response. A
+read of STATUS, CYCLE, PASS_STAMP or LATENCY0/1 returns the value that the
+core side holds in the core_clk cycle that ends with the edge raising
+axi_rvalid.
 
 Registers
 ---------
@@ -156,9 +164,10 @@ Registers
      - STATUS
      - RO
      - 
-     - 0 capturing, 1 snapshot valid, 2 references valid channel 0, 3
-       references valid channel 1, 4 pass active, 6:5 descriptors queued, 7
-       core side in reset, 15:8 tag of the last completed pass
+     - 0 capturing, 1 snapshot valid (clears when a capture starts), 2
+       references valid channel 0, 3 references valid channel 1, 4 pass
+       active, 6:5 descriptors queued, 7 core side in reset, 15:8 tag of the
+       last completed pass
    * - 0x00C
      - IRQ_STATUS
      - W1C
@@ -247,9 +256,10 @@ Registers
      - LATENCY0
      - RO
      - 0
-     - channel 0, last pass: 15:0 CYCLE[15:0] in the cycle that ends with the
-       grant of the last word that window 0 needs, 31:16 CYCLE[15:0] in the
-       cycle that ends with window 0 registered
+     - channel 0, last pass that enabled it: 15:0 CYCLE[15:0] in the cycle
+       that ends with the grant of the last word that window 0 needs, 31:16
+       CYCLE[15:0] in the cycle that ends with window 0 registered. Each half
+       is written at its own event.
    * - 0x054
      - LATENCY1
      - RO
@@ -284,9 +294,14 @@ Commands
 
 Writes to COMMAND, PASS_CTRL and REF_DATA, and reads of SNAP_DATA, are
 commands to the core side. The response comes when the core side has decided,
-a few cycles later. A command is refused with SLVERR, with its ERROR bit and
-IRQ_STATUS bit 3 set, in the cases below. Every command is also refused while
-the core side is in reset (STATUS bit 7, ERROR bit 5).
+4 cfg_clk cycles after the handshake for a write and 6 to 8 for a SNAP_DATA
+read, which waits for its phase-3 slot. A command that finds one of the other
+kind waiting or in flight is sent after that one's response, and responds 3
+cfg_clk cycles after it if a write, or 5 to 7 if a read. A command is refused
+with SLVERR, with its ERROR bit and IRQ_STATUS bit 3 set, in the cases below.
+Every command is also refused while the core side is in reset (STATUS bit 7,
+ERROR bit 5), and then responds at the first cfg_clk edge after its
+handshake.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +332,7 @@ the core side is in reset (STATUS bit 7, ERROR bit 5).
      - (only the core reset)
 
 A write of COMMAND with bit 0 clear, or without wstrb[0], has no effect and
-responds OKAY.
+responds OKAY, also while the core side is in reset.
 
 Further rules where requests meet:
 
@@ -329,7 +344,8 @@ Further rules where requests meet:
 - A read command and a write command accepted in the same cycle reach the
   core side in the order write, then read.
 - SNAP_DATA takes SNAP_INDEX when the read is accepted and advances it only
-  when the read succeeds. A SNAP_INDEX write accepted after the read wins.
+  when the read succeeds. A SNAP_INDEX write accepted in the same cycle as the
+  read, or after it, wins.
 - REF_INDEX wraps from channel 1, lane LANES - 1, word 7 to channel 0, lane
   0, word 0. References valid is set only by an accepted write of word 7 of
   lane LANES - 1.
@@ -338,20 +354,28 @@ Further rules where requests meet:
 - A full queue is judged before a pass start that frees an entry in the same
   cycle, so such a push is refused.
 - A command refused because the core side is in reset sets ERROR bit 5 only,
-  except a SNAP_DATA read, which sets bits 5 and 6. A command waiting when the
-  core side enters reset is answered with SLVERR at once.
-- After a pass with a scan, the next pass starts 2 to 6 cycles after the last
-  record of the scan is accepted.
+  except a SNAP_DATA read, which sets bits 5 and 6. A command still waiting 2
+  core_clk cycles after core_rst_n falls is answered with SLVERR at the next
+  cfg_clk edge.
+- A pass pushed while no pass is queued or running gets channel 0's first
+  grant 9 to 12 core_clk cycles after the handshake of its PASS_CTRL write.
+- After a pass with a scan, the next pass starts in the first phase-0 slot
+  that begins 5 or more core_clk cycles after every enabled channel's scan has
+  read its region and put its last record into the result stream's output
+  register, where that record can still wait for res_ready.
 
 Interrupt
 ~~~~~~~~~
 
 IRQ_STATUS bit 0 sets when a capture ends with the snapshot valid, bit 1 when
 a pass is done (plan, Pass scheduling), bit 2 when a capture is aborted, and
-bit 3 when a command is refused. Each completion sets its bit exactly once.
-irq is high while any IRQ_STATUS bit is set together with its enable, one
-cfg_clk cycle after the bit sets. A
-status bit that sets in the same cycle as a write of 1 clears it stays set.
+bit 3 when a command is refused. Bits 0 and 2 set 2 to 3 core_clk cycles
+after the edge at which STATUS bit 0 falls, bit 1 sets 1 to 2 core_clk cycles
+after the edge at which STATUS 15:8 takes the pass's tag, and bit 3 sets with
+the refusing response. Each completion sets its bit exactly once. irq is high
+while any IRQ_STATUS bit is set together with its enable, one cfg_clk cycle
+after the bit sets. A status bit that sets in the same cycle as a write of 1
+clears it stays set.
 
 Resets
 ------
@@ -365,20 +389,25 @@ alone does the following.
    * - Reset
      - Effect
    * - core_rst_n
-     - clears the snapshot valid and references valid status, the descriptor
-       queue and any pass or capture in progress; res_valid falls; the slot
-       phase and CYCLE restart; the capture FIFO is cleared on both sides and
-       the capture front drops words until the core side is out of reset;
-       commands in flight are lost and commands are refused with ERROR bit 5
-       while the core side is in reset
+     - Clears snapshot valid, references valid, the tag in STATUS 15:8, the
+       descriptor queue and any pass or capture in progress, and res_valid
+       falls. The slot phase and CYCLE restart. The capture FIFO is emptied
+       and drops the capture front's words until the reset ends. Commands in
+       flight are lost, and commands are refused with ERROR bit 5 while the
+       core side is in reset.
    * - cap_rst_n
-     - resets the capture front (its delay line and word packing start from
-       zero) and clears the capture FIFO on both sides; a capture in progress
-       is aborted (ERROR bit 3, IRQ_STATUS bit 2) and the snapshot is invalid
+     - Resets the capture front (its delay line and word packing start from
+       zero), and the core side discards the words that the capture FIFO
+       still holds. The core side sees the reset 2 to 3 core_clk cycles after
+       the pin falls. A capture in progress then, or commanded while the cap
+       reset is held, is aborted (ERROR bit 3, IRQ_STATUS bit 2), which leaves
+       the snapshot invalid. A capture whose last word was written earlier
+       completes, and a valid snapshot is kept.
    * - cfg_rst_n
-     - resets the AXI slave and every register of the cfg domain; events in
-       flight from the core side are lost; passes and captures in progress
-       continue
+     - Resets the AXI slave and every register of the cfg domain. STATUS,
+       CYCLE, PASS_STAMP and LATENCY0/1 are held on the core side, and only
+       the core reset clears them. Events in flight from the core side are
+       lost, and passes and captures in progress continue.
 
 The SRAM contents are not reset. No port accepts a transfer while the logic
 behind it is in reset: axi_awready, axi_wready and axi_arready are low during

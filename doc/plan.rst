@@ -118,11 +118,11 @@ slot phase, counted from the core reset, grants the banks:
    * - 3
      - debug read from the register file (``SNAP_DATA``)
 
-The grant edge is the clock edge that ends the cycle in which the slot phase
-has that value. At the grant edge the bank-side address and enable registers
-of the addressed bank load. Each channel therefore gets one word every 4
-cycles, which is what it consumes at 2 samples a cycle, and no access ever
-stalls.
+The slot phase is CYCLE mod 4. The grant edge is the clock edge that ends the
+cycle in which the slot phase has that value. At the grant edge the bank-side
+address and enable registers of the addressed bank load. Each channel
+therefore gets one word every 4 cycles, which is what it consumes at 2
+samples a cycle, and no access ever stalls.
 
 Read path, counted in edges from the grant edge (edge 0):
 
@@ -156,10 +156,12 @@ the FIFO in every phase-1 slot in which the FIFO is not empty, and discards it
 when no capture is in progress. A capture ends with the snapshot valid. A
 capture is aborted, and the snapshot marked invalid, when a word with the gap
 mark arrives as its word 1 to 2,047 (a gap before word 0 lies before the
-capture, as it does after a core reset) or when the cap-side reset cuts it. The snapshot is
-also invalid after a core reset. A pass is refused while the snapshot is
-invalid or a capture is in progress, and a capture is refused while a pass is
-queued or running.
+capture, as it does after a core reset) or when the core domain's copy of
+cap_rst_n is low while it runs. A capture whose word 2,047 is written no later
+than the edge at which that copy falls completes. The snapshot is also invalid
+after a core reset. A pass is refused while the snapshot is invalid or a
+capture is in progress, and a capture is refused while a pass is queued or
+running.
 
 Replay channel
 ~~~~~~~~~~~~~~
@@ -360,7 +362,8 @@ grant. When the next descriptor is waiting, the next pass starts exactly
 8,192 cycles after the previous one, unless the previous pass scans, in which
 case it starts in the first phase-0 slot after the scan ends. The pass is done
 when the last drain of every enabled channel has been written and its scan,
-if any, has sent its last record.
+if any, has read its region and put its last record into the result stream's
+output register.
 
 Clocks and modes
 ----------------
@@ -427,13 +430,17 @@ resets to the functional leg.
 cfg_clk and core_clk are timed as a synchronous pair. Single-cycle events
 between them cross as toggles or as requests held until acknowledged, and
 are edge-detected on the receiving clock, so each event is seen exactly once.
-The toggles and their receiving copies on both sides are reset together by
-either reset (the link reset), so a reset of one domain alone creates no
-event and loses only the events in flight.
+The toggles and their receiving copies on both sides are reset by the link
+reset, one core_clk signal that is low while the core domain's copy of
+core_rst_n or of cfg_rst_n is low and that both sides read. The two ends of a
+toggle therefore enter and leave reset within one core cycle, and a reset of
+one domain alone creates no event and loses only the events in flight.
 
-The capture FIFO resets as one unit: its cap side and core side are each held
-in reset while either cap_rst_n or core_rst_n is low, and released by their
-own synchronizers.
+The capture FIFO's pointers reset with the core side only. A core reset
+clears the read side at once, and the write side, which it holds full, once
+core_rst_n has passed into cap_clk. A cap reset stops the writes and leaves
+both pointers running, so the core side never sees the write pointer jump,
+and the core side drains and discards the words that the FIFO still holds.
 
 Clock gates are ICG cells behind the ``srch_clock_gate`` wrapper, with the
 test enable on scan_en. Each is forced open while its domain's reset is
@@ -452,9 +459,14 @@ the bank is clocked at the depth of its own registers.
 Resets
 ------
 
-Each functional domain has an active-low reset pin, asserted asynchronously
-and released through a two-stage synchronizer. Only the reset synchronizers
-have asynchronous resets. Every other flop is reset synchronously or not at
+Each functional domain has an active-low reset pin. Each domain takes its own
+pin, and every other pin that it reads, through a two-stage synchronizer of
+its own, so all its flops see each reset fall and rise at one edge of its
+clock. The core domain reads cap_rst_n for the capture abort and cfg_rst_n for
+the link reset, the cap domain reads core_rst_n for the capture FIFO, and the
+cfg domain reads no other pin. Only the cfg domain's synchronizer of its own
+pin has an asynchronous clear, so the AXI slave goes quiet from the first
+cfg_clk edge of its reset. Every other flop is reset synchronously or not at
 all. In test mode the synchronizers pass their pin through.
 
 Each reset pin must be held low for at least 64 ns. That covers the
