@@ -419,10 +419,32 @@ release 2.0's final database, and not by a review.
        later, so cap_clk took no pad.
      - high
      - The ECO reads each root's arrival for its own clock. After the
-       tree, late branches are split and early gates padded
-       (flow/branch_split.tcl, ``CTS_SKEW_REPAIR=1``): 63.8 ps at SS under
-       the tree's estimates (run r20d), but global routing then left
-       setup at -29.0 ps on u_sched's gate enables, so the switch is off
-       and the fault is open.
-     - ``make clock-report``, failed in the release run; a dry run of the
-       ECO's first part gives cap_clk one pad (23.9 ps). Not yet built.
+       tree, late branches are split, with registers behind a gate counted
+       at the gate's leaf, and early gates are padded ahead of their clock
+       pin, except gates whose enable comes from cfg_clk
+       (flow/branch_split.tcl, ``CTS_SKEW_REPAIR=1``). Padded, those gates
+       cost 26 to 28 ps of setup on u_sched's command path at global
+       routing (run r27a). The fault is open.
+     - ``make clock-report``, failed in the release run. On run r27a's
+       tree, 80.7 ps at SS under placement estimates (94.6 ps without the
+       repair), setup +4.8 ps at global routing; a dry run of the ECO's
+       first part on r20c gives cap_clk one pad (23.9 ps). Not yet routed.
+   * - 29
+     - A reset asserted alone reached another domain as data at any point of
+       that domain's cycle. The reset synchronizers cleared asynchronously,
+       and the link reset (core_rst_n and cfg_rst_n) and the FIFO reset
+       (core_rst_n and cap_rst_n) were read by flops of a domain that was not
+       itself in reset. At the edge where the fall landed, some of those
+       flops could take the new value and others the old, so a command could
+       get no AXI response or two, and a cut capture no abort event, a
+       doubled one, or a valid snapshot without its last word.
+     - high
+     - Each domain takes each reset pin that it reads through a two-stage
+       synchronizer of its own without an asynchronous clear
+       (``srch_reset_edge``), except the cfg domain's own pin, whose clear
+       quiets the AXI slave at once. The link reset is one core_clk signal
+       read by both sides. The FIFO's pointers reset with the core side
+       only, and a cap reset alone stops the writes.
+     - ``make reset-split``, passed; ``make reset-split-fail`` shows the
+       RTL before the change failing the command and last-word cases.
+       Not yet laid out.

@@ -30,6 +30,9 @@ proc register_arrivals {clock} {
   return $arrivals
 }
 
+# A register behind a clock gate counts for the leaf that clocks the gate,
+# so that branches of the gates' tree are split too: in run r27a the latest
+# registers of core_clk were u_corr1's gated chip and reference registers.
 proc branch_leaf_arrivals {clock} {
   # latest register clock arrival at the slow corner under each leaf buffer (ps)
   set total 0.0
@@ -43,6 +46,13 @@ proc branch_leaf_arrivals {clock} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set leaf [[$driver getInst] getName]
+    if {![string match clkbuf_leaf_* $leaf]} {
+      set gate [clock_gate_of [sta::sta_to_db_pin $pin]]
+      if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} continue
+      set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set leaf [[$driver getInst] getName]
+    }
     if {![dict exists $leaves $leaf] || [dict get $leaves $leaf] < $arrival} {
       dict set leaves $leaf $arrival
     }
@@ -103,6 +113,25 @@ proc split_branch {branch suffix} {
   return 1
 }
 
+# A late branch with too few leaves to split that is one of the tree
+# builder's delay buffers is taken out: its loads move to its input net.
+proc bypass_delay {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set moved 0
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in_net
+    incr moved
+  }
+  set name [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  puts "branch_split: $name taken out, its $moved loads moved to [$in_net getName]"
+  return 1
+}
+
 proc split_late_branches {clock guard rounds} {
   set block [ord::get_db_block]
   set split_count 0
@@ -128,7 +157,9 @@ proc split_late_branches {clock guard rounds} {
       set inst [$block findInst $branch]
       if {![string match BUF* [[$inst getMaster] getName]]} continue
       puts [format "branch_split: %s, latest leaf %.1f ps after the mean" $branch [expr {$arrival - $mean}]]
-      incr done [split_branch $inst split$round]
+      set split [split_branch $inst split$round]
+      if {!$split && [string match delaybuf_* $branch]} { set split [bypass_delay $inst] }
+      incr done $split
     }
     incr split_count $done
     global_connect
@@ -146,9 +177,10 @@ proc split_late_branches {clock guard rounds} {
 # mean under placement estimates after the tree, and their latest 15 to 25
 # ps before it. A gate whose earliest register is earlier than the mean by
 # more than the guard, and whose latest is still before the mean, takes a
-# pad buffer on its output net, placed at the gate, so that every register
-# behind it moves by the same amount and the latest stays within about a
-# pad's delay of the mean.
+# pad buffer ahead of its clock pin, placed at the gate, so that every
+# register behind it moves by the same amount and the latest stays within
+# about a pad's delay of the mean. The pad goes ahead of the gate, so that
+# the gate's own enable check moves with its registers.
 proc clock_gate_of {iterm} {
   # the first cell above a register's clock pin that is not a clock buffer
   set net [$iterm getNet]
@@ -162,7 +194,22 @@ proc clock_gate_of {iterm} {
   return ""
 }
 
-proc pad_early_gates {clock guard pad_cell} {
+# A gate whose enable comes from one of the crossing clocks given (cfg_clk
+# for u_sched's command gates) is not padded. Padded, its registers take the
+# commands later, and the hold buffers that the crossing then needs at the
+# fast corner sit on the cone that also feeds the gate's enable, whose check
+# is early: run r27a's global route left -28.4 ps there with the pad after
+# the gate and -25.9 ps with it ahead.
+proc enable_from {name clocks} {
+  set found {}
+  foreach clock $clocks {
+    set paths [find_timing_paths -from [get_clocks $clock] -to [get_pins $name/ENA] -path_delay max]
+    if {[llength [lsearch -all -inline -not -exact $paths NULL]]} { lappend found $clock }
+  }
+  return $found
+}
+
+proc pad_early_gates {clock guard pad_cell crossing_clocks} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set arrivals [register_arrivals $clock]
@@ -185,10 +232,22 @@ proc pad_early_gates {clock guard pad_cell} {
   dict for {name span} $gates {
     lassign $span earliest latest
     if {$mean - $earliest <= $guard || $latest >= $mean} continue
+    set from [enable_from $name $crossing_clocks]
+    if {[llength $from]} {
+      puts [format "branch_split: gate %s, registers %.1f to %.1f ps before the %s mean, not padded (enable from %s)" \
+        $name [expr {$mean - $earliest}] [expr {$mean - $latest}] $clock [join $from ", "]]
+      continue
+    }
     set gate [$block findInst $name]
-    set out [$gate findITerm GCLK]
+    set clock_pin [$gate findITerm CLK]
+    set clock_net [get_nets [[$clock_pin getNet] getName]]
+    set load ""
+    foreach pin [get_pins -of_objects $clock_net] {
+      if {[sta::sta_to_db_pin $pin] eq $clock_pin} { set load $pin }
+    }
+    if {$load eq ""} { error "branch_split: clock pin of $name not found on its net" }
     lassign [$gate getLocation] x y
-    insert_buffer -buffer_cell $pad_cell -net [get_nets [[$out getNet] getName]] \
+    insert_buffer -buffer_cell $pad_cell -net $clock_net -load_pins $load \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name early_pad_$padded
     puts [format "branch_split: gate %s, registers %.1f to %.1f ps before the %s mean of %.1f ps, padded (early_pad_%d)" \

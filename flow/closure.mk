@@ -15,9 +15,10 @@ CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-sink_clustering_size 40 -sink_clustering_max_diameter 80
 
 # 1 splits late branches of core_clk's tree and pads early clock gates after
-# the tree (flow/branch_split.tcl); off, since run r20d's global route left
-# setup at -29.0 ps (runs/r20d.rst).
-CTS_SKEW_REPAIR = 0
+# the tree (flow/branch_split.tcl). On run r27a's placement it took the
+# tree stage's core_clk skew at SS from 94.6 to 80.7 ps, with setup at
+# global route at +4.8 ps against +6.5 without it (runs/r27a.rst).
+CTS_SKEW_REPAIR = 1
 
 # Clock tree, routing and final report hooks of this stage of the flow.
 # Timing is repaired after the tree and again at global route, with the

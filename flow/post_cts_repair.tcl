@@ -189,14 +189,11 @@ global_connect
 estimate_parasitics -placement
 
 # late branches split and early gates padded (flow/branch_split.tcl)
-# Only with CTS_SKEW_REPAIR=1: on r20b's placement it took core_clk's skew
-# at SS from 104.0 to 63.8 ps under the tree's estimates, but global
-# routing then left setup at -29.0 ps on the clock-gate enables of u_sched,
-# which its repair did not mend (run r20d, runs/r20d.rst).
+# With CTS_SKEW_REPAIR=1, the flow's default.
 if {[env_var_equals CTS_SKEW_REPAIR 1]} {
   source [file join [file dirname [info script]] branch_split.tcl]
   split_late_branches core_clk 30.0 4
-  pad_early_gates core_clk 30.0 [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
+  pad_early_gates core_clk 30.0 [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0] {cfg_clk}
 }
 
 # insertion padded to target

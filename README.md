@@ -15,31 +15,30 @@ controllers, three test modes, ten SRAM macros and an L-shaped outline of
 
 ![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (release-2.0, make layout-units)](runs/layout.png)
 
-This commit holds release 2.0, which recovers power at release 1.1's
-function, outline, pins and floorplan, and the record of its release run.
-Run `release-2.0` (runs/release-2.0.rst) is one `make signoff` on a clean
-clone of commit 39db5db with an empty build folder: it built release 2.0
-from synthesis to its final database, then ran the sign-off record run
-(`--record`), the views and the own checks, and the release run
-(`--release`). The record run gave SIGNOFF PASS (28 passed) and the release run, held to the release bars and to the record it had just written, SIGNOFF PASS (29 passed, `record` among them). The own clock report failed: core_clk's skew
-is 108.2 ps at SS and 86.3 ps at FF against the specification's 80 ps, and
-cap_clk's mean insertion 388.4 ps at SS against 420 ps +-5%. The scan
-shift and the pulse count on the final netlist stopped before simulating,
-since the gate models wrapped only LVT flops and this netlist is the first
-with RVT flops; with the models corrected after the run
-(scripts/gate_netlist.py), both passed on the run's final netlist (16 of
-16 chains, 8 of 8 pulse runs). So `make signoff` ended with `failed:
-clock-report scan-shift pulse-count-netlist`, and release 2.0 is not
-released. Its power, leakage and area targets are met.
+This commit holds release 2.0's function with one change to the RTL: each
+clock domain takes every reset pin that it reads through a two-stage
+synchronizer of its own clock, so that a reset asserted alone reaches all
+flops of another domain at one edge (design review row 29, `make
+reset-split`). This RTL has been built to global routing only (run r27a,
+runs/r27a.rst). The layout picture, runs/signoff.csv and the integration
+constraints are still those of run release-2.0 (runs/release-2.0.rst), one
+`make signoff` of commit 39db5db with the RTL before this change. That run
+gave SIGNOFF PASS in its record run (28 passed) and its release run (29
+passed), met the power, leakage and area targets, and failed the own clock
+report: core_clk's skew was 108.2 ps at SS and 86.3 ps at FF against the
+specification's 80 ps, and cap_clk's mean insertion 388.4 ps against 420 ps
++-5%. Neither release 2.0 nor this commit is released.
 
-The causes and a first fix are in run `r20d` (runs/r20d.rst): one branch
-buffer of the register tree drove 23 leaves over 100 x 80 um, and the ECO
-read the clock roots' arrival through a scan_en data path, so cap_clk took
-no pad. The ECO's measure is corrected in the commits after the release
-records; the tree fix (`CTS_SKEW_REPAIR=1`) brings the skew to 63.8 ps at
-the tree stage but left setup at -29.0 ps at global route, so it is off.
-The next step is that tree fix with its setup loss mended, then one clean
-`make signoff` at the new commit.
+The clock report's causes are in runs/r20d.rst and runs/r27a.rst. The ECO
+now reads each clock root's arrival for its own clock (a dry run on r20c's
+routed database gave cap_clk one pad of 23.9 ps). After the tree, `CTS_SKEW_REPAIR=1` (flow/branch_split.tcl) splits late
+branches and pads early clock gates ahead of their clock pin, except gates
+whose enable comes from cfg_clk, since padding those cost 26 to 28 ps of
+setup at global routing on u_sched's command path. On run r27a's
+placement this brings core_clk's skew at the tree stage from 94.6 to 80.7 ps
+at SS under placement estimates, still over 80 ps, with setup at +4.8 ps at
+global routing. The earliest registers are then those behind u_sched's
+unpadded command gates, and the latest those behind u_corr1's gates.
 
 ## Releases
 
@@ -112,6 +111,7 @@ gated tree takes the smallest buffer that keeps its registers' clock within
 
     make ci          # what CI runs: function checks, flow through placement, early sign-off
     make bench       # the testbench runs on the RTL (Verilator)
+    make reset-split # resets asserted alone, each reading block of the RTL on its own delayed copy (Icarus); reset-split-fail runs it on the RTL before the per-domain reset synchronizers, where it must fail
     make place       # synthesis, floorplan, placement (ORFS with this block's scripts)
     make route gds   # clock tree, routing, fill and GDS
     make eco         # pads, port buffers and hold on the routed database, final report and GDS again
@@ -166,23 +166,34 @@ ports; release 2.0's clock insertion differs (doc/integration.rst, Release
 ## Open items
 
 signoff/pending is empty: the record and release runs of release 2.0
-judged its final database, and nothing that sign-off measures is open.
-What is open:
+judged its final database, and nothing that sign-off measures was open
+there. No sign-off run has judged a layout of this commit's RTL. What is
+open:
 
-- Release 2.0 is not released. Its own clock report fails the
-  specification's skew within a domain (core_clk 108.2 ps at SS and 86.3
-  ps at FF, limit 80) and cap_clk's insertion (388.4 ps against 420 ps
-  +-5%); runs/release-2.0.rst and runs/r20d.rst give the causes. The
-  ECO's root measure is corrected (a dry run gives cap_clk one 23.9 ps
-  pad), but no build with it has been routed. The tree fix
-  (`CTS_SKEW_REPAIR=1`, flow/branch_split.tcl) took the skew to 63.8 ps at
-  SS under the tree stage's estimates and left setup at -29.0 ps at global
-  route on u_sched's clock-gate enables, whose cause was not found; it is
-  off. This is design review row 28.
+- This commit's RTL (the per-domain reset synchronizers) has no routed
+  layout. It needs one clean `make signoff` (routing, the ECO, the
+  threshold-voltage stage, the views, the own checks, the record and
+  release runs), and each miss of that run goes into signoff/pending with
+  its figure.
+- The own clock report failed in release-2.0 (core_clk skew 108.2 ps at SS
+  and 86.3 ps at FF, limit 80; cap_clk insertion 388.4 ps against 420 ps
+  +-5%). With the skew repair now on by default, the tree stage of run
+  r27a gives 80.7 ps at SS under placement estimates, still over the
+  limit: the registers behind u_sched's command gates (fed by cfg_clk, so
+  not padded) are 46 ps before the mean, and u_corr1's gated registers up
+  to 35 ps after it. The ECO's corrected root measure has not yet been
+  routed. This is design review row 28.
+- The reset split simulation (`make reset-split`) gives each block of the
+  RTL its own delayed copy of the reset signals it reads, with the bits of
+  one variable sharing a delay and no metastability or clock skew modelled.
+  The cfg domain's own reset and the clock controllers keep asynchronous
+  clears, which it splits only at their readers. It starts no pass under a
+  cfg reset, covers no PASS_CTRL or REF_DATA command, and does not sweep the
+  reset's release.
 - Scan shift and the pulse count on the final netlist failed in the
-  release run for want of RVT flop models, and passed on the same netlist
-  with the corrected scripts/gate_netlist.py, outside the run; the next
-  clean `make signoff` runs them in place.
+  release-2.0 run for want of RVT flop models, and passed on the same
+  netlist with the corrected scripts/gate_netlist.py, outside the run; the
+  next clean `make signoff` runs them in place.
 - A release run from a clean checkout takes about 7 hours on this
   machine at the pinned thread counts (release-2.0: 22:03 to 05:11);
   global and detailed routing (2 h 20 min at 10 threads), the ECO (1 h 4
