@@ -113,25 +113,6 @@ proc split_branch {branch suffix} {
   return 1
 }
 
-# A late branch with too few leaves to split that is one of the tree
-# builder's delay buffers is taken out: its loads move to its input net.
-proc bypass_delay {inst} {
-  set in_net [[$inst findITerm A] getNet]
-  set out_net [[$inst findITerm Y] getNet]
-  set moved 0
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    $iterm disconnect
-    $iterm connect $in_net
-    incr moved
-  }
-  set name [$inst getName]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out_net
-  puts "branch_split: $name taken out, its $moved loads moved to [$in_net getName]"
-  return 1
-}
-
 proc split_late_branches {clock guard rounds} {
   set block [ord::get_db_block]
   set split_count 0
@@ -157,9 +138,7 @@ proc split_late_branches {clock guard rounds} {
       set inst [$block findInst $branch]
       if {![string match BUF* [[$inst getMaster] getName]]} continue
       puts [format "branch_split: %s, latest leaf %.1f ps after the mean" $branch [expr {$arrival - $mean}]]
-      set split [split_branch $inst split$round]
-      if {!$split && [string match delaybuf_* $branch]} { set split [bypass_delay $inst] }
-      incr done $split
+      incr done [split_branch $inst split$round]
     }
     incr split_count $done
     global_connect
