@@ -28,7 +28,19 @@ foreach line [split $sdc_log "\n"] {
 # Every endpoint is constrained, every register clocked, no loop. Inputs
 # that the constraints bound by set_max_delay alone need no input delay, and
 # registers behind a clock controller's OR gate see a functional and a scan
-# clock, of which case analysis leaves one.
+# clock, of which case analysis leaves one. OpenSTA counts an endpoint that
+# only such an input reaches (the first stage of a reset synchronizer) as
+# unconstrained, so that one passes when a set_max_delay path reaches it.
+proc bounded_by_async_input {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { return 0 }
+  sta::redirect_string_begin
+  report_checks -to $pin -path_delay max
+  set report [sta::redirect_string_end]
+  if {![regexp {Startpoint: (\S+) \(input port\)} $report -> start]} { return 0 }
+  return [expr {$start in $::env(CHECK_ASYNC_INPUTS) && [string match "*max_delay*" $report]}]
+}
+
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -no_input_delay -no_output_delay
 set setup_log [string trim [sta::redirect_string_end]]
@@ -40,6 +52,7 @@ foreach line [split $setup_log "\n"] {
   }
   set name [string trim $line]
   if {[string match "*input ports missing*" $heading] && $name in $::env(CHECK_ASYNC_INPUTS)} continue
+  if {[string match "*unconstrained endpoints*" $heading] && [bounded_by_async_input $name]} continue
   fail "check_setup: $heading $name"
 }
 

@@ -109,7 +109,8 @@ floorplan-check-fail: place
 
 # The flow check must fail on a copy of the globally placed design with a
 # bank turned by 90 degrees and a cell off its supply, read with constraints
-# that name a missing register and leave an output without a delay.
+# that name a missing register, leave an output without a delay and take the
+# bound off cap_rst_n.
 flow-check-fail: global
 	@mkdir -p $(FLOW_BUILD)/cases
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/tests/cases/broken_global.tcl RUN_LOG_NAME_STEM=case_broken_global \
@@ -122,6 +123,7 @@ flow-check-fail: global
 	grep -E '^FAIL' $(FLOW_LOGS)/check_broken.log
 	grep -q '^FAIL sdc: .*not found' $(FLOW_LOGS)/check_broken.log
 	grep -q '^FAIL check_setup: .*unconstrained' $(FLOW_LOGS)/check_broken.log
+	grep -q '^FAIL check_setup: .*unconstrained.* u_cap_rst/sync_stage1' $(FLOW_LOGS)/check_broken.log
 	grep -q '^FAIL macro .* is turned R90' $(FLOW_LOGS)/check_broken.log
 	grep -q '^FAIL supply pin' $(FLOW_LOGS)/check_broken.log
 
