@@ -131,4 +131,6 @@ Not checked
 - Skew is the tree stage's estimate. The clock report on a routed and
   extracted database, after the ECO's root pads, decides.
 - No detailed route, ECO, threshold-voltage stage, sign-off run or own
-  check on the final netlist has been made of this RTL.
+  check on the final netlist has been made of this RTL. ``make route`` of
+  variant F, with the committed flow, had started on this build and had
+  not ended when this record was written.
