@@ -35,7 +35,8 @@ Each variant is ``make cts`` and the flow's ``do-5_1_grt`` from the same
 placement; ``make clock-report`` reads the tree's database under placement
 estimates, where the means lie above the targets, since routing brings them
 down (runs/r20d.rst). The tree stage of E gave the same splits, pads, hold buffers
-(931) and slack at 5 threads as at 10. Global routing ran at 10 threads, except for A (3) and F and G (4).
+(931) and slack at 5 threads as at 10. Global routing ran at 10 threads, except for A (3) and F (4); G and H
+were judged at the tree stage only.
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +72,10 @@ down (runs/r20d.rst). The tree stage of E gave the same splits, pads, hold buffe
    * - G: as F, a late delay buffer of the tree builder with too few leaves to split taken out
      - 82.4 / 54.1 ps
      - 398.0, 480.3 ps
+     - not judged
+   * - H: as F, every clock buffer counted as a leaf, so gated trees' branches are split too
+     - 83.2 / 56.3 ps
+     - 398.0, 481.2 ps
      - not judged
 
 Every variant routed globally without overflow (21% of the resources, M2
@@ -122,8 +127,11 @@ branch and brought the latest register from 482.7 to 478.7 ps. The late
 branch left, ``delaybuf_24_core_clk``, is one of the tree builder's delay
 buffers with three leaves, too few to split. G took such delay buffers out
 (four of them in three rounds) and came out 1.7 ps worse than F, with the
-latest register behind another of u_corr1's gates, so F is the flow's
-setting (``CTS_SKEW_REPAIR=1``, the default from this run on).
+latest register behind another of u_corr1's gates. H split 31 branches,
+most of them the first buffers of u_corr1's small word-clock trees, each
+within 5 um of its copy, and the latest register moved to u_pcs1
+(rec_energy[0] at 481.2 ps). So F is the flow's setting
+(``CTS_SKEW_REPAIR=1``, the default from this run on).
 
 Not checked
 -----------
