@@ -35,8 +35,8 @@ Each variant is ``make cts`` and the flow's ``do-5_1_grt`` from the same
 placement; ``make clock-report`` reads the tree's database under placement
 estimates, where the means lie above the targets, since routing brings them
 down (runs/r20d.rst). The tree stage of E gave the same splits, pads, hold buffers
-(931) and slack at 5 threads as at 10. Global routing ran at 10 threads, except for A (3) and F (4); G and H
-were judged at the tree stage only.
+(931) and slack at 5 threads as at 10. Global routing ran at 10 threads, except for A (3) and F and I (4); G
+and H were judged at the tree stage only.
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +77,10 @@ were judged at the tree stage only.
      - 83.2 / 56.3 ps
      - 398.0, 481.2 ps
      - not judged
+   * - I: as F, the gates fed by cfg_clk padded ahead with a BUFx2 (the others with a BUFx4)
+     - 66.5 / 47.6 ps
+     - 412.2, 478.7 ps
+     - -25.66 ps, u_sched/u_entry1_gate's enable
 
 Every variant routed globally without overflow (21% of the resources, M2
 42%, 846,220 um of wire in D). cap_clk (skew 49.7 ps at SS) and cfg_clk
@@ -110,7 +114,9 @@ again. With those gates unpadded (D) the same enable meets by +31.9 ps at
 global route. So flow/branch_split.tcl pads no gate whose enable has a
 path from cfg_clk (u_sched's entry0, entry1 and reference gates), and
 their registers stay 46 to 38 ps before the mean: they are core_clk's
-earliest in E and F.
+earliest in E and F. I padded them with the smallest buffer instead, which
+gave 66.5 ps of skew but -25.66 ps at the same enable after global
+routing, so a smaller pad does not spare the enable cone its hold buffers.
 
 The late end
 ------------
