@@ -424,11 +424,15 @@ release 2.0's final database, and not by a review.
        pin, except gates whose enable comes from cfg_clk
        (flow/branch_split.tcl, ``CTS_SKEW_REPAIR=1``). Padded, those gates
        cost 26 to 28 ps of setup on u_sched's command path at global
-       routing (run r27a). The fault is open.
-     - ``make clock-report``, failed in the release run. On run r27a's
-       tree, 80.7 ps at SS under placement estimates (94.6 ps without the
-       repair), setup +4.8 ps at global routing; a dry run of the ECO's
-       first part on r20c gives cap_clk one pad (23.9 ps). Not yet routed.
+       routing (run r27a), since hold repair puts its delay cells on the
+       decode cone that their registers share with the enables; with the
+       registers' hold delay at their own D pins first (variant J2, not
+       yet in the flow) they cost none. The fault is open.
+     - ``make clock-report``, failed in the release-2.0 run and in run
+       r27b: core_clk skew 82.3 ps at SS, the three insertions within
+       5% (cap_clk 425.6 ps). On run r27a's tree, 80.7 ps at SS under
+       placement estimates (94.6 ps without the repair, 66.5 ps with J2,
+       which has not been routed).
    * - 29
      - A reset asserted alone reached another domain as data at any point of
        that domain's cycle. The reset synchronizers cleared asynchronously,
@@ -447,4 +451,5 @@ release 2.0's final database, and not by a review.
        only, and a cap reset alone stops the writes.
      - ``make reset-split``, passed; ``make reset-split-fail`` shows the
        RTL before the change failing the command and last-word cases.
-       Not yet laid out.
+       Laid out in run r27b: sign-off's ``crossings`` passed, and the
+       record run failed only ``slack`` (setup at SS, res_ready's path).

@@ -570,7 +570,8 @@ The integration constraints of release 1.1 come from the views of run
 ``eco1d`` (runs/eco1d.rst), which the views of the release run
 ``release-1.1`` equal (runs/release-1.1.rst); each port budget names the
 register nearest its clock's mean arrival on that database. From release
-2.0 on, constraints/integration holds release 2.0's (section Release 2.0). They carry the cfg_clk offsets of this commit (90, 75 and 65 ps at SS, TT
+2.0 on, constraints/integration holds the latest layout's (section
+Reset synchronizers per domain). They carry the cfg_clk offsets of this commit (90, 75 and 65 ps at SS, TT
 and FF), which are also those that release 1.0 is signed off with here.
 
 Release 2.0
@@ -619,6 +620,20 @@ to 492.0 ps, mean 431.3) against the 80 ps allowed within a domain; cfg_clk
 is at 343.4 ps. Sign-off's port-register skew and every setup and hold
 check pass with these trees, and the Liberty views carry the block's own
 insertion, so a top that is balanced to the views sees the release as it
-is. The integration constraints in constraints/integration are release
-2.0's, from this run's views (``make views-sdc-renew``); release 1.1's are
-at commit d0c67fc.
+is. Release 2.0's integration constraints are at commit 6c8af72, from
+that run's views (``make views-sdc-renew``); release 1.1's are at commit
+d0c67fc.
+
+Reset synchronizers per domain
+------------------------------
+
+The present RTL takes each reset pin into each domain that reads it
+through a two-stage synchronizer of that domain's clock (section Resets).
+Pins, outline, supplies, scan chains and port budgets are those of release
+2.0. Its layout, run ``r27b`` (runs/r27b.rst), is not released: its record
+run failed setup at SS on res_ready's path (-13.8 ps) and its own clock
+report core_clk's skew (82.3 ps at SS). Its clock insertion at SS
+(``make clock-report``) is 434.5 ps for core_clk, 425.6 ps for cap_clk
+and 342.3 ps for cfg_clk, so cap_clk now meets its target. The integration
+constraints in constraints/integration are r27b's, from its views (``make
+views-sdc-renew``).

@@ -35,8 +35,10 @@ Each variant is ``make cts`` and the flow's ``do-5_1_grt`` from the same
 placement; ``make clock-report`` reads the tree's database under placement
 estimates, where the means lie above the targets, since routing brings them
 down (runs/r20d.rst). The tree stage of E gave the same splits, pads, hold buffers
-(931) and slack at 5 threads as at 10. Global routing ran at 10 threads, except for A (3) and F and I (4); G
-and H were judged at the tree stage only.
+(931) and slack at 5 threads as at 10. Global routing ran at 10 threads, except for A (3) and F, I, J1 and J2
+(4); G and H were judged at the tree stage only. J1 and J2 were built
+after the record's first version, at 4 threads, in a build folder of their
+own, beside the routing of F.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +83,14 @@ and H were judged at the tree stage only.
      - 66.5 / 47.6 ps
      - 412.2, 478.7 ps
      - -25.66 ps, u_sched/u_entry1_gate's enable
+   * - J1: as I, the registers behind those gates given HB2xp67 cells at their D pins up to 20 ps of hold slack, before the hold repair
+     - 66.5 / 47.6 ps
+     - 412.2, 478.7 ps
+     - +3.85 ps
+   * - J2: as J1 with HB4xp67 cells up to 15 ps
+     - 66.5 / 47.6 ps
+     - 412.2, 478.7 ps
+     - +4.03 ps
 
 Every variant routed globally without overflow (21% of the resources, M2
 42%, 846,220 um of wire in D). cap_clk (skew 49.7 ps at SS) and cfg_clk
@@ -118,6 +128,48 @@ earliest in E and F. I padded them with the smallest buffer instead, which
 gave 66.5 ps of skew but -25.66 ps at the same enable after global
 routing, so a smaller pad does not spare the enable cone its hold buffers.
 
+Hold at the padded gates' registers
+-----------------------------------
+
+OpenROAD's hold repair, as its public source reads (not checked against
+the installed build), inserts a delay cell on a driver's net for all the
+loads that lead to a hold miss, and judges the setup room of that group by
+its best load. On u_sched's decode nets the loads toward the queue and
+reference registers and those toward the gates' enables went together, so
+the enables took the delay. In the tree database of I, the enables still
+had 127.8 to 135.1 ps of hold slack at FF, so their own check never asked
+for that delay; the registers' D pins did.
+
+J1 and J2 give each of the 271 registers behind the three padded gates its
+own delay cells at its D pin before the repair, round by round (at most
+four a pin, only where the pin has over 100 ps of setup slack), until each
+has the target's hold slack; the repair then finds those endpoints met:
+
+.. code-block:: text
+
+   J1 (HB2xp67, 20 ps): 271, 255, 223, 163 registers short in rounds 0 to 3, 912 cells; repair 947 hold buffers
+   J2 (HB4xp67, 15 ps): 271, 215, 7, 0 registers short in rounds 0 to 3, 493 cells; repair 946 hold buffers
+   F:                   no such cells; repair 941 hold buffers
+
+At global routing (setup at SS, func, the flow's constraints, global-route
+parasitics), the enables of u_sched's gates:
+
+.. code-block:: text
+
+   enable of           F (10 threads)   J2
+   u_entry0_gate       +44.2 ps         +32.5 ps
+   u_entry1_gate       +32.6 ps         +13.3 ps
+   u_ref_gate          +105.7 ps        +91.4 ps
+   u_start_gate        +182.3 ps        +181.7 ps
+
+Hold after global routing's repair was +9.65 ps (J1) and +9.97 ps (J2).
+The standard-cell area in the database after global routing (an OpenROAD
+count of every cell but the macros, taps included, outside the flow) was
+14,275.5 um2 in J1 and 14,264.1 um2 in J2, against 14,234.9 um2 in F's
+10-thread build of this placement, so J2 costs about 29 um2. J2's code is
+not yet in the flow; the flow's setting stays F, with which this RTL's
+routed layout (run r27b) is built.
+
 The late end
 ------------
 
@@ -144,7 +196,6 @@ Not checked
 
 - Skew is the tree stage's estimate. The clock report on a routed and
   extracted database, after the ECO's root pads, decides.
-- No detailed route, ECO, threshold-voltage stage, sign-off run or own
-  check on the final netlist has been made of this RTL. ``make route`` of
-  variant F, with the committed flow, had started on this build and had
-  not ended when this record was written.
+- Run r27b (runs/r27b.rst) routed variant F of this build, with the
+  committed flow, and took it through the ECO, the threshold-voltage stage
+  and the record run. No other variant was routed.

@@ -13,32 +13,37 @@ The block is one flat macro, `barite_srch`, in ASAP7: three clock domains
 controllers, three test modes, ten SRAM macros and an L-shaped outline of
 299.7 x 199.8 um less a northeast notch of 40%.
 
-![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (release-2.0, make layout-units)](runs/layout.png)
+![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (run r27b, make layout-units)](runs/layout.png)
 
 This commit holds release 2.0's function with one change to the RTL: each
 clock domain takes every reset pin that it reads through a two-stage
 synchronizer of its own clock, so that a reset asserted alone reaches all
 flops of another domain at one edge (design review row 29, `make
-reset-split`). This RTL has been built to global routing only (run r27a,
-runs/r27a.rst). The layout picture, runs/signoff.csv and the integration
-constraints are still those of run release-2.0 (runs/release-2.0.rst), one
-`make signoff` of commit 39db5db with the RTL before this change. That run
-gave SIGNOFF PASS in its record run (28 passed) and its release run (29
-passed), met the power, leakage and area targets, and failed the own clock
-report: core_clk's skew was 108.2 ps at SS and 86.3 ps at FF against the
-specification's 80 ps, and cap_clk's mean insertion 388.4 ps against 420 ps
-+-5%. Neither release 2.0 nor this commit is released.
+reset-split`). Run r27b (runs/r27b.rst) built this RTL with the committed
+flow from run r27a's tree stage to the final database and ran the sign-off
+record run, the views and the own checks on it. The record run gave
+SIGNOFF FAIL, 27 passed and `slack` failed: setup at SS in func and
+capture is -13.8 ps on 48 endpoints, res_ready through its hold cells to
+u_result's output registers (both items stand in signoff/pending). The own
+clock report failed on core_clk's skew, 82.3 ps at SS against the
+specification's 80 ps; every other own check passed, among them scan shift
+and the pulse count on the final netlist. No release run was made of this
+RTL, and it is not released. The layout picture, runs/signoff.csv and
+the integration constraints are run r27b's; release 2.0's are at 6c8af72.
 
-The clock report's causes are in runs/r20d.rst and runs/r27a.rst. The ECO
-now reads each clock root's arrival for its own clock (a dry run on r20c's
-routed database gave cap_clk one pad of 23.9 ps). After the tree, `CTS_SKEW_REPAIR=1` (flow/branch_split.tcl) splits late
-branches and pads early clock gates ahead of their clock pin, except gates
-whose enable comes from cfg_clk, since padding those cost 26 to 28 ps of
-setup at global routing on u_sched's command path. On run r27a's
-placement this brings core_clk's skew at the tree stage from 94.6 to 80.7 ps
-at SS under placement estimates, still over 80 ps, with setup at +4.8 ps at
-global routing. The earliest registers are then those behind u_sched's
-unpadded command gates, and the latest those behind u_corr1's gates.
+The clock report's causes are in runs/r20d.rst, runs/r27a.rst and
+runs/r27b.rst. The ECO reads each clock root's arrival for its own clock,
+and in r27b it padded core_clk and cap_clk to 434.5 and 425.6 ps, within
+the targets. After the tree, `CTS_SKEW_REPAIR=1` (flow/branch_split.tcl)
+splits late branches and pads early clock gates ahead of their clock pin,
+except gates whose enable comes from cfg_clk: padded, those cost 26 to 28
+ps of setup at global routing on u_sched's command path, because the hold
+repair then puts its delay cells on the decode cone that the gated
+registers share with the gates' enables. Variant J2 of run r27a pads them
+too and gives their registers their hold delay at their own D pins first;
+on r27a's placement it gave 66.5 ps at the tree stage against 80.7 ps,
+with setup +4.0 ps at global routing and about 29 um2 of area. It has not
+been routed, and its code is not yet in the flow.
 
 ## Releases
 
@@ -54,7 +59,9 @@ on 15 cores); 6c8af72 differs from 39db5db only in records, documents, the
 layout picture and the integration constraints, which no stage reads, and
 in runs/signoff.csv, the record that its release run compares with. The
 commits after 6c8af72 change the flow (see Open items), so a clean `make
-signoff` of this commit builds a different database. Releases 1.0 and 1.1 are rebuilt from a clean checkout
+signoff` of this commit builds a different database: run r27b's, whose
+stages ran from commit f72a643 with this commit's RTL and flow (the later
+commits change records and documents only). Releases 1.0 and 1.1 are rebuilt from a clean checkout
 of d0c67fc with an empty build folder. `make signoff-eco1 RECORD=1` builds
 release 1.0 to its final database and runs its sign-off run beside the ECO
 (which compares release 1.0's figures with its committed record), then
@@ -90,22 +97,22 @@ the RTL, the constraints or a margin, took the area under the limit
 gated tree takes the smallest buffer that keeps its registers' clock within
 4 ps of the tree as built (flow/gated_trees.tcl).
 
-| Target (SS 0.63 V 100 C unless noted) | Limit | Release 1.1 (run release-1.1, commit 8a1d3a1) | Release 2.0 (run release-2.0, commit 39db5db) |
-| --- | --- | --- | --- |
-| Power at the workload, TT (`power_mw`) | at most 83.0 mW (release 2.0) | 89.0 mW | 50.3 mW: clock 5.10, sequential 5.25, combinational 8.87, macro 31.09 (estimate); leakage 1.32 of it |
-| Cell area (`cell_area_um2`) | at most 14,298 um2 (release 2.0) | 14,298 um2 | 14,179 um2 |
-| Standard-cell leakage, TT (`make leakage`) | 40% below 117.8 uW (release 2.0) | 117.8 uW | 23.75 uW, -79.8% (SS 281.96, FF 14.98 uW) |
-| Setup, every mode, SS and FF | slack at least 0 | +10.8 ps | +3.5 ps (func and capture SS, res_ready to u_result/res_data[37]) |
-| Hold, every mode, SS and FF | slack at least 0 | +3.7 ps | +7.7 ps (FF, u_result/res_data[33] to u_result/res_data[51]) |
-| Clock insertion and skew (`make clock-report`) | 420, 420, 350 ps +-5%; skew 80 ps | passed (core_clk skew 64.7 ps) | failed: core_clk skew 108.2 ps at SS, 86.3 ps at FF; cap_clk insertion 388.4 ps; cfg_clk 343.4 ps and core_clk 431.3 ps within |
-| Clocks (sign-off `clocks`: port skew, slew) | pass | passed | passed (27 of 27; core_clk's latest port register 42.2 ps after the mean, clock slew 58.6 ps at TT) |
-| IR drop (sign-off `ir`) | 3% a rail for the whole path | 1.25% VDD, 0.96% VSS (release 1.0) | 0.55% VDD (3.82 mV), 0.55% VSS (3.86 mV) |
-| SLVT share | at most 32% | 0% | 0% (88,597 RVT and 5,416 LVT of 94,013 cells) |
-| Detailed route, DRC, LVS | no violation | passed | passed (ECO 0 violations; `drc`, `lvs`) |
-| Pass interval, replay latency | 8,192 and 5 cycles | 8,192 and 5 | 8,192 and 5 (sign-off `bench`, goals) |
-| Scan shift, pulse count, reset, scan_en | pass | passed | passed after a fix: scan shift (16 of 16 chains) and pulse count (8 of 8) on the final netlist failed in the run, with no gate model for RVT flops, and passed on the same netlist with the corrected models (runs/release-2.0.rst); pulse count and reset on the RTL passed; latest scan enable 1,489.6 ps of 8,032.4 ps |
-| Cells at synthesis | about 50,000 | 88,040 | 88,472 |
-| SIGNOFF | PASS | PASS (record and release runs) | record run SIGNOFF PASS (28 passed), release run SIGNOFF PASS (29 passed) |
+| Target (SS 0.63 V 100 C unless noted) | Limit | Release 1.1 (run release-1.1, commit 8a1d3a1) | Release 2.0 (run release-2.0, commit 39db5db) | This commit (run r27b, commit f72a643) |
+| --- | --- | --- | --- | --- |
+| Power at the workload, TT (`power_mw`) | at most 83.0 mW (release 2.0) | 89.0 mW | 50.3 mW: clock 5.10, sequential 5.25, combinational 8.87, macro 31.09 (estimate); leakage 1.32 of it | 50.25 mW: clock 5.10, sequential 5.25, combinational 8.80, macro 31.10 (estimate); leakage 1.32 of it |
+| Cell area (`cell_area_um2`) | at most 14,298 um2 (release 2.0) | 14,298 um2 | 14,179 um2 | 14,132 um2 |
+| Standard-cell leakage, TT (`make leakage`) | 40% below 117.8 uW (release 2.0) | 117.8 uW | 23.75 uW, -79.8% (SS 281.96, FF 14.98 uW) | 23.82 uW, -79.8% (SS 282.27, FF 15.03 uW) |
+| Setup, every mode, SS and FF | slack at least 0 | +10.8 ps | +3.5 ps (func and capture SS, res_ready to u_result/res_data[37]) | failed: -13.8 ps (func and capture SS, res_ready to u_result/res_data[40], 48 endpoints) |
+| Hold, every mode, SS and FF | slack at least 0 | +3.7 ps | +7.7 ps (FF, u_result/res_data[33] to u_result/res_data[51]) | +8.9 ps (FF, u_snap/write_data[162] to u_snap/write_data[160]) |
+| Clock insertion and skew (`make clock-report`) | 420, 420, 350 ps +-5%; skew 80 ps | passed (core_clk skew 64.7 ps) | failed: core_clk skew 108.2 ps at SS, 86.3 ps at FF; cap_clk insertion 388.4 ps; cfg_clk 343.4 ps and core_clk 431.3 ps within | failed: core_clk skew 82.3 ps at SS, 64.0 ps at FF; insertion core_clk 434.5, cap_clk 425.6, cfg_clk 342.3 ps within |
+| Clocks (sign-off `clocks`: port skew, slew) | pass | passed | passed (27 of 27; core_clk's latest port register 42.2 ps after the mean, clock slew 58.6 ps at TT) | passed (27 of 27; core_clk's latest port register 19.3 ps after the mean, clock slew 50.8 ps at TT) |
+| IR drop (sign-off `ir`) | 3% a rail for the whole path | 1.25% VDD, 0.96% VSS (release 1.0) | 0.55% VDD (3.82 mV), 0.55% VSS (3.86 mV) | 0.46% VDD (3.22 mV), 0.50% VSS (3.47 mV) |
+| SLVT share | at most 32% | 0% | 0% (88,597 RVT and 5,416 LVT of 94,013 cells) | 0% (of 93,392 cells) |
+| Detailed route, DRC, LVS | no violation | passed | passed (ECO 0 violations; `drc`, `lvs`) | passed (ECO 0 violations after its second try; `drc`, `lvs`) |
+| Pass interval, replay latency | 8,192 and 5 cycles | 8,192 and 5 | 8,192 and 5 (sign-off `bench`, goals) | 8,192 and 5 |
+| Scan shift, pulse count, reset, scan_en | pass | passed | passed after a fix: scan shift (16 of 16 chains) and pulse count (8 of 8) on the final netlist failed in the run, with no gate model for RVT flops, and passed on the same netlist with the corrected models (runs/release-2.0.rst); pulse count and reset on the RTL passed; latest scan enable 1,489.6 ps of 8,032.4 ps | passed: scan shift (16 of 16 chains) and pulse count (8 of 8) on the final netlist, pulse count, reset and reset split on the RTL; latest scan enable 1,419.3 ps of 8,013.9 ps |
+| Cells at synthesis | about 50,000 | 88,040 | 88,472 | 88,460 |
+| SIGNOFF | PASS | PASS (record and release runs) | record run SIGNOFF PASS (28 passed), release run SIGNOFF PASS (29 passed) | record run SIGNOFF FAIL (27 passed, slack failed); no release run |
 
 ## Use
 
@@ -141,11 +148,11 @@ eco1-views` at d0c67fc (build/eco1/views, from build/eco1/results), and
 release 2.0's will be those of `make views` at its release commit
 (build/closure/views, from the threshold-voltage stage's build/vt/results).
 Each holds GDS, LEF, Liberty per mode and corner, netlist, SPEF and
-integration constraints. constraints/integration holds release 2.0's
-integration constraints, from the views of run release-2.0 (release 1.1's
-are at d0c67fc). All releases have the same pins, outline and clock
-ports; release 2.0's clock insertion differs (doc/integration.rst, Release
-2.0).
+integration constraints. constraints/integration holds run r27b's
+integration constraints, from its views (`make views-sdc-renew`; release
+2.0's are at 6c8af72, release 1.1's at d0c67fc). All releases have the
+same pins, outline and clock ports; their clock insertion differs
+(doc/integration.rst, Release 2.0).
 
 ## Layout of the repository
 
@@ -165,24 +172,24 @@ ports; release 2.0's clock insertion differs (doc/integration.rst, Release
 
 ## Open items
 
-signoff/pending is empty: the record and release runs of release 2.0
-judged its final database, and nothing that sign-off measures was open
-there. No sign-off run has judged a layout of this commit's RTL. What is
-open:
+signoff/pending lists what sign-off measured as failed in run r27b: setup
+at SS in func and capture (-13.8 ps on 48 endpoints). What is open:
 
-- This commit's RTL (the per-domain reset synchronizers) has no routed
-  layout. It needs one clean `make signoff` (routing, the ECO, the
-  threshold-voltage stage, the views, the own checks, the record and
-  release runs), and each miss of that run goes into signoff/pending with
-  its figure.
-- The own clock report failed in release-2.0 (core_clk skew 108.2 ps at SS
-  and 86.3 ps at FF, limit 80; cap_clk insertion 388.4 ps against 420 ps
-  +-5%). With the skew repair now on by default, the tree stage of run
-  r27a gives 80.7 ps at SS under placement estimates, still over the
-  limit: the registers behind u_sched's command gates (fed by cfg_clk, so
-  not padded) are 46 ps before the mean, and u_corr1's gated registers up
-  to 35 ps after it. The ECO's corrected root measure has not yet been
-  routed. This is design review row 28.
+- Setup at SS: res_ready's input budget is counted from the port's
+  reference register, clocked 51 ps later than u_result's output
+  registers, and the path carries two HB4xp67 hold cells that the budget
+  at FF asks for. A probe on r27b's final database gave the 108
+  combinational cells of the failing paths their SLVT twins (no wire
+  changes) and reached +10.2 ps at SS with hold at FF unchanged; the flow
+  does not do this yet.
+- The release run of this RTL has not been made, and the layout was not
+  built from a clean checkout (run r27b started from run r27a's tree
+  stage, taken by its stamps).
+- The own clock report failed in r27b: core_clk's registers spread over
+  82.3 ps at SS (limit 80; 108.2 ps in release-2.0), the latest behind
+  u_corr1's gated chip registers and the earliest behind u_sched's
+  unpadded command gates. Variant J2 of run r27a (66.5 ps at the tree
+  stage) has not been routed. This is design review row 28.
 - The reset split simulation (`make reset-split`) gives each block of the
   RTL its own delayed copy of the reset signals it reads, with the bits of
   one variable sharing a delay and no metastability or clock skew modelled.
@@ -190,15 +197,12 @@ open:
   clears, which it splits only at their readers. It starts no pass under a
   cfg reset, covers no PASS_CTRL or REF_DATA command, and does not sweep the
   reset's release.
-- Scan shift and the pulse count on the final netlist failed in the
-  release-2.0 run for want of RVT flop models, and passed on the same
-  netlist with the corrected scripts/gate_netlist.py, outside the run; the
-  next clean `make signoff` runs them in place.
 - A release run from a clean checkout takes about 7 hours on this
   machine at the pinned thread counts (release-2.0: 22:03 to 05:11);
-  global and detailed routing (2 h 20 min at 10 threads), the ECO (1 h 4
-  min), the threshold-voltage stage (49 min) and the two sign-off runs
-  are most of it.
+  global and detailed routing (2 h 20 min at 10 threads; 1 h 31 min in
+  r27b), the ECO (1 h 4 min; 1 h 45 min in r27b, which took two tries),
+  the threshold-voltage stage (49 min; 37 min in r27b) and the two
+  sign-off runs are most of it.
 - The mutant run leaves one control mutant alive: `u_fifo.push` stuck at 1
   in the enable of entry 6's clock gate (rtl/srch_cap_fifo.sv). It loads an
   entry that no read can reach before the next push writes it again, so no
@@ -216,7 +220,7 @@ open:
 - The cone comparison of eco/ takes a cone that meets no changed module and
   keeps its leaves as unchanged without proving it; sign-off's `equiv` on
   the final netlist was the proof in release 1.1.
-- The design has 88,472 cells at synthesis (release-2.0) at 16 lanes, against about
+- The design has 88,460 cells at synthesis (run r27b) at 16 lanes, against about
   50,000 planned: a lane synthesizes to about 1,300 cells, not the 420 of
   the first estimate (runs/first_synthesis.rst).
 - Release 1.1 gave 1.6 ps of hold margin away at FF in its ECO (+5.3 to
