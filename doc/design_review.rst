@@ -426,10 +426,10 @@ release 2.0's final database, and not by a review.
        cost 26 to 28 ps of setup on u_sched's command path at global
        routing (run r27a), since hold repair puts its delay cells on the
        decode cone that their registers share with the enables; with the
-       registers' hold delay at their own D pins first (variant J2, not
-       yet in the flow) they cost none. The fault is open.
-     - ``make clock-report``, failed in the release-2.0 run and in run
-       r27b: core_clk skew 82.3 ps at SS, the three insertions within
+       registers' hold delay at their own D pins first
+       (``CTS_SKEW_REPAIR=2``, variant J2) they cost none. The fault is open.
+     - ``make clock-report``, failed in the release-2.0 run and in runs
+       r27b and r27c: core_clk skew 82.3 ps at SS, the three insertions within
        5% (cap_clk 425.6 ps). On run r27a's tree, 80.7 ps at SS under
        placement estimates (94.6 ps without the repair, 66.5 ps with J2,
        which has not been routed).
@@ -451,5 +451,5 @@ release 2.0's final database, and not by a review.
        only, and a cap reset alone stops the writes.
      - ``make reset-split``, passed; ``make reset-split-fail`` shows the
        RTL before the change failing the command and last-word cases.
-       Laid out in run r27b: sign-off's ``crossings`` passed, and the
-       record run failed only ``slack`` (setup at SS, res_ready's path).
+       Laid out in runs r27b and r27c: sign-off's ``crossings`` passed,
+       and r27c's record run gave SIGNOFF PASS (28 passed).

@@ -630,10 +630,11 @@ Reset synchronizers per domain
 The present RTL takes each reset pin into each domain that reads it
 through a two-stage synchronizer of that domain's clock (section Resets).
 Pins, outline, supplies, scan chains and port budgets are those of release
-2.0. Its layout, run ``r27b`` (runs/r27b.rst), is not released: its record
-run failed setup at SS on res_ready's path (-13.8 ps) and its own clock
-report core_clk's skew (82.3 ps at SS). Its clock insertion at SS
-(``make clock-report``) is 434.5 ps for core_clk, 425.6 ps for cap_clk
-and 342.3 ps for cfg_clk, so cap_clk now meets its target. The integration
-constraints in constraints/integration are r27b's, from its views (``make
-views-sdc-renew``).
+2.0. Its layout, run ``r27c`` (runs/r27c.rst, on run r27b's routed
+database), is not released: its record run gave SIGNOFF PASS, but no
+release run was made and its own clock report fails core_clk's skew (82.3
+ps at SS). Its clock insertion at SS (``make clock-report``) is 434.5 ps
+for core_clk, 425.6 ps for cap_clk and 342.3 ps for cfg_clk, so cap_clk
+now meets its target. 130 cells on res_ready's path to the result
+registers are SLVT. The integration constraints in constraints/integration
+are r27c's, from its views (``make views-sdc-renew``).

@@ -788,7 +788,12 @@ changes, in the order of the power that each cause drew at TT.
      - RVT wherever setup at SS allows after routing
 
 The threshold-voltage stage (``make vt``, flow/vt_swap.tcl) runs on the
-ECO's routed database. An LVT cell off the clock network takes its RVT twin,
+ECO's routed database. It first mends setup misses at SS: each
+combinational cell on a path below 5 ps of setup slack at SS takes its
+SLVT twin, with hold cells, registers, clock gates and the clock network
+left as they are, and a swap that takes the cell's hold slack below the
+margin is undone (run r27c; the specification allows up to 32% SLVT).
+Then an LVT cell off the clock network takes its RVT twin,
 which has the same footprint and pins, so no wire moves. Setup is judged in
 every mode at SS with the specification's uncertainty and 5% on-chip
 variation, and a swap stands only while setup keeps its margin and hold at

@@ -174,11 +174,13 @@ proc clock_gate_of {iterm} {
 }
 
 # A gate whose enable comes from one of the crossing clocks given (cfg_clk
-# for u_sched's command gates) is not padded. Padded, its registers take the
-# commands later, and the hold buffers that the crossing then needs at the
-# fast corner sit on the cone that also feeds the gate's enable, whose check
-# is early: run r27a's global route left -28.4 ps there with the pad after
-# the gate and -25.9 ps with it ahead.
+# for u_sched's command gates) is not padded unless a crossing pad cell is
+# given. Padded, its registers take the commands later, and the hold
+# buffers that the crossing then needs at the fast corner sit on the cone
+# that also feeds the gate's enable, whose check is early: run r27a's
+# global route left -28.4 ps there with the pad after the gate and -25.9 ps
+# with it ahead. With a crossing pad cell (CTS_SKEW_REPAIR=2) such gates
+# are listed for hold_at_registers below.
 proc enable_from {name clocks} {
   set found {}
   foreach clock $clocks {
@@ -188,7 +190,8 @@ proc enable_from {name clocks} {
   return $found
 }
 
-proc pad_early_gates {clock guard pad_cell crossing_clocks} {
+proc pad_early_gates {clock guard pad_cell crossing_clocks {crossing_pad_cell ""}} {
+  set ::crossing_padded_gates {}
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set arrivals [register_arrivals $clock]
@@ -212,10 +215,15 @@ proc pad_early_gates {clock guard pad_cell crossing_clocks} {
     lassign $span earliest latest
     if {$mean - $earliest <= $guard || $latest >= $mean} continue
     set from [enable_from $name $crossing_clocks]
+    set cell $pad_cell
     if {[llength $from]} {
-      puts [format "branch_split: gate %s, registers %.1f to %.1f ps before the %s mean, not padded (enable from %s)" \
-        $name [expr {$mean - $earliest}] [expr {$mean - $latest}] $clock [join $from ", "]]
-      continue
+      if {$crossing_pad_cell eq ""} {
+        puts [format "branch_split: gate %s, registers %.1f to %.1f ps before the %s mean, not padded (enable from %s)" \
+          $name [expr {$mean - $earliest}] [expr {$mean - $latest}] $clock [join $from ", "]]
+        continue
+      }
+      set cell $crossing_pad_cell
+      lappend ::crossing_padded_gates $name
     }
     set gate [$block findInst $name]
     set clock_pin [$gate findITerm CLK]
@@ -226,7 +234,7 @@ proc pad_early_gates {clock guard pad_cell crossing_clocks} {
     }
     if {$load eq ""} { error "branch_split: clock pin of $name not found on its net" }
     lassign [$gate getLocation] x y
-    insert_buffer -buffer_cell $pad_cell -net $clock_net -load_pins $load \
+    insert_buffer -buffer_cell $cell -net $clock_net -load_pins $load \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name early_pad_$padded
     puts [format "branch_split: gate %s, registers %.1f to %.1f ps before the %s mean of %.1f ps, padded (early_pad_%d)" \
@@ -236,4 +244,70 @@ proc pad_early_gates {clock guard pad_cell crossing_clocks} {
   puts "branch_split: $padded early gates of $clock padded (guard $guard ps)"
   estimate_parasitics -placement
   return $padded
+}
+
+# Hold delay at the registers of padded crossing gates
+# With CTS_SKEW_REPAIR=2 the registers behind a padded gate whose enable
+# comes from cfg_clk take their hold delay at their own D pins, ahead of
+# the flow's hold repair, until each has the target's hold slack (HB4xp67,
+# 15 ps, at most four cells a pin). The repair then finds no miss behind
+# the decode cone that those registers share with the gate's enable; it
+# had put its delay cells there and left -25.7 ps of setup on the enable
+# at global routing (run r27a, variant I). Only D pins with over 100 ps of
+# setup slack take a cell.
+proc gated_registers {gate} {
+  # register data pins clocked from the gate's output, through clock buffers
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {[$load getIoType] ne "INPUT"} continue
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      } elseif {[regexp {^(S?DFF|SDF)} $master]} {
+        set d [$inst findITerm D]
+        if {$d ne "NULL"} { lappend pins [$inst getName]/D }
+      }
+    }
+  }
+  return $pins
+}
+
+proc hold_at_registers {gates hold_cell target rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach name $gates {
+    lappend pins {*}[gated_registers [$block findInst $name]]
+  }
+  set inserted 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set short {}
+    foreach name $pins {
+      set pin [sta::find_pin $name]
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$hold < $target && $setup > 100.0} { lappend short $name }
+    }
+    puts "branch_split: round $round, [llength $short] of [llength $pins] crossing-gated registers under $target ps of hold"
+    if {![llength $short]} break
+    foreach name $short {
+      set pin [sta::find_pin $name]
+      set net [get_nets -of_objects $pin]
+      set inst [$block findInst [file dirname $name]]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $hold_cell -net $net -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name dhold_$inserted
+      incr inserted
+    }
+    estimate_parasitics -placement
+  }
+  puts "branch_split: $inserted hold cells at crossing-gated registers"
+  return $inserted
 }

@@ -17,7 +17,11 @@ CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # 1 splits late branches of core_clk's tree and pads early clock gates after
 # the tree (flow/branch_split.tcl). On run r27a's placement it took the
 # tree stage's core_clk skew at SS from 94.6 to 80.7 ps, with setup at
-# global route at +4.8 ps against +6.5 without it (runs/r27a.rst).
+# global route at +4.8 ps against +6.5 without it (runs/r27a.rst); routed,
+# 82.3 ps (run r27b). 2 pads the gates whose enable comes from cfg_clk too,
+# after giving their registers hold delay at their own D pins: 66.5 ps at
+# the tree stage, +4.0 ps at global route and about 29 um2 more (variant
+# J2 of run r27a), not yet routed.
 CTS_SKEW_REPAIR = 1
 
 # Clock tree, routing and final report hooks of this stage of the flow.
@@ -128,8 +132,9 @@ ECO_ORFS = $(call orfs_in,$(ECO_BUILD),$(ECO_THREADS))
 # (ECO_RELEASE), at most three tries. The functional ECOs in eco/ drop
 # such cuts. A try is a new run of the whole script with the pins found
 # so far, so an empty build starts with flow/eco_release_pins.txt: the pin
-# that release 1.0's first try stopped on, and the nets of the four M2
-# shorts that r20c's first try left (runs/r20c.rst), whose wires are then
+# that release 1.0's first try stopped on, the nets of the four M2 shorts
+# that r20c's first try left (runs/r20c.rst) and those of the five M2
+# shorts that r27b's first try left (runs/r27b.rst), whose wires are then
 # routed again from the first try. A net or pin that a build does not have
 # is left out.
 ECO_RELEASE = $(ECO_BUILD)/release_pins.txt

@@ -189,11 +189,20 @@ global_connect
 estimate_parasitics -placement
 
 # late branches split and early gates padded (flow/branch_split.tcl)
-# With CTS_SKEW_REPAIR=1, the flow's default.
+# With CTS_SKEW_REPAIR=1, the flow's default, gates whose enable comes from
+# cfg_clk are not padded. With CTS_SKEW_REPAIR=2 they take a BUFx2 ahead
+# of their clock pin, and their registers take hold delay at their own D
+# pins before the hold repair below (trial J of run r27a).
+set ::crossing_padded_gates {}
 if {[env_var_equals CTS_SKEW_REPAIR 1]} {
   source [file join [file dirname [info script]] branch_split.tcl]
   split_late_branches core_clk 30.0 4
   pad_early_gates core_clk 30.0 [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0] {cfg_clk}
+} elseif {[env_var_equals CTS_SKEW_REPAIR 2]} {
+  source [file join [file dirname [info script]] branch_split.tcl]
+  split_late_branches core_clk 30.0 4
+  pad_early_gates core_clk 30.0 [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0] {cfg_clk} \
+    [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
 }
 
 # insertion padded to target
@@ -286,6 +295,9 @@ source [file join [file dirname [info script]] scan_restitch.tcl]
 # repairs see the platform's list.
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
+if {[llength $::crossing_padded_gates]} {
+  hold_at_registers $::crossing_padded_gates [lindex [get_lib_cells */HB4xp67_ASAP7_75t_L] 0] 15.0 4
+}
 
 # Hold repair can stop at its buffer limit (RSZ-0060) on misses that no
 # buffer mends, such as the gating check of the controllers' scan legs. The

@@ -6,7 +6,7 @@
 # LVT alone for the stages before it, whose results it leaves unchanged.
 VT_BUILD = $(FLOW_ROOT)/build/vt
 VT_RESULTS = $(VT_BUILD)/results
-VT_FLAVORS = LVT RVT
+VT_FLAVORS = LVT RVT SLVT
 VT_THREADS = 4
 VT_ORFS = $(call orfs_in,$(VT_BUILD),$(VT_THREADS)) ASAP7_USE_VT="$(VT_FLAVORS)"
 
@@ -14,6 +14,10 @@ VT_ORFS = $(call orfs_in,$(VT_BUILD),$(VT_THREADS)) ASAP7_USE_VT="$(VT_FLAVORS)"
 # this margin or where it was before (flow/vt_swap.tcl, runs/vt_swap.rst).
 VT_SETUP_MARGIN = 10
 VT_HOLD_MARGIN = 5
+
+# Setup misses at SS on the ECO's database are mended first, by SLVT on the
+# cells of the paths below this slack (ps).
+VT_SLVT_TARGET = 5
 
 VT_INPUTS = $(addprefix $(ECO_RESULTS)/,6_final.odb 6_final.spef 6_1_fill.sdc) \
 	$(addprefix $(FLOW_ROOT)/flow/,vt.mk vt_swap.tcl finish.tcl) \
@@ -30,7 +34,7 @@ define vt_stage
 	$(call closure_stage,vt,$(VT_INPUTS),,\
 		$(VT_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=vt_swap \
 		VT_DB=$(ECO_RESULTS)/6_final.odb VT_SPEF=$(ECO_RESULTS)/6_final.spef VT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
-		VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) do-6_report do-gds)
+		VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) VT_SLVT_TARGET=$(VT_SLVT_TARGET) do-6_report do-gds)
 endef
 
 vt: eco
@@ -50,7 +54,7 @@ vt-fail: eco
 	@if $(call orfs_in,$(VT_CASE_BUILD),$(VT_THREADS)) ASAP7_USE_VT="$(VT_FLAVORS)" run \
 		RUN_SCRIPT=$(FLOW_ROOT)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=vt_case VT_CASE_SWAP_ALL=1 \
 		VT_DB=$(ECO_RESULTS)/6_final.odb VT_SPEF=$(ECO_RESULTS)/6_final.spef VT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
-		VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) > $(VT_CASE_BUILD)/logs/vt_case.out 2>&1; then \
+		VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) VT_SLVT_TARGET=$(VT_SLVT_TARGET) > $(VT_CASE_BUILD)/logs/vt_case.out 2>&1; then \
 		echo "vt-fail: FAIL (the final check passed a database with every candidate swapped unjudged)"; exit 1; fi
 	@grep -h "^vt: case:\|^vt: check 1:" $(VT_CASE_BUILD)/logs/vt_case.out
 	@grep -q "vt: below the limits after the swap" $(VT_CASE_BUILD)/logs/vt_case.out || \

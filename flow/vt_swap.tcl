@@ -186,6 +186,88 @@ proc swap {name flavor} {
   replace_cell [get_cells $name] [lindex [dict get $::twins $base] [expr {$flavor eq "R"}]]
 }
 
+# Setup misses mended by SLVT
+# The ECO's database can miss setup at SS (run r27b: -13.8 ps by sign-off,
+# res_ready through its hold cells to u_result's output registers, whose
+# clock is 51 ps earlier than the port's reference register). Before the
+# RVT passes, each combinational cell on a setup path at SS below the
+# target takes its SLVT twin, same footprint and pins, so no wire changes;
+# hold cells, registers, clock gates and the clock network stay as they
+# are, since the misses come from the hold delay that the input's budget at
+# FF asks for. A swap whose cell then has less hold slack than the margin
+# (or than before, where that was lower) is undone.
+set slvt_target $::env(VT_SLVT_TARGET)
+set slvt {}
+proc slvt_twin {master} {
+  if {![regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base]} { return "" }
+  if {[$::db findMaster ${base}_ASAP7_75t_SL] eq "NULL"} { return "" }
+  return [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
+}
+report_state ECO
+for {set round 1} {$round <= 4} {incr round} {
+  set names {}
+  foreach scene $scenes {
+    if {![string match *_slow $scene]} continue
+    foreach end [find_timing_paths -path_delay max -scenes $scene -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max [expr {$slvt_target - 0.001}]] {
+      foreach pin [[$end path] pins] {
+        set name [get_full_name $pin]
+        set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+        if {$inst_name eq "" || [dict exists $clock_cells $inst_name] || [dict exists $slvt $inst_name]} continue
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(HB|DFF|SDF|ICG|DHL|DLL|TAP|FILLER|DECAP|TIE)} $master]} continue
+        dict set names $inst_name $master
+      }
+    }
+  }
+  if {![dict size $names]} break
+  set hold_before {}
+  set swapped_now 0
+  dict for {name master} $names {
+    set twin [slvt_twin $master]
+    if {$twin eq ""} continue
+    set cell [get_cells $name]
+    set hold 1e30
+    foreach pin [get_pins -of_objects $cell] {
+      set value [get_property $pin slack_min]
+      if {[string is double -strict $value] && $value < $hold} { set hold $value }
+    }
+    dict set hold_before $name [list $master $hold]
+    replace_cell $cell $twin
+    incr swapped_now
+  }
+  set undone_now 0
+  dict for {name entry} $hold_before {
+    lassign $entry master hold
+    set cell [get_cells $name]
+    set after 1e30
+    foreach pin [get_pins -of_objects $cell] {
+      set value [get_property $pin slack_min]
+      if {[string is double -strict $value] && $value < $after} { set after $value }
+    }
+    if {$after < min($hold_margin, $hold)} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      dict set slvt $name refused
+      incr undone_now
+    } else {
+      dict set slvt $name $master
+    }
+  }
+  puts [format "vt: SLVT round %d: %d cells on setup paths below %s ps at SS, %d swapped, %d undone for hold" \
+    $round [dict size $names] $slvt_target $swapped_now $undone_now]
+  if {$swapped_now == $undone_now} break
+}
+set slvt_count 0
+dict for {name master} $slvt { if {$master ne "refused"} { incr slvt_count } }
+puts "vt: $slvt_count cells SLVT"
+set kept_candidates {}
+foreach name $candidates {
+  if {![dict exists $slvt $name] || [dict get $slvt $name] eq "refused"} { lappend kept_candidates $name }
+}
+set candidates $kept_candidates
+
 set before [worst_slacks]
 report_state before
 
@@ -337,7 +419,7 @@ if {[llength $failures]} {
 puts "vt: $undone swaps undone by the final check"
 
 set report [open $::env(REPORTS_DIR)/vt_swap.txt w]
-foreach inst [lsort [dict keys $swapped]] {
+foreach inst [lsort [concat [dict keys $swapped] [dict keys [dict filter $slvt value {*_ASAP7_75t_[LR]}]]]] {
   puts $report "$inst [[[$block findInst $inst] getMaster] getName]"
 }
 close $report

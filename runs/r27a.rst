@@ -87,7 +87,7 @@ own, beside the routing of F.
      - 66.5 / 47.6 ps
      - 412.2, 478.7 ps
      - +3.85 ps
-   * - J2: as J1 with HB4xp67 cells up to 15 ps
+   * - J2: as J1 with HB4xp67 cells up to 15 ps (``CTS_SKEW_REPAIR=2``)
      - 66.5 / 47.6 ps
      - 412.2, 478.7 ps
      - +4.03 ps
@@ -166,9 +166,14 @@ Hold after global routing's repair was +9.65 ps (J1) and +9.97 ps (J2).
 The standard-cell area in the database after global routing (an OpenROAD
 count of every cell but the macros, taps included, outside the flow) was
 14,275.5 um2 in J1 and 14,264.1 um2 in J2, against 14,234.9 um2 in F's
-10-thread build of this placement, so J2 costs about 29 um2. J2's code is
-not yet in the flow; the flow's setting stays F, with which this RTL's
-routed layout (run r27b) is built.
+10-thread build of this placement, so J2 costs about 29 um2. J2 is in the
+flow as ``CTS_SKEW_REPAIR=2``; the default stays 1 (F), with which this
+RTL's routed layout (runs r27b and r27c) is built, until a build with J2 is
+routed and extracted. Once made an option, the tree stage with
+``CTS_SKEW_REPAIR=1`` was run again on this placement at 4 threads and
+gave F's figures (941 hold buffers, setup +0.72 ps and hold +10.01 ps
+after the tree's repair); ``CTS_SKEW_REPAIR=2`` as an option was started
+on it too and had not ended when this record was written.
 
 The late end
 ------------

@@ -186,7 +186,8 @@ flow's constraints, on-chip variation as in the vt stage) gave the 108
 combinational cells on the failing paths, hold cells left out, their SLVT
 twins: setup at SS in func went from -14.24 to +10.20 ps, with the worst
 hold at FF unchanged at +8.24 ps. The threshold-voltage stage of this run
-did not do that.
+did not do that; run r27c (runs/r27c.rst) ran the stage again with such a
+step first.
 
 Own checks
 ----------

@@ -8,11 +8,11 @@ barite_srch,core_area_um2,59610.6
 barite_srch,die_area_um2,59880.1
 barite_srch,excepted_endpoints,4027
 barite_srch,exceptions,25
-barite_srch,hold_slack_ns,0.008863
+barite_srch,hold_slack_ns,0.008873
 barite_srch,max_delays_ns,6
 barite_srch,period_ns,1
-barite_srch,power_mw,50.2459
-barite_srch,setup_slack_ns,-0.013766
+barite_srch,power_mw,50.2432
+barite_srch,setup_slack_ns,0.008972
 barite_srch,synth_cells,88460
 barite_srch,timed_endpoints,128727
 barite_srch,wire_length_um,679564

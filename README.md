@@ -13,23 +13,27 @@ The block is one flat macro, `barite_srch`, in ASAP7: three clock domains
 controllers, three test modes, ten SRAM macros and an L-shaped outline of
 299.7 x 199.8 um less a northeast notch of 40%.
 
-![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (run r27b, make layout-units)](runs/layout.png)
+![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (run r27c, make layout-units)](runs/layout.png)
 
 This commit holds release 2.0's function with one change to the RTL: each
 clock domain takes every reset pin that it reads through a two-stage
 synchronizer of its own clock, so that a reset asserted alone reaches all
 flops of another domain at one edge (design review row 29, `make
-reset-split`). Run r27b (runs/r27b.rst) built this RTL with the committed
-flow from run r27a's tree stage to the final database and ran the sign-off
-record run, the views and the own checks on it. The record run gave
-SIGNOFF FAIL, 27 passed and `slack` failed: setup at SS in func and
-capture is -13.8 ps on 48 endpoints, res_ready through its hold cells to
-u_result's output registers (both items stand in signoff/pending). The own
-clock report failed on core_clk's skew, 82.3 ps at SS against the
-specification's 80 ps; every other own check passed, among them scan shift
-and the pulse count on the final netlist. No release run was made of this
-RTL, and it is not released. The layout picture, runs/signoff.csv and
-the integration constraints are run r27b's; release 2.0's are at 6c8af72.
+reset-split`). Run r27b (runs/r27b.rst) built this RTL from run r27a's
+tree stage to the final database; its record run failed only `slack`,
+setup at SS of -13.8 ps on res_ready's path to u_result's output
+registers. Run r27c (runs/r27c.rst) ran the threshold-voltage stage again
+on r27b's ECO database with its new first step, which gives the
+combinational cells of paths below 5 ps of setup at SS their SLVT twins
+(130 cells, no wire changed), and its record run gave SIGNOFF PASS (28 passed), with setup +9.0 ps at SS
+and hold +8.9 ps at FF. The own
+clock report fails on core_clk's skew, 82.3 ps at SS against the
+specification's 80 ps (the SLVT cells are off the clock network, so r27b
+and r27c have the same trees); every other own check passed, among them
+scan shift and the pulse count on the final netlist. No release run was
+made of this RTL, and it is not released. The layout picture,
+runs/signoff.csv and the integration constraints are run r27c's; release
+2.0's are at 6c8af72.
 
 The clock report's causes are in runs/r20d.rst, runs/r27a.rst and
 runs/r27b.rst. The ECO reads each clock root's arrival for its own clock,
@@ -39,11 +43,11 @@ splits late branches and pads early clock gates ahead of their clock pin,
 except gates whose enable comes from cfg_clk: padded, those cost 26 to 28
 ps of setup at global routing on u_sched's command path, because the hold
 repair then puts its delay cells on the decode cone that the gated
-registers share with the gates' enables. Variant J2 of run r27a pads them
-too and gives their registers their hold delay at their own D pins first;
-on r27a's placement it gave 66.5 ps at the tree stage against 80.7 ps,
-with setup +4.0 ps at global routing and about 29 um2 of area. It has not
-been routed, and its code is not yet in the flow.
+registers share with the gates' enables. `CTS_SKEW_REPAIR=2` (variant J2
+of run r27a) pads them too and gives their registers their hold delay at
+their own D pins first; on r27a's placement it gave 66.5 ps at the tree
+stage against 80.7 ps, with setup +4.0 ps at global routing and about 29
+um2 of area. It has not been routed, so the flow's default stays 1.
 
 ## Releases
 
@@ -59,9 +63,13 @@ on 15 cores); 6c8af72 differs from 39db5db only in records, documents, the
 layout picture and the integration constraints, which no stage reads, and
 in runs/signoff.csv, the record that its release run compares with. The
 commits after 6c8af72 change the flow (see Open items), so a clean `make
-signoff` of this commit builds a different database: run r27b's, whose
-stages ran from commit f72a643 with this commit's RTL and flow (the later
-commits change records and documents only). Releases 1.0 and 1.1 are rebuilt from a clean checkout
+signoff` of this commit builds a different database: run r27c's. Its
+stages up to the ECO ran in run r27b from commit f72a643, whose flow
+differs from this commit's only in the threshold-voltage stage's SLVT
+step, the option `CTS_SKEW_REPAIR=2` (off by default) and the ECO's
+starting release list (flow/eco_release_pins.txt), which now holds the
+nets of r27b's first-try shorts, so that the ECO's first try is r27b's
+second. No clean rebuild of this commit has been run. Releases 1.0 and 1.1 are rebuilt from a clean checkout
 of d0c67fc with an empty build folder. `make signoff-eco1 RECORD=1` builds
 release 1.0 to its final database and runs its sign-off run beside the ECO
 (which compares release 1.0's figures with its committed record), then
@@ -97,22 +105,22 @@ the RTL, the constraints or a margin, took the area under the limit
 gated tree takes the smallest buffer that keeps its registers' clock within
 4 ps of the tree as built (flow/gated_trees.tcl).
 
-| Target (SS 0.63 V 100 C unless noted) | Limit | Release 1.1 (run release-1.1, commit 8a1d3a1) | Release 2.0 (run release-2.0, commit 39db5db) | This commit (run r27b, commit f72a643) |
+| Target (SS 0.63 V 100 C unless noted) | Limit | Release 1.1 (run release-1.1, commit 8a1d3a1) | Release 2.0 (run release-2.0, commit 39db5db) | This commit (run r27c, on r27b's ECO database) |
 | --- | --- | --- | --- | --- |
-| Power at the workload, TT (`power_mw`) | at most 83.0 mW (release 2.0) | 89.0 mW | 50.3 mW: clock 5.10, sequential 5.25, combinational 8.87, macro 31.09 (estimate); leakage 1.32 of it | 50.25 mW: clock 5.10, sequential 5.25, combinational 8.80, macro 31.10 (estimate); leakage 1.32 of it |
+| Power at the workload, TT (`power_mw`) | at most 83.0 mW (release 2.0) | 89.0 mW | 50.3 mW: clock 5.10, sequential 5.25, combinational 8.87, macro 31.09 (estimate); leakage 1.32 of it | 50.24 mW: clock 5.10, sequential 5.24, combinational 8.81, macro 31.10 (estimate); leakage 1.32 of it |
 | Cell area (`cell_area_um2`) | at most 14,298 um2 (release 2.0) | 14,298 um2 | 14,179 um2 | 14,132 um2 |
-| Standard-cell leakage, TT (`make leakage`) | 40% below 117.8 uW (release 2.0) | 117.8 uW | 23.75 uW, -79.8% (SS 281.96, FF 14.98 uW) | 23.82 uW, -79.8% (SS 282.27, FF 15.03 uW) |
-| Setup, every mode, SS and FF | slack at least 0 | +10.8 ps | +3.5 ps (func and capture SS, res_ready to u_result/res_data[37]) | failed: -13.8 ps (func and capture SS, res_ready to u_result/res_data[40], 48 endpoints) |
+| Standard-cell leakage, TT (`make leakage`) | 40% below 117.8 uW (release 2.0) | 117.8 uW | 23.75 uW, -79.8% (SS 281.96, FF 14.98 uW) | 24.97 uW, -78.8% (SS 288.70, FF 15.77 uW) |
+| Setup, every mode, SS and FF | slack at least 0 | +10.8 ps | +3.5 ps (func and capture SS, res_ready to u_result/res_data[37]) | +9.0 ps (func and capture SS, res_ready to u_result/res_data[8]; r27b: -13.8 ps) |
 | Hold, every mode, SS and FF | slack at least 0 | +3.7 ps | +7.7 ps (FF, u_result/res_data[33] to u_result/res_data[51]) | +8.9 ps (FF, u_snap/write_data[162] to u_snap/write_data[160]) |
 | Clock insertion and skew (`make clock-report`) | 420, 420, 350 ps +-5%; skew 80 ps | passed (core_clk skew 64.7 ps) | failed: core_clk skew 108.2 ps at SS, 86.3 ps at FF; cap_clk insertion 388.4 ps; cfg_clk 343.4 ps and core_clk 431.3 ps within | failed: core_clk skew 82.3 ps at SS, 64.0 ps at FF; insertion core_clk 434.5, cap_clk 425.6, cfg_clk 342.3 ps within |
-| Clocks (sign-off `clocks`: port skew, slew) | pass | passed | passed (27 of 27; core_clk's latest port register 42.2 ps after the mean, clock slew 58.6 ps at TT) | passed (27 of 27; core_clk's latest port register 19.3 ps after the mean, clock slew 50.8 ps at TT) |
+| Clocks (sign-off `clocks`: port skew, slew) | pass | passed | passed (27 of 27; core_clk's latest port register 42.2 ps after the mean, clock slew 58.6 ps at TT) | passed (27 of 27; core_clk's latest port register 19.0 ps after the mean, clock slew 50.8 ps at TT) |
 | IR drop (sign-off `ir`) | 3% a rail for the whole path | 1.25% VDD, 0.96% VSS (release 1.0) | 0.55% VDD (3.82 mV), 0.55% VSS (3.86 mV) | 0.46% VDD (3.22 mV), 0.50% VSS (3.47 mV) |
-| SLVT share | at most 32% | 0% | 0% (88,597 RVT and 5,416 LVT of 94,013 cells) | 0% (of 93,392 cells) |
+| SLVT share | at most 32% | 0% | 0% (88,597 RVT and 5,416 LVT of 94,013 cells) | 0.1% (130 of 93,392 cells) |
 | Detailed route, DRC, LVS | no violation | passed | passed (ECO 0 violations; `drc`, `lvs`) | passed (ECO 0 violations after its second try; `drc`, `lvs`) |
 | Pass interval, replay latency | 8,192 and 5 cycles | 8,192 and 5 | 8,192 and 5 (sign-off `bench`, goals) | 8,192 and 5 |
-| Scan shift, pulse count, reset, scan_en | pass | passed | passed after a fix: scan shift (16 of 16 chains) and pulse count (8 of 8) on the final netlist failed in the run, with no gate model for RVT flops, and passed on the same netlist with the corrected models (runs/release-2.0.rst); pulse count and reset on the RTL passed; latest scan enable 1,489.6 ps of 8,032.4 ps | passed: scan shift (16 of 16 chains) and pulse count (8 of 8) on the final netlist, pulse count, reset and reset split on the RTL; latest scan enable 1,419.3 ps of 8,013.9 ps |
+| Scan shift, pulse count, reset, scan_en | pass | passed | passed after a fix: scan shift (16 of 16 chains) and pulse count (8 of 8) on the final netlist failed in the run, with no gate model for RVT flops, and passed on the same netlist with the corrected models (runs/release-2.0.rst); pulse count and reset on the RTL passed; latest scan enable 1,489.6 ps of 8,032.4 ps | passed: scan shift (16 of 16 chains) and pulse count (8 of 8) on the final netlist, pulse count, reset and reset split on the RTL; latest scan enable 1,419.5 ps of 8,013.9 ps |
 | Cells at synthesis | about 50,000 | 88,040 | 88,472 | 88,460 |
-| SIGNOFF | PASS | PASS (record and release runs) | record run SIGNOFF PASS (28 passed), release run SIGNOFF PASS (29 passed) | record run SIGNOFF FAIL (27 passed, slack failed); no release run |
+| SIGNOFF | PASS | PASS (record and release runs) | record run SIGNOFF PASS (28 passed), release run SIGNOFF PASS (29 passed) | record run SIGNOFF PASS (28 passed; r27b's: FAIL on slack); no release run |
 
 ## Use
 
@@ -148,7 +156,7 @@ eco1-views` at d0c67fc (build/eco1/views, from build/eco1/results), and
 release 2.0's will be those of `make views` at its release commit
 (build/closure/views, from the threshold-voltage stage's build/vt/results).
 Each holds GDS, LEF, Liberty per mode and corner, netlist, SPEF and
-integration constraints. constraints/integration holds run r27b's
+integration constraints. constraints/integration holds run r27c's
 integration constraints, from its views (`make views-sdc-renew`; release
 2.0's are at 6c8af72, release 1.1's at d0c67fc). All releases have the
 same pins, outline and clock ports; their clock insertion differs
@@ -172,20 +180,20 @@ same pins, outline and clock ports; their clock insertion differs
 
 ## Open items
 
-signoff/pending lists what sign-off measured as failed in run r27b: setup
-at SS in func and capture (-13.8 ps on 48 endpoints). What is open:
+signoff/pending is empty: the record run of run r27c found
+nothing failing. What is
+open:
 
-- Setup at SS: res_ready's input budget is counted from the port's
-  reference register, clocked 51 ps later than u_result's output
-  registers, and the path carries two HB4xp67 hold cells that the budget
-  at FF asks for. A probe on r27b's final database gave the 108
-  combinational cells of the failing paths their SLVT twins (no wire
-  changes) and reached +10.2 ps at SS with hold at FF unchanged; the flow
-  does not do this yet.
 - The release run of this RTL has not been made, and the layout was not
   built from a clean checkout (run r27b started from run r27a's tree
-  stage, taken by its stamps).
-- The own clock report failed in r27b: core_clk's registers spread over
+  stage, taken by its stamps, and run r27c's threshold-voltage stage ran
+  in a second checkout on a copy of r27b's ECO database).
+- Setup at SS is met in r27c by 130 SLVT cells on res_ready's path to
+  u_result's output registers: its input budget is counted from the
+  port's reference register, clocked about 51 ps later than those
+  registers, and the path carries two HB4xp67 hold cells that the budget
+  at FF asks for.
+- The own clock report failed in r27b and r27c: core_clk's registers spread over
   82.3 ps at SS (limit 80; 108.2 ps in release-2.0), the latest behind
   u_corr1's gated chip registers and the earliest behind u_sched's
   unpadded command gates. Variant J2 of run r27a (66.5 ps at the tree
@@ -220,7 +228,7 @@ at SS in func and capture (-13.8 ps on 48 endpoints). What is open:
 - The cone comparison of eco/ takes a cone that meets no changed module and
   keeps its leaves as unchanged without proving it; sign-off's `equiv` on
   the final netlist was the proof in release 1.1.
-- The design has 88,460 cells at synthesis (run r27b) at 16 lanes, against about
+- The design has 88,460 cells at synthesis (runs r27b and r27c) at 16 lanes, against about
   50,000 planned: a lane synthesizes to about 1,300 cells, not the 420 of
   the first estimate (runs/first_synthesis.rst).
 - Release 1.1 gave 1.6 ps of hold margin away at FF in its ECO (+5.3 to
