@@ -172,8 +172,9 @@ RTL's routed layout (runs r27b and r27c) is built, until a build with J2 is
 routed and extracted. Once made an option, the tree stage with
 ``CTS_SKEW_REPAIR=1`` was run again on this placement at 4 threads and
 gave F's figures (941 hold buffers, setup +0.72 ps and hold +10.01 ps
-after the tree's repair); ``CTS_SKEW_REPAIR=2`` as an option was started
-on it too and had not ended when this record was written.
+after the tree's repair), and with ``CTS_SKEW_REPAIR=2`` it gave J2's
+(493 cells at the D pins in three rounds, 946 hold buffers, setup +0.31 ps
+and hold +10.01 ps).
 
 The late end
 ------------
