@@ -164,14 +164,21 @@ The others:
    views: constraints/integration differs from build/closure/views; make views-sdc-renew copies the new files
 
 ``clock-report`` failed as in r27b, with the same figures: the SLVT cells
-are off the clock network. The release run was not made.
+are off the clock network. No release run has ended (Not checked).
 
 Not checked
 -----------
 
 - No stage was built from a clean checkout; the stages before the
   threshold-voltage stage are r27b's, and r27a's before routing.
-- The release run was not made.
+- The release run: ``signoff run signoff/barite_srch.toml -j 5 --out
+  build/signoff/r27c_release --release`` was started on this database
+  with the record committed, beside CI, and had not ended when this record
+  was written; every check that had ended by then (lock to rtl, 24 of
+  them, record comparison, drc, gatesim and mutants not among them)
+  passed. ``make signoff-run RELEASE=1`` could not serve, since the option
+  ``CTS_SKEW_REPAIR=2`` changed the tree stage's script and make began to
+  build that stage again (it was stopped before writing a result).
 - ``make vt-fail`` (the stage's final check on a database with every
   candidate swapped unjudged) was not run again with the SLVT step.
 - The SRAMs' power and every path that touches them are estimates on the

@@ -30,8 +30,8 @@ and hold +8.9 ps at FF. The own
 clock report fails on core_clk's skew, 82.3 ps at SS against the
 specification's 80 ps (the SLVT cells are off the clock network, so r27b
 and r27c have the same trees); every other own check passed, among them
-scan shift and the pulse count on the final netlist. No release run was
-made of this RTL, and it is not released. The layout picture,
+scan shift and the pulse count on the final netlist. No release run of
+this RTL has ended (runs/r27c.rst, Not checked), and it is not released. The layout picture,
 runs/signoff.csv and the integration constraints are run r27c's; release
 2.0's are at 6c8af72.
 
@@ -184,7 +184,7 @@ signoff/pending is empty: the record run of run r27c found
 nothing failing. What is
 open:
 
-- The release run of this RTL has not been made, and the layout was not
+- No release run of this RTL has ended, and the layout was not
   built from a clean checkout (run r27b started from run r27a's tree
   stage, taken by its stamps, and run r27c's threshold-voltage stage ran
   in a second checkout on a copy of r27b's ECO database).
