@@ -223,13 +223,17 @@ module srch_regs #(
 
   // command issue and completion
   // a link reset refuses whatever waits or is in flight, because the core side
-  // has lost it
+  // has lost it. a cfg reset alone sends nothing new, and keeps the payload of
+  // a command in flight until its acknowledge or the link reset, because the
+  // core side can still take it.
   logic [31:0] cmd_word;
   logic [12:0] snap_word;
   logic [9:0]  ref_index;
   logic [12:0] snap_index;
+  logic        payload_rst_n;
 
-  assign issue       = !cmd_busy && link_rst_n && (write_cmd_wait || read_cmd_wait);
+  assign issue         = !cmd_busy && rst_n && link_rst_n && (write_cmd_wait || read_cmd_wait);
+  assign payload_rst_n = rst_n || cmd_busy;
   assign cmd_done    = cmd_busy && link_rst_n && cmd_toggle == ack_toggle;
   assign write_done  = cmd_done && !cmd_read;
   assign read_done   = cmd_done && cmd_read;
@@ -245,16 +249,20 @@ module srch_regs #(
   end
 
   always_ff @(posedge clk) begin
+    if (!link_rst_n) begin
+      cmd_busy <= 1'b0;
+    end else if (issue) begin
+      cmd_busy <= 1'b1;
+    end else if (cmd_done) begin
+      cmd_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n || !link_rst_n) begin
-      cmd_busy       <= 1'b0;
       write_cmd_wait <= 1'b0;
       read_cmd_wait  <= 1'b0;
     end else begin
-      if (issue) begin
-        cmd_busy <= 1'b1;
-      end else if (cmd_done) begin
-        cmd_busy <= 1'b0;
-      end
       if (write_queue) begin
         write_cmd_wait <= 1'b1;
       end else if (issue) begin
@@ -280,7 +288,7 @@ module srch_regs #(
     .clk     (clk),
     .en      (write_queue),
     .test_en (scan_en),
-    .rst_n   (rst_n),
+    .rst_n   (payload_rst_n),
     .gclk    (queue_clk)
   );
 
@@ -329,19 +337,11 @@ module srch_regs #(
   always_ff @(posedge write_clk) begin
     if (!rst_n) begin
       irq_enable      <= 4'd0;
-      pass_start0     <= 14'd0;
-      pass_freq0      <= 32'd0;
-      pass_start1     <= 14'd0;
-      pass_freq1      <= 32'd0;
       threshold_value <= 16'd0;
       threshold1_value <= 16'd0;
     end else begin
       case (aw_addr)
         ADDR_IRQ_ENABLE:  irq_enable      <= (irq_enable & ~byte_mask[3:0]) | (w_data[3:0] & byte_mask[3:0]);
-        ADDR_PASS_START0: pass_start0     <= (pass_start0 & ~byte_mask[13:0]) | (w_data[13:0] & byte_mask[13:0]);
-        ADDR_PASS_FREQ0:  pass_freq0      <= (pass_freq0 & ~byte_mask) | (w_data & byte_mask);
-        ADDR_PASS_START1: pass_start1     <= (pass_start1 & ~byte_mask[13:0]) | (w_data[13:0] & byte_mask[13:0]);
-        ADDR_PASS_FREQ1:  pass_freq1      <= (pass_freq1 & ~byte_mask) | (w_data & byte_mask);
         // a write of THRESHOLD sets both channels' thresholds, so that
         // firmware that knows only THRESHOLD sets one value for both
         ADDR_THRESHOLD: begin
@@ -349,6 +349,34 @@ module srch_regs #(
           threshold1_value <= (threshold1_value & ~byte_mask[15:0]) | (w_data[15:0] & byte_mask[15:0]);
         end
         ADDR_THRESHOLD1:  threshold1_value <= (threshold1_value & ~byte_mask[15:0]) | (w_data[15:0] & byte_mask[15:0]);
+        default: ;
+      endcase
+    end
+  end
+
+  // pass window and frequency, a command's payload
+  logic pass_clk;
+
+  srch_clock_gate u_pass_gate (
+    .clk     (clk),
+    .en      (write_reg),
+    .test_en (scan_en),
+    .rst_n   (payload_rst_n),
+    .gclk    (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    if (!payload_rst_n) begin
+      pass_start0 <= 14'd0;
+      pass_freq0  <= 32'd0;
+      pass_start1 <= 14'd0;
+      pass_freq1  <= 32'd0;
+    end else begin
+      case (aw_addr)
+        ADDR_PASS_START0: pass_start0 <= (pass_start0 & ~byte_mask[13:0]) | (w_data[13:0] & byte_mask[13:0]);
+        ADDR_PASS_FREQ0:  pass_freq0  <= (pass_freq0 & ~byte_mask) | (w_data & byte_mask);
+        ADDR_PASS_START1: pass_start1 <= (pass_start1 & ~byte_mask[13:0]) | (w_data[13:0] & byte_mask[13:0]);
+        ADDR_PASS_FREQ1:  pass_freq1  <= (pass_freq1 & ~byte_mask) | (w_data & byte_mask);
         default: ;
       endcase
     end
@@ -383,7 +411,7 @@ module srch_regs #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!payload_rst_n) begin
       ref_index <= 10'd0;
     end else if (write_reg && aw_addr == ADDR_REF_INDEX) begin
       ref_index <= (ref_index & ~byte_mask[9:0]) | (w_data[9:0] & byte_mask[9:0]);
