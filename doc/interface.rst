@@ -358,7 +358,9 @@ Further rules where requests meet:
   core_clk cycles after core_rst_n falls is answered with SLVERR at the next
   cfg_clk edge.
 - A pass pushed while no pass is queued or running gets channel 0's first
-  grant 9 to 12 core_clk cycles after the handshake of its PASS_CTRL write.
+  grant 1 to 4 core_clk cycles after the edge that raises its write
+  response, which is 9 to 12 cycles after its handshake when no SNAP_DATA
+  read is ahead of it.
 - After a pass with a scan, the next pass starts in the first phase-0 slot
   that begins 5 or more core_clk cycles after every enabled channel's scan has
   read its region and put its last record into the result stream's output
@@ -390,8 +392,9 @@ alone does the following.
      - Effect
    * - core_rst_n
      - Clears snapshot valid, references valid, the tag in STATUS 15:8, the
-       descriptor queue and any pass or capture in progress, and res_valid
-       falls. The slot phase and CYCLE restart. The capture FIFO is emptied
+       descriptor queue and any pass or capture in progress. The core side
+       sees the reset 2 to 3 core_clk cycles after the pin falls, and
+       res_valid falls at that edge. The slot phase and CYCLE restart. The capture FIFO is emptied
        and drops the capture front's words until the reset ends. Commands in
        flight are lost, and commands are refused with ERROR bit 5 while the
        core side is in reset.
@@ -407,9 +410,12 @@ alone does the following.
      - Resets the AXI slave and every register of the cfg domain. STATUS,
        CYCLE, PASS_STAMP and LATENCY0/1 are held on the core side, and only
        the core reset clears them. Events in flight from the core side are
-       lost, and passes and captures in progress continue.
+       lost, and passes and captures in progress continue. A command still
+       waiting to be sent to the core side is lost. One already sent is
+       carried out exactly as written or lost, and gets no response.
 
 The SRAM contents are not reset. No port accepts a transfer while the logic
 behind it is in reset: axi_awready, axi_wready and axi_arready are low during
-the cfg reset, res_valid is low during the core reset, and DFE samples are
-dropped during the cap reset.
+the cfg reset, res_valid is low from the edge at which the core side sees
+the core reset until the core reset ends, and DFE samples are dropped during
+the cap reset.

@@ -434,7 +434,12 @@ The toggles and their receiving copies on both sides are reset by the link
 reset, one core_clk signal that is low while the core domain's copy of
 core_rst_n or of cfg_rst_n is low and that both sides read. The two ends of a
 toggle therefore enter and leave reset within one core cycle, and a reset of
-one domain alone creates no event and loses only the events in flight.
+one domain alone creates no event and loses only the events in flight. The
+cfg side sends no command while its own reset is asserted, and the registers
+that the core side reads as a command's payload (the command word,
+PASS_START0/1, PASS_FREQ0/1 and REF_INDEX) hold from the command's send
+until its acknowledge or the link reset, so the core side carries a command
+out as written or not at all.
 
 The capture FIFO's pointers reset with the core side only. A core reset
 clears the read side at once, and the write side, which it holds full, once
@@ -444,8 +449,10 @@ and the core side drains and discards the words that the FIFO still holds.
 
 Clock gates are ICG cells behind the ``srch_clock_gate`` wrapper, with the
 test enable on scan_en. Each is forced open while its domain's reset is
-asserted, so synchronous resets reach the gated flops. At most one gate lies
-in series below a root.
+asserted, so synchronous resets reach the gated flops. The gates of the
+command word and of PASS_START0/1 and PASS_FREQ0/1 are forced open only
+while no command is in flight. At most one gate lies in series below a
+root.
 
 Two kinds of gate are not forced open in reset. The reference word gates of
 the correlator lanes stay closed, so that a core reset keeps the references
