@@ -32,6 +32,7 @@ ci-function:
 
 -include tb/tb.mk
 include tests/reset_split/reset_split.mk
+include tests/cfg_reset/cfg_reset.mk
 -include flow/flow.mk
 -include flow/closure.mk
 -include flow/vt.mk

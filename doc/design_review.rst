@@ -453,3 +453,23 @@ release 2.0's final database, and not by a review.
        RTL before the change failing the command and last-word cases.
        Laid out in runs r27b and r27c: sign-off's ``crossings`` passed,
        and r27c's record run gave SIGNOFF PASS (28 passed).
+   * - 30
+     - A cfg reset alone that fell in the half cycle before a command left
+       for the core side let the command leave while the cfg registers
+       cleared and the forced-open queue gate reloaded the command word from
+       the idle bus, so the core side wrote a reference word or pushed a
+       pass with values that no write had given (channel 0, lane 0, word 0
+       for a REF_DATA write to channel 1; a pass with window starts and NCO
+       words of 0).
+     - high
+     - The cfg side sends no command while its reset is asserted. From a
+       command's send until its acknowledge or the link reset, its payload
+       registers (command word, PASS_START0/1, PASS_FREQ0/1, REF_INDEX)
+       are neither reset nor reloaded, and their gates are not forced
+       open.
+     - ``make cfg-reset``, passed: falls of cfg_rst_n alone in 250 ps steps
+       from 1 ns before to 6 ns after a REF_DATA, PASS_CTRL, COMMAND
+       capture and SNAP_DATA handshake, with held and random idle bus
+       values, 58 points each; ``make cfg-reset-fail`` shows the RTL before
+       the change failing 6 REF_DATA and 4 PASS_CTRL points. The COMMAND
+       and SNAP_DATA cases failed on neither RTL.

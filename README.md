@@ -127,6 +127,7 @@ gated tree takes the smallest buffer that keeps its registers' clock within
     make ci          # what CI runs: function checks, flow through placement, early sign-off
     make bench       # the testbench runs on the RTL (Verilator)
     make reset-split # resets asserted alone, each reading block of the RTL on its own delayed copy (Icarus); reset-split-fail runs it on the RTL before the per-domain reset synchronizers, where it must fail
+    make cfg-reset   # cfg_rst_n asserted alone around a command's handshake, in 250 ps steps (Icarus): the core side carries the command out as written or not at all; cfg-reset-fail runs it on the RTL before the payload was held, where it must fail
     make place       # synthesis, floorplan, placement (ORFS with this block's scripts)
     make route gds   # clock tree, routing, fill and GDS
     make eco         # pads, port buffers and hold on the routed database, final report and GDS again
