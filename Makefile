@@ -67,7 +67,7 @@ check-floorplan: floorplan-check floorplan-check-fail
 # for SIGNOFF OPEN and PARTIAL, so its verdict line is read and only SIGNOFF
 # PASS counts as a pass.
 SIGNOFF_PARTS = $(BUILD)/signoff/parts
-OWN_CHECKS = pulse-count reset-x reset-split floorplan-check clock-report vt-share scan-enable scan-shift pulse-count-netlist leakage
+OWN_CHECKS = pulse-count reset-x reset-split cfg-reset floorplan-check clock-report vt-share scan-enable scan-shift pulse-count-netlist leakage
 FINAL_NETLIST = $(patsubst $(FLOW_ROOT)/%,%,$(FINAL_RESULTS))/6_final.v
 FINAL_PARTS = views signoff-record signoff-release clock-report vt-share scan-enable scan-shift pulse-count-netlist leakage
 

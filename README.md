@@ -15,39 +15,28 @@ controllers, three test modes, ten SRAM macros and an L-shaped outline of
 
 ![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (run r27c, make layout-units)](runs/layout.png)
 
-This commit holds release 2.0's function with one change to the RTL: each
-clock domain takes every reset pin that it reads through a two-stage
-synchronizer of its own clock, so that a reset asserted alone reaches all
-flops of another domain at one edge (design review row 29, `make
-reset-split`). Run r27b (runs/r27b.rst) built this RTL from run r27a's
-tree stage to the final database; its record run failed only `slack`,
-setup at SS of -13.8 ps on res_ready's path to u_result's output
-registers. Run r27c (runs/r27c.rst) ran the threshold-voltage stage again
-on r27b's ECO database with its new first step, which gives the
-combinational cells of paths below 5 ps of setup at SS their SLVT twins
-(130 cells, no wire changed), and its record run gave SIGNOFF PASS (28 passed), with setup +9.0 ps at SS
-and hold +8.9 ps at FF. The own
-clock report fails on core_clk's skew, 82.3 ps at SS against the
-specification's 80 ps (the SLVT cells are off the clock network, so r27b
-and r27c have the same trees); every other own check passed, among them
-scan shift and the pulse count on the final netlist. No release run of
-this RTL has ended (runs/r27c.rst, Not checked), and it is not released. The layout picture,
-runs/signoff.csv and the integration constraints are run r27c's; release
-2.0's are at 6c8af72.
+This commit holds release 2.0's function with two changes to the RTL for
+resets asserted alone. Each clock domain takes every reset pin that it
+reads through a two-stage synchronizer of its own clock (design review row
+29, `make reset-split`). No command leaves for the core side while the cfg
+reset is asserted, and a command that has left keeps its payload until its
+acknowledge or the link reset, so the core side carries it out as written
+or not at all (row 30, `make cfg-reset`).
 
-The clock report's causes are in runs/r20d.rst, runs/r27a.rst and
-runs/r27b.rst. The ECO reads each clock root's arrival for its own clock,
-and in r27b it padded core_clk and cap_clk to 434.5 and 425.6 ps, within
-the targets. After the tree, `CTS_SKEW_REPAIR=1` (flow/branch_split.tcl)
-splits late branches and pads early clock gates ahead of their clock pin,
-except gates whose enable comes from cfg_clk: padded, those cost 26 to 28
-ps of setup at global routing on u_sched's command path, because the hold
-repair then puts its delay cells on the decode cone that the gated
-registers share with the gates' enables. `CTS_SKEW_REPAIR=2` (variant J2
-of run r27a) pads them too and gives their registers their hold delay at
-their own D pins first; on r27a's placement it gave 66.5 ps at the tree
-stage against 80.7 ps, with setup +4.0 ps at global routing and about 29
-um2 of area. It has not been routed, so the flow's default stays 1.
+Run r30a (runs/r30a.rst) built this RTL with `make signoff` of commit
+96aef46 in an empty build folder, from synthesis to the final database,
+with the tree stage's `CTS_SKEW_REPAIR=2`. Its record run gave SIGNOFF FAIL
+(27 passed): `electrical` fails slew at SS on 43 pins of u_corr0's lane 8
+(worst 0.3405 ns against 0.32 ns). Setup is +10.0 ps and hold +5.8 ps, cell
+area 14,233 um2 and power 50.49 mW. The own clock report meets skew (59.6
+ps at SS) and misses core_clk's insertion by 0.8 ps (441.8 ps against 420
+ps +-5%). Each miss stands in signoff/pending. No release run of this RTL
+has ended, and it is not released. The layout picture, runs/signoff.csv and
+the integration constraints are run r30a's; release 2.0's are at 6c8af72.
+This commit's flow differs from 96aef46's only in the ECO's starting
+release list (flow/eco_release_pins.txt), which now holds the nets of
+r30a's first-try shorts. The table below, column "This commit", gives run
+r27c, the layout of this RTL before the payload hold.
 
 ## Releases
 
@@ -181,14 +170,11 @@ same pins, outline and clock ports; their clock insertion differs
 
 ## Open items
 
-signoff/pending is empty: the record run of run r27c found
-nothing failing. What is
-open:
+signoff/pending holds the misses of run r30a: the slew items of
+`electrical` and the clock report's core_clk insertion. What is open:
 
-- No release run of this RTL has ended, and the layout was not
-  built from a clean checkout (run r27b started from run r27a's tree
-  stage, taken by its stamps, and run r27c's threshold-voltage stage ran
-  in a second checkout on a copy of r27b's ECO database).
+- The slew miss of run r30a has no cause or repair yet; an ECO of r30a's
+  final database or a new run is needed, then the record and release runs.
 - Setup at SS is met in r27c by 130 SLVT cells on res_ready's path to
   u_result's output registers: its input budget is counted from the
   port's reference register, clocked about 51 ps later than those
@@ -206,6 +192,13 @@ open:
   clears, which it splits only at their readers. It starts no pass under a
   cfg reset, covers no PASS_CTRL or REF_DATA command, and does not sweep the
   reset's release.
+- The cfg reset sweep (`make cfg-reset`) covers one command at a time, a
+  single 70 ns reset and falls from 1 ns before to 6 ns after the
+  handshake, so a SNAP_DATA read still waiting for its slot later than that
+  is not covered. Its COMMAND and SNAP_DATA cases failed on neither the
+  present RTL nor the RTL before the payload hold, so those two checks are
+  not shown to be able to fail. A corrupted pass that the core side refuses
+  counts as no pass, which the specification allows.
 - A release run from a clean checkout takes about 7 hours on this
   machine at the pinned thread counts (release-2.0: 22:03 to 05:11);
   global and detailed routing (2 h 20 min at 10 threads; 1 h 31 min in
