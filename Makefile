@@ -36,6 +36,7 @@ include tests/cfg_reset/cfg_reset.mk
 -include flow/flow.mk
 -include flow/closure.mk
 -include flow/vt.mk
+-include flow/mend.mk
 -include flow/views.mk
 -include flow/image.mk
 -include flow/power.mk
@@ -88,7 +89,7 @@ signoff:
 			$(MAKE) --no-print-directory $$1; \
 		fi; \
 	}; \
-	for stage in gds eco vt; do \
+	for stage in gds eco vt mend; do \
 		echo "signoff: $$stage"; \
 		if [ $$final -eq 1 ]; then \
 			part_run $$stage > $(SIGNOFF_PARTS)/$$stage.log 2>&1 || { failed+=($$stage); final=0; }; \

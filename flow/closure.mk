@@ -113,12 +113,12 @@ gds: finish
 # peaked at 20.8 GB on trial D, and detailed routing at 10 threads at 35.9 GB,
 # so about 10.7 GB plus 2.5 GB a thread, or about 31 GB at 8 threads. In
 # `make signoff` nothing else runs beside it. It finished on trial D in 69
-# minutes at 4 threads. The threshold-voltage stage (flow/vt.mk) follows it,
-# and the sign-off run, the views and the own checks read its database
-# (FINAL_RESULTS).
+# minutes at 4 threads. The threshold-voltage stage (flow/vt.mk) and the
+# last master swaps (flow/mend.mk) follow it, and the sign-off run, the views
+# and the own checks read the latter's database (FINAL_RESULTS).
 ECO_BUILD = $(FLOW_ROOT)/build/eco
 ECO_RESULTS = $(ECO_BUILD)/results
-FINAL_RESULTS = $(VT_RESULTS)
+FINAL_RESULTS = $(MEND_RESULTS)
 ECO_THREADS = 8
 ECO_ORFS = $(call orfs_in,$(ECO_BUILD),$(ECO_THREADS))
 
@@ -196,7 +196,7 @@ scan-enable-fail: cts
 		SCAN_LIMITS=$(FLOW_ROOT)/tests/cases/tight_scan_limits.tcl > /dev/null
 
 # picture of the routed block for runs/ (generated, committed)
-layout-image: vt
+layout-image: mend
 	printf 'source $(FLOW_ROOT)/flow/layout_image.tcl\nexit\n' > $(CLOSURE_BUILD)/layout_image_run.tcl
 	IMAGE_DB=$(FINAL_RESULTS)/6_final.odb IMAGE_FILE=$(FLOW_ROOT)/runs/routed.png IMAGE_ROUTED=1 \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $(CLOSURE_BUILD)/layout_image_run.tcl
@@ -208,7 +208,7 @@ SIGNOFF_OUT = $(BUILD)/signoff/full
 # compares the figures with runs/signoff.csv; the sign-off command refuses
 # both in one run (SIGNOFF ERROR), so a release is `make signoff RECORD=1`,
 # the renewed file committed, then `make signoff-run RELEASE=1`.
-signoff-run: vt
+signoff-run: mend
 	@if [ -n "$(RECORD)" ] && [ -n "$(RELEASE)" ]; then \
 		echo "signoff-run: RECORD and RELEASE go in runs of their own: record first, then release"; exit 2; fi
 	signoff run $(SIGNOFF_CONFIG) -j $(CLOSURE_THREADS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) $(if $(RELEASE),--release)

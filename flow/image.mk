@@ -6,7 +6,7 @@ LAYOUT_UNITS_FILE ?= $(FLOW_ROOT)/runs/layout.png
 # picture of the routed block for the README (generated, committed)
 # The GUI leaves with status 0 even when its script fails, so the picture
 # is written in the build folder and copied only if it is there.
-layout-units: vt
+layout-units: mend
 	@mkdir -p $(CLOSURE_BUILD)
 	rm -f $(CLOSURE_BUILD)/layout_units.png
 	printf 'if {[catch {source $(FLOW_ROOT)/flow/layout_units.tcl} message]} {puts stderr $$message; exit 1}\nexit\n' \

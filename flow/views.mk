@@ -18,7 +18,7 @@ VIEWS_CORNERS = ss:slow ff:fast
 .PHONY: views views-only views-liberty views-abstract views-sdc views-sdc-fail views-sdc-committed views-sdc-committed-fail views-sdc-renew \
 	views-lef-check views-lef-check-fail views-compare
 
-views: vt
+views: mend
 	@$(MAKE) -k --no-print-directory views-only
 
 views-only: views-liberty views-abstract views-sdc views-lef-check views-compare

@@ -5,11 +5,11 @@ patience = 4
 # cfg_clk and core_clk are timed together as a synchronous pair
 related_clocks = [["cfg_clk", "core_clk"]]
 
-# the final database is the threshold-voltage stage's (build/vt); -D
-# final=eco judges the ECO's database before it, -D final=closure that of
-# the gds stage
+# the final database is that of the last master swaps (build/mend); -D
+# final=vt judges the threshold-voltage stage's before it, -D final=eco the
+# ECO's and -D final=closure that of the gds stage
 [vars]
-final = "vt"
+final = "mend"
 
 # Liberty and LEF by corner: with no [[corner]] entry, sign-off reads the
 # kit's SS, TT and FF Liberty and the LEF of each flavour that the database
