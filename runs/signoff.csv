@@ -11,8 +11,8 @@ barite_srch,exceptions,25
 barite_srch,hold_slack_ns,0.005817
 barite_srch,max_delays_ns,6
 barite_srch,period_ns,1
-barite_srch,power_mw,50.4928
-barite_srch,setup_slack_ns,0.010035
+barite_srch,power_mw,50.495
+barite_srch,setup_slack_ns,0.01004
 barite_srch,synth_cells,88671
 barite_srch,timed_endpoints,128727
 barite_srch,wire_length_um,689656
