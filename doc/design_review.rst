@@ -427,12 +427,16 @@ release 2.0's final database, and not by a review.
        routing (run r27a), since hold repair puts its delay cells on the
        decode cone that their registers share with the enables; with the
        registers' hold delay at their own D pins first
-       (``CTS_SKEW_REPAIR=2``, variant J2) they cost none. The fault is open.
+       (``CTS_SKEW_REPAIR=2``, variant J2) they cost none. With option 2,
+       now the default, run r30a's tree met skew; its core_clk came out
+       slower, and the last stage of master swaps (flow/mend.tcl) brings
+       the insertion into the band by SLVT on the cells that every
+       core_clk register shares.
      - ``make clock-report``, failed in the release-2.0 run and in runs
-       r27b and r27c: core_clk skew 82.3 ps at SS, the three insertions within
-       5% (cap_clk 425.6 ps). On run r27a's tree, 80.7 ps at SS under
-       placement estimates (94.6 ps without the repair, 66.5 ps with J2,
-       which has not been routed).
+       r27b and r27c (core_clk skew 82.3 ps at SS) and r30a (core_clk
+       insertion 441.8 ps at SS, skew 59.6 ps); passed in run r30b:
+       core_clk 428.4 ps, cap_clk 417.6 ps and cfg_clk 355.7 ps at SS,
+       core_clk skew 59.6 ps at SS and 43.3 ps at FF.
    * - 29
      - A reset asserted alone reached another domain as data at any point of
        that domain's cycle. The reset synchronizers cleared asynchronously,
@@ -451,8 +455,9 @@ release 2.0's final database, and not by a review.
        only, and a cap reset alone stops the writes.
      - ``make reset-split``, passed; ``make reset-split-fail`` shows the
        RTL before the change failing the command and last-word cases.
-       Laid out in runs r27b and r27c: sign-off's ``crossings`` passed,
-       and r27c's record run gave SIGNOFF PASS (28 passed).
+       Laid out in runs r27b and r27c, and with row 30 in runs r30a and
+       r30b: sign-off's ``crossings`` passed, and r30b's record run gave
+       SIGNOFF PASS (28 passed).
    * - 30
      - A cfg reset alone that fell in the half cycle before a command left
        for the core side let the command leave while the cfg registers
@@ -472,4 +477,5 @@ release 2.0's final database, and not by a review.
        capture and SNAP_DATA handshake, with held and random idle bus
        values, 58 points each; ``make cfg-reset-fail`` shows the RTL before
        the change failing 6 REF_DATA and 4 PASS_CTRL points. The COMMAND
-       and SNAP_DATA cases failed on neither RTL.
+       and SNAP_DATA cases failed on neither RTL. Laid out in run r30a;
+       r30b's record run gave SIGNOFF PASS (28 passed).

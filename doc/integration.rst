@@ -628,13 +628,14 @@ Reset synchronizers per domain
 ------------------------------
 
 The present RTL takes each reset pin into each domain that reads it
-through a two-stage synchronizer of that domain's clock (section Resets).
-Pins, outline, supplies, scan chains and port budgets are those of release
-2.0. Its layout, run ``r27c`` (runs/r27c.rst, on run r27b's routed
-database), is not released: its record run gave SIGNOFF PASS, but no
-release run was made and its own clock report fails core_clk's skew (82.3
-ps at SS). Its clock insertion at SS (``make clock-report``) is 434.5 ps
-for core_clk, 425.6 ps for cap_clk and 342.3 ps for cfg_clk, so cap_clk
-now meets its target. 130 cells on res_ready's path to the result
-registers are SLVT. The integration constraints in constraints/integration
-are r27c's, from its views (``make views-sdc-renew``).
+through a two-stage synchronizer of that domain's clock (section Resets),
+and holds a command's payload from its send to the core side until its
+acknowledge or the link reset. Pins, outline, supplies, scan chains and
+port budgets are those of release 2.0. Its layout is run ``r30b``
+(runs/r30b.rst): run ``r30a``'s clean build with the last stage of master
+swaps. Its clock insertion at SS (``make clock-report``) is 428.4 ps for
+core_clk, 417.6 ps for cap_clk and 355.7 ps for cfg_clk, with core_clk's
+registers within 59.6 ps of each other. core_clk's port buffer and func
+clock gate and 59 other cells are SLVT. The integration constraints in
+constraints/integration are r30b's, from its views (``make
+views-sdc-renew``).

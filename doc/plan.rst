@@ -805,10 +805,22 @@ which has the same footprint and pins, so no wire moves. Setup is judged in
 every mode at SS with the specification's uncertainty and 5% on-chip
 variation, and a swap stands only while setup keeps its margin and hold at
 FF does not fall below its margin or its value before the swap. Clock
-buffers, clock gates and the clock controllers' cells stay LVT, because the
-tree's insertion and skew have targets. Registers may change, judged on the
+buffers, clock gates and the clock controllers' cells stay LVT in this
+stage, because the tree's insertion and skew have targets. Registers may change, judged on the
 paths they launch and capture. The final report and GDS are then written
-again, and this stage's database is the final one.
+again.
+
+A last stage of master swaps (``make mend``, flow/mend.tcl) follows on the
+routed database, again with the same footprints and pins. A driver whose
+net has a data pin over 315 ps at SS takes its next faster flavour. Where a
+clock's mean insertion at SS is over the clock report's band less 5 ps, the
+cells that all of its registers share, from the port to the first branch of
+the tree, take SLVT one at a time; they move every register of the clock
+alike, so skew and the port budgets stay, and only the paths to and from
+the other clocks move. The combinational cells of the paths that this
+takes below the setup margin take SLVT as in the threshold-voltage stage.
+Every scene is then timed afresh against the margins, the final report and
+GDS are written again, and this stage's database is the final one.
 
 Cell area
 ^^^^^^^^^

@@ -13,7 +13,7 @@ The block is one flat macro, `barite_srch`, in ASAP7: three clock domains
 controllers, three test modes, ten SRAM macros and an L-shaped outline of
 299.7 x 199.8 um less a northeast notch of 40%.
 
-![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (run r27c, make layout-units)](runs/layout.png)
+![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (run r30b, make layout-units)](runs/layout.png)
 
 This commit holds release 2.0's function with two changes to the RTL for
 resets asserted alone. Each clock domain takes every reset pin that it
@@ -24,19 +24,20 @@ acknowledge or the link reset, so the core side carries it out as written
 or not at all (row 30, `make cfg-reset`).
 
 Run r30a (runs/r30a.rst) built this RTL with `make signoff` of commit
-96aef46 in an empty build folder, from synthesis to the final database,
-with the tree stage's `CTS_SKEW_REPAIR=2`. Its record run gave SIGNOFF FAIL
-(27 passed): `electrical` fails slew at SS on 43 pins of u_corr0's lane 8
-(worst 0.3405 ns against 0.32 ns). Setup is +10.0 ps and hold +5.8 ps, cell
-area 14,233 um2 and power 50.49 mW. The own clock report meets skew (59.6
-ps at SS) and misses core_clk's insertion by 0.8 ps (441.8 ps against 420
-ps +-5%). Each miss stands in signoff/pending. No release run of this RTL
-has ended, and it is not released. The layout picture, runs/signoff.csv and
-the integration constraints are run r30a's; release 2.0's are at 6c8af72.
-This commit's flow differs from 96aef46's only in the ECO's starting
-release list (flow/eco_release_pins.txt), which now holds the nets of
-r30a's first-try shorts. The table below, column "This commit", gives run
-r27c, the layout of this RTL before the payload hold.
+96aef46 in an empty build folder, from synthesis to the threshold-voltage
+stage, with the tree stage's `CTS_SKEW_REPAIR=2`. Its record run failed
+slew at SS on one net in u_corr0's lane 8 (0.3405 ns against 0.32 ns) and
+its own clock report core_clk's insertion (441.8 ps against 420 ps +-5%).
+Run r30b (runs/r30b.rst) added the last stage of master swaps (`make
+mend`, flow/mend.tcl) on r30a's database: the ECO's slow-edge buffer of that
+net, core_clk's port buffer and func clock gate, and 41 cells of the paths
+that the earlier core_clk moved below the setup margin take SLVT, with no
+wire changed. Its record run gave SIGNOFF PASS (28 passed): setup +10.0 ps,
+hold +5.8 ps, worst slew 310.9 ps, cell area 14,233 um2, power 50.50 mW.
+The own clock report passed (core_clk 428.4 ps, skew 59.6 ps at SS), and
+so did every other own check. Its release run, at commit eca32db with that record, gave SIGNOFF PASS (29 passed; the record comparison passed). signoff/pending is empty. The
+table below, column "This commit", the layout picture, runs/signoff.csv and
+the integration constraints are run r30b's; release 2.0's are at 6c8af72.
 
 ## Releases
 
@@ -51,14 +52,13 @@ build folder by `make signoff` (about 7 hours at the pinned thread counts
 on 15 cores); 6c8af72 differs from 39db5db only in records, documents, the
 layout picture and the integration constraints, which no stage reads, and
 in runs/signoff.csv, the record that its release run compares with. The
-commits after 6c8af72 change the flow (see Open items), so a clean `make
-signoff` of this commit builds a different database: run r27c's. Its
-stages up to the ECO ran in run r27b from commit f72a643, whose flow
-differs from this commit's only in the threshold-voltage stage's SLVT
-step, the option `CTS_SKEW_REPAIR=2` (off by default) and the ECO's
-starting release list (flow/eco_release_pins.txt), which now holds the
-nets of r27b's first-try shorts, so that the ECO's first try is r27b's
-second. No clean rebuild of this commit has been run. Releases 1.0 and 1.1 are rebuilt from a clean checkout
+commits after 6c8af72 change the RTL and the flow, so a clean `make
+signoff` of this commit builds run r30b's database. Its stages up to the
+threshold-voltage stage are run r30a's, a clean build of 96aef46: every
+one of their inputs has the content that make's stamps hash at this
+commit, so make took them as built. The last stage (`make mend`) was built
+at b06738d, whose flow is this commit's. No clean rebuild of this commit
+in one piece has been run. Releases 1.0 and 1.1 are rebuilt from a clean checkout
 of d0c67fc with an empty build folder. `make signoff-eco1 RECORD=1` builds
 release 1.0 to its final database and runs its sign-off run beside the ECO
 (which compares release 1.0's figures with its committed record), then
@@ -80,7 +80,7 @@ power_release-1.1, runs/power_release-1.1.rst), largest cause first:
 | SRAM clock pins, charged on every edge by the macros' Liberty | 26.9 mW (estimate, typical views) | a clock gate on each bank's ce, open in about 6% of the cycles; the flow hangs each gate where the bank buffer went |
 | Reference rings of the 32 lanes, rotating on every sample | 9.3 mW | the reference stands still; two chip registers per lane read the chip through a 128-to-1 multiplexer, with the lane's own copy of the chip index |
 | Enable registers held through a feedback multiplexer | 3.9 mW at their clock pins | 61 clock gates take 3,795 of them (runs/enable_gating.rst) |
-| Standard-cell leakage, all LVT | 117.8 uW at TT, 1,163.9 uW at SS | RVT wherever setup at SS allows after routing (the `vt` stage, flow/vt_swap.tcl) |
+| Standard-cell leakage, all LVT | 117.8 uW at TT, 1,163.9 uW at SS | 24.88 uW, -78.9% (SS 290.48, FF 15.65 uW) |
 
 Each change has its rows in the design review (doc/design_review.rst,
 fourth review, rows 24 to 27) and passed the bench on the RTL, coverage and
@@ -94,22 +94,22 @@ the RTL, the constraints or a margin, took the area under the limit
 gated tree takes the smallest buffer that keeps its registers' clock within
 4 ps of the tree as built (flow/gated_trees.tcl).
 
-| Target (SS 0.63 V 100 C unless noted) | Limit | Release 1.1 (run release-1.1, commit 8a1d3a1) | Release 2.0 (run release-2.0, commit 39db5db) | This commit (run r27c, on r27b's ECO database) |
+| Target (SS 0.63 V 100 C unless noted) | Limit | Release 1.1 (run release-1.1, commit 8a1d3a1) | Release 2.0 (run release-2.0, commit 39db5db) | This commit (run r30b: run r30a's database with the last master swaps) |
 | --- | --- | --- | --- | --- |
-| Power at the workload, TT (`power_mw`) | at most 83.0 mW (release 2.0) | 89.0 mW | 50.3 mW: clock 5.10, sequential 5.25, combinational 8.87, macro 31.09 (estimate); leakage 1.32 of it | 50.24 mW: clock 5.10, sequential 5.24, combinational 8.81, macro 31.10 (estimate); leakage 1.32 of it |
-| Cell area (`cell_area_um2`) | at most 14,298 um2 (release 2.0) | 14,298 um2 | 14,179 um2 | 14,132 um2 |
-| Standard-cell leakage, TT (`make leakage`) | 40% below 117.8 uW (release 2.0) | 117.8 uW | 23.75 uW, -79.8% (SS 281.96, FF 14.98 uW) | 24.97 uW, -78.8% (SS 288.70, FF 15.77 uW) |
-| Setup, every mode, SS and FF | slack at least 0 | +10.8 ps | +3.5 ps (func and capture SS, res_ready to u_result/res_data[37]) | +9.0 ps (func and capture SS, res_ready to u_result/res_data[8]; r27b: -13.8 ps) |
-| Hold, every mode, SS and FF | slack at least 0 | +3.7 ps | +7.7 ps (FF, u_result/res_data[33] to u_result/res_data[51]) | +8.9 ps (FF, u_snap/write_data[162] to u_snap/write_data[160]) |
-| Clock insertion and skew (`make clock-report`) | 420, 420, 350 ps +-5%; skew 80 ps | passed (core_clk skew 64.7 ps) | failed: core_clk skew 108.2 ps at SS, 86.3 ps at FF; cap_clk insertion 388.4 ps; cfg_clk 343.4 ps and core_clk 431.3 ps within | failed: core_clk skew 82.3 ps at SS, 64.0 ps at FF; insertion core_clk 434.5, cap_clk 425.6, cfg_clk 342.3 ps within |
-| Clocks (sign-off `clocks`: port skew, slew) | pass | passed | passed (27 of 27; core_clk's latest port register 42.2 ps after the mean, clock slew 58.6 ps at TT) | passed (27 of 27; core_clk's latest port register 19.0 ps after the mean, clock slew 50.8 ps at TT) |
-| IR drop (sign-off `ir`) | 3% a rail for the whole path | 1.25% VDD, 0.96% VSS (release 1.0) | 0.55% VDD (3.82 mV), 0.55% VSS (3.86 mV) | 0.46% VDD (3.22 mV), 0.50% VSS (3.47 mV) |
-| SLVT share | at most 32% | 0% | 0% (88,597 RVT and 5,416 LVT of 94,013 cells) | 0.1% (130 of 93,392 cells) |
-| Detailed route, DRC, LVS | no violation | passed | passed (ECO 0 violations; `drc`, `lvs`) | passed (ECO 0 violations after its second try; `drc`, `lvs`) |
+| Power at the workload, TT (`power_mw`) | at most 83.0 mW (release 2.0) | 89.0 mW | 50.3 mW: clock 5.10, sequential 5.25, combinational 8.87, macro 31.09 (estimate); leakage 1.32 of it | 50.50 mW: clock 5.21, sequential 5.24, combinational 8.95, macro 31.09 (estimate); leakage 1.32 of it |
+| Cell area (`cell_area_um2`) | at most 14,298 um2 (release 2.0) | 14,298 um2 | 14,179 um2 | 14,233 um2 |
+| Standard-cell leakage, TT (`make leakage`) | 40% below 117.8 uW (release 2.0) | 117.8 uW | 23.75 uW, -79.8% (SS 281.96, FF 14.98 uW) | 24.88 uW, -78.9% (SS 290.48, FF 15.65 uW) |
+| Setup, every mode, SS and FF | slack at least 0 | +10.8 ps | +3.5 ps (func and capture SS, res_ready to u_result/res_data[37]) | +10.0 ps (func and capture SS, u_corr0/flush to u_corr0/g_lane[4].u_lane/low_i[8]) |
+| Hold, every mode, SS and FF | slack at least 0 | +3.7 ps | +7.7 ps (FF, u_result/res_data[33] to u_result/res_data[51]) | +5.8 ps (FF, u_replay1/stage_window[24] to u_replay1/window_line[0][24]) |
+| Clock insertion and skew (`make clock-report`) | 420, 420, 350 ps +-5%; skew 80 ps | passed (core_clk skew 64.7 ps) | failed: core_clk skew 108.2 ps at SS, 86.3 ps at FF; cap_clk insertion 388.4 ps; cfg_clk 343.4 ps and core_clk 431.3 ps within | passed: core_clk 428.4 ps (r30a: 441.8), cap_clk 417.6, cfg_clk 355.7 ps at SS; core_clk skew 59.6 ps at SS, 43.3 ps at FF |
+| Clocks (sign-off `clocks`: port skew, slew) | pass | passed | passed (27 of 27; core_clk's latest port register 42.2 ps after the mean, clock slew 58.6 ps at TT) | passed (27 of 27; core_clk's latest port register 26.6 ps after the mean, clock slew 53.1 ps at TT) |
+| IR drop (sign-off `ir`) | 3% a rail for the whole path | 1.25% VDD, 0.96% VSS (release 1.0) | 0.55% VDD (3.82 mV), 0.55% VSS (3.86 mV) | 0.74% VDD (5.19 mV), 0.73% VSS (5.10 mV) |
+| SLVT share | at most 32% | 0% | 0% (88,597 RVT and 5,416 LVT of 94,013 cells) | 0.1% (62 of 94,715 cells; 88,421 RVT, 6,232 LVT) |
+| Detailed route, DRC, LVS | no violation | passed | passed (ECO 0 violations; `drc`, `lvs`) | passed (ECO 0 violations after its second try, no wire changed since; `drc`, `lvs`) |
 | Pass interval, replay latency | 8,192 and 5 cycles | 8,192 and 5 | 8,192 and 5 (sign-off `bench`, goals) | 8,192 and 5 |
-| Scan shift, pulse count, reset, scan_en | pass | passed | passed after a fix: scan shift (16 of 16 chains) and pulse count (8 of 8) on the final netlist failed in the run, with no gate model for RVT flops, and passed on the same netlist with the corrected models (runs/release-2.0.rst); pulse count and reset on the RTL passed; latest scan enable 1,489.6 ps of 8,032.4 ps | passed: scan shift (16 of 16 chains) and pulse count (8 of 8) on the final netlist, pulse count, reset and reset split on the RTL; latest scan enable 1,419.5 ps of 8,013.9 ps |
-| Cells at synthesis | about 50,000 | 88,040 | 88,472 | 88,460 |
-| SIGNOFF | PASS | PASS (record and release runs) | record run SIGNOFF PASS (28 passed), release run SIGNOFF PASS (29 passed) | record run SIGNOFF PASS (28 passed; r27b's: FAIL on slack); no release run |
+| Scan shift, pulse count, reset, scan_en | pass | passed | passed after a fix: scan shift (16 of 16 chains) and pulse count (8 of 8) on the final netlist failed in the run, with no gate model for RVT flops, and passed on the same netlist with the corrected models (runs/release-2.0.rst); pulse count and reset on the RTL passed; latest scan enable 1,489.6 ps of 8,032.4 ps | passed: scan shift (16 of 16 chains) and pulse count (8 of 8) on the final netlist, pulse count, reset, reset split and cfg reset on the RTL; latest scan enable 1,493.0 ps of 8,016.8 ps |
+| Cells at synthesis | about 50,000 | 88,040 | 88,472 | 88,671 |
+| SIGNOFF | PASS | PASS (record and release runs) | record run SIGNOFF PASS (28 passed), release run SIGNOFF PASS (29 passed) | record run SIGNOFF PASS (28 passed); release run SIGNOFF PASS (29 passed) |
 
 ## Use
 
@@ -120,7 +120,8 @@ gated tree takes the smallest buffer that keeps its registers' clock within
     make place       # synthesis, floorplan, placement (ORFS with this block's scripts)
     make route gds   # clock tree, routing, fill and GDS
     make eco         # pads, port buffers and hold on the routed database, final report and GDS again
-    make vt          # RVT where setup allows on the ECO's database, final report and GDS again (the final database)
+    make vt          # RVT where setup allows on the ECO's database, final report and GDS again
+    make mend        # last master swaps on the routed database: slow data edges, clock insertion, setup; final report and GDS again (the final database)
     make vt-fail     # the threshold-voltage stage's final check on a database with every candidate swapped unjudged: must stop the stage
     make views       # hand-off views: GDS, LEF, Liberty per mode and corner, netlists, SPEF, constraints
     make signoff-run # the whole sign-off run on the final design (RECORD=1 renews runs/signoff.csv; RELEASE=1, in a later run, applies the release bars)
@@ -143,8 +144,10 @@ Views for an integrator: each release's views come from its own commit.
 Release 1.0's are those of `make views` at 51ecf6f (build/closure/views,
 from build/eco/results/6_final.odb), release 1.1's those of `make
 eco1-views` at d0c67fc (build/eco1/views, from build/eco1/results), and
-release 2.0's will be those of `make views` at its release commit
+release 2.0's those of `make views` at 39db5db or 6c8af72
 (build/closure/views, from the threshold-voltage stage's build/vt/results).
+At this commit `make views` writes them from the last stage's
+build/mend/results.
 Each holds GDS, LEF, Liberty per mode and corner, netlist, SPEF and
 integration constraints. constraints/integration holds run r27c's
 integration constraints, from its views (`make views-sdc-renew`; release
@@ -170,21 +173,29 @@ same pins, outline and clock ports; their clock insertion differs
 
 ## Open items
 
-signoff/pending holds the misses of run r30a: the slew items of
-`electrical` and the clock report's core_clk insertion. What is open:
+signoff/pending is empty: run r30b met what run r30a missed. What is open:
 
-- The slew miss of run r30a has no cause or repair yet; an ECO of r30a's
-  final database or a new run is needed, then the record and release runs.
-- Setup at SS is met in r27c by 130 SLVT cells on res_ready's path to
-  u_result's output registers: its input budget is counted from the
-  port's reference register, clocked about 51 ps later than those
-  registers, and the path carries two HB4xp67 hold cells that the budget
-  at FF asks for.
-- The own clock report failed in r27b and r27c: core_clk's registers spread over
-  82.3 ps at SS (limit 80; 108.2 ps in release-2.0), the latest behind
-  u_corr1's gated chip registers and the earliest behind u_sched's
-  unpadded command gates. Variant J2 of run r27a (66.5 ps at the tree
-  stage) has not been routed. This is design review row 28.
+- The ECO (flow/eco.tcl) buffers a net with a slow edge by a BUFx4 at its
+  driver, whatever the driver is. In run r30a that put a BUFx4 behind the
+  BUFx10 of an 80-load net in u_corr0's lane 8, and the edge got slower
+  (0.3405 ns against 0.32 ns). The last stage mends it by SLVT (310.9 ps),
+  with 9.1 ps left; a cell sized to the load needs a change to the ECO's
+  script, which rebuilds that stage (about two hours), and is left for the
+  next layout.
+- Setup at SS holds its 10 ps margin in r30b with 62 SLVT cells: 18 from
+  the threshold-voltage stage's setup step, and 44 from the last stage,
+  of which 41 are on the paths that core_clk's earlier insertion took
+  below the margin: 26 in u_regs and u_sched, where the cfg-to-core paths
+  run, and 15 in u_pcs0, u_corr0 and at the top level, on paths that were
+  not read (runs/r30b.rst).
+- flow/mend.tcl repeats the session setup of flow/vt_swap.tcl (Liberty,
+  database, SPEF and one scene for each mode and corner, about 50 lines),
+  and flow/mend.mk the shape of flow/vt.mk's stage. One shared file would
+  change the threshold-voltage stage's inputs and rebuild it, so it waits
+  for the next layout.
+- core_clk's tree came out about 30 ps slower in r30a than in r27a on the
+  same RTL, and its insertion was met only by SLVT on the port buffer and
+  the func clock gate. The cause was not traced.
 - The reset split simulation (`make reset-split`) gives each block of the
   RTL its own delayed copy of the reset signals it reads, with the bits of
   one variable sharing a delay and no metastability or clock skew modelled.
@@ -200,11 +211,11 @@ signoff/pending holds the misses of run r30a: the slew items of
   not shown to be able to fail. A corrupted pass that the core side refuses
   counts as no pass, which the specification allows.
 - A release run from a clean checkout takes about 7 hours on this
-  machine at the pinned thread counts (release-2.0: 22:03 to 05:11);
-  global and detailed routing (2 h 20 min at 10 threads; 1 h 31 min in
-  r27b), the ECO (1 h 4 min; 1 h 45 min in r27b, which took two tries),
-  the threshold-voltage stage (49 min; 37 min in r27b) and the two
-  sign-off runs are most of it.
+  machine at the pinned thread counts: in r30a, 5 h 23 min from synthesis
+  to the threshold-voltage stage, of which global and detailed routing
+  took 2 h 7 min, the ECO 1 h 54 min (two tries) and the threshold-voltage
+  stage 44 min; in r30b the last stage took 15 min and the record run
+  48 min.
 - The mutant run leaves one control mutant alive: `u_fifo.push` stuck at 1
   in the enable of entry 6's clock gate (rtl/srch_cap_fifo.sv). It loads an
   entry that no read can reach before the next push writes it again, so no
@@ -222,7 +233,7 @@ signoff/pending holds the misses of run r30a: the slew items of
 - The cone comparison of eco/ takes a cone that meets no changed module and
   keeps its leaves as unchanged without proving it; sign-off's `equiv` on
   the final netlist was the proof in release 1.1.
-- The design has 88,460 cells at synthesis (runs r27b and r27c) at 16 lanes, against about
+- The design has 88,671 cells at synthesis (run r30a) at 16 lanes, against about
   50,000 planned: a lane synthesizes to about 1,300 cells, not the 420 of
   the first estimate (runs/first_synthesis.rst).
 - Release 1.1 gave 1.6 ps of hold margin away at FF in its ECO (+5.3 to
