@@ -4,8 +4,8 @@ Last master swaps on run r30a's database
 Run ``r30b`` is ``make mend`` of commit b06738d on run r30a's final
 database (runs/r30a.rst), which is the threshold-voltage stage's, followed
 by the record run and the own checks of commit 50b2980 and the release
-run of commit eca32db, whose flow is b06738d's. Every stage up to the threshold-voltage stage is
-r30a's: the content hashes of their inputs are unchanged, so make took
+run of commit eca32db, whose flow is b06738d's. Every stage up to the
+threshold-voltage stage is r30a's: the content hashes of their inputs are unchanged, so make took
 them as they were. The ECO's starting release list
 (flow/eco_release_pins.txt) went back to 96aef46's, with which r30a's ECO
 was built; commit 2d0e9ec had added r30a's first-try short nets to it,
@@ -19,15 +19,16 @@ in u_corr0's lane 8, worst 0.3405 ns against 0.32 ns) and its own clock
 report failed core_clk's insertion (441.8 ps at SS against 420 ps +-5%,
 at most 441.0 ps).
 
-The slew. The 43 pins are the B and A2 inputs of 40 NAND2x1 and OA211x2
-cells on one net, ``u_corr0/g_lane[8].u_lane/net9452``, of 80 loads over
-about 9 x 16 um. Its driver is ``eco_slew_016095``, a BUFx4 (LVT) that the
+The slew. The 43 pins are inputs (NAND2x1 B, OA211x2 A1 and A2) of 43
+of the 80 loads of one net, ``u_corr0/g_lane[8].u_lane/net9452``, spread
+over about 9 x 16 um. Its driver is ``eco_slew_016095``, a BUFx4 (LVT) that the
 ECO put at the driver of each net with a data pin over 300 ps at SS
 (flow/eco.tcl); the net's own driver, ``place9454``, is a BUFx10 (RVT after
 the threshold-voltage stage) that now drives only that BUFx4. The ECO
 chooses a BUFx4 whatever the driver is, so here it put a weaker cell in
-front of the loads, and the edge became slower than the one it was to
-mend. The ECO stage is left as it is, since a change to its script would
+front of the loads than the BUFx10 that had driven them, and the edge
+stayed over the limit. The ECO's log does not give the net's slew before
+the buffer, so whether the buffer made it worse is not known. The ECO stage is left as it is, since a change to its script would
 rebuild it (about two hours); see the README's open items.
 
 The insertion. The tree came out slower than r27a's (runs/r30a.rst, The

@@ -177,8 +177,8 @@ signoff/pending is empty: run r30b met what run r30a missed. What is open:
 
 - The ECO (flow/eco.tcl) buffers a net with a slow edge by a BUFx4 at its
   driver, whatever the driver is. In run r30a that put a BUFx4 behind the
-  BUFx10 of an 80-load net in u_corr0's lane 8, and the edge got slower
-  (0.3405 ns against 0.32 ns). The last stage mends it by SLVT (310.9 ps),
+  BUFx10 of an 80-load net in u_corr0's lane 8, whose edge stayed over
+  the limit (0.3405 ns against 0.32 ns). The last stage mends it by SLVT (310.9 ps),
   with 9.1 ps left; a cell sized to the load needs a change to the ECO's
   script, which rebuilds that stage (about two hours), and is left for the
   next layout.
