@@ -216,6 +216,11 @@ signoff/pending is empty: run r30b met what run r30a missed. What is open:
   took 2 h 7 min, the ECO 1 h 54 min (two tries) and the threshold-voltage
   stage 44 min; in r30b the last stage took 15 min and the record run
   48 min.
+- The views' Liberty models are written from the modes' SDC, which gives
+  every input, the clock ports too, a BUFx4 driving cell
+  (constraints/common.sdc). OpenROAD's write_timing_model may count a clock port's
+  driving cell into every arc, which would make hold at a top read better
+  than flat timing of the block; this was not measured here.
 - The mutant run leaves one control mutant alive: `u_fifo.push` stuck at 1
   in the enable of entry 6's clock gate (rtl/srch_cap_fifo.sv). It loads an
   entry that no read can reach before the next push writes it again, so no
