@@ -178,14 +178,14 @@ signoff/pending is empty: run r30b met what run r30a missed. What is open:
 - The ECO (flow/eco.tcl) buffers a net with a slow edge by a BUFx4 at its
   driver, whatever the driver is. In run r30a that put a BUFx4 behind the
   BUFx10 of an 80-load net in u_corr0's lane 8, whose edge stayed over
-  the limit (0.3405 ns against 0.32 ns). The last stage mends it by SLVT (310.9 ps),
-  with 9.1 ps left; a cell sized to the load needs a change to the ECO's
+  the limit (0.3405 ns against 0.32 ns). The last stage mends it by SLVT
+  (310.9 ps), with 9.1 ps left; a cell sized to the load needs a change to the ECO's
   script, which rebuilds that stage (about two hours), and is left for the
   next layout.
 - Setup at SS holds its 10 ps margin in r30b with 62 SLVT cells: 18 from
   the threshold-voltage stage's setup step, and 44 from the last stage,
-  of which 41 are on the paths that core_clk's earlier insertion took
-  below the margin: 26 in u_regs and u_sched, where the cfg-to-core paths
+  of which 41 are on the paths that its two core_clk swaps took below
+  the margin: 26 in u_regs and u_sched, where the cfg-to-core paths
   run, and 15 in u_pcs0, u_corr0 and at the top level, on paths that were
   not read (runs/r30b.rst).
 - flow/mend.tcl repeats the session setup of flow/vt_swap.tcl (Liberty,
@@ -193,8 +193,8 @@ signoff/pending is empty: run r30b met what run r30a missed. What is open:
   and flow/mend.mk the shape of flow/vt.mk's stage. One shared file would
   change the threshold-voltage stage's inputs and rebuild it, so it waits
   for the next layout.
-- core_clk's tree came out about 30 ps slower in r30a than in r27a on the
-  same RTL, and its insertion was met only by SLVT on the port buffer and
+- core_clk's tree came out about 30 ps slower in r30a than in r27a (the
+  RTL before the payload hold, one clock gate fewer), and its insertion was met only by SLVT on the port buffer and
   the func clock gate. The cause was not traced.
 - The reset split simulation (`make reset-split`) gives each block of the
   RTL its own delayed copy of the reset signals it reads, with the bits of
