@@ -81,18 +81,21 @@ module barite_srch #(
   // reset synchronizers
   // Every domain takes each reset pin that acts on it through a copy of its
   // own (srch_reset_edge), so all of its flops see that reset fall and rise at
-  // one edge of its clock. The cfg domain alone takes its own pin through an
-  // asynchronous clear (srch_reset_sync), since the AXI slave must go quiet
-  // from the first cfg_clk edge of the cfg reset (interface specification,
-  // Resets); it reads no other domain's reset but the link. The cfg/core link
-  // reset is one core-clock signal that both sides read, so the two ends of
-  // each toggle pair enter and leave it one core cycle apart at most.
+  // one edge of its clock. The cfg domain also takes its own pin through a
+  // second copy with an asynchronous clear (srch_reset_sync), read only by the
+  // AXI slave's ready and response flops, which must go quiet from the first
+  // cfg_clk edge of the cfg reset. A net that falls at the pin's time would
+  // let the flops that send a command take the fall at different edges. The
+  // cfg/core link reset is one core-clock signal that both sides read, so the
+  // two ends of each toggle pair enter and leave it one core cycle apart at
+  // most.
   logic core_rst_sync_n;     // core domain: core_rst_n
   logic cap_rst_core_n;      // core domain: cap_rst_n
   logic cfg_rst_core_n;      // core domain: cfg_rst_n
   logic cap_rst_sync_n;      // cap domain: cap_rst_n
   logic core_rst_cap_n;      // cap domain: core_rst_n
   logic cfg_rst_sync_n;      // cfg domain: cfg_rst_n
+  logic cfg_rst_bus_n;       // cfg domain: cfg_rst_n, asynchronous fall
   logic link_rst_n;          // core clock: core_rst_n and cfg_rst_n
   logic fifo_wr_rst_n;       // cap domain: core_rst_n and cap_rst_n
 
@@ -131,11 +134,18 @@ module barite_srch #(
     .rst_n_out (core_rst_cap_n)
   );
 
-  srch_reset_sync u_cfg_rst (
+  srch_reset_edge u_cfg_rst (
     .clk       (cfg_root),
     .rst_n_in  (cfg_rst_n),
     .test_mode (test_mode),
     .rst_n_out (cfg_rst_sync_n)
+  );
+
+  srch_reset_sync u_cfg_bus_rst (
+    .clk       (cfg_root),
+    .rst_n_in  (cfg_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (cfg_rst_bus_n)
   );
 
   assign link_rst_n    = core_rst_sync_n & cfg_rst_core_n;
@@ -306,6 +316,7 @@ module barite_srch #(
   srch_regs #(.LANES(LANES)) u_regs (
     .clk          (cfg_root),
     .rst_n        (cfg_rst_sync_n),
+    .bus_rst_n    (cfg_rst_bus_n),
     .link_rst_n   (link_rst_n),
     .scan_en      (scan_en),
     .axi_awaddr   (axi_awaddr),

@@ -3,6 +3,7 @@ module srch_regs #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         bus_rst_n,
   input  logic         link_rst_n,
   input  logic         scan_en,
 
@@ -139,6 +140,10 @@ module srch_regs #(
   // handshakes
   // one register drives awready and wready. the handshake is confirmed a cycle
   // later from the registered valids, which then still hold the accepted beat.
+  // the ready and response flops take the asynchronous copy of the cfg reset,
+  // so the slave goes quiet at once, and they leave reset only with every
+  // other register, so that no handshake is taken that the slave would drop.
+  logic slave_rst_n;
   logic write_ready;
   logic write_accept;
   logic write_take;
@@ -146,16 +151,24 @@ module srch_regs #(
   logic read_accept;
   logic read_take;
 
+  assign slave_rst_n = bus_rst_n && rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!slave_rst_n) begin
+      write_ready <= 1'b0;
+      read_ready  <= 1'b0;
+    end else begin
+      write_ready <= aw_valid && w_valid && !write_ready && !write_accept && !write_busy && !axi_bvalid;
+      read_ready  <= ar_valid && !read_ready && !read_accept && !read_busy && !axi_rvalid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ready  <= 1'b0;
       write_accept <= 1'b0;
-      read_ready   <= 1'b0;
       read_accept  <= 1'b0;
     end else begin
-      write_ready  <= aw_valid && w_valid && !write_ready && !write_accept && !write_busy && !axi_bvalid;
       write_accept <= write_ready;
-      read_ready   <= ar_valid && !read_ready && !read_accept && !read_busy && !axi_rvalid;
       read_accept  <= read_ready;
     end
   end
@@ -560,7 +573,7 @@ module srch_regs #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!slave_rst_n) begin
       axi_bvalid <= 1'b0;
       axi_bresp  <= RESP_OKAY;
     end else begin
@@ -596,7 +609,7 @@ module srch_regs #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!slave_rst_n) begin
       axi_rvalid <= 1'b0;
       axi_rresp  <= RESP_OKAY;
     end else begin
