@@ -110,16 +110,15 @@ gds: finish
 # the final report and GDS again in build/eco. Only the nets whose pins
 # changed are routed again, the others held as fixed wires (eco_route.tcl).
 # Its routing passes still visit every tile of the block: at 4 threads they
-# peaked at 20.8 GB on trial D, and detailed routing at 10 threads at 35.9 GB,
-# so about 10.7 GB plus 2.5 GB a thread, or about 31 GB at 8 threads. In
-# `make signoff` nothing else runs beside it. It finished on trial D in 69
-# minutes at 4 threads. The threshold-voltage stage (flow/vt.mk) and the
+# peaked at 20.8 GB on trial D, and at 8 threads at 23.9 GB in run r30a,
+# whose two tries took 114 minutes. At 12 threads that gives about 31 GB.
+# In `make signoff` nothing else runs beside it. The threshold-voltage stage (flow/vt.mk) and the
 # last master swaps (flow/mend.mk) follow it, and the sign-off run, the views
 # and the own checks read the latter's database (FINAL_RESULTS).
 ECO_BUILD = $(FLOW_ROOT)/build/eco
 ECO_RESULTS = $(ECO_BUILD)/results
 FINAL_RESULTS = $(MEND_RESULTS)
-ECO_THREADS = 8
+ECO_THREADS = 12
 ECO_ORFS = $(call orfs_in,$(ECO_BUILD),$(ECO_THREADS))
 
 # Detailed routing can stop on a pin of a held net that it finds without
@@ -202,6 +201,7 @@ layout-image: mend
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $(CLOSURE_BUILD)/layout_image_run.tcl
 
 SIGNOFF_OUT = $(BUILD)/signoff/full
+SIGNOFF_THREADS = $(CLOSURE_THREADS)
 
 # RECORD=1 renews runs/signoff.csv, the figures that later runs are held to.
 # RELEASE=1 applies the release bars, under which an open item fails, and
@@ -211,4 +211,4 @@ SIGNOFF_OUT = $(BUILD)/signoff/full
 signoff-run: mend
 	@if [ -n "$(RECORD)" ] && [ -n "$(RELEASE)" ]; then \
 		echo "signoff-run: RECORD and RELEASE go in runs of their own: record first, then release"; exit 2; fi
-	signoff run $(SIGNOFF_CONFIG) -j $(CLOSURE_THREADS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) $(if $(RELEASE),--release)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) $(if $(RELEASE),--release)

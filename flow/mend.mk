@@ -7,7 +7,7 @@
 # database is the final one (FINAL_RESULTS).
 MEND_BUILD = $(FLOW_ROOT)/build/mend
 MEND_RESULTS = $(MEND_BUILD)/results
-MEND_THREADS = 4
+MEND_THREADS = 8
 MEND_ORFS = $(call orfs_in,$(MEND_BUILD),$(MEND_THREADS)) ASAP7_USE_VT="$(VT_FLAVORS)"
 
 # Setup and hold margins as in the threshold-voltage stage (ps). Data pins

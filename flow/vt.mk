@@ -7,7 +7,7 @@
 VT_BUILD = $(FLOW_ROOT)/build/vt
 VT_RESULTS = $(VT_BUILD)/results
 VT_FLAVORS = LVT RVT SLVT
-VT_THREADS = 4
+VT_THREADS = 8
 VT_ORFS = $(call orfs_in,$(VT_BUILD),$(VT_THREADS)) ASAP7_USE_VT="$(VT_FLAVORS)"
 
 # Setup is kept this far above zero at SS in every mode (ps), and hold at

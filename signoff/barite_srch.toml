@@ -67,7 +67,7 @@ to_ns = "workload_end_ns"
 scheme = "reset"
 from = ["core_rst_n", "cap_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each pin enters every domain it resets through a two-stage synchronizer of that domain; apart from the cfg domain's copy of cfg_rst_n, whose asynchronous clear quiets the AXI slave at once, no copy has a clear, so each domain sees every reset fall and rise at one edge of its own clock, and the cfg/core link is one core-clock copy that both sides read"
+reason = "each pin enters every domain it resets through a two-stage synchronizer of that domain without a clear, so each domain sees every reset fall and rise at one edge of its own clock, and the cfg/core link is one core-clock copy that both sides read. The cfg domain also takes cfg_rst_n through a second synchronizer with an asynchronous clear. Only the AXI ready and response flops read it, so that the slave goes quiet at once, and they leave reset only once the synchronous copy has too, so no flop that sends or carries a command reads the asynchronous copy"
 
 [[crossing]]
 scheme = "reset"
