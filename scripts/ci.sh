@@ -60,6 +60,8 @@ function_group() {
   step reset_split_fail make reset-split-fail RESET_SPLIT_JOBS="$function_threads"
   step cfg_reset make cfg-reset CFG_RESET_JOBS="$function_threads" CFG_RESET_SEED=1
   step cfg_reset_fail make cfg-reset-fail CFG_RESET_JOBS="$function_threads" CFG_RESET_SEED=1
+  step cfg_reset_split make cfg-reset-split CFG_RESET_SPLIT_JOBS="$function_threads"
+  step cfg_reset_split_fail make cfg-reset-split-fail CFG_RESET_SPLIT_JOBS="$function_threads"
   step signoff_function make ci-function CORES="$function_threads"
 }
 
