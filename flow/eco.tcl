@@ -116,6 +116,7 @@ foreach {clock root target} $roots {
   dict set before $clock [list $reference_pin [clock_arrival_ps $reference_pin $clock]]
 }
 
+set eco_port_pins {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -145,6 +146,7 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm Y] connect $inner
   }
   place_at $buffer [$box xMin] [$box yMin]
+  lappend eco_port_pins [$buffer findITerm Y]
   puts "eco: $name takes ${base}_port_buffer"
 }
 global_connect

@@ -142,6 +142,17 @@ proc fixed_copy {wire} {
   return $copy
 }
 
+# keys of the squares of the given size that a box touches
+proc squares {x0 y0 x1 y1 size} {
+  set keys {}
+  for {set i [expr {$x0 / $size}]} {$i <= $x1 / $size} {incr i} {
+    for {set j [expr {$y0 / $size}]} {$j <= $y1 / $size} {incr j} {
+      lappend keys "$i $j"
+    }
+  }
+  return $keys
+}
+
 # pins and wires before the edits
 proc eco_snapshot {} {
   global eco_pins eco_wires
@@ -159,7 +170,8 @@ proc eco_snapshot {} {
 
 # Routes the nets that the edits changed and keeps every other wire. Call it
 # after the edits, with global routing still in its incremental mode. The
-# first two passes use tiles of the given size in gcells.
+# first two passes use tiles of the given size in gcells. The pins in
+# eco_port_pins, where set, are the outputs of new port buffers.
 proc eco_route {drc_report {tile 21} args} {
   global eco_pins eco_wires
   set block [ord::get_db_block]
@@ -212,6 +224,81 @@ proc eco_route {drc_report {tile 21} args} {
       puts "eco: [$net getName] on $pin released, routed again along its [llength [$net getGuides]] guides"
     }
     close $file
+  }
+
+  # held wires at the new port buffers' outputs
+  # In run r30a each of the six shorts that the first try left lay on M2
+  # over the Y pin of a port buffer (eco.tcl), between the port net's via
+  # and a held wire, since the buffer takes a filler's place under the
+  # routed wires; r20c and r27b left the same kind. A net with M2 within one
+  # M2 track (36 nm) of such a pin loses its wire and keeps its guides; the
+  # margin takes in a via landing on the pin's edge.
+  global eco_port_pins
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round(0.036 * $dbu)}]
+  set windows {}
+  if {[info exists eco_port_pins]} {
+    foreach iterm $eco_port_pins {
+      set box [$iterm getBBox]
+      set window [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] [[$iterm getNet] getName]]
+      foreach square [squares {*}[lrange $window 0 3] $dbu] {
+        dict lappend windows $square $window
+      }
+    }
+  }
+  set near {}
+  set m2 [[[$block getDataBase] getTech] findLayer M2]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [dict size $windows] == 0} continue
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        set shape [$item cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          if {[$via getBottomLayer] ne $m2 && [$via getTopLayer] ne $m2} continue
+        } elseif {[$shape getTechLayer] ne $m2} {
+          continue
+        }
+        set box [$shape getBox]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        foreach square [squares $x0 $y0 $x1 $y1 $dbu] {
+          if {![dict exists $windows $square]} continue
+          foreach window [dict get $windows $square] {
+            lassign $window wx0 wy0 wx1 wy1 port
+            if {$x0 <= $wx1 && $wx0 <= $x1 && $y0 <= $wy1 && $wy0 <= $y1} {
+              dict set near [$net getName] net $net
+              dict set near [$net getName] ports $port 1
+            }
+          }
+        }
+      }
+    }
+  }
+  set ports {}
+  dict for {name entry} $near {
+    odb::dbWire_destroy [[dict get $entry net] getWire]
+    foreach port [dict keys [dict get $entry ports]] { dict set ports $port 1 }
+  }
+  puts "eco: [dict size $near] held nets near [dict size $ports] new port nets released"
+  foreach name [lsort [dict keys $near]] {
+    puts "eco: $name released near [lsort [dict keys [dict get $near $name ports]]]"
+  }
+  # dry run
+  # ECO_STOP_BEFORE_ROUTE=1 ends the run here with status 1, so that a stage
+  # run with it is never taken for a finished ECO.
+  if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE) == 1} {
+    puts "eco: stopped before routing; $changed nets changed, $released_nets released from ECO_RELEASE, [dict size $near] near port nets"
+    exit 1
   }
   global_route -end_incremental
 
