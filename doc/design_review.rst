@@ -394,8 +394,10 @@ they stand. Results are those of this review's runs on the changed RTL.
 Release 2.0's build
 -------------------
 
-One fault was found after the fourth review, by the own clock report on
-release 2.0's final database, and not by a review.
+Four faults were found after the fourth review, and not by a review: row 28
+by the own clock report on release 2.0's final database, rows 29 to 31 by
+reasoning about resets asserted alone, each then shown by a simulation that
+fails on the RTL before its fix.
 
 .. list-table::
    :header-rows: 1
@@ -449,8 +451,9 @@ release 2.0's final database, and not by a review.
      - high
      - Each domain takes each reset pin that it reads through a two-stage
        synchronizer of its own without an asynchronous clear
-       (``srch_reset_edge``), except the cfg domain's own pin, whose clear
-       quiets the AXI slave at once. The link reset is one core_clk signal
+       (``srch_reset_edge``). The cfg domain also takes its own pin through
+       a second synchronizer whose clear quiets the AXI slave at once (row
+       31). The link reset is one core_clk signal
        read by both sides. The FIFO's pointers reset with the core side
        only, and a cap reset alone stops the writes.
      - ``make reset-split``, passed; ``make reset-split-fail`` shows the
@@ -479,3 +482,27 @@ release 2.0's final database, and not by a review.
        the change failing 6 REF_DATA and 4 PASS_CTRL points. The COMMAND
        and SNAP_DATA cases failed on neither RTL. Laid out in run r30a;
        r30b's record run gave SIGNOFF PASS (28 passed).
+   * - 31
+     - The fix of row 30 read the cfg domain's asynchronous copy of
+       cfg_rst_n at a command's send edge, in the send decision and in the
+       hold of the payload registers. A fall within the setup and hold
+       window of that edge could reach cmd_toggle, cmd_code, the payload
+       registers and their clock gates at different edges, so the core side
+       took a REF_DATA write to channel 0, lane 0, word 0, a pass with
+       cleared window starts or NCO words, a PASS_CTRL write as a REF_DATA
+       write, or a SNAP_DATA read as a second push of the last pass.
+       Two-state simulation gives every flop the same value, so
+       ``make cfg-reset`` could not see it.
+     - high
+     - Every cfg register reads a two-stage copy of cfg_rst_n without a
+       clear (``u_cfg_rst``). A second copy with an asynchronous clear
+       (``u_cfg_bus_rst``) is read only by the AXI ready and response
+       flops, which leave reset with the synchronous copy.
+     - ``make cfg-reset-split``, passed on fb4f471: each flop that reads a
+       reset-derived signal has its own copy, delayed by 1 to 40 ps and
+       drawn again every round, and the fall is swept from 60 ps before to
+       20 ps after the send edge of each command in 2 ps steps; ``make
+       cfg-reset-split-fail`` shows the RTL before the change failing 9
+       REF_DATA, 12 PASS_CTRL, 8 COMMAND and 7 SNAP_DATA points of 41.
+       ``make cfg-reset``, ``make reset-split`` and sign-off's
+       ``crossings`` (on the placed database of run r37a) passed.

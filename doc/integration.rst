@@ -417,7 +417,8 @@ at once on the final netlist of release 1.0, and every chain's output
 followed its traced length and polarity. Scan flops of this kit have an
 inverting output, so a chain may invert its data.
 The clock controllers' state and reset synchronizers, and the cfg domain's
-synchronizer of cfg_rst_n, clear asynchronously and are not scanned. The
+second synchronizer of cfg_rst_n (the AXI slave's), clear asynchronously and
+are not scanned. The
 other reset synchronizers are scan flops, and each first stage is followed in
 its chain by its own second stage.
 

@@ -407,11 +407,14 @@ alone does the following.
        the snapshot invalid. A capture whose last word was written earlier
        completes, and a valid snapshot is kept.
    * - cfg_rst_n
-     - Resets the AXI slave and every register of the cfg domain. STATUS,
+     - Resets the AXI slave and every register of the cfg domain.
+       axi_awready, axi_wready, axi_arready, axi_bvalid and axi_rvalid fall
+       at the first cfg_clk edge after the pin falls, and the rest of the cfg
+       side sees the reset 2 to 3 cfg_clk cycles after it. STATUS,
        CYCLE, PASS_STAMP and LATENCY0/1 are held on the core side, and only
        the core reset clears them. Events in flight from the core side are
        lost, and passes and captures in progress continue. A command still
-       waiting to be sent to the core side is lost. One already sent is
+       waiting to be sent to the core side then is lost. One already sent is
        carried out exactly as written or lost, and gets no response.
 
 The SRAM contents are not reset. No port accepts a transfer while the logic

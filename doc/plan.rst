@@ -468,13 +468,22 @@ Resets
 
 Each functional domain has an active-low reset pin. Each domain takes its own
 pin, and every other pin that it reads, through a two-stage synchronizer of
-its own, so all its flops see each reset fall and rise at one edge of its
-clock. The core domain reads cap_rst_n for the capture abort and cfg_rst_n for
-the link reset, the cap domain reads core_rst_n for the capture FIFO, and the
-cfg domain reads no other pin. Only the cfg domain's synchronizer of its own
-pin has an asynchronous clear, so the AXI slave goes quiet from the first
-cfg_clk edge of its reset. Every other flop is reset synchronously or not at
-all. In test mode the synchronizers pass their pin through.
+its own without a clear, so all its flops see each reset fall and rise at one
+edge of its clock. The core domain reads cap_rst_n for the capture abort and
+cfg_rst_n for the link reset, the cap domain reads core_rst_n for the capture
+FIFO, and the cfg domain reads no other pin.
+
+The cfg domain also takes its own pin through a second synchronizer, which has
+an asynchronous clear. Only the AXI slave's ready and response flops read it,
+so the slave goes quiet from the first cfg_clk edge of its reset, and they
+leave reset only once the synchronous copy has too, so that no handshake is
+taken while the registers behind it are still held. No flop that sends a
+command or carries its payload reads the asynchronous copy. Flops that sample
+one net falling at an arbitrary time can each take the fall at a different
+edge, and a command could then leave with a cleared payload or as a command
+of another kind. Every flop other than the second synchronizer's is reset
+synchronously or not at all. In test mode the synchronizers pass their pin
+through.
 
 Each reset pin must be held low for at least 64 ns. That covers the
 synchronizer, the clock gate latency and the pipeline flush of every domain,

@@ -117,6 +117,7 @@ gated tree takes the smallest buffer that keeps its registers' clock within
     make bench       # the testbench runs on the RTL (Verilator)
     make reset-split # resets asserted alone, each reading block of the RTL on its own delayed copy (Icarus); reset-split-fail runs it on the RTL before the per-domain reset synchronizers, where it must fail
     make cfg-reset   # cfg_rst_n asserted alone around a command's handshake, in 250 ps steps (Icarus): the core side carries the command out as written or not at all; cfg-reset-fail runs it on the RTL before the payload was held, where it must fail
+    make cfg-reset-split # cfg_rst_n falling within 60 ps of a command's send edge, in 2 ps steps, with every reset reader on its own delayed copy (Icarus); cfg-reset-split-fail runs it on the RTL whose command flops read the asynchronous cfg reset, where it must fail
     make place       # synthesis, floorplan, placement (ORFS with this block's scripts)
     make route gds   # clock tree, routing, fill and GDS
     make eco         # pads, port buffers and hold on the routed database, final report and GDS again
@@ -127,7 +128,8 @@ gated tree takes the smallest buffer that keeps its registers' clock within
     make signoff-run # the whole sign-off run on the final design (RECORD=1 renews runs/signoff.csv; RELEASE=1, in a later run, applies the release bars)
     make leakage     # standard-cell and macro leakage at TT, SS and FF, and the leakage target of release 2.0
     make power-split # power by group, unit and clock gate from a sign-off run's per-instance power
-    make signoff     # all of the above from a clean checkout, the own checks, then the record run and the release run
+    make signoff     # all of the above from a clean checkout, the own checks and the record run (renews runs/signoff.csv)
+    make release     # the release run on that build, held to the committed record (14 threads)
     make layout-units # the picture above, from the final database
 
 The test command is `make ci`, which `.ci/run` calls. It needs the installed
@@ -199,10 +201,23 @@ signoff/pending is empty: run r30b met what run r30a missed. What is open:
 - The reset split simulation (`make reset-split`) gives each block of the
   RTL its own delayed copy of the reset signals it reads, with the bits of
   one variable sharing a delay and no metastability or clock skew modelled.
-  The cfg domain's own reset and the clock controllers keep asynchronous
-  clears, which it splits only at their readers. It starts no pass under a
-  cfg reset, covers no PASS_CTRL or REF_DATA command, and does not sweep the
-  reset's release.
+  The cfg domain's second synchronizer and the clock controllers keep
+  asynchronous clears, which it splits only at their readers. It starts no
+  pass under a cfg reset, covers no PASS_CTRL or REF_DATA command, and does
+  not sweep the reset's release.
+- The cfg reset split sweep (`make cfg-reset-split`) sweeps the fall only
+  across each command's send edge. The handshake edge, the edge at which a
+  command starts to wait, the acknowledge and the register writes before it
+  are not swept, so the AXI ready and response flops, which still read the
+  asynchronous copy, are covered only where they meet the send edge. Its
+  delays are those of the reset split simulation (one copy for each group
+  of flops written together, no metastability, no clock skew), Icarus drops
+  a pulse shorter than a copy's delay, and the link reset reaches the cfg
+  side at the bench's one core/cfg phase. It checks the command at
+  u_sched's ports and leaves the registers after the reset to `make
+  cfg-reset`. Its step that resets a core left stuck by a corrupted pass
+  has not run in a final run, and it reads u_regs.cmd_toggle, cmd_code and
+  link_rst_n by name (a rename stops it, exit 2).
 - The cfg reset sweep (`make cfg-reset`) covers one command at a time, a
   single 70 ns reset and falls from 1 ns before to 6 ns after the
   handshake, so a SNAP_DATA read still waiting for its slot later than that
