@@ -61,10 +61,9 @@ check-floorplan: floorplan-check floorplan-check-fail
 # master swaps, with the own checks of the RTL one after another beside them
 # (4 threads), then side by side the record sign-off run (10 threads) and,
 # one after another, the views and the own checks of the layout (1 to 4
-# threads). The record run renews runs/signoff.csv. The release run, held to
-# that record once it is committed, is `make release` on the same build.
-# With it this target took 7 hours 33 minutes in run r30a, so it is now a
-# step of its own.
+# threads). The record run renews runs/signoff.csv. The release run is held
+# to that record once it is committed, so it is a step of its own: `make
+# release` on the same build.
 # Every part runs even after one has failed, each part's output goes to
 # build/signoff/parts/PART.log and is printed once all have ended, and the
 # closing line names each part that failed. A part that needs the final
