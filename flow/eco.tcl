@@ -3,7 +3,7 @@
 # cap_clk 30 to 40 ps later than the extracted routing does. Here each clock
 # pin takes a buffer and each root the pads that its extracted mean still
 # lacks. Ports without a buffer get one, nets with slow edges are buffered at
-# their driver, slow clock leaves get a larger buffer and hold is repaired
+# their driver, slow clock leaves are split and hold is repaired
 # against the extracted wires. Only the new and resized cells are placed,
 # and only the nets whose pins changed are routed again (eco_route.tcl).
 set flow_dir [file dirname [file normalize [info script]]]
@@ -39,10 +39,14 @@ proc mean_latency {measured clock} {
 }
 
 # slow edges, at the slow corner with the extracted wires
-# Data pins are held to 300 ps (the limit is 320 ps) and register clock
-# pins to 80 ps, which stands for the 60 ps limit at the typical corner.
+# Data pins are held to 300 ps (the limit is 320 ps). Register clock pins
+# are held to 57 ps against sign-off's 60 ps at the typical corner: a slow
+# clock edge is the wire's, which is the same at every corner (run r38a:
+# 70.0 ps at SS, 65.2 ps at TT on one leaf), so the slow corner stands for
+# the typical one, and 3 ps cover the wires routed again here.
 set data_slew_limit 300
-set clock_slew_limit 80
+set clock_slew_limit 57
+if {[info exists ::env(ECO_CLOCK_SLEW)]} { set clock_slew_limit $::env(ECO_CLOCK_SLEW) }
 set slow_nets {}
 set slow_leaves {}
 foreach pin [all_registers -clock_pins] {
@@ -198,20 +202,65 @@ dict for {name unused} $slow_nets {
   incr count
 }
 
-# slow clock leaves take the next larger buffer
-set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# Slow clock leaves are split. In r38a four gated leaves of u_pcs0 and
+# u_pcs1 (BUFx12f, 10 to 18 registers over up to 109 um) gave 60 to 70 ps
+# at the far pins; a BUFx24 in their place still gave up to 65.2 ps at SS,
+# since the edge is the wire's. The leaf's registers are sorted along the
+# longer side of their box, and the half farther from the leaf buffer moves
+# to a new buffer of the same cell, fed from the net that feeds the leaf
+# buffer and placed at that half's centre, so that it keeps the leaf's
+# depth on about half of its wire.
+set split 0
 dict for {name unused} $slow_leaves {
   set inst [$block findInst $name]
-  set index [lsearch $sizes [[$inst getMaster] getName]]
-  if {$index < 0 || $index == [llength $sizes] - 1} {
-    puts "eco: $name ([[$inst getMaster] getName]) drives slow clock edges and is left as it is"
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} {
+    puts "eco: $name ([$master getName]) drives slow clock edges and is not a buffer; left as it is"
     continue
   }
-  set larger [lindex $sizes [expr {$index + 1}]]
-  replace_cell [get_cells $name] [lindex [get_lib_cells */$larger] 0]
-  $inst setPlacementStatus PLACED
-  puts "eco: $name up to $larger"
+  set leaf_net [[$inst findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$leaf_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {[llength $sinks] < 2} {
+    puts "eco: $name drives slow clock edges on [llength $sinks] pin; left as it is"
+    continue
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set low [lrange $sinks 0 [expr {$half - 1}]]
+  set high [lrange $sinks $half end]
+  lassign [$inst getLocation] bx by
+  set here [expr {$axis == 1 ? $bx : $by}]
+  set low_mid [expr {([lindex $low 0 $axis] + [lindex $low end $axis]) / 2.0}]
+  set high_mid [expr {([lindex $high 0 $axis] + [lindex $high end $axis]) / 2.0}]
+  set far [expr {abs($high_mid - $here) >= abs($low_mid - $here) ? $high : $low}]
+  set feed [[$inst findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $master eco_leaf_clkbuf_$split]
+  set branch [odb::dbNet_create $block eco_leaf_clknet_$split]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $branch
+  set sx 0.0
+  set sy 0.0
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $branch
+    set sx [expr {$sx + [lindex $sink 1]}]
+    set sy [expr {$sy + [lindex $sink 2]}]
+  }
+  place_at $buffer [expr {int($sx / [llength $far])}] [expr {int($sy / [llength $far])}]
+  puts "eco: slow clock leaf $name ([$master getName], [llength $sinks] pins) split: [llength $far] pins to eco_leaf_clkbuf_$split"
+  incr split
 }
+puts "eco: $split slow clock leaves split (clock pins over $clock_slew_limit ps at the slow corner)"
 
 # late port registers take a clock buffer of their own
 # Sign-off holds each port register's clock arrival within 50 ps of its
