@@ -458,9 +458,10 @@ fails on the RTL before its fix.
        only, and a cap reset alone stops the writes.
      - ``make reset-split``, passed; ``make reset-split-fail`` shows the
        RTL before the change failing the command and last-word cases.
-       Laid out in runs r27b and r27c, and with row 30 in runs r30a and
-       r30b: sign-off's ``crossings`` passed, and r30b's record run gave
-       SIGNOFF PASS (28 passed).
+       Laid out in runs r27b and r27c, with row 30 in runs r30a and
+       r30b (r30b's record run gave SIGNOFF PASS, 28 passed), and with rows
+       30 and 31 in run r38a, whose record run passed ``crossings`` and
+       failed sign-off on clock slew only (not signed off).
    * - 30
      - A cfg reset alone that fell in the half cycle before a command left
        for the core side let the command leave while the cfg registers
@@ -481,7 +482,8 @@ fails on the RTL before its fix.
        values, 58 points each; ``make cfg-reset-fail`` shows the RTL before
        the change failing 6 REF_DATA and 4 PASS_CTRL points. The COMMAND
        and SNAP_DATA cases failed on neither RTL. Laid out in run r30a;
-       r30b's record run gave SIGNOFF PASS (28 passed).
+       r30b's record run gave SIGNOFF PASS (28 passed). With row 31 laid
+       out in run r38a, not signed off (clock slew).
    * - 31
      - The fix of row 30 read the cfg domain's asynchronous copy of
        cfg_rst_n at a command's send edge, in the send decision and in the
@@ -505,4 +507,7 @@ fails on the RTL before its fix.
        cfg-reset-split-fail`` shows the RTL before the change failing 9
        REF_DATA, 12 PASS_CTRL, 8 COMMAND and 7 SNAP_DATA points of 41.
        ``make cfg-reset``, ``make reset-split`` and sign-off's
-       ``crossings`` (on the placed database of run r37a) passed.
+       ``crossings`` passed, the last on the placed database of run r37a
+       and in the record run of run r38a, a clean ``make signoff`` of
+       a8049e9 whose record run failed on clock slew only (not signed
+       off).

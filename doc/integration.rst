@@ -630,13 +630,18 @@ Reset synchronizers per domain
 
 The present RTL takes each reset pin into each domain that reads it
 through a two-stage synchronizer of that domain's clock (section Resets),
-and holds a command's payload from its send to the core side until its
-acknowledge or the link reset. Pins, outline, supplies, scan chains and
-port budgets are those of release 2.0. Its layout is run ``r30b``
-(runs/r30b.rst): run ``r30a``'s clean build with the last stage of master
-swaps. Its clock insertion at SS (``make clock-report``) is 428.4 ps for
-core_clk, 417.6 ps for cap_clk and 355.7 ps for cfg_clk, with core_clk's
-registers within 59.6 ps of each other. core_clk's port buffer and func
-clock gate and 59 other cells are SLVT. The integration constraints in
-constraints/integration are r30b's, from its views (``make
-views-sdc-renew``).
+holds a command's payload from its send to the core side until its
+acknowledge or the link reset, and lets every cfg register take the cfg
+reset from the synchronizer without a clear. Pins, outline, supplies, the
+scan ports and port budgets are those of release 2.0; the cfg_clk scan
+chain holds 348 flops (release 2.0: 346; the second cfg synchronizer is
+not scanned), still far shorter than the core_clk chains. Its layout is run
+``r38a`` (runs/r38a.rst), one clean build of commit a8049e9. Its
+record run failed sign-off's clock slew at TT on 21 register clock pins
+(65.2 ps against 60 ps), so it is not a signed-off layout; the views and
+constraints are given for planning. Its clock insertion at SS (``make
+clock-report``) is 428.8 ps for core_clk, 431.9 ps for cap_clk and
+353.4 ps for cfg_clk, with core_clk's registers within 78.1 ps of each
+other; no cell is SLVT.
+The integration constraints in constraints/integration are r38a's, from
+its views (``make views-sdc-renew``).

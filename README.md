@@ -13,31 +13,44 @@ The block is one flat macro, `barite_srch`, in ASAP7: three clock domains
 controllers, three test modes, ten SRAM macros and an L-shaped outline of
 299.7 x 199.8 um less a northeast notch of 40%.
 
-![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (run r30b, make layout-units)](runs/layout.png)
+![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (run r38a, make layout-units)](runs/layout.png)
 
-This commit holds release 2.0's function with two changes to the RTL for
-resets asserted alone. Each clock domain takes every reset pin that it
+This commit holds release 2.0's function with three changes to the RTL
+for resets asserted alone. Each clock domain takes every reset pin that it
 reads through a two-stage synchronizer of its own clock (design review row
 29, `make reset-split`). No command leaves for the core side while the cfg
 reset is asserted, and a command that has left keeps its payload until its
-acknowledge or the link reset, so the core side carries it out as written
-or not at all (row 30, `make cfg-reset`).
+acknowledge or the link reset (row 30, `make cfg-reset`). Every cfg
+register reads the cfg reset through the synchronizer without a clear, so
+that the send decision, the command code and the payload take a fall at
+one cfg_clk edge; only the AXI ready and response flops read a second copy
+with an asynchronous clear (row 31, `make cfg-reset-split`). The core side
+therefore carries a command out as written or not at all.
 
-Run r30a (runs/r30a.rst) built this RTL with `make signoff` of commit
-96aef46 in an empty build folder, from synthesis to the threshold-voltage
-stage, with the tree stage's `CTS_SKEW_REPAIR=2`. Its record run failed
-slew at SS on one net in u_corr0's lane 8 (0.3405 ns against 0.32 ns) and
-its own clock report core_clk's insertion (441.8 ps against 420 ps +-5%).
-Run r30b (runs/r30b.rst) added the last stage of master swaps (`make
-mend`, flow/mend.tcl) on r30a's database: the ECO's slow-edge buffer of that
-net, core_clk's port buffer and func clock gate, and 41 cells of the paths
-that the earlier core_clk moved below the setup margin take SLVT, with no
-wire changed. Its record run gave SIGNOFF PASS (28 passed): setup +10.0 ps,
-hold +5.8 ps, worst slew 310.9 ps, cell area 14,233 um2, power 50.50 mW.
-The own clock report passed (core_clk 428.4 ps, skew 59.6 ps at SS), and
-so did every other own check. Its release run, at commit eca32db with that record, gave SIGNOFF PASS (29 passed; the record comparison passed). signoff/pending is empty. The
-table below, column "This commit", the layout picture, runs/signoff.csv and
-the integration constraints are run r30b's; release 2.0's are at 6c8af72.
+Run r38a (runs/r38a.rst) is one `make signoff` of commit a8049e9, this
+RTL, in an empty build folder: synthesis to GDS, the ECO, the
+threshold-voltage stage and the last master swaps, then the record run,
+the views and the own checks, in 4 h 27 min. Its record run gave SIGNOFF
+FAIL (27 passed; failed: clocks): 21 register clock pins of four gated
+leaves in u_pcs0 and u_pcs1 see up to 65.2 ps of slew at TT, against 60
+ps. Every other check passed: setup +10.0 ps, hold +9.7 ps, cell area
+14,150 um2, power 50.42 mW, drc and lvs. Every own check passed. The
+release run was not made. The misses stand in signoff/pending, so this RTL
+is not signed off. The column "r38a" of the table below, the layout
+picture, runs/signoff.csv and the integration constraints are run r38a's;
+the last signed-off layout, run r30b (runs/r30b.rst), is of the RTL of
+commit 96aef46, which still has the cfg reset fault of design review row
+31, and release 2.0's records are at 6c8af72.
+
+The slow leaves' edges are the wire's (70.0 ps at SS, 65.2 at TT, 64.9 at
+FF on the worst pin), and the ECO held clock pins to 80 ps at SS, which
+let them pass. Since a8049e9 the ECO (flow/eco.tcl) holds clock pins to 57
+ps at SS and splits each slow leaf, moving the half of its registers
+farther from the leaf buffer to a new buffer of the same cell at the same
+depth; larger leaf buffers did not help (a BUFx24 left 65.2 ps at SS). On
+r38a's GDS-stage database this ECO split five leaves and ran to its
+routing (`ECO_STOP_BEFORE_ROUTE=1`); it has not been routed, and no
+`make signoff` of this commit has been run.
 
 ## Releases
 
@@ -52,13 +65,12 @@ build folder by `make signoff` (about 7 hours at the pinned thread counts
 on 15 cores); 6c8af72 differs from 39db5db only in records, documents, the
 layout picture and the integration constraints, which no stage reads, and
 in runs/signoff.csv, the record that its release run compares with. The
-commits after 6c8af72 change the RTL and the flow, so a clean `make
-signoff` of this commit builds run r30b's database. Its stages up to the
-threshold-voltage stage are run r30a's, a clean build of 96aef46: every
-one of their inputs has the content that make's stamps hash at this
-commit, so make took them as built. The last stage (`make mend`) was built
-at b06738d, whose flow is this commit's. No clean rebuild of this commit
-in one piece has been run. Releases 1.0 and 1.1 are rebuilt from a clean checkout
+commits after 6c8af72 change the RTL and the flow. Run r38a is a
+clean `make signoff` of a8049e9. This commit differs from a8049e9 in the
+ECO's script (flow/eco.tcl), so its `make signoff` builds r38a's database
+up to the GDS stage and a new one from the ECO on, and in records,
+documents, the layout picture, the integration constraints and
+runs/signoff.csv, which no stage reads. Releases 1.0 and 1.1 are rebuilt from a clean checkout
 of d0c67fc with an empty build folder. `make signoff-eco1 RECORD=1` builds
 release 1.0 to its final database and runs its sign-off run beside the ECO
 (which compares release 1.0's figures with its committed record), then
@@ -94,22 +106,22 @@ the RTL, the constraints or a margin, took the area under the limit
 gated tree takes the smallest buffer that keeps its registers' clock within
 4 ps of the tree as built (flow/gated_trees.tcl).
 
-| Target (SS 0.63 V 100 C unless noted) | Limit | Release 1.1 (run release-1.1, commit 8a1d3a1) | Release 2.0 (run release-2.0, commit 39db5db) | This commit (run r30b: run r30a's database with the last master swaps) |
+| Target (SS 0.63 V 100 C unless noted) | Limit | Release 1.1 (run release-1.1, commit 8a1d3a1) | Release 2.0 (run release-2.0, commit 39db5db) | r38a (this RTL, commit a8049e9; not signed off) |
 | --- | --- | --- | --- | --- |
-| Power at the workload, TT (`power_mw`) | at most 83.0 mW (release 2.0) | 89.0 mW | 50.3 mW: clock 5.10, sequential 5.25, combinational 8.87, macro 31.09 (estimate); leakage 1.32 of it | 50.50 mW: clock 5.21, sequential 5.24, combinational 8.95, macro 31.09 (estimate); leakage 1.32 of it |
-| Cell area (`cell_area_um2`) | at most 14,298 um2 (release 2.0) | 14,298 um2 | 14,179 um2 | 14,233 um2 |
-| Standard-cell leakage, TT (`make leakage`) | 40% below 117.8 uW (release 2.0) | 117.8 uW | 23.75 uW, -79.8% (SS 281.96, FF 14.98 uW) | 24.88 uW, -78.9% (SS 290.48, FF 15.65 uW) |
-| Setup, every mode, SS and FF | slack at least 0 | +10.8 ps | +3.5 ps (func and capture SS, res_ready to u_result/res_data[37]) | +10.0 ps (func and capture SS, u_corr0/flush to u_corr0/g_lane[4].u_lane/low_i[8]) |
-| Hold, every mode, SS and FF | slack at least 0 | +3.7 ps | +7.7 ps (FF, u_result/res_data[33] to u_result/res_data[51]) | +5.8 ps (FF, u_replay1/stage_window[24] to u_replay1/window_line[0][24]) |
-| Clock insertion and skew (`make clock-report`) | 420, 420, 350 ps +-5%; skew 80 ps | passed (core_clk skew 64.7 ps) | failed: core_clk skew 108.2 ps at SS, 86.3 ps at FF; cap_clk insertion 388.4 ps; cfg_clk 343.4 ps and core_clk 431.3 ps within | passed: core_clk 428.4 ps (r30a: 441.8), cap_clk 417.6, cfg_clk 355.7 ps at SS; core_clk skew 59.6 ps at SS, 43.3 ps at FF |
-| Clocks (sign-off `clocks`: port skew, slew) | pass | passed | passed (27 of 27; core_clk's latest port register 42.2 ps after the mean, clock slew 58.6 ps at TT) | passed (27 of 27; core_clk's latest port register 26.6 ps after the mean, clock slew 53.1 ps at TT) |
-| IR drop (sign-off `ir`) | 3% a rail for the whole path | 1.25% VDD, 0.96% VSS (release 1.0) | 0.55% VDD (3.82 mV), 0.55% VSS (3.86 mV) | 0.74% VDD (5.19 mV), 0.73% VSS (5.10 mV) |
-| SLVT share | at most 32% | 0% | 0% (88,597 RVT and 5,416 LVT of 94,013 cells) | 0.1% (62 of 94,715 cells; 88,421 RVT, 6,232 LVT) |
-| Detailed route, DRC, LVS | no violation | passed | passed (ECO 0 violations; `drc`, `lvs`) | passed (ECO 0 violations after its second try, no wire changed since; `drc`, `lvs`) |
+| Power at the workload, TT (`power_mw`) | at most 83.0 mW (release 2.0) | 89.0 mW | 50.3 mW: clock 5.10, sequential 5.25, combinational 8.87, macro 31.09 (estimate); leakage 1.32 of it | 50.42 mW: clock 5.19, sequential 5.25, combinational 8.89, macro 31.09 (estimate); leakage 1.32 of it |
+| Cell area (`cell_area_um2`) | at most 14,298 um2 (release 2.0) | 14,298 um2 | 14,179 um2 | 14,150 um2 |
+| Standard-cell leakage, TT (`make leakage`) | 40% below 117.8 uW (release 2.0) | 117.8 uW | 23.75 uW, -79.8% (SS 281.96, FF 14.98 uW) | 23.60 uW, -80.0% (SS 280.17, FF 14.91 uW) |
+| Setup, every mode, SS and FF | slack at least 0 | +10.8 ps | +3.5 ps (func and capture SS, res_ready to u_result/res_data[37]) | +10.0 ps (func SS, u_corr1/flush to u_corr1/g_lane[15].u_lane/high_q[7]) |
+| Hold, every mode, SS and FF | slack at least 0 | +3.7 ps | +7.7 ps (FF, u_result/res_data[33] to u_result/res_data[51]) | +9.7 ps (func FF, u_snap/write_data[88] to u_snap/write_data[70]) |
+| Clock insertion and skew (`make clock-report`) | 420, 420, 350 ps +-5%; skew 80 ps | passed (core_clk skew 64.7 ps) | failed: core_clk skew 108.2 ps at SS, 86.3 ps at FF; cap_clk insertion 388.4 ps; cfg_clk 343.4 ps and core_clk 431.3 ps within | passed: core_clk 428.8 ps, cap_clk 431.9, cfg_clk 353.4 ps at SS; core_clk skew 78.1 ps at SS, 49.8 ps at FF |
+| Clocks (sign-off `clocks`: port skew, slew) | pass | passed | passed (27 of 27; core_clk's latest port register 42.2 ps after the mean, clock slew 58.6 ps at TT) | failed (24 of 27): clock slew at TT 65.2 ps at 21 register clock pins of u_pcs0 and u_pcs1 (limit 60 ps); port skew passed |
+| IR drop (sign-off `ir`) | 3% a rail for the whole path | 1.25% VDD, 0.96% VSS (release 1.0) | 0.55% VDD (3.82 mV), 0.55% VSS (3.86 mV) | 1.16% (8.14 mV), worst rail |
+| SLVT share | at most 32% | 0% | 0% (88,597 RVT and 5,416 LVT of 94,013 cells) | 0% (88,345 RVT and 5,130 LVT of 93,475 cells) |
+| Detailed route, DRC, LVS | no violation | passed | passed (ECO 0 violations; `drc`, `lvs`) | passed (ECO 0 violations in its first try; `drc`, `lvs`) |
 | Pass interval, replay latency | 8,192 and 5 cycles | 8,192 and 5 | 8,192 and 5 (sign-off `bench`, goals) | 8,192 and 5 |
-| Scan shift, pulse count, reset, scan_en | pass | passed | passed after a fix: scan shift (16 of 16 chains) and pulse count (8 of 8) on the final netlist failed in the run, with no gate model for RVT flops, and passed on the same netlist with the corrected models (runs/release-2.0.rst); pulse count and reset on the RTL passed; latest scan enable 1,489.6 ps of 8,032.4 ps | passed: scan shift (16 of 16 chains) and pulse count (8 of 8) on the final netlist, pulse count, reset, reset split and cfg reset on the RTL; latest scan enable 1,493.0 ps of 8,016.8 ps |
-| Cells at synthesis | about 50,000 | 88,040 | 88,472 | 88,671 |
-| SIGNOFF | PASS | PASS (record and release runs) | record run SIGNOFF PASS (28 passed), release run SIGNOFF PASS (29 passed) | record run SIGNOFF PASS (28 passed); release run SIGNOFF PASS (29 passed) |
+| Scan shift, pulse count, reset, scan_en | pass | passed | passed after a fix: scan shift (16 of 16 chains) and pulse count (8 of 8) on the final netlist failed in the run, with no gate model for RVT flops, and passed on the same netlist with the corrected models (runs/release-2.0.rst); pulse count and reset on the RTL passed; latest scan enable 1,489.6 ps of 8,032.4 ps | passed: scan shift (16 of 16 chains) and pulse count (8 of 8) on the final netlist, pulse count, reset, reset split, cfg reset and cfg reset split on the RTL; latest scan enable 1,553.5 ps of 8,014.9 ps |
+| Cells at synthesis | about 50,000 | 88,040 | 88,472 | 88,549 |
+| SIGNOFF | PASS | PASS (record and release runs) | record run SIGNOFF PASS (28 passed), release run SIGNOFF PASS (29 passed) | record run SIGNOFF FAIL (27 passed; failed: clocks); release run not made |
 
 ## Use
 
@@ -151,7 +163,7 @@ release 2.0's those of `make views` at 39db5db or 6c8af72
 At this commit `make views` writes them from the last stage's
 build/mend/results.
 Each holds GDS, LEF, Liberty per mode and corner, netlist, SPEF and
-integration constraints. constraints/integration holds run r27c's
+integration constraints. constraints/integration holds run r38a's
 integration constraints, from its views (`make views-sdc-renew`; release
 2.0's are at 6c8af72, release 1.1's at d0c67fc). All releases have the
 same pins, outline and clock ports; their clock insertion differs
@@ -175,29 +187,38 @@ same pins, outline and clock ports; their clock insertion differs
 
 ## Open items
 
-signoff/pending is empty: run r30b met what run r30a missed. What is open:
+signoff/pending lists the clock slew miss of run r38a (three items of
+sign-off's `clocks`, one for each mode). What else is open:
+
+- This RTL is not signed off: it needs one clean `make signoff` of a
+  commit with the ECO's leaf split, whose record run gives SIGNOFF PASS,
+  and its release run (`make release`). In r38a the flow to the final
+  database took 3 h 46 min (global and detailed routing 1 h 47 min, the
+  ECO 35 min in one try, the threshold-voltage stage 32 min, the last
+  stage 16 min), and the record run beside the views and own checks
+  41 min; r30b's release run took about an hour.
 
 - The ECO (flow/eco.tcl) buffers a net with a slow edge by a BUFx4 at its
-  driver, whatever the driver is. In run r30a that put a BUFx4 behind the
-  BUFx10 of an 80-load net in u_corr0's lane 8, whose edge stayed over
-  the limit (0.3405 ns against 0.32 ns). The last stage mends it by SLVT
-  (310.9 ps), with 9.1 ps left; a cell sized to the load needs a change to the ECO's
-  script, which rebuilds that stage (about two hours), and is left for the
-  next layout.
-- Setup at SS holds its 10 ps margin in r30b with 62 SLVT cells: 18 from
-  the threshold-voltage stage's setup step, and 44 from the last stage,
-  of which 41 are on the paths that its two core_clk swaps took below
-  the margin: 26 in u_regs and u_sched, where the cfg-to-core paths
-  run, and 15 in u_pcs0, u_corr0 and at the top level, on paths that were
-  not read (runs/r30b.rst).
-- flow/mend.tcl repeats the session setup of flow/vt_swap.tcl (Liberty,
-  database, SPEF and one scene for each mode and corner, about 50 lines),
-  and flow/mend.mk the shape of flow/vt.mk's stage. One shared file would
-  change the threshold-voltage stage's inputs and rebuild it, so it waits
-  for the next layout.
-- core_clk's tree came out about 30 ps slower in r30a than in r27a (the
-  RTL before the payload hold, one clock gate fewer), and its insertion was met only by SLVT on the port buffer and
-  the func clock gate. The cause was not traced.
+  driver, whatever the driver is, so a driver stronger than a BUFx4 is
+  weakened: in run r30a that left an 80-load net over the slew limit, and
+  the last stage mended it by SLVT. In r38a the ECO buffered one net and
+  the last stage found no data pin over its 315 ps guard. A cell sized to
+  the load needs a change to the ECO's script, which rebuilds that stage
+  (about 35 minutes in r38a) and the stages after it.
+- The last stage of master swaps (`make mend`, flow/mend.tcl) is a rule
+  of the flow, not a list of cells: in r38a it swapped no cell, so the
+  final database is the threshold-voltage stage's with its report and GDS
+  written again. flow/mend.tcl repeats the session setup of
+  flow/vt_swap.tcl (Liberty, database, SPEF and one scene for each mode
+  and corner, about 50 lines), and flow/mend.mk the shape of flow/vt.mk's
+  stage. One shared file would change the threshold-voltage stage's
+  inputs and rebuild it, so it waits for the next layout.
+- core_clk's tree comes out about 30 ps slower than in r27a (the RTL
+  before the payload hold, one clock gate fewer): its register mean at SS
+  before the tree's repair was 475.1 ps under placement estimates in r38a,
+  474.0 ps in r30a and 444.1 ps in r27a. In r38a the extracted mean after
+  the ECO was 429.2 ps, within the band without SLVT. The cause was not
+  traced.
 - The reset split simulation (`make reset-split`) gives each block of the
   RTL its own delayed copy of the reset signals it reads, with the bits of
   one variable sharing a delay and no metastability or clock skew modelled.
@@ -225,12 +246,6 @@ signoff/pending is empty: run r30b met what run r30a missed. What is open:
   present RTL nor the RTL before the payload hold, so those two checks are
   not shown to be able to fail. A corrupted pass that the core side refuses
   counts as no pass, which the specification allows.
-- A release run from a clean checkout takes about 7 hours on this
-  machine at the pinned thread counts: in r30a, 5 h 23 min from synthesis
-  to the threshold-voltage stage, of which global and detailed routing
-  took 2 h 7 min, the ECO 1 h 54 min (two tries) and the threshold-voltage
-  stage 44 min; in r30b the last stage took 15 min and the record run
-  48 min.
 - The views' Liberty models are written from the modes' SDC, which gives
   every input, the clock ports too, a BUFx4 driving cell
   (constraints/common.sdc). OpenROAD's write_timing_model may count a clock port's
@@ -253,7 +268,7 @@ signoff/pending is empty: run r30b met what run r30a missed. What is open:
 - The cone comparison of eco/ takes a cone that meets no changed module and
   keeps its leaves as unchanged without proving it; sign-off's `equiv` on
   the final netlist was the proof in release 1.1.
-- The design has 88,671 cells at synthesis (run r30a) at 16 lanes, against about
+- The design has 88,549 cells at synthesis (run r38a) at 16 lanes, against about
   50,000 planned: a lane synthesizes to about 1,300 cells, not the 420 of
   the first estimate (runs/first_synthesis.rst).
 - Release 1.1 gave 1.6 ps of hold margin away at FF in its ECO (+5.3 to
