@@ -189,4 +189,11 @@ run's GDS-stage database it found 12 slow leaves at SS, split five of
 them (the four above and ``clknet_2_1__leaf_u_pcs1/item_clk``), left seven
 SRAM bank clock gates (ICGx5, not buffers) as they are, inserted 44 hold
 buffers (18 in this run's ECO) and stopped before routing with 299
-changed nets. The split has not been routed or signed off.
+changed nets. The same ECO then ran in full, once, at 12 threads on that
+database, outside ``make signoff`` (its first try only, without
+flow/eco_tries.sh): detailed routing left one violation, an M2 short
+between the held net ``net10081`` and the new leaf net
+``eco_leaf_clknet_0``, so the script stopped before writing its database,
+and the slew of the split leaves was not measured. In ``make eco`` that
+net would be released and routed again in a second try; that was not run.
+The split has not been signed off.

@@ -49,8 +49,11 @@ ps at SS and splits each slow leaf, moving the half of its registers
 farther from the leaf buffer to a new buffer of the same cell at the same
 depth; larger leaf buffers did not help (a BUFx24 left 65.2 ps at SS). On
 r38a's GDS-stage database this ECO split five leaves and ran to its
-routing (`ECO_STOP_BEFORE_ROUTE=1`); it has not been routed, and no
-`make signoff` of this commit has been run.
+routing (`ECO_STOP_BEFORE_ROUTE=1`). One full try of it on that database,
+outside `make signoff`, left one M2 short between a held net and a new
+leaf net, which `make eco` routes again in a second try (not run), so the
+split leaves' slew is not measured, and no `make signoff` of this commit
+has been run.
 
 ## Releases
 
