@@ -40,10 +40,10 @@ proc mean_latency {measured clock} {
 
 # slow edges, at the slow corner with the extracted wires
 # Data pins are held to 300 ps (the limit is 320 ps). Register clock pins
-# are held to 57 ps against sign-off's 60 ps at the typical corner: a slow
-# clock edge is the wire's, which is the same at every corner (run r38a:
-# 70.0 ps at SS, 65.2 ps at TT on one leaf), so the slow corner stands for
-# the typical one, and 3 ps cover the wires routed again here.
+# are held to 57 ps at the slow corner against sign-off's 60 ps at the
+# typical corner: a slow clock edge at a far pin is set by the wire, whose
+# delay hardly changes from corner to corner, so the slow corner's figure
+# stands for the typical one, and 3 ps cover the wires routed again here.
 set data_slew_limit 300
 set clock_slew_limit 57
 if {[info exists ::env(ECO_CLOCK_SLEW)]} { set clock_slew_limit $::env(ECO_CLOCK_SLEW) }
@@ -202,14 +202,15 @@ dict for {name unused} $slow_nets {
   incr count
 }
 
-# Slow clock leaves are split. In r38a four gated leaves of u_pcs0 and
-# u_pcs1 (BUFx12f, 10 to 18 registers over up to 109 um) gave 60 to 70 ps
-# at the far pins; a BUFx24 in their place still gave up to 65.2 ps at SS,
-# since the edge is the wire's. The leaf's registers are sorted along the
-# longer side of their box, and the half farther from the leaf buffer moves
-# to a new buffer of the same cell, fed from the net that feeds the leaf
-# buffer and placed at that half's centre, so that it keeps the leaf's
-# depth on about half of its wire.
+# Slow clock leaves are split. A larger leaf buffer does not make the edge
+# at a far pin faster, since that edge is set by the wire. The leaf's
+# registers are sorted along the longer side of their box, and the half
+# farther from the leaf buffer moves to a new buffer of the same cell, fed
+# from the net that feeds the leaf buffer and placed at that half's centre,
+# so that it keeps the leaf's depth on about half of its wire. The new
+# buffer's pins join the port buffers' outputs, near which held wires are
+# released before routing (eco_route.tcl), since it too takes a filler's
+# place under the routed wires.
 set split 0
 dict for {name unused} $slow_leaves {
   set inst [$block findInst $name]
@@ -257,6 +258,7 @@ dict for {name unused} $slow_leaves {
     set sy [expr {$sy + [lindex $sink 2]}]
   }
   place_at $buffer [expr {int($sx / [llength $far])}] [expr {int($sy / [llength $far])}]
+  lappend eco_port_pins [$buffer findITerm A] [$buffer findITerm Y]
   puts "eco: slow clock leaf $name ([$master getName], [llength $sinks] pins) split: [llength $far] pins to eco_leaf_clkbuf_$split"
   incr split
 }

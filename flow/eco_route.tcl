@@ -171,7 +171,8 @@ proc eco_snapshot {} {
 # Routes the nets that the edits changed and keeps every other wire. Call it
 # after the edits, with global routing still in its incremental mode. The
 # first two passes use tiles of the given size in gcells. The pins in
-# eco_port_pins, where set, are the outputs of new port buffers.
+# eco_port_pins, where set, are pins of new buffers placed under routed
+# wires: the port buffers' outputs and the split clock leaves' buffers.
 proc eco_route {drc_report {tile 21} args} {
   global eco_pins eco_wires
   set block [ord::get_db_block]
@@ -226,13 +227,11 @@ proc eco_route {drc_report {tile 21} args} {
     close $file
   }
 
-  # held wires at the new port buffers' outputs
-  # In run r30a each of the six shorts that the first try left lay on M2
-  # over the Y pin of a port buffer (eco.tcl), between the port net's via
-  # and a held wire, since the buffer takes a filler's place under the
-  # routed wires; r20c and r27b left the same kind. A net with M2 within one
-  # M2 track (36 nm) of such a pin loses its wire and keeps its guides; the
-  # margin takes in a via landing on the pin's edge.
+  # held wires at the new buffers' pins
+  # A new buffer takes a filler's place under the routed wires, and its net's
+  # via on M2 over the pin can short a held wire there. A net with M2 within
+  # one M2 track (36 nm) of such a pin loses its wire and keeps its guides;
+  # the margin takes in a via landing on the pin's edge.
   global eco_port_pins
   set dbu [$block getDbUnitsPerMicron]
   set margin [expr {round(0.036 * $dbu)}]
@@ -289,7 +288,7 @@ proc eco_route {drc_report {tile 21} args} {
     odb::dbWire_destroy [[dict get $entry net] getWire]
     foreach port [dict keys [dict get $entry ports]] { dict set ports $port 1 }
   }
-  puts "eco: [dict size $near] held nets near [dict size $ports] new port nets released"
+  puts "eco: [dict size $near] held nets near [dict size $ports] new buffer nets released"
   foreach name [lsort [dict keys $near]] {
     puts "eco: $name released near [lsort [dict keys [dict get $near $name ports]]]"
   }
