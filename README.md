@@ -95,7 +95,7 @@ power_release-1.1, runs/power_release-1.1.rst), largest cause first:
 | SRAM clock pins, charged on every edge by the macros' Liberty | 26.9 mW (estimate, typical views) | a clock gate on each bank's ce, open in about 6% of the cycles; the flow hangs each gate where the bank buffer went |
 | Reference rings of the 32 lanes, rotating on every sample | 9.3 mW | the reference stands still; two chip registers per lane read the chip through a 128-to-1 multiplexer, with the lane's own copy of the chip index |
 | Enable registers held through a feedback multiplexer | 3.9 mW at their clock pins | 61 clock gates take 3,795 of them (runs/enable_gating.rst) |
-| Standard-cell leakage, all LVT | 117.8 uW at TT, 1,163.9 uW at SS | 24.88 uW, -78.9% (SS 290.48, FF 15.65 uW) |
+| Standard-cell leakage, all LVT | 117.8 uW at TT, 1,163.9 uW at SS | 23.75 uW, -79.8% (SS 281.96, FF 14.98 uW) |
 
 Each change has its rows in the design review (doc/design_review.rst,
 fourth review, rows 24 to 27) and passed the bench on the RTL, coverage and
