@@ -460,8 +460,8 @@ fails on the RTL before its fix.
        RTL before the change failing the command and last-word cases.
        Laid out in runs r27b and r27c, with row 30 in runs r30a and
        r30b (r30b's record run gave SIGNOFF PASS, 28 passed), and with rows
-       30 and 31 in run r38a, whose record run passed ``crossings`` and
-       failed sign-off on clock slew only (not signed off).
+       30 and 31 in run r45a, whose record and release runs gave SIGNOFF
+       PASS.
    * - 30
      - A cfg reset alone that fell in the half cycle before a command left
        for the core side let the command leave while the cfg registers
@@ -483,7 +483,7 @@ fails on the RTL before its fix.
        the change failing 6 REF_DATA and 4 PASS_CTRL points. The COMMAND
        and SNAP_DATA cases failed on neither RTL. Laid out in run r30a;
        r30b's record run gave SIGNOFF PASS (28 passed). With row 31 laid
-       out in run r38a, not signed off (clock slew).
+       out and signed off in run r45a.
    * - 31
      - The fix of row 30 read the cfg domain's asynchronous copy of
        cfg_rst_n at a command's send edge, in the send decision and in the
@@ -508,6 +508,4 @@ fails on the RTL before its fix.
        REF_DATA, 12 PASS_CTRL, 8 COMMAND and 7 SNAP_DATA points of 41.
        ``make cfg-reset``, ``make reset-split`` and sign-off's
        ``crossings`` passed, the last on the placed database of run r37a
-       and in the record run of run r38a, a clean ``make signoff`` of
-       a8049e9 whose record run failed on clock slew only (not signed
-       off).
+       and in the record and release runs of run r45a (SIGNOFF PASS).

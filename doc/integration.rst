@@ -635,13 +635,13 @@ acknowledge or the link reset, and lets every cfg register take the cfg
 reset from the synchronizer without a clear. Pins, outline, supplies, the
 scan ports and port budgets are those of release 2.0; the cfg_clk scan
 chain holds 348 flops (release 2.0: 346; the second cfg synchronizer is
-not scanned), still far shorter than the core_clk chains. Its layout is run
-``r38a`` (runs/r38a.rst), one clean build of commit a8049e9. Its
-record run failed sign-off's clock slew at TT on 21 register clock pins
-(65.2 ps against 60 ps), so it is not a signed-off layout; the views and
-constraints are given for planning. Its clock insertion at SS (``make
-clock-report``) is 428.8 ps for core_clk, 431.9 ps for cap_clk and
+not scanned), still far shorter than the core_clk chains. Its signed-off
+layout is run ``r45a`` (runs/r45a.rst): ``make signoff`` of commit 75ff906
+in an empty build folder and of 7085f33 on the same build, with record and
+release runs SIGNOFF PASS. Its clock insertion at SS (``make
+clock-report``) is 428.9 ps for core_clk, 431.7 ps for cap_clk and
 353.4 ps for cfg_clk, with core_clk's registers within 78.1 ps of each
-other; no cell is SLVT.
-The integration constraints in constraints/integration are r38a's, from
-its views (``make views-sdc-renew``).
+other; no cell is SLVT. The integration constraints in
+constraints/integration are r45a's, from its views (``make
+views-sdc-renew``), and its views are those of ``make views`` at the
+commit that the README names.

@@ -13,7 +13,7 @@ The block is one flat macro, `barite_srch`, in ASAP7: three clock domains
 controllers, three test modes, ten SRAM macros and an L-shaped outline of
 299.7 x 199.8 um less a northeast notch of 40%.
 
-![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (run r38a, make layout-units)](runs/layout.png)
+![Routed block by unit: the L outline, the ten SRAM macros and the standard cells coloured by unit (run r45a, make layout-units)](runs/layout.png)
 
 This commit holds release 2.0's function with three changes to the RTL
 for resets asserted alone. Each clock domain takes every reset pin that it
@@ -27,33 +27,24 @@ one cfg_clk edge; only the AXI ready and response flops read a second copy
 with an asynchronous clear (row 31, `make cfg-reset-split`). The core side
 therefore carries a command out as written or not at all.
 
-Run r38a (runs/r38a.rst) is one `make signoff` of commit a8049e9, this
-RTL, in an empty build folder: synthesis to GDS, the ECO, the
+This RTL is signed off by run r45a (runs/r45a.rst): one `make signoff` of
+commit 75ff906 in an empty build folder (synthesis to GDS, the ECO, the
 threshold-voltage stage and the last master swaps, then the record run,
-the views and the own checks, in 4 h 27 min. Its record run gave SIGNOFF
-FAIL (27 passed; failed: clocks): 21 register clock pins of four gated
-leaves in u_pcs0 and u_pcs1 see up to 65.2 ps of slew at TT, against 60
-ps. Every other check passed: setup +10.0 ps, hold +9.7 ps, cell area
-14,150 um2, power 50.42 mW, drc and lvs. Every own check passed. The
-release run was not made. The misses stand in signoff/pending, so this RTL
-is not signed off. The column "r38a" of the table below, the layout
-picture, runs/signoff.csv and the integration constraints are run r38a's;
-the last signed-off layout, run r30b (runs/r30b.rst), is of the RTL of
-commit 96aef46, which still has the cfg reset fault of design review row
-31, and release 2.0's records are at 6c8af72.
-
-The slow leaves' edges are the wire's (70.0 ps at SS, 65.2 at TT, 64.9 at
-FF on the worst pin), and the ECO held clock pins to 80 ps at SS, which
-let them pass. Since a8049e9 the ECO (flow/eco.tcl) holds clock pins to 57
-ps at SS and splits each slow leaf, moving the half of its registers
-farther from the leaf buffer to a new buffer of the same cell at the same
-depth; larger leaf buffers did not help (a BUFx24 left 65.2 ps at SS). On
-r38a's GDS-stage database this ECO split five leaves and ran to its
-routing (`ECO_STOP_BEFORE_ROUTE=1`). One full try of it on that database,
-outside `make signoff`, left one M2 short between a held net and a new
-leaf net, which `make eco` routes again in a second try (not run), so the
-split leaves' slew is not measured, and no `make signoff` of this commit
-has been run.
+the views and the own checks; 3 h 19 min to the final database), then
+`make signoff` of commit 7085f33 on the same build, which found every
+stage's inputs unchanged (7085f33 only empties signoff/pending) and gave
+SIGNOFF PASS (28 passed) with every own check passed, and its release run
+(`make release`), SIGNOFF PASS (29 passed). Setup +9.9 ps, hold +9.7 ps, cell
+area 14,154 um2, power 50.42 mW; every register clock pin is within 60 ps
+of slew at TT in every mode (57.9 ps at u_pcs0/pass_shift[2]). The ECO holds register clock
+pins to 57 ps at SS and splits each slow clock leaf that a buffer drives,
+moving the half of its registers farther from the leaf buffer to a new
+buffer of the same cell at the same depth (flow/eco.tcl); in r45a it split
+five leaves of u_pcs0 and u_pcs1. The column "r45a" of the table below,
+the layout picture, runs/signoff.csv and the integration constraints are
+run r45a's. Run r30b (runs/r30b.rst), the layout before it, is of the RTL
+of commit 96aef46, which still has the cfg reset fault of design review
+row 31; release 2.0's records are at 6c8af72.
 
 ## Releases
 
@@ -68,12 +59,13 @@ build folder by `make signoff` (about 7 hours at the pinned thread counts
 on 15 cores); 6c8af72 differs from 39db5db only in records, documents, the
 layout picture and the integration constraints, which no stage reads, and
 in runs/signoff.csv, the record that its release run compares with. The
-commits after 6c8af72 change the RTL and the flow. Run r38a is a
-clean `make signoff` of a8049e9. This commit differs from a8049e9 in the
-ECO's script (flow/eco.tcl), so its `make signoff` builds r38a's database
-up to the GDS stage and a new one from the ECO on, and in records,
-documents, the layout picture, the integration constraints and
-runs/signoff.csv, which no stage reads. Releases 1.0 and 1.1 are rebuilt from a clean checkout
+commits after 6c8af72 change the RTL and the flow. This RTL's layout is
+rebuilt from a clean checkout of 7085f33 with an empty build folder by
+`make signoff` (run r45a: 3 h 19 min to the final database, 44 min for the
+record run beside the views and the own checks), then `make release` once
+the record run's runs/signoff.csv is committed. This commit differs from
+7085f33 only in records, documents, the layout picture, the integration
+constraints and runs/signoff.csv, which no stage reads. Releases 1.0 and 1.1 are rebuilt from a clean checkout
 of d0c67fc with an empty build folder. `make signoff-eco1 RECORD=1` builds
 release 1.0 to its final database and runs its sign-off run beside the ECO
 (which compares release 1.0's figures with its committed record), then
@@ -109,22 +101,22 @@ the RTL, the constraints or a margin, took the area under the limit
 gated tree takes the smallest buffer that keeps its registers' clock within
 4 ps of the tree as built (flow/gated_trees.tcl).
 
-| Target (SS 0.63 V 100 C unless noted) | Limit | Release 1.1 (run release-1.1, commit 8a1d3a1) | Release 2.0 (run release-2.0, commit 39db5db) | r38a (this RTL, commit a8049e9; not signed off) |
+| Target (SS 0.63 V 100 C unless noted) | Limit | Release 1.1 (run release-1.1, commit 8a1d3a1) | Release 2.0 (run release-2.0, commit 39db5db) | r45a (this RTL, commits 75ff906 and 7085f33) |
 | --- | --- | --- | --- | --- |
 | Power at the workload, TT (`power_mw`) | at most 83.0 mW (release 2.0) | 89.0 mW | 50.3 mW: clock 5.10, sequential 5.25, combinational 8.87, macro 31.09 (estimate); leakage 1.32 of it | 50.42 mW: clock 5.19, sequential 5.25, combinational 8.89, macro 31.09 (estimate); leakage 1.32 of it |
-| Cell area (`cell_area_um2`) | at most 14,298 um2 (release 2.0) | 14,298 um2 | 14,179 um2 | 14,150 um2 |
-| Standard-cell leakage, TT (`make leakage`) | 40% below 117.8 uW (release 2.0) | 117.8 uW | 23.75 uW, -79.8% (SS 281.96, FF 14.98 uW) | 23.60 uW, -80.0% (SS 280.17, FF 14.91 uW) |
-| Setup, every mode, SS and FF | slack at least 0 | +10.8 ps | +3.5 ps (func and capture SS, res_ready to u_result/res_data[37]) | +10.0 ps (func SS, u_corr1/flush to u_corr1/g_lane[15].u_lane/high_q[7]) |
+| Cell area (`cell_area_um2`) | at most 14,298 um2 (release 2.0) | 14,298 um2 | 14,179 um2 | 14,154 um2 |
+| Standard-cell leakage, TT (`make leakage`) | 40% below 117.8 uW (release 2.0) | 117.8 uW | 23.75 uW, -79.8% (SS 281.96, FF 14.98 uW) | 23.63 uW, -79.9% (SS 280.56, FF 14.93 uW) |
+| Setup, every mode, SS and FF | slack at least 0 | +10.8 ps | +3.5 ps (func and capture SS, res_ready to u_result/res_data[37]) | +9.9 ps (func SS, res_ready to u_result/res_data[21]) |
 | Hold, every mode, SS and FF | slack at least 0 | +3.7 ps | +7.7 ps (FF, u_result/res_data[33] to u_result/res_data[51]) | +9.7 ps (func FF, u_snap/write_data[88] to u_snap/write_data[70]) |
-| Clock insertion and skew (`make clock-report`) | 420, 420, 350 ps +-5%; skew 80 ps | passed (core_clk skew 64.7 ps) | failed: core_clk skew 108.2 ps at SS, 86.3 ps at FF; cap_clk insertion 388.4 ps; cfg_clk 343.4 ps and core_clk 431.3 ps within | passed: core_clk 428.8 ps, cap_clk 431.9, cfg_clk 353.4 ps at SS; core_clk skew 78.1 ps at SS, 49.8 ps at FF |
-| Clocks (sign-off `clocks`: port skew, slew) | pass | passed | passed (27 of 27; core_clk's latest port register 42.2 ps after the mean, clock slew 58.6 ps at TT) | failed (24 of 27): clock slew at TT 65.2 ps at 21 register clock pins of u_pcs0 and u_pcs1 (limit 60 ps); port skew passed |
-| IR drop (sign-off `ir`) | 3% a rail for the whole path | 1.25% VDD, 0.96% VSS (release 1.0) | 0.55% VDD (3.82 mV), 0.55% VSS (3.86 mV) | 1.16% (8.14 mV), worst rail |
-| SLVT share | at most 32% | 0% | 0% (88,597 RVT and 5,416 LVT of 94,013 cells) | 0% (88,345 RVT and 5,130 LVT of 93,475 cells) |
+| Clock insertion and skew (`make clock-report`) | 420, 420, 350 ps +-5%; skew 80 ps | passed (core_clk skew 64.7 ps) | failed: core_clk skew 108.2 ps at SS, 86.3 ps at FF; cap_clk insertion 388.4 ps; cfg_clk 343.4 ps and core_clk 431.3 ps within | passed: core_clk 428.9 ps, cap_clk 431.7, cfg_clk 353.4 ps at SS; core_clk skew 78.1 ps at SS, 49.8 ps at FF |
+| Clocks (sign-off `clocks`: port skew, slew) | pass | passed | passed (27 of 27; core_clk's latest port register 42.2 ps after the mean, clock slew 58.6 ps at TT) | passed (27 of 27; clock slew 57.9 ps at TT, u_pcs0/pass_shift[2]; core_clk's latest port register 8.8 ps after the mean) |
+| IR drop (sign-off `ir`) | 3% a rail for the whole path | 1.25% VDD, 0.96% VSS (release 1.0) | 0.55% VDD (3.82 mV), 0.55% VSS (3.86 mV) | 1.16% VDD (8.14 mV), 1.12% VSS (7.84 mV) |
+| SLVT share | at most 32% | 0% | 0% (88,597 RVT and 5,416 LVT of 94,013 cells) | 0% (88,365 RVT and 5,141 LVT of 93,506 cells) |
 | Detailed route, DRC, LVS | no violation | passed | passed (ECO 0 violations; `drc`, `lvs`) | passed (ECO 0 violations in its first try; `drc`, `lvs`) |
 | Pass interval, replay latency | 8,192 and 5 cycles | 8,192 and 5 | 8,192 and 5 (sign-off `bench`, goals) | 8,192 and 5 |
-| Scan shift, pulse count, reset, scan_en | pass | passed | passed after a fix: scan shift (16 of 16 chains) and pulse count (8 of 8) on the final netlist failed in the run, with no gate model for RVT flops, and passed on the same netlist with the corrected models (runs/release-2.0.rst); pulse count and reset on the RTL passed; latest scan enable 1,489.6 ps of 8,032.4 ps | passed: scan shift (16 of 16 chains) and pulse count (8 of 8) on the final netlist, pulse count, reset, reset split, cfg reset and cfg reset split on the RTL; latest scan enable 1,553.5 ps of 8,014.9 ps |
+| Scan shift, pulse count, reset, scan_en | pass | passed | passed after a fix: scan shift (16 of 16 chains) and pulse count (8 of 8) on the final netlist failed in the run, with no gate model for RVT flops, and passed on the same netlist with the corrected models (runs/release-2.0.rst); pulse count and reset on the RTL passed; latest scan enable 1,489.6 ps of 8,032.4 ps | passed: scan shift (16 of 16 chains) and pulse count (8 of 8) on the final netlist, pulse count, reset, reset split, cfg reset and cfg reset split on the RTL; latest scan enable 1,553.4 ps of 8,014.9 ps |
 | Cells at synthesis | about 50,000 | 88,040 | 88,472 | 88,549 |
-| SIGNOFF | PASS | PASS (record and release runs) | record run SIGNOFF PASS (28 passed), release run SIGNOFF PASS (29 passed) | record run SIGNOFF FAIL (27 passed; failed: clocks); release run not made |
+| SIGNOFF | PASS | PASS (record and release runs) | record run SIGNOFF PASS (28 passed), release run SIGNOFF PASS (29 passed) | record run SIGNOFF PASS (28 passed), release run SIGNOFF PASS (29 passed) |
 
 ## Use
 
@@ -166,7 +158,7 @@ release 2.0's those of `make views` at 39db5db or 6c8af72
 At this commit `make views` writes them from the last stage's
 build/mend/results.
 Each holds GDS, LEF, Liberty per mode and corner, netlist, SPEF and
-integration constraints. constraints/integration holds run r38a's
+integration constraints. constraints/integration holds run r45a's
 integration constraints, from its views (`make views-sdc-renew`; release
 2.0's are at 6c8af72, release 1.1's at d0c67fc). All releases have the
 same pins, outline and clock ports; their clock insertion differs
@@ -190,26 +182,27 @@ same pins, outline and clock ports; their clock insertion differs
 
 ## Open items
 
-signoff/pending lists the clock slew miss of run r38a (three items of
-sign-off's `clocks`, one for each mode). What else is open:
+signoff/pending is empty: run r45a meets every item of sign-off. What is
+open:
 
-- This RTL is not signed off: it needs one clean `make signoff` of a
-  commit with the ECO's leaf split, whose record run gives SIGNOFF PASS,
-  and its release run (`make release`). In r38a the flow to the final
-  database took 3 h 46 min (global and detailed routing 1 h 47 min, the
-  ECO 35 min in one try, the threshold-voltage stage 32 min, the last
-  stage 16 min), and the record run beside the views and own checks
-  41 min; r30b's release run took about an hour.
-
+- The ECO splits a slow clock leaf only where a buffer drives it. In run
+  r45a seven leaves driven by an SRAM bank's clock gate (ICGx5) had clock
+  pins over the ECO's 57 ps at SS and were left as they are; they were
+  within sign-off's 60 ps at TT. A leaf behind a clock gate that went over
+  60 ps at TT would need a change at the clock tree stage.
+- scripts/eco_window_route.tcl, scripts/held_split_ends.py and
+  scripts/eco_copy_check.tcl are probes of the routed ECO's held wires,
+  run by hand with OpenROAD on a routed database at this commit; no make
+  target, stage or CI step runs them.
 - The ECO (flow/eco.tcl) buffers a net with a slow edge by a BUFx4 at its
   driver, whatever the driver is, so a driver stronger than a BUFx4 is
   weakened: in run r30a that left an 80-load net over the slew limit, and
-  the last stage mended it by SLVT. In r38a the ECO buffered one net and
+  the last stage mended it by SLVT. In r45a the ECO buffered one net and
   the last stage found no data pin over its 315 ps guard. A cell sized to
   the load needs a change to the ECO's script, which rebuilds that stage
-  (about 35 minutes in r38a) and the stages after it.
+  (about 30 minutes in r45a) and the stages after it.
 - The last stage of master swaps (`make mend`, flow/mend.tcl) is a rule
-  of the flow, not a list of cells: in r38a it swapped no cell, so the
+  of the flow, not a list of cells: in r45a it swapped no cell, so the
   final database is the threshold-voltage stage's with its report and GDS
   written again. flow/mend.tcl repeats the session setup of
   flow/vt_swap.tcl (Liberty, database, SPEF and one scene for each mode
@@ -218,8 +211,8 @@ sign-off's `clocks`, one for each mode). What else is open:
   inputs and rebuild it, so it waits for the next layout.
 - core_clk's tree comes out about 30 ps slower than in r27a (the RTL
   before the payload hold, one clock gate fewer): its register mean at SS
-  before the tree's repair was 475.1 ps under placement estimates in r38a,
-  474.0 ps in r30a and 444.1 ps in r27a. In r38a the extracted mean after
+  before the tree's repair was 475.1 ps under placement estimates in r45a,
+  474.0 ps in r30a and 444.1 ps in r27a. In r45a the extracted mean after
   the ECO was 429.2 ps, within the band without SLVT. The cause was not
   traced.
 - The reset split simulation (`make reset-split`) gives each block of the
@@ -271,7 +264,7 @@ sign-off's `clocks`, one for each mode). What else is open:
 - The cone comparison of eco/ takes a cone that meets no changed module and
   keeps its leaves as unchanged without proving it; sign-off's `equiv` on
   the final netlist was the proof in release 1.1.
-- The design has 88,549 cells at synthesis (run r38a) at 16 lanes, against about
+- The design has 88,549 cells at synthesis (run r45a) at 16 lanes, against about
   50,000 planned: a lane synthesizes to about 1,300 cells, not the 420 of
   the first estimate (runs/first_synthesis.rst).
 - Release 1.1 gave 1.6 ps of hold margin away at FF in its ECO (+5.3 to
